@@ -13,7 +13,7 @@ FLOW_FILES = flow/common.mk $(wildcard flow/*.tcl)
 level_files = flow/$1/config.mk $(wildcard flow/$1/*.tcl)
 results = $(BUILD)/$1/results
 
-.PHONY: all synth floorplan place views images ci ci-bench equivalence early check-floorplan check-floorplan-top check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place views images ci ci-bench equivalence early check-floorplan check-floorplan-top check-floorplan-bad clean flow FORCE
 all: place
 
 include model/murphi/model.mk
@@ -107,6 +107,13 @@ check-floorplan-bad:
 	    || { echo "the floorplan check missed: $$fault"; exit 1; }; \
 	done < tests/cases/bad_floorplan/expected.txt
 	@echo "the floorplan check fails tests/cases/bad_floorplan on each of its $$(wc -l < tests/cases/bad_floorplan/expected.txt) planted faults"
+
+# One or more of the layout flow's own targets on a level, without the
+# digests, for work on a single stage:
+#   make flow LEVEL=cfe_part FLOW_TARGETS=do-cts
+LEVEL ?= cfe_part
+flow:
+	$(call layout_flow,$(LEVEL),$(FLOW_TARGETS))
 
 # global-route congestion of a placed level
 congestion-%: $(BUILD)/%/place.done
