@@ -455,6 +455,221 @@ cycles and decides whether a ``clear_counters`` in those cycles leaves its
 ``LANE_OVERFLOW`` bit set. The interface specification times the report only
 to about eight cycles, so no SDS or clear can be planned into that window.
 
+Coverage
+========
+
+We measure line and branch coverage of the RTL with Verilator's
+``--coverage-line`` over the twelve runs. The bench is built once with
+coverage on, every run writes its own coverage file, and
+``verilator_coverage`` merges them. Coverage is counted per module, not per
+instance, so a line of ``cfe_elastic_buffer`` counts as run when any of the
+sixteen lanes ran it.
+
+The scope is every file in ``rtl/``. The register file model in
+``rtl/macros/`` is left out because it stands in for a macro and is not
+design code, and so are the testbench files.
+
+How it is counted
+-----------------
+
+Verilator places a point on every block of statements and on every arm of a
+decision, each with the source lines it spans. ``tb/coverage_check.py``
+reads the merged file and counts:
+
+* Lines: every source line spanned by a point. A line counts as run when a
+  point that spans it ran at least once. These are the per-line counts that
+  ``verilator_coverage --annotate --annotate-min 1`` writes (a line marked
+  ``%`` is missed), and the totals agree with it.
+* Branches: every arm point. An ``if`` has two arms, also when it has no
+  ``else``. Each arm of an ``if``/``else if`` chain, each ``case`` item
+  including ``default``, and both arms of every ``?:`` count once, in
+  procedural code and in continuous assignments alike.
+
+Continuous assignments and declarations carry no line point, so the line
+figure is over statements in ``always`` blocks and functions only. About
+1,100 of the RTL's 5,500 lines are counted.
+
+The check compares the total line and branch figures against 90% and exits
+with 1 below it. It exits with 2, and the make target fails, when it cannot
+give a figure: no coverage file or one it cannot read, an exclusion whose
+source line no longer reads as recorded, an exclusion that matches no point,
+or an excluded point that ran.
+
+Exclusions
+----------
+
+``tb/coverage_exclusions.txt`` lists every excluded point with the source
+text it expects and the reason. There are 39 points in four groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Points
+     - Reason
+   * - ``cfe_descrambler`` lines 27 to 58, ``cfe_fec_share`` lines 38 to
+       118 and 162 to 170
+     - Functions that compute localparams (the LFSR and GF(2^8) masks). They
+       run in the compiler and never in simulation.
+   * - ``cfe_deskew_fifo`` lines 45 to 50, ``cfe_reg_block`` line 251
+     - Arms that leave their function by ``return``. Verilator 5.046 never
+       counts such an arm. ``make -f tb/bench.mk coverage-return-arm`` shows
+       this on ``tests/coverage/return_arm.sv``, where the arm is taken 8
+       times and reads 0. In ``cfe_deskew_fifo`` the function ran 1,152 times
+       while none of its three arms was counted, although every call takes
+       one. The ``clear_counters`` arm of ``cfe_reg_block`` is checked at the
+       ports by ``fec``, which reads every ``CORR_COUNT`` as zero after the
+       clear.
+   * - ``cfe_reg_block`` line 255, ``cfe_tlp_boundary`` line 134
+     - Out of reach. A counter saturates after 2^32 - 1 events, at most three
+       a cycle, and the longest run has about 3,600 cycles. The boundary
+       walk's entry 0 would need a TLP of two DWs, and a TLP is a NOP of one
+       DW, a header of 3 or 4 DWs, or 4 DWs and more with a payload.
+   * - ``cfe_clock_mux`` line 11, ``cfe_reset_sync`` line 25
+     - The ``test_mode`` arms. ``test_mode`` is tied low in every run, as in
+       the sign-off bench, and scan is outside the functional bench.
+
+Results
+-------
+
+These figures come from ``make -f tb/bench.mk coverage`` on the RTL, bench
+and cases of commit 871d83c, unchanged at commit 14262b7, with Verilator
+5.046. All twelve runs passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24
+
+   * - Module
+     - Lines
+     - Branches
+   * - ``cfe_ahb_slave``
+     - 42 of 44 (95.5%)
+     - 23 of 25 (92.0%)
+   * - ``cfe_clock_mux``
+     - 1 of 1
+     - 1 of 1
+   * - ``cfe_compressor``
+     - 84 of 84
+     - 28 of 28
+   * - ``cfe_crossbar``
+     - 34 of 34
+     - 6 of 6
+   * - ``cfe_datapath``
+     - 7 of 7
+     - 2 of 2
+   * - ``cfe_descrambler``
+     - 50 of 50
+     - 31 of 32 (96.9%)
+   * - ``cfe_deskew_control``
+     - 74 of 74
+     - 37 of 37
+   * - ``cfe_deskew_fifo``
+     - 30 of 30
+     - 6 of 6
+   * - ``cfe_drain``
+     - 54 of 54
+     - 28 of 28
+   * - ``cfe_elastic_buffer``
+     - 48 of 48
+     - 19 of 19
+   * - ``cfe_fec_combine``
+     - 38 of 38
+     - 8 of 8
+   * - ``cfe_fec_correct``
+     - 59 of 59
+     - 11 of 11
+   * - ``cfe_fec_locate``
+     - 29 of 29
+     - 8 of 8
+   * - ``cfe_fec_share``
+     - 88 of 88
+     - 18 of 18
+   * - ``cfe_header_match``
+     - 20 of 20
+     - 6 of 6
+   * - ``cfe_lane``
+     - 12 of 12
+     - 4 of 4
+   * - ``cfe_lane_capture``
+     - 9 of 9
+     - 2 of 2
+   * - ``cfe_link_follower``
+     - 84 of 84
+     - 27 of 27
+   * - ``cfe_os_finder``
+     - 7 of 7
+     - 4 of 4
+   * - ``cfe_reg_block``
+     - 120 of 120
+     - 62 of 62
+   * - ``cfe_reset_sync``
+     - 8 of 8
+     - 3 of 3
+   * - ``cfe_reset_window``
+     - 5 of 5
+     - 2 of 2
+   * - ``cfe_sync``
+     - 3 of 3
+     - none
+   * - ``cfe_tlp_boundary``
+     - 131 of 131
+     - 60 of 60
+   * - ``cfe_top``
+     - 2 of 2
+     - none
+   * - ``cfe_trigger_seq``
+     - 73 of 73
+     - 25 of 25
+   * - **Total**
+     - **1,112 of 1,114 (99.8%)**
+     - **421 of 424 (99.3%)**
+
+Without the exclusions the totals are 1,112 of 1,201 lines (92.6%) and 421
+of 434 branches (97.0%). Verilator places no points in the two packages, and
+``cfe_part``, ``cfe_clock_gate`` and ``cfe_trace_bank`` hold no procedural
+code, so these five files do not appear.
+
+Three arms were never taken:
+
+* ``cfe_ahb_slave`` line 142, a core reset seen while an access is in its
+  launch cycle. The bench drops ``core_rst_n`` 0.37 ns after the pending
+  access's address phase is taken, and the slave sees the reset only once
+  the access waits for its answer. In a scratch copy of ``core_reset`` in
+  which ``core_rst_n`` falls about two ``hclk`` cycles before the address
+  phase is taken, the arm was reached and the run passed. A ``core_reset``
+  variant with that timing would close it.
+* ``cfe_ahb_slave`` line 144, the implicit else, where an access waits to be
+  sent because the answer to one sent before an ``hclk`` reset is still on
+  its way (hresetn row of the table of first transfers in the interface
+  specification). No run reaches it, and neither did a scratch copy of
+  ``hclk_reset`` in which the quarter-period move of ``hclk`` was replaced by
+  15 moves from 0 to 0.9 ns. With a 2,500 ps ``hclk`` and the three-cycle minimum
+  of ``hresetn``, the earlier answer was back each time before the next
+  access was launched.
+* ``cfe_descrambler`` line 127, the implicit else, a valid word with the
+  reserved block type 2'b00. The interface specification says it is ignored
+  and leaves the scrambler as it is. No run sends one.
+
+The bar is easy to reach with statement and arm points. Every run alone
+passes it except ``ring`` (1,062 of 1,114 lines, 95.3%, and 379 of 424
+branches, 89.4%), so the list of missed points in ``missed.txt`` says more
+than the totals. ``make -f tb/bench.mk coverage-bad`` runs the check on
+``ring`` alone and on a coverage file that does not exist, and passes only
+when the check fails on the first and cannot run on the second.
+
+.. code-block:: sh
+
+   make -f tb/bench.mk coverage             # build, all runs, merge, check; output in build/coverage
+   make -f tb/bench.mk coverage-bad         # the check fails on one short run alone
+   make -f tb/bench.mk coverage-return-arm  # the uncounted return arm
+
+``build/coverage`` holds each run's coverage file and log, ``merged.dat``,
+the report ``coverage.txt``, the missed points in ``missed.txt`` and the
+annotated sources in ``annotated/``. ``COVERAGE_DIR`` moves it and
+``COVERAGE_BAR`` sets another bar. The build uses two compile jobs and the
+runs go one at a time.
+
 Running
 =======
 

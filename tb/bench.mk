@@ -1,4 +1,4 @@
-# Testbench targets: the model's cases, and the bench in Verilator and in the simulator.
+# Testbench targets: the model's cases, the bench in Verilator and in the simulator, and coverage.
 # SIM_CMD, the simulator's command, comes from the tool settings in tools/.
 
 BENCH_DIR ?= build/bench
@@ -8,8 +8,9 @@ BENCH_PKGS = $(RTL_DIR)/cfe_pkg.sv $(filter-out $(RTL_DIR)/cfe_pkg.sv,$(wildcard
 BENCH_RTL = $(BENCH_PKGS) $(filter-out $(BENCH_PKGS),$(wildcard $(RTL_DIR)/*.sv)) $(RTL_DIR)/macros/fakeregfile_128x64.sv
 BENCH_TB = tb/cfe_tb_lane.sv tb/cfe_tb_ahb.sv tb/cfe_tb_export.sv tb/cfe_tb.sv
 BENCH_BIN = $(BENCH_DIR)/obj/cfe_tb
+COVERAGE_DIR ?= build/coverage
 
-.PHONY: cases cases-check model-selftest bench bench-sim cover
+.PHONY: cases cases-check model-selftest bench bench-sim cover coverage coverage-bad coverage-return-arm
 
 cases:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m model generate --out tests/cases
@@ -21,8 +22,8 @@ model-selftest:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m model selftest
 
 # Behaviour of the kit's clock gate cell for our own runs; the sign-off bench brings its own.
-$(BENCH_DIR)/cells.sv:
-	mkdir -p $(BENCH_DIR)
+$(BENCH_DIR)/cells.sv $(COVERAGE_DIR)/cells.sv:
+	mkdir -p $(@D)
 	printf '%s\n' \
 	  'module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
 	  '  logic enable_latch;' \
@@ -78,3 +79,63 @@ cover: $(COVER_BIN)
 	  grep -E '^COVER [a-z_]+ [0-9]+' $(BENCH_DIR)/cover_$$run.log | grep -v ' 0$$' | sed 's/^COVER /            /'; \
 	  [ "$${covered%%:*}" = "COVER PASS" ] || status=1; \
 	done; exit $$status
+
+# Line and branch coverage of rtl/ over every run, merged, against the bar. The report and the missed
+# points go to $(COVERAGE_DIR)/coverage.txt and missed.txt, the annotated sources to annotated/.
+COVERAGE_RUNS ?= $(BENCH_RUNS)
+COVERAGE_BAR ?= 90
+COVERAGE_BAD_RUN ?= ring
+COVERAGE_BIN = $(COVERAGE_DIR)/obj/cfe_tb
+COVERAGE_CHECK = python3 tb/coverage_check.py --rtl $(RTL_DIR) --exclusions tb/coverage_exclusions.txt --bar $(COVERAGE_BAR)
+
+$(COVERAGE_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB) $(COVERAGE_DIR)/cells.sv
+	printf '%s\n' $(COVERAGE_DIR)/cells.sv $(BENCH_RTL) $(BENCH_TB) > $@
+
+$(COVERAGE_BIN): $(COVERAGE_DIR)/files.f
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 --coverage-line --top-module cfe_tb \
+	  -f $< -Mdir $(COVERAGE_DIR)/obj -o cfe_tb > $(COVERAGE_DIR)/verilate.log 2>&1 || (tail -30 $(COVERAGE_DIR)/verilate.log; false)
+
+# A run that fails the bench gives no figure.
+coverage: $(COVERAGE_BIN)
+	@rm -f $(COVERAGE_DIR)/*.dat $(COVERAGE_DIR)/coverage.txt $(COVERAGE_DIR)/missed.txt
+	@for run in $(COVERAGE_RUNS); do \
+	  $(COVERAGE_BIN) +test=$$run +verilator+coverage+file+$(COVERAGE_DIR)/$$run.dat > $(COVERAGE_DIR)/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(COVERAGE_DIR)/$$run.log | tail -1); \
+	  printf '%-11s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || { echo "run $$run failed, see $(COVERAGE_DIR)/$$run.log"; exit 1; }; \
+	done
+	verilator_coverage -write $(COVERAGE_DIR)/merged.dat $(COVERAGE_RUNS:%=$(COVERAGE_DIR)/%.dat)
+	rm -rf $(COVERAGE_DIR)/annotated
+	verilator_coverage --annotate $(COVERAGE_DIR)/annotated --annotate-all --annotate-min 1 $(COVERAGE_DIR)/merged.dat \
+	  > $(COVERAGE_DIR)/annotate.log
+	@$(COVERAGE_CHECK) --list $(COVERAGE_DIR)/missed.txt $(COVERAGE_DIR)/merged.dat > $(COVERAGE_DIR)/coverage.txt; \
+	  status=$$?; cat $(COVERAGE_DIR)/coverage.txt; exit $$status
+
+# The check must fail on one short run alone, and on a coverage file that is not there.
+coverage-bad: $(COVERAGE_BIN)
+	@mkdir -p $(COVERAGE_DIR)/bad
+	@$(COVERAGE_BIN) +test=$(COVERAGE_BAD_RUN) +verilator+coverage+file+$(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).dat \
+	  > $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).log 2>&1
+	@grep -q '^BENCH PASS' $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).log \
+	  || { echo "run $(COVERAGE_BAD_RUN) failed, see $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).log"; exit 1; }
+	@$(COVERAGE_CHECK) $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).dat > $(COVERAGE_DIR)/bad/check.log; \
+	  status=$$?; tail -2 $(COVERAGE_DIR)/bad/check.log; \
+	  [ $$status -eq 1 ] && grep -q '^COVERAGE FAIL' $(COVERAGE_DIR)/bad/check.log \
+	  || { echo "the coverage check did not fail on run $(COVERAGE_BAD_RUN) alone (exit $$status)"; exit 1; }
+	@$(COVERAGE_CHECK) $(COVERAGE_DIR)/bad/missing.dat > $(COVERAGE_DIR)/bad/missing.log; \
+	  status=$$?; cat $(COVERAGE_DIR)/bad/missing.log; \
+	  [ $$status -eq 2 ] && grep -q '^COVERAGE ERROR' $(COVERAGE_DIR)/bad/missing.log \
+	  || { echo "the coverage check did not fail on a missing coverage file (exit $$status)"; exit 1; }
+	@echo "the coverage check fails on run $(COVERAGE_BAD_RUN) alone and on a missing coverage file"
+
+# Shows an arm that ends in return read as never taken, the reason for the return-arm exclusions.
+coverage-return-arm:
+	@mkdir -p $(COVERAGE_DIR)/return_arm
+	verilator --binary -Wno-fatal --coverage-line --top-module return_arm tests/coverage/return_arm.sv \
+	  -Mdir $(COVERAGE_DIR)/return_arm/obj > $(COVERAGE_DIR)/return_arm/verilate.log 2>&1 \
+	  || (tail -30 $(COVERAGE_DIR)/return_arm/verilate.log; false)
+	$(COVERAGE_DIR)/return_arm/obj/Vreturn_arm +verilator+coverage+file+$(COVERAGE_DIR)/return_arm/coverage.dat
+	rm -rf $(COVERAGE_DIR)/return_arm/annotated
+	verilator_coverage --annotate $(COVERAGE_DIR)/return_arm/annotated --annotate-all --annotate-min 1 \
+	  $(COVERAGE_DIR)/return_arm/coverage.dat > /dev/null
+	@sed -n '/function automatic/,/endfunction/p' $(COVERAGE_DIR)/return_arm/annotated/return_arm.sv
