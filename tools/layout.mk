@@ -31,6 +31,27 @@ do-global-place-def:
 	ODB_FILE=$(RESULTS_DIR)/3_3_place_gp.odb DEF_FILE=$(RESULTS_DIR)/3_3_place_gp.def \
 	  $(OPENROAD_CMD) $(SCRIPTS_DIR)/write_def.tcl > $(LOG_DIR)/3_3_place_gp_def.log 2>&1
 
+# Hold repair in scan shift of a saved step (SHIFT_STAGE, 4_1_cts after the
+# tree), by laypnr, on the shift constraints read as after the tree
+.PHONY: do-shift-hold
+do-shift-hold:
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(SHIFT_SDC_FILE) > $(RESULTS_DIR)/shift_mode.sdc
+	SHIFT_STAGE=$(SHIFT_STAGE) $(OPENROAD_CMD) $(FLOW_DIR)/shift_hold.tcl > $(LOG_DIR)/$(SHIFT_STAGE)_shift_hold.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(SHIFT_STAGE)_shift_hold.log; exit 1; }
+	cat $(REPORTS_DIR)/$(SHIFT_STAGE)_shift_hold.txt
+
+# Clock figures of a stage against the clock targets, by laypnr, in one
+# session for each corner (reports/clock_targets_STAGE_CORNER.txt)
+.PHONY: do-clock-targets
+do-clock-targets:
+	sed 's/ -library [^ ]*//' $(RESULTS_DIR)/$(CLOCK_STAGE).sdc > $(RESULTS_DIR)/$(CLOCK_STAGE)_targets.sdc
+	for corner in $(CORNERS); do \
+	  CORNERS=$$corner CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD_CMD) $(FLOW_DIR)/$(DESIGN_NAME)/clock_targets.tcl \
+	    > $(LOG_DIR)/clock_targets_$(CLOCK_STAGE)_$$corner.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/clock_targets_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  cat $(REPORTS_DIR)/clock_targets_$(CLOCK_STAGE)_$$corner.txt; \
+	done
+
 # LEF and one Liberty view per corner, each corner in a session of its own
 .PHONY: do-partition-views
 do-partition-views:
@@ -40,10 +61,12 @@ do-partition-views:
 	    || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
-# layout picture of the placed database, drawn by OpenROAD since laypnr draws none
+# layout picture of a saved database's DEF, drawn by OpenROAD since laypnr draws none
+IMAGE_STAGE ?= 3_place
+
 .PHONY: do-image
 do-image:
-	DEF_FILE=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(IMAGE_FILE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	DEF_FILE=$(RESULTS_DIR)/$(IMAGE_STAGE).def IMAGE_FILE=$(IMAGE_FILE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/save_image.tcl \
 	  > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
 

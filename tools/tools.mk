@@ -28,11 +28,14 @@ layout_flow = $(MAKE) --no-print-directory \
 synth_command = $(call layout_flow,$1,do-gatesyn do-1_synth)
 floorplan_command = $(call layout_flow,$1,do-floorplan do-floorplan-def)
 place_command = $(call layout_flow,$1,do-place do-place-def)
-cts_command = $(call layout_flow,$1,do-cts)
+cts_command = $(call layout_flow,$1,do-4_1_cts SHIFT_STAGE=4_1_cts do-shift-hold do-4_cts $(call clock_targets,$1,4_cts))
 route_command = $(call layout_flow,$1,do-route)
-final_command = $(call layout_flow,$1,do-final)
+final_command = $(call layout_flow,$1,do-final do-gds $(call clock_targets,$1,6_final))
 views_command = $(call layout_flow,$1,do-partition-views)
 global_place_command = $(call layout_flow,$1,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-global-place-def)
+
+# clock figures of a stage, for a level that has a clock_targets.tcl
+clock_targets = $(if $(wildcard flow/$1/clock_targets.tcl),CLOCK_STAGE=$2 do-clock-targets)
 
 # equivalence of a level's netlist after global placement against its RTL
 equivalence_command = $(call layout_flow,$1,do-eqcheck)
