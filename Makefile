@@ -43,7 +43,7 @@ place_inputs = $(call results,$1)/2_floorplan.odb $(call results,$1)/2_floorplan
 cts_inputs = $(call results,$1)/3_place.odb $(call results,$1)/3_place.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
 route_inputs = $(call results,$1)/4_cts.odb $(call results,$1)/4_cts.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
 final_inputs = $(call results,$1)/5_route.odb $(call results,$1)/5_route.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
-views_inputs = $(call results,$1)/3_place.odb $(call results,$1)/3_place.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
+views_inputs = $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(call results,$1)/$(file)) $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
 global_place_inputs = $(place_inputs)
 
 # stage before each stage
@@ -53,7 +53,7 @@ previous_place = $(BUILD)/$1/floorplan.done
 previous_cts = $(BUILD)/$1/place.done
 previous_route = $(BUILD)/$1/cts.done
 previous_final = $(BUILD)/$1/route.done
-previous_views = $(BUILD)/$1/place.done
+previous_views = $(BUILD)/$1/final.done
 previous_global_place = $(BUILD)/$1/floorplan.done
 
 # One rule set for each level and stage: LEVEL-STAGE runs the stage from
@@ -123,6 +123,10 @@ congestion-%: $(BUILD)/%/place.done
 doc/images/%_placed.png: $(BUILD)/%/place.done
 	@mkdir -p $(@D)
 	$(call layout_flow,$*,IMAGE_FILE=$(CURDIR)/$@ do-image)
+
+doc/images/%_routed.png: $(BUILD)/%/final.done
+	@mkdir -p $(@D)
+	$(call layout_flow,$*,IMAGE_STAGE=6_final IMAGE_FILE=$(CURDIR)/$@ do-image)
 
 doc/images/%_congestion.png: $(BUILD)/%/place.done
 	@mkdir -p $(@D)

@@ -50,3 +50,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export DESIGN_CHECKS_STOP = 1
 export REPORT_PATH_COUNT = 12
+
+# clock trees
+# The tree step repairs nothing itself. The post-tree hook reads the
+# constraints again once the tree is built, because the port delays count
+# from the mean clock arrival, and then repairs setup and hold at both
+# corners.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(SDC_FILE:.func.sdc=.shift.sdc)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# final
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -5,7 +5,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ABSTRACT_SOURCE).odb views.sdc
 
-estimate_parasitics -placement
+# extracted wires where the source stage has them
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]

@@ -19,7 +19,10 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/cfe_part/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/cfe_part/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 export CAPTURE_STRIP_HEIGHT = 3.24
-export LANE_REGION_SHARE = 0.4
+# The lane region (south 40% at first) overflowed global routing by 148,000
+# tracks on M3 and M5, because it kept the lane logic out (see
+# post_floorplan.tcl), so the lanes are left to the placer.
+export LANE_REGION_SHARE = 0
 export LANE_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # scan: chains 0 and 1 on lane 0, 2 and 3 on lane 1, 4 and 5 on the core clock
@@ -27,5 +30,18 @@ export SCAN_CHAIN_PLAN = lane0_clk:0,1 lane1_clk:2,3 core_clk:4,5
 
 # placement
 export PLACE_DENSITY = 0.66
-export ABSTRACT_SOURCE = 3_place
 export IMAGE_RESOLUTION = 0.1
+
+# clock trees
+export PRE_CTS_TCL = $(FLOW_DIR)/cfe_part/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cfe_part/post_cts.tcl
+export CAPTURE_BUFFER_CELL = BUFx16f_ASAP7_75t_L
+
+# The lane trees stand behind the port buffer and the root mux, about 100 ps
+# at SS before the first tree buffer, so they are built of LVT buffers to
+# stay within the 320 ps lane insertion.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# views for the top, from the routed partition
+export ABSTRACT_SOURCE = 6_final

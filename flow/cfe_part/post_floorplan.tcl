@@ -36,25 +36,29 @@ foreach inst $capture {
   $strip addInst $inst
 }
 
-# Lane domains: the rest of each lane's flops and clock gates stay in the
-# south part of the core, next to the capture strip, which keeps the lane
-# clock trees short; core_clk logic fills the north part.
-set lane_top [expr {[$core yMin] + round($::env(LANE_REGION_SHARE) * [$core dy] / $row_height) * $row_height}]
-set lanes [odb::dbRegion_create $block lane_domains]
-odb::dbBox_create $lanes [$core xMin] $strip_top [$core xMax] $lane_top
-$lanes setRegionType INCLUSIVE
-set lane_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isSequential] || [$inst getRegion] ne "NULL" } {
-    continue
-  }
-  set domain [clock_domain $inst]
-  if { [string match lane*_clk $domain] } {
-    $lanes addInst $inst
-    incr lane_cells
-  }
-}
-
 utl::info FLW 941 "capture strip: [llength $capture] flops below [expr {$strip_top / double($dbu)}] um"
-utl::info FLW 942 "lane region: $lane_cells flops and clock gates below [expr {$lane_top / double($dbu)}] um"
+
+# Lane domains: the rest of each lane's flops and clock gates can be held
+# in the south part of the core, next to the capture strip. A region takes
+# only the registers, and the placer keeps every other cell out of it, so
+# the lane logic between them stood outside, and some 4,000 nets crossed
+# its top edge. LANE_REGION_SHARE = 0 leaves the lanes to the placer.
+if { $::env(LANE_REGION_SHARE) > 0 } {
+  set lane_top [expr {[$core yMin] + round($::env(LANE_REGION_SHARE) * [$core dy] / $row_height) * $row_height}]
+  set lanes [odb::dbRegion_create $block lane_domains]
+  odb::dbBox_create $lanes [$core xMin] $strip_top [$core xMax] $lane_top
+  $lanes setRegionType INCLUSIVE
+  set lane_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [$inst getRegion] ne "NULL" } {
+      continue
+    }
+    set domain [clock_domain $inst]
+    if { [string match lane*_clk $domain] } {
+      $lanes addInst $inst
+      incr lane_cells
+    }
+  }
+  utl::info FLW 942 "lane region: $lane_cells flops and clock gates below [expr {$lane_top / double($dbu)}] um"
+}
