@@ -9,7 +9,7 @@ export CLOCK_PORTS = core_clk hclk scan_clk $(foreach lane,0 1 2 3 4 5 6 7 8 9 1
 export RESET_PORTS = core_rst_n hresetn
 
 # macros: the partition's placed views and the register file
-PARTITION_VIEWS = $(PROJECT_DIR)/build/cfe_part/results
+export PARTITION_VIEWS = $(PROJECT_DIR)/build/cfe_part/results
 export SYNTH_BLACKBOXES = cfe_part
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/cfe_part.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/cfe_part_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -32,7 +32,7 @@ export PARTITION_CHANNEL = 12.0
 export BANK_CHANNEL = 12.0
 export BANK_GAP = 2.16
 export DRAIN_HEIGHT = 24.0
-export LANE_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export LANE_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # Rows stop 12 um to the sides of every macro, which leaves the channels
 # between the partitions and between the bank columns free of cells, and
@@ -49,6 +49,26 @@ export MACRO_PLACE_HALO = 2 2
 export SCAN_CHAIN_PLAN = core_clk:48-62 hclk:63
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cfe_top/post_global_place.tcl
 export PLACE_DENSITY = 0.60
 export MAX_FANOUT = 24
 export IMAGE_RESOLUTION = 0.25
+
+# clock trees
+# The core clock spans the die from the north centre to the drain's far
+# corner, about 420 um. RVT buffers put its flops at 600 ps at SS, LVT ones
+# at about 440.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cfe_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cfe_top/post_global_route.tcl
+export UPPER_LAYER_ADJUSTMENT = 0.15
+
+# final
+# The banks' register file has no layout, and the partitions' GDS is merged
+# into the top's.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/cfe_top/pre_final_report.tcl
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

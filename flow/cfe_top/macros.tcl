@@ -56,16 +56,41 @@ set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
 set bank_channel [snap [expr {$::env(BANK_CHANNEL) * $dbu}] 0 $site_width]
 set bank_gap [snap [expr {$::env(BANK_GAP) * $dbu}] 0 $row_height]
-set array_bottom [snap [expr {[$core yMin] + $::env(DRAIN_HEIGHT) * $dbu}] [$core yMin] $row_height]
+
+# The banks' pins lie on M4 at their west edge, and the router reaches a
+# block's pin only on a track, so every bank row stands where its pins meet
+# the M4 tracks as well as the rows: on a grid of the common pitch of the
+# two (2.16 um), which makes the gaps between bank rows 3.12 um.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set pin_box [lindex [[lindex [[$bank_master findMTerm wclk] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc lcm { a b } {
+  set product [expr {$a * $b}]
+  while { $b != 0 } {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return [expr {$product / $a}]
+}
+set bank_grid [lcm $row_height $track_pitch]
+set grid_origin [$core yMin]
+while { ($grid_origin + $pin_centre - $track_origin) % $track_pitch != 0 } {
+  incr grid_origin $row_height
+  if { $grid_origin - [$core yMin] >= $bank_grid } {
+    utl::error FLW 962 "no row puts the banks' pins on the M4 tracks"
+  }
+}
+set array_bottom [snap [expr {[$core yMin] + $::env(DRAIN_HEIGHT) * $dbu}] $grid_origin $bank_grid]
+set bank_pitch [expr {int(ceil(($bank_height + $bank_gap) / double($bank_grid))) * $bank_grid}]
 foreach inst $banks {
   regexp {u_bank(\d+)} [$inst getName] -> bank
   set column [expr {3 - ($bank % 8) / 2}]
   set row [expr {2 * (1 - $bank % 2) + ($bank >= 8)}]
   set bank_x [snap [expr {$row_east + $bank_channel + $column * ($bank_channel + $bank_width)}] [$core xMin] $site_width]
-  set bank_y [snap [expr {$array_bottom + (3 - $row) * ($bank_height + $bank_gap)}] [$core yMin] $row_height]
-  place_fixed $inst $bank_x $bank_y
+  place_fixed $inst $bank_x [expr {$array_bottom + (3 - $row) * $bank_pitch}]
 }
-set array_top [expr {$array_bottom + 4 * $bank_height + 3 * $bank_gap}]
+set array_top [expr {$array_bottom + 3 * $bank_pitch + $bank_height}]
 
 utl::info FLW 960 "partition row [expr {$row_west / double($dbu)}] to [expr {$row_east / double($dbu)}] um, [expr {$row_bottom / double($dbu)}] to [expr {$row_top / double($dbu)}] um"
 utl::info FLW 961 "bank array from [expr {$array_bottom / double($dbu)}] to [expr {$array_top / double($dbu)}] um"
