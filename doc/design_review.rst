@@ -353,7 +353,8 @@ where it reaches the case.
      - Interface rule. Consecutive SDS must reach each lane at least 48 words
        apart, longer than a realign takes even with a stall. Colliding
        requests in the interface specification gives the outcome otherwise.
-     - no directed test yet (the closest SDS in the runs are 61 words apart)
+     - ``sds_spacing``: SDS exactly 48 words apart, once with a lane that
+       joins and stalls out of the first realign
    * - M9
      - A realign time-out no longer than the skew gives up a lane that is
        only late, and one longer than the free buffer lets the others
@@ -418,11 +419,15 @@ where it reaches the case.
      - medium
      - Prevented. ``cfe_link_follower`` registers beside ``sds_event``
        whether any of its lanes lies outside the set pending with it
-       (``sds_outside``). If none does, ``realign_done`` closes the realign in
-       the cycle of the marked pop and the event opens nothing. The pending
+       (``sds_outside``), counting only lanes that a new set could take in.
+       If none does, ``realign_done`` closes the realign in the cycle of the
+       marked pop and the event opens nothing. The pending
        width and any join pulse still follow the event, which is harmless
        with nothing pending.
      - ``overflow``: lane 1's SDS event meets the marked pop of the retrain
        after the first overflow. Lane 5 is then reset outside any realign
        and must join at the next SDS, about 40 cycles after its reset ends,
-       which a reopened realign would prevent by quarantining it
+       which a reopened realign would prevent by quarantining it.
+       ``outside_sds``: the late SDS comes from a lane in quarantine, outside
+       the set. Before the lane mask in ``sds_outside`` it reopened the
+       realign, and a lane reset meanwhile then dropped every later x16 flit

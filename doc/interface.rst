@@ -539,7 +539,9 @@ lowest-numbered lane's fields are taken.
   flit at the new width, and lanes outside the new set leave. An SDS event
   that a lane of the new set reports two cycles before the ``core_pop`` edge
   of this marked pop, which a backlog in its elastic buffer allows, belongs
-  to the realign and opens no new one.
+  to the realign and opens no new one. So does an SDS event in that cycle
+  from a lane in quarantine or leaving the active set, which no new set
+  could take in.
 * A marked word with no realign pending holds the link, and nothing is popped
   until an SDS arrives.
 * An EIOS takes its lane out of the active set once that lane has no word

@@ -1035,9 +1035,8 @@ The design as built has these weaknesses.
   popped then. Words that an elastic buffer drops, for example during a
   stall, are never counted in ``FLITS_DROPPED``, which counts only flits
   dropped at the crossbar.
-* No testbench run sends SDS closer than 48 words (M8). The case where an
-  SDS from a lane outside the set being realigned meets the marked pop (the
-  part of M15 that the RTL leaves open) is not tested either.
+* No testbench run sends SDS closer than the 48 words of the interface
+  (``sds_spacing`` sends them exactly 48 apart, M8).
 * 93 datapath registers (5,246 bits) have no reset and hold X until the first
   flit passes. Every datapath output except the corrected half-flit data is
   reset.

@@ -136,14 +136,16 @@ module cfe_link_follower
   // set being realigned belongs to that realign and opens no new one. Beside
   // the event we register whether any of its lanes lies outside the set that
   // will be pending with it. A marked pop in the cycle before is ignored
-  // there, because the set it closes is not pending afterwards.
+  // there, because the set it closes is not pending afterwards. A lane in
+  // quarantine or leaving can join no set, so its event there is the late
+  // SDS of the same realign and opens none either.
   logic sds_outside;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sds_outside <= 1'b0;
     end else begin
-      sds_outside <= |(sds_hit & ~(sds_event ? sds_lanes : pending_lanes & ~leave));
+      sds_outside <= |(sds_hit & quiet & ~leave & ~(sds_event ? sds_lanes : pending_lanes & ~leave));
     end
   end
 
