@@ -61,6 +61,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE = $(SDC_FILE)
 export SHIFT_SDC_FILE = $(SDC_FILE:.func.sdc=.shift.sdc)
+export KEEP_SHIFT_HOLD_BUFFERS ?= 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

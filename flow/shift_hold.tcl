@@ -42,6 +42,10 @@ proc shift_hold { report stage } {
 set report [open $::env(REPORTS_DIR)/${stage}_shift_hold.txt w]
 puts $report [format "%-7s %-6s %10s %12s %6s" stage corner hold_wns hold_tns ends]
 shift_hold $report before
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 if { $routed } {
   global_route -start_incremental
   repair_timing_helper -hold
@@ -54,6 +58,23 @@ if { $routed } {
   estimate_parasitics -placement
 }
 shift_hold $report after
+
+# In the partition the repair after global routing runs on the functional
+# constraints, under which most of these paths are crossings without a
+# timing relation, and there it took out the buffers on the core-to-lane
+# synchronizer paths (a shift hold miss of 93 ps at sign-off), so the new
+# buffers are kept. At the top they stay free, because the hclk to core_clk
+# paths have a functional max delay, and kept buffers broke it by 1.17 ns.
+set kept 0
+if { $::env(KEEP_SHIFT_HOLD_BUFFERS) } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![dict exists $before [$inst getName]] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts $report "hold buffers kept from later repair: $kept"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/$stage.odb

@@ -64,6 +64,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cfe_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cfe_top/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/cfe_top/post_detail_route.tcl
 export UPPER_LAYER_ADJUSTMENT = 0.15
 
 # final

@@ -36,6 +36,30 @@ set partition_height [$partition_master getHeight]
 set channel [snap [expr {$::env(PARTITION_CHANNEL) * $dbu}] 0 $site_width]
 set row_bottom [snap [expr {$::env(SOUTH_STRIP_HEIGHT) * $dbu}] [$core yMin] $row_height]
 set x [snap [expr {$::env(ROW_WEST_MARGIN) * $dbu}] [$core xMin] $site_width]
+
+# The partition's pins stand on its own M5 tracks, and the router reaches a
+# block's pin only on a track of the top, so the row starts where those
+# pins meet the top's M5 tracks as well as the sites, and the partition
+# pitch must keep them there.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+set pin_box [lindex [[lindex [[$partition_master findMTerm rx_lane0_valid] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+proc on_track { x offset origin pitch step } {
+  set start $x
+  while { ($x + $offset - $origin) % $pitch != 0 } {
+    incr x $step
+    if { $x - $start >= $step * $pitch } {
+      utl::error FLW 963 "no site puts a macro's pins on the M5 tracks"
+    }
+  }
+  return $x
+}
+set x [on_track $x $pin_centre $m5_origin $m5_pitch $site_width]
+if { ($partition_width + $channel) % $m5_pitch != 0 } {
+  utl::error FLW 964 "the partition pitch of [expr {($partition_width + $channel) / double($dbu)}] um is no multiple of the M5 track pitch"
+}
 set row_west $x
 foreach name $partitions {
   place_fixed [$block findInst $name] $x $row_bottom
@@ -88,6 +112,11 @@ foreach inst $banks {
   set column [expr {3 - ($bank % 8) / 2}]
   set row [expr {2 * (1 - $bank % 2) + ($bank >= 8)}]
   set bank_x [snap [expr {$row_east + $bank_channel + $column * ($bank_channel + $bank_width)}] [$core xMin] $site_width]
+
+  # On the two columns whose west edge was off the M5 tracks, the router
+  # left some 2,400 end-of-line and spacing faults at the pins against the
+  # bank's own M4 supply lines. The other two had the edge on a track.
+  set bank_x [on_track $bank_x 0 $m5_origin $m5_pitch $site_width]
   place_fixed $inst $bank_x [expr {$array_bottom + (3 - $row) * $bank_pitch}]
 }
 set array_top [expr {$array_bottom + 3 * $bank_pitch + $bank_height}]
