@@ -99,7 +99,11 @@
       "+test=core_reset",
       "+test=hclk_reset",
       "+test=ring",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=core_reset_early",
+      "+test=reserved_word",
+      "+test=sds_spacing",
+      "+test=outside_sds"
     ]
   },
   "spec": "doc/plan.rst",

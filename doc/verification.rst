@@ -67,11 +67,11 @@ compared with shift-and-add products. A single error in every one of the 256
 bytes is corrected and charged to the right lane at every width, and agrees
 with a trial decoder. Each uncorrectable pattern gives its syndromes and changes
 nothing. The striping follows the example of the specification, and a hand-built
-pair of flits parses to known header positions. Finally, the lane streams of five
+pair of flits parses to known header positions. Finally, the lane streams of six
 runs are decoded back by a separate receiver into the expected records.
 ``--fault`` feeds one of these checks a deliberately wrong input (a flipped FEC
 check byte, a bit flipped on one lane, two lanes swapped, a changed expected
-record), and the self-test must then fail.
+record, reserved words sent as data words), and the self-test must then fail.
 
 
 Testbench
@@ -131,7 +131,8 @@ Figures
        minimum fill.
    * - ``dropped_flits``
      - Expected records never exported. Not printed by ``lane_reset``,
-       ``core_reset``, ``ring`` and ``overflow``, which lose flits on purpose.
+       ``core_reset``, ``ring``, ``overflow``, ``core_reset_early``,
+       ``sds_spacing`` and ``outside_sds``, which lose flits on purpose.
    * - ``cycles``
      - ``core_clk`` cycles of the run.
 
@@ -360,6 +361,74 @@ it at the ports or the case counters show that the run reaches it.
        the stop.
      - none
      - R15, R16, R17, M2, M4, M5, M6, M9, M10, M12, M15
+   * - ``core_reset_early``
+     - ``core_rst_n`` falls 3.5, 4.5, 5.5 and 6.5 ns before the ``hclk``
+       edge that takes a write's address phase. The leads span more than an
+       ``hclk`` period, so for at least one of them the slave first sees the
+       reset in the write's launch cycle. Each write must be answered ERROR
+       and never carried out, and the write in the first ``hclk`` cycle after
+       each release must be answered ERROR and change nothing. Capture
+       resumes at the retrain after the last reset.
+     - latency
+     - R6, R7
+   * - ``reserved_word``
+     - Words of the reserved block type (2'b00) on valid edges: right after
+       the EIEOS that loads the LFSR, look-alikes of TS1 (another width and
+       rate), SKP and SDS in and after the training, on one lane in
+       mid-flit and on all lanes between half-flits at x16, in the trigger
+       flit, before the marked word of an L0p entry and after EIOS on the
+       lanes that leave, and random words on random lanes. Each must be
+       ignored and leave the scrambler as it is, so records, triggers and
+       ``LINK_STATUS`` are what they would be without the words.
+     - latency, dropped
+     -
+   * - ``sds_spacing``
+     - An L0p entry from x16 to x8 and, exactly 48 words later on every lane,
+       a second entry to x4, at skews of 0 to 3 words. No flit may be lost.
+       The same after a retrain, but with lane 5 leaving reset one edge
+       before its first SDS, so it joins, never shows a mark and stalls
+       out, and the first realign lasts as long as the interface allows.
+       The x8 flits are dropped, ``LANE_OVERFLOW`` must stay 0, and every
+       x4 flit after the second SDS must arrive.
+     - none
+     - M5, M8
+   * - ``outside_sds``
+     - Lane 6 is held in reset through an SDS, so the next SDS, 48 words
+       later, finds it in quarantine. Its SDS comes one word after the
+       others' and reaches the link follower in the cycle of their marked
+       pop. That SDS belongs to the realign just completed, so lane 9,
+       reset for six flits after it, is reset outside any realign and must
+       join at the next SDS about 40 cycles after its reset ends, together
+       with lane 6. ``LINK_STATUS`` must then read 0xFFFF, and every flit
+       after that SDS must arrive.
+     - none
+     - M15
+
+``outside_sds`` failed on the RTL before the last change to the link
+follower. It counted lane 6's SDS as outside the set being realigned
+(``sds_outside``), so the event opened a new realign in the cycle in which
+the marked pop closed the old one, and it stayed pending until the next SDS.
+Lane 9 was reset meanwhile and quarantined, the realign at the next SDS left
+it out, and every x16 flit after it was dropped:
+
+.. code-block:: text
+
+   [380370] ERROR 00c reads 0fdff7e4, expected 0ffff7e4 under mask ffffffff
+   [665500] ERROR no xtrig_out pulse for the trigger on flit 111
+   [3460500] ERROR 51 of 72 expected records never came
+   FLITS_DROPPED 109, flits missing from the export 0
+
+The case counters confirm that the run reaches the case (``SDS event of lanes
+0040 in the cycle of the marked pop of lanes ffbf``). A lane in quarantine or
+leaving can join no new set, so ``sds_outside`` now counts only the other
+lanes, and the interface specification says so. All sixteen runs pass with
+that change.
+
+``make -f tb/bench.mk bench-bad`` writes two runs with a planted fault and
+passes only when the bench fails each with the error that names it:
+``reserved_word`` with every reserved word sent as a data word (record 0
+differs on every lane), and ``core_reset_early`` expecting each launched write
+to have been carried out (``070 reads 00000000, expected dead0070``).
 
 R9 asks for a build at a second ``EB_DEPTH``; the bench cannot set it, because
 it is a package constant and the bench overrides no parameter. R10 to R12 are
@@ -393,6 +462,10 @@ Choices where the specification is open
   quarantine however it is counted. Lane 5, reset outside any realign, leaves
   reset about 40 cycles before the next SDS, well inside the 63 cycles that
   a realign left open would impose.
+* An SDS that a lane in quarantine reports in the cycle of the marked pop
+  is taken as part of the realign just completed (``outside_sds``), as the
+  Alignment mark and link changes section of the interface specification
+  gives it.
 * An access answered OKAY takes at least four wait states, because its
   request must cross to ``core_clk`` and its answer back. The bench holds
   only the read after a three-cycle ``hresetn`` to that lower bound. The
@@ -459,7 +532,7 @@ Coverage
 ========
 
 We measure line and branch coverage of the RTL with Verilator's
-``--coverage-line`` over the twelve runs. The bench is built once with
+``--coverage-line`` over the runs. The bench is built once with
 coverage on, every run writes its own coverage file, and
 ``verilator_coverage`` merges them. Coverage is counted per module, not per
 instance, so a line of ``cfe_elastic_buffer`` counts as run when any of the
@@ -515,7 +588,7 @@ text it expects and the reason. There are 39 points in four groups.
      - Arms that leave their function by ``return``. Verilator 5.046 never
        counts such an arm. ``make -f tb/bench.mk coverage-return-arm`` shows
        this on ``tests/coverage/return_arm.sv``, where the arm is taken 8
-       times and reads 0. In ``cfe_deskew_fifo`` the function ran 1,152 times
+       times and reads 0. In ``cfe_deskew_fifo`` the function ran 1,440 times
        while none of its three arms was counted, although every call takes
        one. The ``clear_counters`` arm of ``cfe_reg_block`` is checked at the
        ports by ``fec``, which reads every ``CORR_COUNT`` as zero after the
@@ -532,9 +605,25 @@ text it expects and the reason. There are 39 points in four groups.
 Results
 -------
 
-These figures come from ``make -f tb/bench.mk coverage`` on the RTL, bench
-and cases of commit 871d83c, unchanged at commit 14262b7, with Verilator
-5.046. All twelve runs passed.
+These figures come from ``make -f tb/bench.mk coverage`` over all sixteen
+runs, on the RTL of commit 1c0994c, with Verilator 5.046. All sixteen runs
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24
+
+   * - Runs
+     - Lines
+     - Branches
+   * - The first twelve
+     - 1,112 of 1,114 (99.8%)
+     - 421 of 424 (99.3%)
+   * - All sixteen
+     - 1,114 of 1,114 (100%)
+     - 423 of 424 (99.8%)
+
+Per module, over the sixteen runs:
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +633,8 @@ and cases of commit 871d83c, unchanged at commit 14262b7, with Verilator
      - Lines
      - Branches
    * - ``cfe_ahb_slave``
-     - 42 of 44 (95.5%)
-     - 23 of 25 (92.0%)
+     - 44 of 44
+     - 24 of 25 (96.0%)
    * - ``cfe_clock_mux``
      - 1 of 1
      - 1 of 1
@@ -560,7 +649,7 @@ and cases of commit 871d83c, unchanged at commit 14262b7, with Verilator
      - 2 of 2
    * - ``cfe_descrambler``
      - 50 of 50
-     - 31 of 32 (96.9%)
+     - 32 of 32
    * - ``cfe_deskew_control``
      - 74 of 74
      - 37 of 37
@@ -622,34 +711,25 @@ and cases of commit 871d83c, unchanged at commit 14262b7, with Verilator
      - 73 of 73
      - 25 of 25
    * - **Total**
-     - **1,112 of 1,114 (99.8%)**
-     - **421 of 424 (99.3%)**
+     - **1,114 of 1,114 (100%)**
+     - **423 of 424 (99.8%)**
 
-Without the exclusions the totals are 1,112 of 1,201 lines (92.6%) and 421
-of 434 branches (97.0%). Verilator places no points in the two packages, and
+Without the exclusions the totals are 1,114 of 1,201 lines (92.8%) and 423
+of 434 branches (97.5%). Verilator places no points in the two packages, and
 ``cfe_part``, ``cfe_clock_gate`` and ``cfe_trace_bank`` hold no procedural
 code, so these five files do not appear.
 
-Three arms were never taken:
-
-* ``cfe_ahb_slave`` line 142, a core reset seen while an access is in its
-  launch cycle. The bench drops ``core_rst_n`` 0.37 ns after the pending
-  access's address phase is taken, and the slave sees the reset only once
-  the access waits for its answer. In a scratch copy of ``core_reset`` in
-  which ``core_rst_n`` falls about two ``hclk`` cycles before the address
-  phase is taken, the arm was reached and the run passed. A ``core_reset``
-  variant with that timing would close it.
-* ``cfe_ahb_slave`` line 144, the implicit else, where an access waits to be
-  sent because the answer to one sent before an ``hclk`` reset is still on
-  its way (hresetn row of the table of first transfers in the interface
-  specification). No run reaches it, and neither did a scratch copy of
-  ``hclk_reset`` in which the quarter-period move of ``hclk`` was replaced by
-  15 moves from 0 to 0.9 ns. With a 2,500 ps ``hclk`` and the three-cycle minimum
-  of ``hresetn``, the earlier answer was back each time before the next
-  access was launched.
-* ``cfe_descrambler`` line 127, the implicit else, a valid word with the
-  reserved block type 2'b00. The interface specification says it is ignored
-  and leaves the scrambler as it is. No run sends one.
+``core_reset_early`` reaches ``cfe_ahb_slave`` line 142, a core reset seen
+while an access is in its launch cycle, and ``reserved_word`` reaches the
+implicit else of ``cfe_descrambler`` line 127, a valid word of the reserved
+block type. One arm is still never taken. It is the implicit else of
+``cfe_ahb_slave`` line 144, where an access waits to be sent because the
+answer to one sent before an ``hclk`` reset is still on its way (hresetn row
+of the table of first transfers in the interface specification). No run
+reaches it, and neither did a scratch copy of ``hclk_reset`` in which the
+quarter-period move of ``hclk`` was replaced by 15 moves from 0 to 0.9 ns.
+With a 2,500 ps ``hclk`` and the three-cycle minimum of ``hresetn``, the
+earlier answer was back each time before the next access was launched.
 
 The bar is easy to reach with statement and arm points. Every run alone
 passes it except ``ring`` (1,062 of 1,114 lines, 95.3%, and 379 of 424
@@ -677,12 +757,14 @@ From the repository root:
 
 .. code-block:: sh
 
-   make -f tb/bench.mk model-selftest   # the model's own checks
-   make -f tb/bench.mk cases            # regenerate tests/cases
-   make -f tb/bench.mk cases-check      # committed cases up to date
-   make -f tb/bench.mk bench            # all runs in Verilator, logs in build/bench
-   make -f tb/bench.mk cover            # the same with the case counters
-   make -f tb/bench.mk bench-sim        # all runs in the four-state simulator
+   make -f tb/bench.mk model-selftest      # the model's own checks
+   make -f tb/bench.mk model-selftest-bad  # each planted fault fails its check
+   make -f tb/bench.mk cases               # regenerate tests/cases
+   make -f tb/bench.mk cases-check         # committed cases up to date
+   make -f tb/bench.mk bench               # all runs in Verilator, logs in build/bench
+   make -f tb/bench.mk cover               # the same with the case counters
+   make -f tb/bench.mk bench-sim           # all runs in the four-state simulator
+   make -f tb/bench.mk bench-bad           # the bench fails two runs with planted faults
 
 One run alone: ``build/bench/obj/cfe_tb +test=fec``. ``+cases=DIR`` takes
 the cases from another folder than ``tests/cases``. ``RTL_DIR=DIR`` builds

@@ -1,4 +1,4 @@
-"""python3 -m model selftest | generate [--out DIR] [RUN ...] | check"""
+"""python3 -m model selftest | generate [--out DIR] [--fault NAME] [RUN ...] | check"""
 
 import argparse
 import filecmp
@@ -26,6 +26,14 @@ def generate(out, names):
     return built
 
 
+def generate_fault(out, name):
+    run, fault = cases.FAULTS[name]
+    sc = run()
+    fault(sc)
+    casefiles.write_case(sc, out)
+    print("%-11s written to %s with fault %s; the bench must fail it" % (sc.name, out, name))
+
+
 def check(out):
     with tempfile.TemporaryDirectory() as scratch:
         generate(scratch, [])
@@ -50,6 +58,7 @@ def main():
     test.add_argument("--fault", choices=sorted(selftest.FAULTS), help="feed one check a deliberately wrong input")
     gen = sub.add_parser("generate", help="write the testbench cases")
     gen.add_argument("--out", default="tests/cases")
+    gen.add_argument("--fault", choices=sorted(cases.FAULTS), help="write one run with a planted fault instead")
     gen.add_argument("runs", nargs="*")
     chk = sub.add_parser("check", help="regenerate into a scratch folder and compare with the committed cases")
     chk.add_argument("--out", default="tests/cases")
@@ -57,7 +66,12 @@ def main():
     if args.command == "selftest":
         return selftest.run(args.fault)
     if args.command == "generate":
-        generate(args.out, args.runs)
+        if args.fault:
+            if args.out == "tests/cases":
+                parser.error("a case with a fault never goes into tests/cases")
+            generate_fault(args.out, args.fault)
+        else:
+            generate(args.out, args.runs)
         return 0
     return check(args.out)
 

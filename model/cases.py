@@ -1,4 +1,4 @@
-"""The twelve testbench runs."""
+"""The testbench runs."""
 
 from . import fec
 from . import flit as flitmod
@@ -939,4 +939,339 @@ def delay_lane(sc, lane, start, words, relock):
     sc.tx.slots[lane] = slots[:start] + slowed + slots[start + words : relock] + slots[relock + words :]
 
 
-RUNS = [workload, width, l0p, clocks, fec_run, tlp, mark, lane_reset, core_reset, hclk_reset, ring, overflow]
+# Leads of the core reset's fall, in ps, before the hclk edge that takes a write's address phase.
+# They span more than an hclk period, so for one of them the slave first sees the core reset in the
+# write's launch cycle, whatever the phase of the two clocks.
+CORE_RESET_LEADS = (3500, 4500, 5500, 6500)
+
+
+def core_reset_early():
+    sc = Scenario("core_reset_early", 13, 1313, "core_rst_n falls about two hclk cycles before a write's address phase, access in the first cycle after")
+    aligned_clocks(sc)
+    sc.flags.update(dropped=0, latency=1)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+    sc.link_up(4)
+    sc.mixed(40, traffic)
+
+    # Each write launched into the reset must be answered ERROR and must never be carried out, and
+    # the write in the first hclk cycle after the release changes nothing.
+    for number, lead in enumerate(CORE_RESET_LEADS):
+        sc.write(match_value_lo(3), 0x12340000 | number)
+        sc.mixed(10, traffic, fate="unseen" if number else None)
+        sc.cmd("core_reset_early", lead, match_value_lo(3), match_value_lo(2), 0xCAFE0000 | lead)
+        sc.ahb_free = max(sc.ahb_free, sc.now) + 3 * 30
+        sc.analyzer.core_reset()
+        sc.compress = True
+        sc.armed = False
+        sc.mixed(40, traffic, fate="unseen")
+        sc.read(match_value_lo(3), 0)
+        sc.read(match_value_lo(2), 0xCAFE0000 | lead)
+        sc.read(CTRL, 0x2)
+        while sc.now < sc.ahb_free:
+            sc.flit(traffic, fate="unseen")
+    sc.deadline()
+    sc.flush("unseen")
+
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.cmd("resume", len(sc.analyzer.records))
+    first = len(sc.analyzer.records)
+    trigger_on(sc, 0xD0)
+    wait_for_arm(sc, traffic)
+    sc.put(key_tlp(0xD0), 25, traffic=traffic)
+    sc.mixed(40, traffic)
+    sc.analyzer.records[first].after_reset = True
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    sc.finish()
+    sc.read(FLITS_DROPPED, 0)
+    sc.read(LANE_OVERFLOW, 0)
+    sc.expected_counters()
+    sc.close()
+    return sc
+
+
+# Reserved words that look like each ordered set or carry random bits. If one were taken, the
+# realign, width, EIOS state, rate or scrambler it would change shows in the records or LINK_STATUS.
+def look_alikes(rng):
+    return {
+        "sds_x1": link.pack_word([link.SDS, 0] + [0x55] * 6),
+        "sds_x16": link.pack_word([link.SDS, 4] + [0x55] * 6),
+        "eios": link.pack_word([link.EIOS] * 8),
+        "eieos": link.pack_word([0x00, 0xFF] * 4),
+        "ts1": link.pack_word([link.TS1, 1, 0, 0, 0x11, 0x4A, 0x4A, 0x4A]),
+        "ts2": link.pack_word([link.TS2, 2, 0, 0, 0x22, 0x45, 0x45, 0x45]),
+        "skp": link.pack_word([link.SKP] * 8),
+        "random": rng.getrandbits(64),
+    }
+
+
+def reserved_word():
+    sc = Scenario("reserved_word", 14, 1414, "valid words of the reserved block type in training, at the mark, in flits, after EIOS")
+    aligned_clocks(sc)
+    sc.flags.update(latency=1)
+    traffic = Traffic(sc.rng, "mix")
+    looks = look_alikes(sc.rng)
+    sc.start()
+    trigger_on(sc, 0xE0)
+
+    # Training: one after the EIEOS on every lane, while the LFSR has just been loaded, a TS1
+    # look-alike of another width and rate on lanes 2 and 9 between the TS1, an SKP look-alike
+    # before the TS2, and an x1 SDS look-alike between the SDS and the marked word.
+    sc.tx.ordered_set(ALL_LANES, link.EIEOS)
+    sc.tx.reserved({lane: looks["eieos"] for lane in ALL_LANES})
+    for count in range(8):
+        sc.tx.ordered_set(ALL_LANES, link.TS1, 4)
+        if count == 3:
+            sc.tx.reserved({2: looks["ts1"], 9: looks["ts1"]})
+    sc.tx.reserved({lane: looks["skp"] for lane in ALL_LANES})
+    for _ in range(8):
+        sc.tx.ordered_set(ALL_LANES, link.TS2, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.tx.reserved({lane: looks["sds_x1"] for lane in ALL_LANES})
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    # In flits at x16: one lane alone in mid-flit, every lane between flits, EIOS and EIEOS
+    # look-alikes between the half-flits, then random words on random lanes.
+    serial = sc.serial
+    sc.reserved[serial + 2] = {1: {5: looks["random"]}}
+    sc.reserved[serial + 5] = {0: {lane: looks["sds_x1"] for lane in ALL_LANES}}
+    sc.reserved[serial + 8] = {1: {lane: looks["eios"] if lane < 8 else looks["eieos"] for lane in ALL_LANES}}
+    sc.reserved[serial + 11] = {1: {3: looks["ts2"], 12: looks["skp"]}, 0: {0: looks["ts1"], 15: looks["sds_x16"]}}
+    for offset in range(14, 60, 3):
+        lanes = sc.rng.sample(ALL_LANES, sc.rng.randrange(1, 17))
+        sc.reserved[serial + offset] = {sc.rng.randrange(2): {lane: sc.rng.getrandbits(64) for lane in lanes}}
+    sc.flits(60, traffic)
+    wait_for_arm(sc, traffic)
+
+    # the trigger flit has one too
+    sc.flush()
+    sc.put(key_tlp(0xE0), 40, traffic=traffic)
+    sc.reserved[sc.serial] = {1: {lane: looks["sds_x1"] for lane in ALL_LANES}}
+    sc.mixed(20, traffic)
+
+    # L0p entry to x8: an x16 SDS look-alike on lanes 0 to 7 before their marked word, and one on
+    # lanes 8 to 15 after their EIOS, which must not cancel it
+    trigger_on(sc, 0xE1)
+    sc.l0p_enter(3)
+    sc.tx.reserved({lane: looks["sds_x16"] if lane < 8 else looks["random"] for lane in ALL_LANES})
+    serial = sc.serial
+    for offset in range(2, 30, 4):
+        sc.reserved[serial + offset] = {sc.rng.randrange(4): {sc.rng.randrange(8): sc.rng.getrandbits(64)}}
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(3, 0x00FF, l0p=True))
+    wait_for_arm(sc, traffic)
+    sc.flush()
+    sc.put(key_tlp(0xE1), 12, traffic=traffic)
+    sc.reserved[sc.serial] = {2: {lane: looks["eios"] for lane in range(8)}}
+    sc.mixed(10, traffic)
+
+    sc.l0p_exit(4, traffic)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    sc.finish()
+    sc.read(FLITS_DROPPED, 0)
+    sc.read(LANE_OVERFLOW, 0)
+    sc.expected_counters()
+    sc.close()
+    return sc
+
+
+# Slots from the first word of one SDS to the first word of the next on every lane, the least
+# that the interface allows.
+SDS_SPACING = 48
+
+# The lane that is in reset up to its own SDS and stalls out of the first realign.
+STALLING_LANE = 5
+
+
+def sds_starts(sc, lane):
+    slots = sc.tx.slots[lane]
+    return [slot for slot, (kind, btype, data, _) in enumerate(slots)
+            if kind == link.WORD and btype == link.BTYPE_OS_FIRST and data & 0xFF == link.SDS]
+
+
+def exact_flits(sc, count, traffic, fate=None):
+    """count flits with nothing left queued after them, traffic in the first few."""
+    sent = 0
+    for _ in range(count // 3):
+        sc.flit(traffic, fate)
+        sent += 1
+    sc.end_flit()
+    while sc.packer.queue or sent < count:
+        sc.flit(fate=fate)
+        sent += 1
+    if sent != count:
+        raise ValueError("%s: %d flits where %d fit" % (sc.name, sent, count))
+
+
+def narrow_twice(sc, traffic, fate=None):
+    """L0p entry to x8, then exactly SDS_SPACING slots later a second entry to x4. Between them
+    eleven x8 flits and an SKP, so every slot of the spacing carries a word."""
+    sc.flush(fate)
+    sc.l0p_enter(3)
+    exact_flits(sc, 11, traffic, fate)
+    sc.tx.skp()
+    sc.l0p_enter(2)
+
+
+def sds_spacing():
+    sc = Scenario("sds_spacing", 15, 1515, "two SDS of different widths exactly 48 words apart on every lane, with and without a stall")
+    sc.skews = [0, 3, 1, 2, 0, 3, 2, 1, 2, 0, 1, 3, 2, 1, 0, 2]
+    skewed_phases(sc)
+    sc.flags.update(dropped=0)
+    traffic = Traffic(sc.rng, "mix")
+    sc.start()
+    trigger_on(sc, 0xF0, measure=False)
+    sc.link_up(4)
+    sc.mixed(40, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+    sc.mixed(20, traffic)
+
+    # x16 to x8 to x4 with no flit lost; the status of every record gives its width
+    first_pair = sc.now
+    narrow_twice(sc, traffic)
+    sc.mixed(20, traffic)
+    sc.read(LINK_STATUS, link_status(2, 0x000F, l0p=True))
+    wait_for_arm(sc, traffic)
+    sc.flush()
+    sc.put(key_tlp(0xF0), 44, traffic=traffic)
+    sc.mixed(10, traffic)
+    sc.read(FLITS_DROPPED, 0)
+
+    # Again from x16, but the first realign lasts as long as the interface allows: lane 5 leaves
+    # reset one edge before its SDS, counts in the new set, never shows a mark and stalls out.
+    # Every x8 flit is then dropped for lane 5, and the x4 flits after the second SDS are whole.
+    sc.retrain(4, traffic)
+    trigger_on(sc, 0xF1, measure=False)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+    sc.read(LANE_OVERFLOW, 0)
+    sc.mixed(30, traffic)
+    sc.flush()
+    reset_from = sc.now + 4
+    sc.flits(10, traffic, fate="maybe")
+    sc.flush("maybe")
+    second_pair = sc.now
+    narrow_twice(sc, traffic, fate="maybe")
+    sc.tx.reset_between(STALLING_LANE, reset_from, second_pair - 1)
+    sc.mixed(20, traffic)
+    sc.read(LINK_STATUS, link_status(2, 0x000F, l0p=True))
+    sc.read(LANE_OVERFLOW, 0)
+    wait_for_arm(sc, traffic)
+    sc.flush()
+    sc.put(key_tlp(0xF1), 3, traffic=traffic)
+    sc.mixed(10, traffic)
+
+    sc.retrain(4, traffic)
+    sc.mixed(20, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    for lane in range(4):
+        starts = sds_starts(sc, lane)
+        for pair in (first_pair, second_pair):
+            near = [slot for slot in starts if slot >= pair][:2]
+            if len(near) != 2 or near[1] - near[0] != SDS_SPACING:
+                raise ValueError("%s: lane %d SDS at %s" % (sc.name, lane, near))
+
+    sc.finish()
+    sc.cmd("read_dropped", FLITS_DROPPED, 1)
+    sc.read(LANE_OVERFLOW, 0)
+    sc.expected_counters()
+    sc.cover.update(joined_stalled_out=1)
+    sc.close()
+    return sc
+
+
+# The lane whose SDS reaches the link follower in the cycle of the marked pop from outside the
+# set, and the lane reset after that pop.
+OUTSIDE_LANE = 6
+LATE_RESET_LANE = 9
+OUTSIDE_SKEW = 1
+
+
+def outside_sds():
+    sc = Scenario("outside_sds", 16, 1616, "SDS of a quarantined lane at the marked pop, then a lane reset outside any realign")
+    sc.skews[OUTSIDE_LANE] = OUTSIDE_SKEW
+    phase = sc.rng.randrange(1000)
+    for lane in ALL_LANES:
+        sc.clocks[lane]["phase_ps"] = phase
+    sc.flags.update(dropped=0)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+    trigger_on(sc, 0xF8, measure=False)
+    sc.link_up(4)
+    sc.mixed(40, traffic)
+
+    # Lane 6 is in reset while the first SDS realigns the others, so the second SDS, 48 words
+    # later, finds it in quarantine. Its SDS comes one word after the others' and reaches the link
+    # follower with their marked pop. The training in between loads every scrambler again.
+    sc.flits(8, traffic, fate="maybe")
+    sc.tx.hold_reset([OUTSIDE_LANE])
+    sc.flits(12, traffic, fate="maybe")
+    sc.flush("maybe")
+    first = sc.now
+    sc.sds(ALL_LANES, 4)
+    exact_flits(sc, 6, traffic, "maybe")
+    sc.tx.release_reset([OUTSIDE_LANE])
+    sc.tx.training(ALL_LANES, 4)
+    if sc.now - first != SDS_SPACING:
+        raise ValueError("%s: second SDS %d slots after the first" % (sc.name, sc.now - first))
+    sc.sds(ALL_LANES, 4)
+
+    # That SDS belongs to the realign just completed, so no realign is pending after the pop.
+    # Lane 9 is then reset outside any realign, is not quarantined, and must join at the next
+    # SDS, about 40 cycles after its reset ends, together with lane 6.
+    sc.flits(7, traffic, fate="maybe")
+    sc.tx.hold_reset([LATE_RESET_LANE])
+    sc.flits(6, traffic, fate="maybe")
+    sc.tx.release_reset([LATE_RESET_LANE])
+    sc.flush("maybe")
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+    wait_for_arm(sc, traffic)
+    sc.flush()
+    sc.put(key_tlp(0xF8), 30, traffic=traffic)
+    sc.mixed(20, traffic)
+
+    sc.finish()
+    sc.cmd("read_dropped", FLITS_DROPPED, 1)
+    sc.read(LANE_OVERFLOW, 0)
+    sc.expected_counters()
+    sc.cover.update(sds_at_marked_pop=1)
+    sc.close()
+    return sc
+
+
+# Wrong cases that the bench must fail, each written by 'generate --fault NAME' into a folder of
+# its own and run there with +cases.
+
+def reserved_as_data(sc):
+    """Every reserved word is sent as a data word, as a front end would see it if it took them."""
+    for lane in ALL_LANES:
+        sc.tx.slots[lane] = [(kind, link.BTYPE_DATA if kind == link.WORD and btype == link.BTYPE_RESERVED else btype,
+                              data, reset) for kind, btype, data, reset in sc.tx.slots[lane]]
+
+
+def launched_write_kept(sc):
+    """The write launched into each core reset is expected to have been carried out."""
+    for index, item in enumerate(sc.script):
+        if item[0] == "core_reset_early":
+            reads = [i for i in range(index + 1, len(sc.script)) if sc.script[i][:2] == ("read", item[2])]
+            address = item[2]
+            sc.script[reads[0]] = ("read", address, 0xDEAD0000 | address, 0xFFFFFFFF)
+
+
+FAULTS = {
+    "reserved_as_data": (reserved_word, reserved_as_data),
+    "launched_write_kept": (core_reset_early, launched_write_kept),
+}
+
+
+RUNS = [workload, width, l0p, clocks, fec_run, tlp, mark, lane_reset, core_reset, hclk_reset, ring, overflow,
+        core_reset_early, reserved_word, sds_spacing, outside_sds]

@@ -10,6 +10,7 @@ WORD = 0
 IDLE = 1
 STOP = 2
 
+BTYPE_RESERVED = 0b00
 BTYPE_OS_FIRST = 0b01
 BTYPE_DATA = 0b10
 BTYPE_OS_SECOND = 0b11
@@ -177,7 +178,13 @@ class Transmitter:
         self.ordered_set(self.link_lanes, SKP)
         self.since_skp = 2
 
-    def flit(self, data, width_code, serial):
+    def reserved(self, words):
+        """One slot with a word of the reserved block type on each lane named (lane -> data). The
+        LFSR is left alone, as the receiver must leave it."""
+        self.step({lane: (WORD, BTYPE_RESERVED, data, 0) for lane, data in words.items()})
+
+    def flit(self, data, width_code, serial, reserved=None):
+        """reserved maps a word index k to the reserved words sent in a slot of their own before word k."""
         width = 1 << width_code
         lanes = list(range(width))
         if self.link_lanes != lanes:
@@ -186,7 +193,10 @@ class Transmitter:
         if self.since_skp + words > self.skp_interval:
             self.skp()
         first = self.now
+        reserved = reserved or {}
         for k in range(words):
+            if k in reserved:
+                self.reserved(reserved[k])
             self.step({lane: self._data_word(lane, flitmod.lane_word(data, width, lane, k)) for lane in lanes})
         self.since_skp += words
         mask = (1 << width) - 1

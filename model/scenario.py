@@ -116,6 +116,7 @@ class Scenario:
         self.ahb_free = 0
         self.guard_until = -1
         self.errors = {}
+        self.reserved = {}
         self.sent = []
         self.recent_busy = [False] * 20
         self.compress = True
@@ -280,7 +281,7 @@ class Scenario:
             for byte, value in errors:
                 data[byte] ^= value
             data = bytes(data)
-        info = self.tx.flit(data, self.width_code, self.serial)
+        info = self.tx.flit(data, self.width_code, self.serial, self.reserved.pop(self.serial, None))
         self.sent.append(info)
         self.serial += 1
         self.analyzer.guard = info.first_slot <= self.guard_until

@@ -15,6 +15,7 @@ FAULTS = {
     "descramble": "one bit of every data word on lane 0 is inverted before the round trip",
     "stripe": "two lanes' words are swapped in the round trip",
     "record": "one byte of an expected record is changed before the round trip compares it",
+    "reserved": "the reserved words of the reserved_word run are sent as data words in the round trip",
 }
 
 
@@ -166,8 +167,10 @@ def check_layout(fault):
 # round trip through the lane streams
 
 def check_round_trip(fault):
-    for run in (cases.l0p, cases.width, cases.mark, cases.lane_reset, cases.clocks):
+    for run in (cases.l0p, cases.width, cases.mark, cases.lane_reset, cases.clocks, cases.reserved_word):
         sc = run()
+        if fault == "reserved" and run is cases.reserved_word:
+            cases.reserved_as_data(sc)
         slots = [list(lane) for lane in sc.tx.slots]
         if fault == "stripe":
             slots[2], slots[3] = slots[3], slots[2]

@@ -2,7 +2,8 @@
 # SIM_CMD, the simulator's command, comes from the tool settings in tools/.
 
 BENCH_DIR ?= build/bench
-BENCH_RUNS ?= workload width l0p clocks fec tlp mark lane_reset core_reset hclk_reset ring overflow
+BENCH_RUNS ?= workload width l0p clocks fec tlp mark lane_reset core_reset hclk_reset ring overflow \
+  core_reset_early reserved_word sds_spacing outside_sds
 RTL_DIR ?= rtl
 BENCH_PKGS = $(RTL_DIR)/cfe_pkg.sv $(filter-out $(RTL_DIR)/cfe_pkg.sv,$(wildcard $(RTL_DIR)/*_pkg.sv))
 BENCH_RTL = $(BENCH_PKGS) $(filter-out $(BENCH_PKGS),$(wildcard $(RTL_DIR)/*.sv)) $(RTL_DIR)/macros/fakeregfile_128x64.sv
@@ -10,7 +11,7 @@ BENCH_TB = tb/cfe_tb_lane.sv tb/cfe_tb_ahb.sv tb/cfe_tb_export.sv tb/cfe_tb.sv
 BENCH_BIN = $(BENCH_DIR)/obj/cfe_tb
 COVERAGE_DIR ?= build/coverage
 
-.PHONY: cases cases-check model-selftest bench bench-sim cover coverage coverage-bad coverage-return-arm
+.PHONY: cases cases-check model-selftest model-selftest-bad bench bench-bad bench-sim cover coverage coverage-bad coverage-return-arm
 
 cases:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m model generate --out tests/cases
@@ -20,6 +21,21 @@ cases-check:
 
 model-selftest:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m model selftest
+
+# Each planted fault of the self-test must fail it in the check that it aims at.
+MODEL_FAULTS = fec:'FAIL  FEC encode' descramble:'FAIL  lane streams' stripe:'FAIL  lane streams' \
+  record:'FAIL  lane streams.*record of flit' reserved:'FAIL  lane streams.*reserved_word'
+
+model-selftest-bad:
+	@status=0; for entry in $(MODEL_FAULTS); do \
+	  fault=$${entry%%:*}; expected=$${entry#*:}; \
+	  output=$$(PYTHONDONTWRITEBYTECODE=1 python3 -m model selftest --fault $$fault); code=$$?; \
+	  if [ $$code -eq 1 ] && echo "$$output" | grep -q "^$$expected"; then \
+	    printf '%-11s failed as it must: %s\n' $$fault "$$(echo "$$output" | grep -m1 "^$$expected")"; \
+	  else \
+	    printf '%-11s exit %s without the expected failure\n' $$fault $$code; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Behaviour of the kit's clock gate cell for our own runs; the sign-off bench brings its own.
 $(BENCH_DIR)/cells.sv $(COVERAGE_DIR)/cells.sv:
@@ -35,7 +51,7 @@ $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_DIR)/cells.sv
 	printf '%s\n' $(BENCH_DIR)/cells.sv $(BENCH_RTL) $(BENCH_TB) > $@
 
 $(BENCH_BIN): $(BENCH_DIR)/files.f
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module cfe_tb \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 3 --top-module cfe_tb \
 	  -f $< -Mdir $(BENCH_DIR)/obj -o cfe_tb > $(BENCH_DIR)/verilate.log 2>&1 || (tail -30 $(BENCH_DIR)/verilate.log; false)
 
 bench: $(BENCH_BIN)
@@ -44,9 +60,31 @@ bench: $(BENCH_BIN)
 	  $(BENCH_BIN) +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
-	  printf '%-11s %-10s %6.1f s  %s\n' $$run "$${verdict:-BENCH ERROR}" $$(echo "$$end - $$start" | bc) \
+	  printf '%-17s %-10s %6.1f s  %s\n' $$run "$${verdict:-BENCH ERROR}" $$(echo "$$end - $$start" | bc) \
 	    "$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | grep -v 'FIGURE cycles' | sed 's/FIGURE //' | tr '\n' ' ')"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# Cases with a planted fault, each written by the model into a folder of its own. The bench must fail
+# each one with the error that names the fault.
+BENCH_FAULTS = reserved_as_data:reserved_word:'export: record 0 (flit serial 0):.*lanes ffff differ' \
+  launched_write_kept:core_reset_early:'070 reads 00000000, expected dead0070'
+
+bench-bad: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/bad
+	@status=0; for entry in $(BENCH_FAULTS); do \
+	  fault=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; expected=$${rest#*:}; \
+	  rm -rf $(BENCH_DIR)/bad/$$fault; \
+	  PYTHONDONTWRITEBYTECODE=1 python3 -m model generate --out $(BENCH_DIR)/bad/$$fault --fault $$fault > /dev/null \
+	    || { echo "$$fault: the model could not write the case"; exit 1; }; \
+	  $(BENCH_BIN) +test=$$run +cases=$(BENCH_DIR)/bad/$$fault > $(BENCH_DIR)/bad/$$fault.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/bad/$$fault.log | tail -1); \
+	  if [ "$$verdict" = "BENCH FAIL" ] && grep -q "ERROR $$expected" $(BENCH_DIR)/bad/$$fault.log; then \
+	    printf '%-20s %-17s failed as it must: %s\n' $$fault $$run "$$(grep -m1 "ERROR $$expected" $(BENCH_DIR)/bad/$$fault.log | sed 's/^.*ERROR //')"; \
+	  else \
+	    printf '%-20s %-17s %s without the expected error, see %s\n' $$fault $$run "$${verdict:-BENCH ERROR}" $(BENCH_DIR)/bad/$$fault.log; \
+	    status=1; \
+	  fi; \
 	done; exit $$status
 
 bench-sim: $(BENCH_DIR)/files.f
@@ -54,7 +92,7 @@ bench-sim: $(BENCH_DIR)/files.f
 	@status=0; for run in $(BENCH_RUNS); do \
 	  $(SIM_CMD) -f $< --top cfe_tb +test=$$run > $(BENCH_DIR)/sim_$$run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/sim_$$run.log | tail -1); \
-	  printf '%-11s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
+	  printf '%-17s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
@@ -67,7 +105,7 @@ $(BENCH_DIR)/cover.f: $(BENCH_DIR)/files.f tb/cfe_tb_cover.sv
 	echo tb/cfe_tb_cover.sv >> $@
 
 $(COVER_BIN): $(BENCH_DIR)/cover.f
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module cfe_tb \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 3 --top-module cfe_tb \
 	  -f $< -Mdir $(BENCH_DIR)/cover -o cfe_tb > $(BENCH_DIR)/verilate_cover.log 2>&1 || (tail -30 $(BENCH_DIR)/verilate_cover.log; false)
 
 cover: $(COVER_BIN)
@@ -75,8 +113,8 @@ cover: $(COVER_BIN)
 	  $(COVER_BIN) +test=$$run > $(BENCH_DIR)/cover_$$run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/cover_$$run.log | tail -1); \
 	  covered=$$(grep -E '^COVER (PASS|FAIL)' $(BENCH_DIR)/cover_$$run.log | tail -1); \
-	  printf '%-11s %-10s %s\n' $$run "$${verdict:-BENCH ERROR}" "$${covered:-COVER ERROR}"; \
-	  grep -E '^COVER [a-z_]+ [0-9]+' $(BENCH_DIR)/cover_$$run.log | grep -v ' 0$$' | sed 's/^COVER /            /'; \
+	  printf '%-17s %-10s %s\n' $$run "$${verdict:-BENCH ERROR}" "$${covered:-COVER ERROR}"; \
+	  grep -E '^COVER [a-z_]+ [0-9]+' $(BENCH_DIR)/cover_$$run.log | grep -v ' 0$$' | sed 's/^COVER /                  /'; \
 	  [ "$${covered%%:*}" = "COVER PASS" ] || status=1; \
 	done; exit $$status
 
@@ -101,7 +139,7 @@ coverage: $(COVERAGE_BIN)
 	@for run in $(COVERAGE_RUNS); do \
 	  $(COVERAGE_BIN) +test=$$run +verilator+coverage+file+$(COVERAGE_DIR)/$$run.dat > $(COVERAGE_DIR)/$$run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(COVERAGE_DIR)/$$run.log | tail -1); \
-	  printf '%-11s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
+	  printf '%-17s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || { echo "run $$run failed, see $(COVERAGE_DIR)/$$run.log"; exit 1; }; \
 	done
 	verilator_coverage -write $(COVERAGE_DIR)/merged.dat $(COVERAGE_RUNS:%=$(COVERAGE_DIR)/%.dat)

@@ -10,6 +10,7 @@ module cfe_tb;
   localparam int LATENCY_BOUND = 24;
   localparam int ACCESS_WAIT_LIMIT = 8;
   localparam int ACCESS_WAIT_MIN = 4;
+  localparam int CORE_RESET_CYCLES = 20;
   localparam real HCLK_NS = 2.5;
 
   // clocks, resets and the core cycle count
@@ -394,12 +395,6 @@ module cfe_tb;
   task automatic core_reset(input int cycles, input logic [11:0] pending_address,
                             input logic [11:0] first_address, input logic [31:0] first_data);
     bit pending_done;
-    bit error;
-    logic [31:0] rdata;
-    int waits;
-    int taken;
-    int release_edge;
-    int tries;
 
     // a write in flight when the reset falls must be answered, and never carried out after it
     pending_done = 1'b0;
@@ -428,8 +423,72 @@ module cfe_tb;
       fail("access pending at the core reset was never answered");
       finish_run();
     end
+    core_release(first_address, first_data);
+  endtask
 
-    // first cycle after release: ERROR, and no change
+  // cycle count at the fall of core_rst_n, for a fall forked off beside an access
+  int fall_cycle = -1;
+
+  // core_rst_n falls lead_ps before the hclk edge that takes a write's address phase. The slave may see
+  // the reset before, in or after the write's launch cycle, and the write must get ERROR in each case.
+  task automatic core_reset_early(input int lead_ps, input logic [11:0] launched_address,
+                                  input logic [11:0] first_address, input logic [31:0] first_data);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    int taken;
+    real lead_ns;
+
+    lead_ns = real'(lead_ps) / 1000.0;
+    if (lead_ns <= 0.0 || lead_ns >= 4.0 * HCLK_NS) begin
+      fail($sformatf("core reset lead of %0d ps out of range", lead_ps));
+      return;
+    end
+    @(posedge hclk);
+    fall_cycle = -1;
+    fork
+      begin
+        #(4.0 * HCLK_NS - lead_ns);
+        core_rst_n = 1'b0;
+        monitoring = 1'b0;
+        u_export.core_reset();
+        fall_cycle = core_cycle;
+      end
+    join_none
+    repeat (3) @(posedge hclk);
+    if (hreadyout !== 1'b1) begin
+      fail("bus not idle before the write launched into the core reset");
+    end
+    u_ahb.transfer(1'b1, launched_address, 32'hDEAD0000 | 32'(launched_address), 3'b010, 1'b1, rdata, error,
+                   waits, taken);
+    if (u_ahb.hung) begin
+      fail("write launched into the core reset never completed");
+      finish_run();
+    end
+    $display("write of %03h with core_rst_n falling %0d ps before its address phase: %s after %0d wait states",
+             launched_address, lead_ps, error ? "ERROR" : "OKAY", waits);
+    if (!error) begin
+      fail($sformatf("write of %03h with core_rst_n falling %0d ps before its address phase answered OKAY",
+                     launched_address, lead_ps));
+    end
+
+    wait (fall_cycle >= 0);
+    while (core_cycle - fall_cycle < CORE_RESET_CYCLES) begin
+      @(posedge core_clk);
+    end
+    core_release(first_address, first_data);
+  endtask
+
+  // Releases core_rst_n at an hclk edge with a write's address phase at the next edge, which must get
+  // ERROR and change nothing. Reads then repeat until one completes, at the sixth edge at the latest.
+  task automatic core_release(input logic [11:0] first_address, input logic [31:0] first_data);
+    bit error;
+    logic [31:0] rdata;
+    int waits;
+    int taken;
+    int release_edge;
+    int tries;
+
     @(posedge hclk);
     core_rst_n <= 1'b1;
     release_edge = u_ahb.edges;
@@ -624,6 +683,9 @@ module cfe_tb;
       end
       "core_reset": begin
         core_reset(int'(a), b[11:0], c[11:0], d);
+      end
+      "core_reset_early": begin
+        core_reset_early(int'(a), b[11:0], c[11:0], d);
       end
       "hreset": begin
         hclk_reset(int'(a), b[11:0], c[11:0], d);
