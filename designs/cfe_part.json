@@ -70,11 +70,7 @@
       "+test=core_reset",
       "+test=hclk_reset",
       "+test=ring",
-      "+test=overflow",
-      "+test=core_reset_early",
-      "+test=reserved_word",
-      "+test=sds_spacing",
-      "+test=outside_sds"
+      "+test=overflow"
     ]
   },
   "spec": "doc/plan.rst",

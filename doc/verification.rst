@@ -105,6 +105,12 @@ of the trace bank macro. Its parts are:
 Each run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of its
 length in slots plus 12 us.
 
+The sign-off command runs the bench with at most 12 runs, so the design
+files list the first twelve. The four directed runs (``core_reset_early``,
+``reserved_word``, ``sds_spacing`` and ``outside_sds``) run only in our own
+bench and coverage targets, and the sign-off mutation check does not use
+them.
+
 Figures
 -------
 
