@@ -18,6 +18,9 @@ all: place
 
 include model/murphi/model.mk
 include tb/bench.mk
+include tb/gate.mk
+include scripts/timing/timing.mk
+include scripts/layout/layout_checks.mk
 
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)

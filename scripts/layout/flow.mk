@@ -1,0 +1,39 @@
+# Layout checks as targets of the layout flow's make, for its platform settings
+
+LAYOUT_CHECK_SCRIPTS = $(PROJECT_DIR)/scripts/layout
+LAYOUT_SDC ?=
+LAYOUT_SPEF ?=
+SUPPLY_SOURCES ?=
+LEVEL_REPORTS ?=
+
+# $(call run_check,SCRIPT,SETTINGS): the script's report, or the end of its
+# log where it stopped before writing one
+define run_check
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@rm -f $(REPORTS_DIR)/$(notdir $(basename $1)).txt
+	@$2 DESIGN_NAME=$(DESIGN_NAME) REPORT=$(REPORTS_DIR)/$(notdir $(basename $1)).txt \
+	  $(OPENROAD_CMD) $1 > $(LOG_DIR)/$(notdir $(basename $1)).log 2>&1; status=$$?; \
+	  if [ -f $(REPORTS_DIR)/$(notdir $(basename $1)).txt ]; then cat $(REPORTS_DIR)/$(notdir $(basename $1)).txt; \
+	  else tail -20 $(LOG_DIR)/$(notdir $(basename $1)).log; status=1; fi; \
+	  exit $$status
+endef
+
+.PHONY: do-check-utilization do-check-vt do-measure-ir do-bad-case
+do-check-utilization:
+	$(call run_check,$(LAYOUT_CHECK_SCRIPTS)/utilization.tcl,LAYOUT_DB=$(LAYOUT_DB))
+
+do-check-vt:
+	$(call run_check,$(LAYOUT_CHECK_SCRIPTS)/vt_share.tcl,LAYOUT_DB=$(LAYOUT_DB))
+
+do-measure-ir:
+	$(call run_check,$(LAYOUT_CHECK_SCRIPTS)/ir_drop.tcl,LAYOUT_DB=$(LAYOUT_DB) LAYOUT_SDC=$(LAYOUT_SDC) \
+	  LAYOUT_SPEF=$(LAYOUT_SPEF) SUPPLY_SOURCES=$(SUPPLY_SOURCES) LEVEL_REPORTS="$(LEVEL_REPORTS)" \
+	  TYPICAL_LIBS="$(TYPICAL_LIB_FILES)" SET_RC_TCL=$(SET_RC_TCL) SUPPLY_VOLTAGE=$(TC_VOLTAGE) WORK_DIR=$(RESULTS_DIR))
+
+# a bad input written by a script of tests/layout from a good database
+do-bad-case:
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR)
+	@SOURCE_DB=$(SOURCE_DB) BAD_DB=$(RESULTS_DIR)/bad.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_CMD) $(CASE_SCRIPT) > $(LOG_DIR)/bad_case.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/bad_case.log; exit 1; }
+	@grep -h '^planted' $(LOG_DIR)/bad_case.log
