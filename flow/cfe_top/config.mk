@@ -33,6 +33,7 @@ export BANK_CHANNEL = 12.0
 export BANK_GAP = 2.16
 export DRAIN_HEIGHT = 24.0
 export LANE_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export CORE_CLOCK_BUFFER_CELL = BUFx4_ASAP7_75t_L
 
 # Rows stop 12 um to the sides of every macro, which leaves the channels
 # between the partitions and between the bank columns free of cells, and
@@ -60,6 +61,7 @@ export IMAGE_RESOLUTION = 0.25
 # at about 440.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export POST_CTS_TCL = $(FLOW_DIR)/cfe_top/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cfe_top/pre_global_route.tcl

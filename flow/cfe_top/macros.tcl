@@ -51,14 +51,14 @@ proc on_track { x offset origin pitch step } {
   while { ($x + $offset - $origin) % $pitch != 0 } {
     incr x $step
     if { $x - $start >= $step * $pitch } {
-      utl::error FLW 963 "no site puts a macro's pins on the M5 tracks"
+      utl::error FLW 966 "no site puts a macro's pins on the M5 tracks"
     }
   }
   return $x
 }
 set x [on_track $x $pin_centre $m5_origin $m5_pitch $site_width]
 if { ($partition_width + $channel) % $m5_pitch != 0 } {
-  utl::error FLW 964 "the partition pitch of [expr {($partition_width + $channel) / double($dbu)}] um is no multiple of the M5 track pitch"
+  utl::error FLW 967 "the partition pitch of [expr {($partition_width + $channel) / double($dbu)}] um is no multiple of the M5 track pitch"
 }
 set row_west $x
 foreach name $partitions {

@@ -6,6 +6,6 @@
 set round 0
 while { ![design_is_routed] && $round < 2 } {
   incr round
-  utl::info FLW 990 "open nets after detailed routing, round $round more"
+  utl::info FLW 991 "open nets after detailed routing, round $round more"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }

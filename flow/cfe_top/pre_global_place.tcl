@@ -78,3 +78,9 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 970 "lane buffers: $placed placed in the south strip, $moved_taps tap cells moved beside them"
+
+# The placer's port buffering leaves out clock inputs, and it also left
+# exp_ready, which feeds the drain's clock gate enables, straight on its
+# logic, which sign-off's port buffer check failed. Both get theirs here.
+insert_port_buffer [$block findBTerm core_clk] $::env(CORE_CLOCK_BUFFER_CELL)
+insert_port_buffer [$block findBTerm exp_ready] $::env(PORT_BUFFER_CELL)

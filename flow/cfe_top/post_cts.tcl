@@ -1,0 +1,20 @@
+# Top after the clock tree: each partition's scan_clk pin beside its core_clk pin, then the repair
+
+# The partitions' scan_clk pins hang on the core root, but the partition's
+# view gives them no clock arc, so the tree builder leaves them on the root
+# net. Each moves onto the tree net that drives the core_clk pin next to it,
+# so that both pins of a partition see scan_clk together in shift.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "cfe_part" } {
+    continue
+  }
+  set core_net [[$inst findITerm core_clk] getNet]
+  set scan_pin [$inst findITerm scan_clk]
+  set root_net [$scan_pin getNet]
+  $scan_pin disconnect
+  $scan_pin connect $core_net
+  utl::info FLW 972 "[$inst getName]/scan_clk moved from [$root_net getName] to [$core_net getName]"
+}
+
+source $::env(FLOW_DIR)/post_cts.tcl
