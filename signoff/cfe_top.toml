@@ -36,6 +36,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ are both transfers and IDLE and BUSY are both none, so the slave needs htrans[1] alone"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
