@@ -137,7 +137,12 @@ doc/images/%_congestion.png: $(BUILD)/%/place.done
 	$(call layout_flow,$*,IMAGE_FILE=$(CURDIR)/$@ do-congestion-image)
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = tools-present ci-bench cfe_part-global_place equivalence early check-floorplan check-floorplan-bad
+CI_STEPS = tools-present ci-bench cfe_part-global_place equivalence early check-floorplan check-floorplan-bad \
+  coverage coverage-bad bench-bad model-selftest-bad \
+  cfe_part-final gate-icg gate-scan-part gate-x-part gate-icg-bad gate-scan-bad gate-x-bad \
+  timing-lanes-part timing-core-clock-part timing-lanes-part-bad timing-core-clock-part-bad \
+  layout-utilization-cfe_part layout-vt-cfe_part layout-ir-measure-cfe_part \
+  layout-utilization-bad layout-vt-bad layout-ir-bad layout-unreadable-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
