@@ -4,6 +4,16 @@
 # view gives them no clock arc, so the tree builder leaves them on the root
 # net. Each moves onto the tree net that drives the core_clk pin next to it,
 # so that both pins of a partition see scan_clk together in shift.
+proc tree_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "cfe_part" } {
@@ -12,6 +22,9 @@ foreach inst [$block getInsts] {
   set core_net [[$inst findITerm core_clk] getNet]
   set scan_pin [$inst findITerm scan_clk]
   set root_net [$scan_pin getNet]
+  if { $root_net ne [tree_root $core_net] } {
+    utl::error FLW 973 "[$inst getName]/scan_clk is on [$root_net getName], not on the root of the core_clk tree"
+  }
   $scan_pin disconnect
   $scan_pin connect $core_net
   utl::info FLW 972 "[$inst getName]/scan_clk moved from [$root_net getName] to [$core_net getName]"
