@@ -1,9 +1,10 @@
 # Top after the clock tree: each partition's scan_clk pin beside its core_clk pin, then the repair
 
 # The partitions' scan_clk pins hang on the core root, but the partition's
-# view gives them no clock arc, so the tree builder leaves them on the root
-# net. Each moves onto the tree net that drives the core_clk pin next to it,
-# so that both pins of a partition see scan_clk together in shift.
+# view gives them no clock arc, so the tree builder treats them as plain
+# sinks and puts them on leaves of its own choice. Each moves onto the tree
+# net that drives the core_clk pin next to it, so that both pins of a
+# partition see scan_clk together in shift.
 proc tree_root { net } {
   while { 1 } {
     set driver [$net getFirstOutput]
@@ -21,13 +22,13 @@ foreach inst [$block getInsts] {
   }
   set core_net [[$inst findITerm core_clk] getNet]
   set scan_pin [$inst findITerm scan_clk]
-  set root_net [$scan_pin getNet]
-  if { $root_net ne [tree_root $core_net] } {
-    utl::error FLW 973 "[$inst getName]/scan_clk is on [$root_net getName], not on the root of the core_clk tree"
+  set scan_net [$scan_pin getNet]
+  if { [tree_root $scan_net] ne [tree_root $core_net] } {
+    utl::error FLW 973 "[$inst getName]/scan_clk is on [$scan_net getName], not on the core_clk tree"
   }
   $scan_pin disconnect
   $scan_pin connect $core_net
-  utl::info FLW 972 "[$inst getName]/scan_clk moved from [$root_net getName] to [$core_net getName]"
+  utl::info FLW 972 "[$inst getName]/scan_clk moved from [$scan_net getName] to [$core_net getName]"
 }
 
 source $::env(FLOW_DIR)/post_cts.tcl
