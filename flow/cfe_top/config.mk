@@ -61,7 +61,6 @@ export IMAGE_RESOLUTION = 0.25
 # at about 440.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-export POST_CTS_TCL = $(FLOW_DIR)/cfe_top/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cfe_top/pre_global_route.tcl
