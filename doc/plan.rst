@@ -1010,6 +1010,17 @@ Known hazards
   estimate.
 
 
+RTL freeze
+==========
+
+The RTL is frozen from commit 1c0994c, the last change that a run called
+for (the ``outside_sds`` bench run and the link follower). From here an RTL
+change needs a failing test, a sign-off or timing report, or a design review
+finding as its reason, and it takes the whole bench, coverage, equivalence
+and both levels' sign-off runs again. The outlines are fixed with it: the
+partition at 35.532 x 143.1 um (5,084.6 um2) and the top at 459.216 x
+241.11 um (110,721.6 um2). Constraints and the flow are not frozen.
+
 Known limitations
 =================
 
