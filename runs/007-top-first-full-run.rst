@@ -75,10 +75,15 @@ slack, shift        output hold -49 to -68 ps on the hclk chain's
                     ``scan_out[63]``                                            the same
 ir                  static drop 14.8% on VDD and 15.1% on VSS at the east       bumps and straps over the bank array
                     bank column (2% share)
-drc, mutants        see the excerpt
+levels              the partition's run of 006 said FAIL (its stale pending      the partition's run again with its
+                    rows)                                                       rows cleaned
 every other check   only the stale "no routed top yet" rows of the pending
                     list
 ==================  ==========================================================  =====================================
+
+DRC ran on 230 of the die's 1,150 windows and passed, with the banks taken
+as their LEF pins, and LVS, equivalence, crossings, the bench, coverage and
+the mutants passed. The run took 97 minutes with four cores.
 
 Flat timing (``runs/excerpts/007_own_checks.txt``) found a class that
 sign-off cannot see, because the partition's view has no scan_clk arcs: in
