@@ -6,3 +6,5 @@ run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,dr
 003,cfe_top,place,70558,10810.7,20.2,-100.9,-1525.8,not run,150775,not run,003-first-placement.rst
 004,cfe_top,place,69630,10673.6,16.4,0.0,0.0,not run,489,not run,004-top-strip-and-bank-array.rst
 005,cfe_top,place,70885,10846.3,17.3,-887.0,-16540.7,not run,44455,not run,005-placement-regions.rst
+006,cfe_part,final,18284,3322.4,65.8,0.0,0.0,-18.8,0,0,006-partition-first-full-run.rst
+007,cfe_top,final,95381,12908.8,30.5,-115.9,-3484.2,-234.8,101,0,007-top-first-full-run.rst
