@@ -10,19 +10,20 @@ FEC, matches TLP headers for a four-level trigger sequencer, and writes the
 non-idle flits as timestamped records into 16 two-port trace banks, which
 drain over a 512-bit valid/ready stream.
 
-![cfe_top after placement](doc/images/cfe_top_placed.png)
+![cfe_top routed in run 009, with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
 
-The design is **not signed off**. This revision is the trial netlist: the
-RTL, its testbench and model, the constraints, and both levels placed on
-their floorplans. Clock trees, routing and the full sign-off run come next.
+The design is **not signed off**. This revision is the first full pass: both
+levels have scan chains, clock trees, routing and a GDS (the top with the
+partitions' GDS merged), and each has had a whole sign-off run. Every item
+that fails stands in `signoff/pending` with its figure. The RTL is frozen
+from commit 1c0994c (see the RTL freeze section of the specification).
 
 ## Targets and results
 
-Figures are from the runs named in `runs/` and from the testbench at commit
-871d83c (the RTL and bench have not changed since). Timing after placement is at the slow corner
-(SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the specified
-uncertainty, but with ideal clocks and estimated wires; no level has a clock
-tree or routing yet.
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast one
+(FF) for hold, on extracted wires. The partition's figures come from run 006
+and the top's from run 009 (`runs/`); the bench figures from the bench at
+commit 1c0994c.
 
 | item | target | measured | from |
 |---|---|---|---|
@@ -30,36 +31,104 @@ tree or routing yet.
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped | 0 | 0 in every run that prints it | bench, all runs |
 | cross-trigger latency | at most 24 core cycles | 20 (worst, run `tlp`) | bench, all runs |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off mutation check of cfe_top at commit 871d83c |
-| partition size | about 23,000 cells | 13,530 placed (`EB_DEPTH` 24, the largest accepted) | run 003 |
-| top size, own cells | about 19,000 | 69,630 placed | run 004 |
-| partition outline | about 1:4 at 58% | 35.532 x 143.1 um, 58.7% | runs 002, 003 |
-| top die, channels | 12 um channels | 459.2 x 241.1 um, 11.988 um channels | run 004 |
-| setup after placement, SS | WNS no worse than -50 ps | partition 0 (worst +50.8 ps), top 0 (worst +18.7 ps) | runs 003, 004 |
-| top global route | no overflow | 489 tracks over | run 004 |
-| SLVT share | at most 28% | 0% at both levels | runs 003, 004 |
-| hold at FF, clock targets, IR drop, DRC, LVS | see `doc/plan.rst` | not run yet | |
-| sign-off | SIGNOFF PASS at both levels | not run yet (no routed database) | `signoff/pending` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | passed at both levels | sign-off runs 006, 007 |
+| line and branch coverage | 90% each | 100% of lines, 99.8% of branches, after reasoned exclusions | `make coverage`, sixteen runs |
+| partition size | about 23,000 cells | 12,770 at synthesis, 18,284 routed (4,231 of them hold buffers) | run 006 |
+| top size, own cells | about 19,000 | 58,691 by sign-off's count, over its bar of 57,000 | run 007 |
+| partition outline | about 1:4 at 58% | 35.532 x 143.1 um, 65.8% routed | run 006 |
+| top die | 12 um channels | 459.216 x 241.11 um, 11.988 um channels | run 009 |
+| partition timing | met at SS and FF | setup +32.8 ps; shift output hold -18.8 ps at FF | sign-off, run 006 |
+| top timing | met at SS and FF | see `signoff/pending` (func setup, scan_out, shift hold) | sign-off, run 009 |
+| lane capture, flat | spread at most 60 ps, insertion at most 350 ps | 40.7 ps, 298.0 ps | `make timing`, run 009 |
+| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 467.5 ps, 53.4 ps | `make timing`, run 009 |
+| static drop | partition 1%, top 2% | 0.61% / 0.63%; top 14.8% / 15.1% in sign-off | runs 006, 007 |
+| SLVT share | at most 28% | 0% at both levels | `make layout-checks` |
+| router faults, DRC, LVS | none | 0; DRC and LVS passed at both levels | sign-off runs 006, 007 |
+| sign-off | SIGNOFF PASS at both levels | open at both levels | `signoff/pending` |
 
 The locked limits plan 46,000 cells for the partition and 38,000 for the top,
-twice the requirement's estimates; `signoff/pending` lists that. Every open
-sign-off item stands in `signoff/pending` with its reason.
+twice the requirement's estimates; `signoff/pending` lists that.
 
 ## Building
 
 The project needs these tools on the PATH: the installed sign-off command
-`signoff`, the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD and OpenROAD-flow-scripts in
-`/opt/orfs/flow`, Verilator, and Python 3. `build/` holds every output and
-is never committed (a link to a folder under `/var/cache` works well).
+`signoff`, which is the project's sign-off, the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst)
+(with their versions and the step each runs), OpenROAD and
+OpenROAD-flow-scripts in `/opt/orfs/flow`, KLayout, Verilator, and Python 3.
+`build/` holds every output and is never committed (a link to a folder under
+`/var/cache` works well). A stage runs again when the content of its inputs
+changes, and starts from the previous stage's saved database.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition's flow through global placement, equivalence of that netlist with the RTL, the early sign-off checks of both levels, and the floorplan check (also seen to fail on a bad floorplan) |
-| `make place` | synthesis, floorplan and placement of both levels, each stage restarting from the previous stage's database |
-| `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator |
+| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the partition routed to GDS with its own checks, and every bad-input target that CI can reach |
+| `make cfe_part-views`, `make cfe_top-final` | each level through synthesis, floorplan, placement, clock trees, routing and GDS, the partition with its views for the top (about 2 and 6 minutes on eight threads) |
+| `signoff run signoff/cfe_part.toml -j 4`, then the same for `cfe_top` | the whole sign-off run of a level (about 20 and 100 minutes) |
+| `make timing` | flat timing across the hierarchy, the per-lane capture report and `core_clk` insertion and skew, at SS and FF |
+| `make layout-checks` | utilization, SLVT share and the IR split of both levels |
+| `make gate` | a scan shift through every chain and a four-state reset check on the final netlists of both levels |
+| `make coverage` | line and branch coverage over the sixteen bench runs, against the 90% bar |
+| `make -f tb/bench.mk bench` | the sixteen testbench runs in Verilator |
 | `make -f tb/bench.mk cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the lane alignment protocol (not in CI) |
+
+Each of our own checks has a target ending in `-bad` (`gate-bad`,
+`layout-checks-bad`, `timing-flat-bad` and the like, `coverage-bad`,
+`bench-bad`, `model-selftest-bad`, `check-floorplan-bad`) that passes only
+when the check fails on a planted fault and names it. The sign-off command's
+own checks are not repeated here.
+
+## Checks beside sign-off
+
+Sign-off times each level alone, with the partitions at the top replaced by
+their timing views, so the clock targets and the timing across the boundary
+are ours to check. The last results, on the routed databases of runs 006 and
+009, are in `runs/excerpts/`; each miss stands in `signoff/pending` under a
+key without a colon.
+
+| check | limit | result |
+|---|---|---|
+| flat timing, func | met at SS and FF | -124.2 ps at SS (`flat_timing`); met at FF |
+| flat timing, shift | met at SS and FF | hold -284.4 ps at SS, -184.7 ps at FF (`flat_timing`) |
+| per-lane capture slack, spread, insertion, SS and FF | 60 ps spread, 350 ps insertion | passed |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | passed |
+| utilization per level | partition 54 to 70%, top at most 38% | 65.8%, 30.9% |
+| SLVT share | 28% | 0% |
+| IR split | partition 1%, top 2%, 3% added | partition passed; the top fails (`ir_split`) |
+| scan shift, every chain | length and polarity as traced | 6 partition chains and 64 top chains passed |
+| control outputs after reset, four-state | none unknown | 17 partition and 230 top signals passed |
+
+Our drop check reads the top at about a third of sign-off's drop on the same
+layout, so its top figures are not used (run 007).
+
+## Known weaknesses
+
+Beyond the open sign-off items:
+
+* The scan check only shifts. Capture is not exercised, and the chain trace
+  does not check where each flop's scan enable comes from; only the
+  simulation catches a tied-off enable.
+* The reset check covers the control outputs listed in `tb/gate/`, not the
+  data buses, whose registers have no reset.
+* Our drop check reads a third of sign-off's drop at the top, and it assumes
+  an input activity of 0.1; at 0.5 the partition reads 0.92% against its 1%.
+* Flat timing holds the lane resets to the partition's 500 ps from the chip
+  pin, tighter than the two levels' budgets together, and it does not check
+  the lane strip's latency and mismatch (the flow's clock report does).
+* The partition's SPEF leaves three loads on three nets without a driver
+  connection, which the timer warns of.
+* The sign-off bench takes at most twelve runs, so the four directed runs
+  (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`) are not
+  in the sign-off mutation check.
+* Hold buffers are a quarter of the partition's cells and about 15,000 of
+  the top's, and the top's repair at global route adds some 10,000 buffers
+  against long wires and crosstalk that no limit asks for.
+* The placer crowds the top logic into the east half of the strip, next to
+  the bank array, and leaves the west half almost empty.
+* `cfe_clock_mux` maps to a complex gate (OA222). Run 008 showed the timer
+  passing a clock through its unselected input, which case analysis on the
+  select alone does not stop.
 
 ## Layout of the repository
 
