@@ -31,20 +31,20 @@ commit 1c0994c.
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped | 0 | 0 in every run that prints it | bench, all runs |
 | cross-trigger latency | at most 24 core cycles | 20 (worst, run `tlp`) | bench, all runs |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | passed at both levels | sign-off runs 006, 007 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | passed at both levels | sign-off runs 006, 009 |
 | line and branch coverage | 90% each | 100% of lines, 99.8% of branches, after reasoned exclusions | `make coverage`, sixteen runs |
 | partition size | about 23,000 cells | 12,770 at synthesis, 18,284 routed (4,231 of them hold buffers) | run 006 |
-| top size, own cells | about 19,000 | 58,691 by sign-off's count, over its bar of 57,000 | run 007 |
+| top size, own cells | about 19,000 | 58,691 by sign-off's count, over its bar of 57,000 | run 009 |
 | partition outline | about 1:4 at 58% | 35.532 x 143.1 um, 65.8% routed | run 006 |
 | top die | 12 um channels | 459.216 x 241.11 um, 11.988 um channels | run 009 |
 | partition timing | met at SS and FF | setup +32.8 ps; shift output hold -18.8 ps at FF | sign-off, run 006 |
-| top timing | met at SS and FF | see `signoff/pending` (func setup, scan_out, shift hold) | sign-off, run 009 |
+| top timing | met at SS and FF | func setup -84.2 ps and scan_out -117.6 ps at SS; shift hold -185.1 ps at SS | sign-off, run 009 |
 | lane capture, flat | spread at most 60 ps, insertion at most 350 ps | 40.7 ps, 298.0 ps | `make timing`, run 009 |
 | core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 467.5 ps, 53.4 ps | `make timing`, run 009 |
-| static drop | partition 1%, top 2% | 0.61% / 0.63%; top 14.8% / 15.1% in sign-off | runs 006, 007 |
+| static drop | partition 1%, top 2% | 0.61% / 0.63%; top 14.79% / 14.96% in sign-off | runs 006, 009 |
 | SLVT share | at most 28% | 0% at both levels | `make layout-checks` |
-| router faults, DRC, LVS | none | 0; DRC and LVS passed at both levels | sign-off runs 006, 007 |
-| sign-off | SIGNOFF PASS at both levels | open at both levels | `signoff/pending` |
+| router faults, DRC, LVS | none | 0; DRC and LVS passed at both levels | sign-off runs 006, 009 |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN (shift output hold); top open for size, scan_en slew, slack, drop | `signoff/pending`, runs 006 and 009 |
 
 The locked limits plan 46,000 cells for the partition and 38,000 for the top,
 twice the requirement's estimates; `signoff/pending` lists that.
@@ -100,7 +100,7 @@ key without a colon.
 | control outputs after reset, four-state | none unknown | 17 partition and 230 top signals passed |
 
 Our drop check reads the top at about a third of sign-off's drop on the same
-layout, so its top figures are not used (run 007).
+layout, so its top figures are not used (runs 007 and 009).
 
 ## Known weaknesses
 
@@ -121,8 +121,8 @@ Beyond the open sign-off items:
 * The sign-off bench takes at most twelve runs, so the four directed runs
   (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`) are not
   in the sign-off mutation check.
-* Hold buffers are a quarter of the partition's cells and about 15,000 of
-  the top's, and the top's repair at global route adds some 10,000 buffers
+* Hold buffers are a quarter of the partition's cells and about 16,800 of
+  the top's, and the top's repair at global route adds some 10,500 buffers
   against long wires and crosstalk that no limit asks for.
 * The placer crowds the top logic into the east half of the strip, next to
   the bank array, and leaves the west half almost empty.
