@@ -80,12 +80,28 @@ module cfe_export_slice (
 
   always_ff @(posedge entry0_clk) begin
     entry0_data_q <= in_data;
-    entry0_last_q <= in_last;
   end
 
   always_ff @(posedge entry1_clk) begin
     entry1_data_q <= in_data;
-    entry1_last_q <= in_last;
+  end
+
+  // The last bits are cleared by the core reset, so that exp_last is known
+  // from reset on, as the drain's output register made it before the slice.
+  // Their clock is the free one, since a gated clock would not pass the
+  // reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry0_last_q <= 1'b0;
+      entry1_last_q <= 1'b0;
+    end else begin
+      if (entry0_load) begin
+        entry0_last_q <= in_last;
+      end
+      if (entry1_load) begin
+        entry1_last_q <= in_last;
+      end
+    end
   end
 
 endmodule
