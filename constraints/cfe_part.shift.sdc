@@ -44,3 +44,13 @@ set_input_delay {*}$scan_reference -max 2000 $timed_inputs
 set_input_delay {*}$scan_reference -min 0 $timed_inputs
 set_output_delay {*}$scan_reference -max 2000 [all_outputs]
 set_output_delay {*}$scan_reference -min 0 [all_outputs]
+
+# The top times the lane inputs from the mean arrival of its own registers,
+# which are balanced to this partition's core registers and so stand before
+# the lane registers that set the reference here. At FF in run 016 the top's
+# reference reached the latest partition's lane pins 54 ps before this one,
+# of which the shift repair covers 30 ps as the tap's source latency, and
+# the top's own shift hold read -13.6 ps there. They count from 40 ps before
+# the reference.
+set lane_inputs [get_ports {lane*_valid lane*_btype[*] lane*_data[*]}]
+set_input_delay {*}$scan_reference -min -40 $lane_inputs

@@ -5,6 +5,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ABSTRACT_SOURCE).odb views.sdc
 
+# a level's own settings for its views
+if { [info exists ::env(VIEWS_TCL)] && $::env(VIEWS_TCL) ne "" } {
+  source $::env(VIEWS_TCL)
+}
+
 # extracted wires where the source stage has them
 set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
 if { [file exists $spef] } {

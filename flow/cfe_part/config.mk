@@ -52,5 +52,6 @@ export SCAN_CLOCK_LINE_PITCH = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# views for the top, from the routed partition
+# views for the top, from the routed partition, in both modes at once
 export ABSTRACT_SOURCE = 6_final
+export VIEWS_TCL ?= $(FLOW_DIR)/cfe_part/views_modes.tcl
