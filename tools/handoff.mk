@@ -12,8 +12,10 @@ handoff_session = HANDOFF_HARMLESS=LPN-0068 timeout $(HANDOFF_TIMEOUT) $(LAYPNR)
 
 # $(call handoff_views,FOLDER,SETTINGS): the LEF and one Liberty view per
 # corner of the database and SDC in build/FOLDER/results, by the layout
-# flow's own partition-views target, each corner in a laypnr session of its own
-handoff_views = $(call layout_flow,$1,NUM_CORES=$(HANDOFF_THREADS) ABSTRACT_SOURCE=6_final $2 do-partition-views)
+# flow's own partition-views target, each corner in a laypnr session of its
+# own. The hand-off keeps one view for each mode, so the level's own view
+# settings for the top's layout are left out.
+handoff_views = $(call layout_flow,$1,NUM_CORES=$(HANDOFF_THREADS) ABSTRACT_SOURCE=6_final VIEWS_TCL= $2 do-partition-views)
 
 # $(call handoff_gds_session,SCRIPT ARGUMENTS,LOG): KLayout's Python module
 handoff_gds_session = timeout $(HANDOFF_TIMEOUT) python3 $1 > $2 2>&1
