@@ -1,0 +1,306 @@
+# Top after routing: hold and slew misses mended on extracted wires
+#
+# We time the router's filled database on its own extracted wires, pad the
+# hold ends and repair the slews that fall inside the margins below, then
+# legalize and route only what changed. The stage runs as three sessions
+# (ECO_MODE): shift before, func with the edits, and shift after, because
+# one session holds the constraints of one mode.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Run 015 lost 15 ps of hold between the global-route estimate and sign-off.
+# On extracted wires the gap is smaller: sign-off read the bank write pins
+# of a build of commit 68feb73 up to 7.0 ps below this extraction. 10 ps
+# covers that and the short new nets of the ECO.
+set hold_margin 10.0
+
+# Run 015's slew repair kept 10% in hand on the estimate, and the routed
+# wires took 11%. Sign-off read slews up to 2.9% above this extraction on
+# the same build, so 5% leaves 2% for the rerouted nets.
+set slew_margin 5.0
+
+# Delay cell for the ends that the hold repair leaves, and at most this many
+# a pin. The hold repair itself already uses the HB cells.
+set delay_cell HB1xp67_ASAP7_75t_R
+set delay_cells_per_pin 4
+
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set report_file $::env(REPORTS_DIR)/5_4_eco.txt
+set shift_ends_file $::env(RESULTS_DIR)/5_4_eco_shift_ends.tcl
+
+# extraction
+proc extract_corners { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# figures
+proc slew_pins { corner limit_share } {
+  set listing $::env(OBJECTS_DIR)/eco_slew_$corner.txt
+  report_check_types -max_slew -max_count 2000 -corner $corner -digits 2 > $listing
+  set pins {}
+  set stream [open $listing]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack] } {
+      if { $slew > $limit * $limit_share } {
+        lappend pins [list $pin $slew $limit]
+      }
+    } elseif { ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line] } {
+      close $stream
+      error "ECO: unread line in the slew report: $line"
+    }
+  }
+  close $stream
+  return $pins
+}
+
+proc hold_ends { corner margin } {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -slack_max $margin] {
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  return $ends
+}
+
+proc write_figures { report mode step } {
+  foreach corner $::env(CORNERS) {
+    set slews [slew_pins $corner 0.0]
+    set worst_slew 0.0
+    set over 0
+    set near 0
+    foreach pin $slews {
+      lassign $pin name slew limit
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      incr over [expr {$slew > $limit}]
+      incr near [expr {$slew > $limit * (1.0 - $::slew_margin / 100.0)}]
+    }
+    puts $report [format "%-6s %-7s %-6s %9.1f %9.1f %9d %9d %9.1f %9d %9d" $mode $step $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] \
+      [llength [hold_ends $corner 0.0]] [llength [hold_ends $corner $::hold_margin]] \
+      $worst_slew $over $near]
+  }
+}
+
+proc pin_hold_slack { pin } {
+  return [get_property [get_pins $pin] slack_min]
+}
+
+proc report_header { report } {
+  puts $report "ECO of the routed top, extracted wires, hold margin $::hold_margin ps, slew margin $::slew_margin%"
+  puts $report "(hold_near and slew_near count the ends and pins inside the margins, misses included)"
+  puts $report [format "%-6s %-7s %-6s %9s %9s %9s %9s %9s %9s %9s" \
+    mode step corner setup_wns hold_wns hold_miss hold_near max_slew slew_over slew_near]
+}
+
+# shift sessions: figures, and the ends that the func session pads
+if { $mode == "shift" } {
+  set step $::env(ECO_STEP)
+  load_design $::env(ECO_STAGE).odb 5_4_eco_shift.sdc
+  set_propagated_clock [all_clocks]
+  extract_corners 5_4_eco_shift_$step
+  set report [open $report_file [expr {$step == "before" ? "w" : "a"}]]
+  if { $step == "before" } {
+    report_header $report
+  }
+  write_figures $report shift $step
+  set ends [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach end [hold_ends $corner $hold_margin] {
+      lassign $end pin slack
+      puts $report "  hold $step, shift $corner: [format %.1f $slack] at $pin"
+      if { ![dict exists $ends $pin] || $slack < [dict get $ends $pin] } {
+        dict set ends $pin $slack
+      }
+    }
+  }
+  close $report
+
+  # Some shift ends have no hold check in func (scan inputs), so the func
+  # session cannot time their delay cells. We try the cells here on this
+  # session's own copy, which is never saved, and pass on the count.
+  if { $step == "before" } {
+    set shift_ends [dict create]
+    set trial 0
+    dict for {pin slack} $ends {
+      set cells 0
+      while { [pin_hold_slack $pin] < $hold_margin && $cells < $delay_cells_per_pin } {
+        incr cells
+        incr trial
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+          -buffer_name eco_trial_$trial -net_name eco_trial_net_$trial
+      }
+      dict set shift_ends $pin [list $slack $cells]
+    }
+    set stream [open $shift_ends_file w]
+    puts $stream [list set shift_ends $shift_ends]
+    close $stream
+  }
+  exit
+}
+
+# func session
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+extract_corners 5_4_eco_before
+
+set report [open $report_file a]
+write_figures $report func before
+set slow_corner [lindex $::env(CORNERS) 0]
+set fast_corner [lindex $::env(CORNERS) end]
+foreach corner $::env(CORNERS) {
+  foreach end [hold_ends $corner $hold_margin] {
+    puts $report "  hold before, func $corner: [format %.1f [lindex $end 1]] at [lindex $end 0]"
+  }
+}
+foreach pin [slew_pins $slow_corner [expr {1.0 - $slew_margin / 100.0}]] {
+  puts $report "  slew before, $slow_corner: [format %.1f [lindex $pin 1]] at [lindex $pin 0]"
+}
+source $shift_ends_file
+
+# cells as they stand, fillers aside
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# hold, func
+set shift_start [dict create]
+dict for {pin end} $shift_ends {
+  dict set shift_start $pin [pin_hold_slack $pin]
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+
+# Ends left under the margin, and the shift ends, get delay cells at the
+# pin. A shift end counts the func padding that its pin gained, since a
+# cell in front of the pin delays both modes alike.
+set padded [dict create]
+foreach end [hold_ends $fast_corner $hold_margin] {
+  dict set padded [lindex $end 0] [expr {$hold_margin - [lindex $end 1]}]
+}
+set delay_count 0
+dict for {pin end} $shift_ends {
+  lassign $end slack trial_cells
+  if { [dict get $shift_start $pin] > 1e6 } {
+    for { set cells 0 } { $cells < $trial_cells } { incr cells } {
+      incr delay_count
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+    }
+    puts $report "  delay cells, $trial_cells at $pin, as tried in shift, where func has no hold check"
+    continue
+  }
+  set gained [expr {[pin_hold_slack $pin] - [dict get $shift_start $pin]}]
+  set short [expr {$hold_margin - $slack - $gained}]
+  if { $short > 0 && (![dict exists $padded $pin] || $short > [dict get $padded $pin]) } {
+    dict set padded $pin $short
+  }
+}
+dict for {pin short} $padded {
+  set start [pin_hold_slack $pin]
+  set cells 0
+  while { [pin_hold_slack $pin] - $start < $short && $cells < $delay_cells_per_pin } {
+    incr cells
+    incr delay_count
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+      -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+  }
+  puts $report [format "  delay cells, %d at %s: hold %+.1f ps for %.1f wanted, setup slack %.1f ps" \
+    $cells $pin [expr {[pin_hold_slack $pin] - $start}] $short [get_property [get_pins $pin] slack_max]]
+}
+
+# slew
+repair_design -slew_margin $slew_margin
+
+# new, resized and moved cells
+set touched [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    dict set touched $name $inst
+    incr added
+  } elseif { [dict get $before $name] != [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+    dict set touched $name $inst
+    if { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+      incr resized
+    }
+  }
+}
+
+# Only the touched cells may move, so every other placed cell is locked
+# around the legalizer and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of the touched nets
+set nets [dict create]
+dict for {name inst} $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# detailed route, fillers, supplies
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+if { ![design_is_routed] } {
+  error "ECO: nets left open after detailed routing"
+}
+if { [file size $drc_report] > 0 } {
+  error "ECO: detailed routing left violations, see $drc_report"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# figures after, and the database for the final stage
+extract_corners 5_4_eco_after
+write_figures $report func after
+foreach corner $::env(CORNERS) {
+  foreach end [hold_ends $corner $hold_margin] {
+    puts $report "  hold after, func $corner: [format %.1f [lindex $end 1]] at [lindex $end 0]"
+  }
+}
+foreach pin [slew_pins $slow_corner [expr {1.0 - $slew_margin / 100.0}]] {
+  puts $report "  slew after, $slow_corner: [format %.1f [lindex $pin 1]] at [lindex $pin 0]"
+}
+puts $report "cells added $added (delay cells $delay_count), resized $resized, moved [expr {[dict size $touched] - $added - $resized}], nets rerouted [dict size $nets]"
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
