@@ -25,11 +25,14 @@ layout_flow = $(MAKE) --no-print-directory \
   $2
 
 # stage commands: $(call STAGE_command,LEVEL)
+# On a level with an ECO stage the route stage ends at the fill cells, and
+# the ECO writes the 5_route.odb and .sdc that the final stage reads.
 synth_command = $(call layout_flow,$1,do-gatesyn do-1_synth)
 floorplan_command = $(call layout_flow,$1,do-floorplan do-floorplan-def)
 place_command = $(call layout_flow,$1,do-place do-place-def)
 cts_command = $(call layout_flow,$1,do-4_1_cts SHIFT_STAGE=4_1_cts do-shift-hold do-4_cts $(call clock_targets,$1,4_cts))
-route_command = $(call layout_flow,$1,do-route)
+route_command = $(call layout_flow,$1,$(if $(filter $(ECO_LEVELS),$1),do-5_1_grt do-5_2_route do-5_3_fillcell,do-route))
+eco_command = $(call layout_flow,$1,do-eco)
 final_command = $(call layout_flow,$1,do-final do-gds $(call clock_targets,$1,6_final))
 views_command = $(call layout_flow,$1,do-partition-views)
 global_place_command = $(call layout_flow,$1,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-global-place-def)
