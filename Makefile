@@ -6,11 +6,18 @@ LEVELS = cfe_part cfe_top
 STAGES = synth floorplan place cts route final
 BUILD = build
 
+# Levels with an ECO stage between routing and the final stage. The ECO
+# script is an input of that stage alone, so a change to it reruns only the
+# ECO and the final stage.
+ECO_LEVELS = cfe_top
+ECO_SCRIPT = flow/cfe_top/eco.tcl
+stages = $(if $(filter $(ECO_LEVELS),$1),$(filter-out final,$(STAGES)) eco final,$(STAGES))
+
 RTL = rtl/cfe_pkg.sv $(filter-out rtl/cfe_pkg.sv,$(wildcard rtl/*.sv))
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 TOOL_FILES = tools/tools.mk tools/layout.mk tools/synth.tcl tools/repair_settings.tcl
 FLOW_FILES = flow/common.mk $(wildcard flow/*.tcl)
-level_files = flow/$1/config.mk $(wildcard flow/$1/*.tcl)
+level_files = flow/$1/config.mk $(filter-out $(ECO_SCRIPT),$(wildcard flow/$1/*.tcl))
 results = $(BUILD)/$1/results
 
 .PHONY: all synth floorplan place views images ci ci-bench equivalence early check-floorplan check-floorplan-top check-floorplan-bad clean flow FORCE
@@ -48,6 +55,7 @@ floorplan_inputs = $(call results,$1)/1_synth.odb $(call results,$1)/1_synth.sdc
 place_inputs = $(call results,$1)/2_floorplan.odb $(call results,$1)/2_floorplan.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
 cts_inputs = $(call results,$1)/3_place.odb $(call results,$1)/3_place.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
 route_inputs = $(call results,$1)/4_cts.odb $(call results,$1)/4_cts.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
+eco_inputs = $(call results,$1)/5_3_fillcell.odb $(call results,$1)/5_1_grt.sdc $(CONSTRAINTS) $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1) $(ECO_SCRIPT)
 final_inputs = $(call results,$1)/5_route.odb $(call results,$1)/5_route.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
 views_inputs = $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(call results,$1)/$(file)) $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
 global_place_inputs = $(place_inputs)
@@ -58,7 +66,8 @@ previous_floorplan = $(BUILD)/$1/synth.done
 previous_place = $(BUILD)/$1/floorplan.done
 previous_cts = $(BUILD)/$1/place.done
 previous_route = $(BUILD)/$1/cts.done
-previous_final = $(BUILD)/$1/route.done
+previous_eco = $(BUILD)/$1/route.done
+previous_final = $(BUILD)/$1/$(if $(filter $(ECO_LEVELS),$1),eco,route).done
 previous_views = $(BUILD)/$1/final.done
 previous_global_place = $(BUILD)/$1/floorplan.done
 
@@ -78,7 +87,7 @@ $(BUILD)/$1/$2.done: $(BUILD)/$1/$2.inputs
 	touch $$@
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(call stages,$(level)),$(eval $(call stage_rules,$(level),$(stage)))))
 $(eval $(call stage_rules,cfe_part,views))
 $(eval $(call stage_rules,cfe_part,global_place))
 
