@@ -86,8 +86,28 @@ proc write_figures { report mode step } {
   }
 }
 
-proc pin_hold_slack { pin } {
-  return [get_property [get_pins $pin] slack_min]
+# An end is a register or macro pin, or an output port. A port keeps its
+# port buffer as its driver, so the delay cell goes in front of that buffer.
+proc end_object { name } {
+  set pins [get_pins -quiet $name]
+  if { [llength $pins] } {
+    return $pins
+  }
+  return [get_ports $name]
+}
+
+proc pin_hold_slack { name } {
+  return [get_property [end_object $name] slack_min]
+}
+
+proc add_delay_cell { name instance } {
+  set pins [get_pins -quiet $name]
+  if { ![llength $pins] } {
+    set net [get_nets -of_objects [get_ports $name]]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    set pins [get_pins -of_objects $driver -filter "direction==input"]
+  }
+  insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name $instance -net_name ${instance}_net
 }
 
 proc report_header { report } {
@@ -131,8 +151,7 @@ if { $mode == "shift" } {
       while { [pin_hold_slack $pin] < $hold_margin && $cells < $delay_cells_per_pin } {
         incr cells
         incr trial
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-          -buffer_name eco_trial_$trial -net_name eco_trial_net_$trial
+        add_delay_cell $pin eco_trial_$trial
       }
       dict set shift_ends $pin [list $slack $cells]
     }
@@ -171,7 +190,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -194,10 +212,12 @@ set delay_count 0
 dict for {pin end} $shift_ends {
   lassign $end slack trial_cells
   if { [dict get $shift_start $pin] > 1e6 } {
+    if { $trial_cells == 0 } {
+      continue
+    }
     for { set cells 0 } { $cells < $trial_cells } { incr cells } {
       incr delay_count
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-        -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+      add_delay_cell $pin eco_hold_$delay_count
     }
     puts $report "  delay cells, $trial_cells at $pin, as tried in shift, where func has no hold check"
     continue
@@ -214,11 +234,10 @@ dict for {pin short} $padded {
   while { [pin_hold_slack $pin] - $start < $short && $cells < $delay_cells_per_pin } {
     incr cells
     incr delay_count
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+    add_delay_cell $pin eco_hold_$delay_count
   }
   puts $report [format "  delay cells, %d at %s: hold %+.1f ps for %.1f wanted, setup slack %.1f ps" \
-    $cells $pin [expr {[pin_hold_slack $pin] - $start}] $short [get_property [get_pins $pin] slack_max]]
+    $cells $pin [expr {[pin_hold_slack $pin] - $start}] $short [get_property [end_object $pin] slack_max]]
 }
 
 # slew
