@@ -15,8 +15,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set hold_margin 10.0
 
 # Run 015's slew repair kept 10% in hand on the estimate, and the routed
-# wires took 11%. Sign-off read slews up to 2.9% above this extraction on
-# the same build, so 5% leaves 2% for the rerouted nets.
+# wires took 11%. Sign-off read slews 2.9% (build of commit 68feb73) and
+# 3.4% (commit fe54c40) above this extraction, so 5% is kept.
 set slew_margin 5.0
 
 # Delay cell for the ends that the hold repair leaves, and at most this many
