@@ -117,6 +117,15 @@ def workload():
     return sc
 
 
+# scan_clk cycles after the EIOS in test mode, enough for every lane's report to reach the
+# link follower
+TEST_MODE_CYCLES = 48
+
+# Offsets of xtrig_in against the disarming write, in core cycles, from its address phase to past
+# its answer (4 or 5 wait states of 2.5 ns)
+DISARM_TRIALS = 20
+
+
 def width():
     sc = Scenario("width", 2, 202, "retrain x16 to x8 and back, no flit dropped, trigger latency at each width")
     aligned_clocks(sc)
@@ -150,6 +159,10 @@ def width():
     sc.finish()
     sc.read(FLITS_DROPPED, 0)
     sc.expected_counters()
+
+    # In test mode every clock root runs on scan_clk, so an EIOS played at scan_clk on all lanes
+    # takes the whole link down.
+    sc.cmd("test_mode_eios", 0xFFFF, 0x0000, TEST_MODE_CYCLES)
     sc.close()
     return sc
 
@@ -496,6 +509,9 @@ def tlp():
     sc.finish()
     sc.read(FLITS_DROPPED, 0)
     sc.expected_counters()
+
+    # with the link idle, the disarm raced against xtrig_in at every offset through its crossing
+    sc.cmd("disarm_sweep", sc.ctrl_value(False), sc.ctrl_value(False), DISARM_TRIALS)
     sc.close()
     return sc
 
@@ -1290,9 +1306,25 @@ def launched_write_kept(sc):
             sc.script[reads[0]] = ("read", address, 0xDEAD0000 | address, 0xFFFFFFFF)
 
 
+def eios_lanes_left_out(sc):
+    """EIOS in test mode reaches lanes 0 to 13 only, while no lane is still expected to be active."""
+    for index, item in enumerate(sc.script):
+        if item[0] == "test_mode_eios":
+            sc.script[index] = (item[0], 0x3FFF) + item[2:]
+
+
+def disarm_left_armed(sc):
+    """The disarming write of the sweep leaves arm set."""
+    for index, item in enumerate(sc.script):
+        if item[0] == "disarm_sweep":
+            sc.script[index] = (item[0], item[1], item[2] | 1, item[3])
+
+
 FAULTS = {
     "reserved_as_data": (reserved_word, reserved_as_data),
     "launched_write_kept": (core_reset_early, launched_write_kept),
+    "eios_lanes_left_out": (width, eios_lanes_left_out),
+    "disarm_left_armed": (tlp, disarm_left_armed),
 }
 
 

@@ -68,7 +68,9 @@ bench: $(BENCH_BIN)
 # Cases with a planted fault, each written by the model into a folder of its own. The bench must fail
 # each one with the error that names the fault.
 BENCH_FAULTS = reserved_as_data:reserved_word:'export: record 0 (flit serial 0):.*lanes ffff differ' \
-  launched_write_kept:core_reset_early:'070 reads 00000000, expected dead0070'
+  launched_write_kept:core_reset_early:'070 reads 00000000, expected dead0070' \
+  eios_lanes_left_out:width:'test mode: LINK_STATUS shows lanes c000 active after EIOS on lanes 3fff' \
+  disarm_left_armed:tlp:'disarm sweep: xtrig_in raised [0-9]* cycles after the write, which was answered after [0-9]*, still triggered'
 
 bench-bad: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/bad

@@ -64,7 +64,19 @@ module cfe_tb;
   logic exp_ready;
   logic xtrig_in = 1'b0;
   logic xtrig_out;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_out;
+
+  // Lane pins; in test mode the bench drives them itself while the lane players are held.
+  logic pin_valid [LANES];
+  logic [1:0] pin_btype [LANES];
+  logic [63:0] pin_data [LANES];
+  bit pins_driven = 1'b0;
+  logic [LANES-1:0] driven_valid = '0;
+  logic [1:0] driven_btype = 2'b00;
+  logic [63:0] driven_data = '0;
+  bit clocks_held = 1'b0;
 
   // the run
   string test;
@@ -91,84 +103,84 @@ module cfe_tb;
   cfe_top dut (
     .lane0_clk   (lane_clk[0]),
     .lane0_rst_n (lane_rst_n[0]),
-    .lane0_valid (lane_valid[0]),
-    .lane0_btype (lane_btype[0]),
-    .lane0_data  (lane_data[0]),
+    .lane0_valid (pin_valid[0]),
+    .lane0_btype (pin_btype[0]),
+    .lane0_data  (pin_data[0]),
     .lane1_clk   (lane_clk[1]),
     .lane1_rst_n (lane_rst_n[1]),
-    .lane1_valid (lane_valid[1]),
-    .lane1_btype (lane_btype[1]),
-    .lane1_data  (lane_data[1]),
+    .lane1_valid (pin_valid[1]),
+    .lane1_btype (pin_btype[1]),
+    .lane1_data  (pin_data[1]),
     .lane2_clk   (lane_clk[2]),
     .lane2_rst_n (lane_rst_n[2]),
-    .lane2_valid (lane_valid[2]),
-    .lane2_btype (lane_btype[2]),
-    .lane2_data  (lane_data[2]),
+    .lane2_valid (pin_valid[2]),
+    .lane2_btype (pin_btype[2]),
+    .lane2_data  (pin_data[2]),
     .lane3_clk   (lane_clk[3]),
     .lane3_rst_n (lane_rst_n[3]),
-    .lane3_valid (lane_valid[3]),
-    .lane3_btype (lane_btype[3]),
-    .lane3_data  (lane_data[3]),
+    .lane3_valid (pin_valid[3]),
+    .lane3_btype (pin_btype[3]),
+    .lane3_data  (pin_data[3]),
     .lane4_clk   (lane_clk[4]),
     .lane4_rst_n (lane_rst_n[4]),
-    .lane4_valid (lane_valid[4]),
-    .lane4_btype (lane_btype[4]),
-    .lane4_data  (lane_data[4]),
+    .lane4_valid (pin_valid[4]),
+    .lane4_btype (pin_btype[4]),
+    .lane4_data  (pin_data[4]),
     .lane5_clk   (lane_clk[5]),
     .lane5_rst_n (lane_rst_n[5]),
-    .lane5_valid (lane_valid[5]),
-    .lane5_btype (lane_btype[5]),
-    .lane5_data  (lane_data[5]),
+    .lane5_valid (pin_valid[5]),
+    .lane5_btype (pin_btype[5]),
+    .lane5_data  (pin_data[5]),
     .lane6_clk   (lane_clk[6]),
     .lane6_rst_n (lane_rst_n[6]),
-    .lane6_valid (lane_valid[6]),
-    .lane6_btype (lane_btype[6]),
-    .lane6_data  (lane_data[6]),
+    .lane6_valid (pin_valid[6]),
+    .lane6_btype (pin_btype[6]),
+    .lane6_data  (pin_data[6]),
     .lane7_clk   (lane_clk[7]),
     .lane7_rst_n (lane_rst_n[7]),
-    .lane7_valid (lane_valid[7]),
-    .lane7_btype (lane_btype[7]),
-    .lane7_data  (lane_data[7]),
+    .lane7_valid (pin_valid[7]),
+    .lane7_btype (pin_btype[7]),
+    .lane7_data  (pin_data[7]),
     .lane8_clk   (lane_clk[8]),
     .lane8_rst_n (lane_rst_n[8]),
-    .lane8_valid (lane_valid[8]),
-    .lane8_btype (lane_btype[8]),
-    .lane8_data  (lane_data[8]),
+    .lane8_valid (pin_valid[8]),
+    .lane8_btype (pin_btype[8]),
+    .lane8_data  (pin_data[8]),
     .lane9_clk   (lane_clk[9]),
     .lane9_rst_n (lane_rst_n[9]),
-    .lane9_valid (lane_valid[9]),
-    .lane9_btype (lane_btype[9]),
-    .lane9_data  (lane_data[9]),
+    .lane9_valid (pin_valid[9]),
+    .lane9_btype (pin_btype[9]),
+    .lane9_data  (pin_data[9]),
     .lane10_clk   (lane_clk[10]),
     .lane10_rst_n (lane_rst_n[10]),
-    .lane10_valid (lane_valid[10]),
-    .lane10_btype (lane_btype[10]),
-    .lane10_data  (lane_data[10]),
+    .lane10_valid (pin_valid[10]),
+    .lane10_btype (pin_btype[10]),
+    .lane10_data  (pin_data[10]),
     .lane11_clk   (lane_clk[11]),
     .lane11_rst_n (lane_rst_n[11]),
-    .lane11_valid (lane_valid[11]),
-    .lane11_btype (lane_btype[11]),
-    .lane11_data  (lane_data[11]),
+    .lane11_valid (pin_valid[11]),
+    .lane11_btype (pin_btype[11]),
+    .lane11_data  (pin_data[11]),
     .lane12_clk   (lane_clk[12]),
     .lane12_rst_n (lane_rst_n[12]),
-    .lane12_valid (lane_valid[12]),
-    .lane12_btype (lane_btype[12]),
-    .lane12_data  (lane_data[12]),
+    .lane12_valid (pin_valid[12]),
+    .lane12_btype (pin_btype[12]),
+    .lane12_data  (pin_data[12]),
     .lane13_clk   (lane_clk[13]),
     .lane13_rst_n (lane_rst_n[13]),
-    .lane13_valid (lane_valid[13]),
-    .lane13_btype (lane_btype[13]),
-    .lane13_data  (lane_data[13]),
+    .lane13_valid (pin_valid[13]),
+    .lane13_btype (pin_btype[13]),
+    .lane13_data  (pin_data[13]),
     .lane14_clk   (lane_clk[14]),
     .lane14_rst_n (lane_rst_n[14]),
-    .lane14_valid (lane_valid[14]),
-    .lane14_btype (lane_btype[14]),
-    .lane14_data  (lane_data[14]),
+    .lane14_valid (pin_valid[14]),
+    .lane14_btype (pin_btype[14]),
+    .lane14_data  (pin_data[14]),
     .lane15_clk   (lane_clk[15]),
     .lane15_rst_n (lane_rst_n[15]),
-    .lane15_valid (lane_valid[15]),
-    .lane15_btype (lane_btype[15]),
-    .lane15_data  (lane_data[15]),
+    .lane15_valid (pin_valid[15]),
+    .lane15_btype (pin_btype[15]),
+    .lane15_data  (pin_data[15]),
     .exp_data     (exp_data),
     .exp_valid    (exp_valid),
     .exp_last     (exp_last),
@@ -189,9 +201,9 @@ module cfe_tb;
     .hrdata       (hrdata),
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
-    .scan_clk     (1'b0),
+    .scan_clk     (scan_clk),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      ('0),
     .scan_out     (scan_out)
   );
@@ -204,6 +216,7 @@ module cfe_tb;
       .LANE     (lane),
       .MAX_SLOTS(MAX_SLOTS)
     ) u_lane (
+      .hold    (clocks_held),
       .clk     (lane_clk[lane]),
       .rst_n   (lane_rst_n[lane]),
       .valid   (lane_valid[lane]),
@@ -212,6 +225,10 @@ module cfe_tb;
       .progress(lane_progress[lane]),
       .pin_slot(lane_pin_slot[lane])
     );
+
+    assign pin_valid[lane] = pins_driven ? driven_valid[lane] : lane_valid[lane];
+    assign pin_btype[lane] = pins_driven ? driven_btype : lane_btype[lane];
+    assign pin_data[lane] = pins_driven ? driven_data : lane_data[lane];
 
     initial begin
       wait (lanes_go);
@@ -258,6 +275,9 @@ module cfe_tb;
   initial begin
     #0.5;
     forever begin
+      if (clocks_held) begin
+        wait (!clocks_held);
+      end
       core_clk = 1'b1;
       #(core_period_ns / 2.0);
       core_clk = 1'b0;
@@ -271,6 +291,9 @@ module cfe_tb;
   initial begin
     #0.37;
     forever begin
+      if (clocks_held) begin
+        wait (!clocks_held);
+      end
       hclk = 1'b1;
       #(HCLK_NS / 2.0);
       hclk = 1'b0;
@@ -563,7 +586,170 @@ module cfe_tb;
     end
   endtask
 
+  // test mode
+
+  localparam real SCAN_NS = 10.0;
+  localparam logic [63:0] EIOS_WORD = {8{8'h66}};
+
+  task automatic scan_cycle();
+    #(SCAN_NS / 2.0);
+    scan_clk = 1'b1;
+    #(SCAN_NS / 2.0);
+    scan_clk = 1'b0;
+  endtask
+
+  // With the functional clocks stopped and test_mode high, every clock root runs on scan_clk, so an
+  // EIOS played on the lane pins at scan_clk must take each of those lanes out of the active set.
+  // The lanes must all be active before, so that every partition's lane roots are shown to move.
+  task automatic test_mode_eios(input logic [LANES-1:0] eios_lanes, input logic [LANES-1:0] active_after,
+                                input int cycles);
+    logic [31:0] status;
+    bit stopped;
+
+    expect_access(1'b0, 12'h00C, 32'h0, 3'b010, 1'b0, status);
+    if ((status[27:12] & eios_lanes) !== eios_lanes) begin
+      fail($sformatf("test mode: LINK_STATUS shows lanes %04h active before the EIOS, expected at least %04h",
+                     status[27:12], eios_lanes));
+      return;
+    end
+
+    // test_mode changes only with the clocks stopped
+    clocks_held = 1'b1;
+    #(4.0 * HCLK_NS);
+    stopped = core_clk === 1'b0 && hclk === 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stopped &= lane_clk[lane] === 1'b0;
+    end
+    if (!stopped) begin
+      fail("test mode: the functional clocks did not stop low");
+    end
+    driven_valid = '0;
+    pins_driven = 1'b1;
+    test_mode = 1'b1;
+    repeat (4) scan_cycle();
+
+    for (int half = 0; half < 2; half++) begin
+      driven_valid = eios_lanes;
+      driven_btype = half == 0 ? 2'b01 : 2'b11;
+      driven_data = EIOS_WORD;
+      scan_cycle();
+    end
+    driven_valid = '0;
+    repeat (cycles) scan_cycle();
+
+    #(SCAN_NS / 2.0);
+    test_mode = 1'b0;
+    pins_driven = 1'b0;
+    #(SCAN_NS / 2.0);
+    clocks_held = 1'b0;
+    repeat (4) @(posedge hclk);
+
+    expect_access(1'b0, 12'h00C, 32'h0, 3'b010, 1'b0, status);
+    $display("test mode: EIOS on lanes %04h at scan_clk, then LINK_STATUS shows lanes %04h active", eios_lanes,
+             status[27:12]);
+    if (status[27:12] !== active_after) begin
+      fail($sformatf("test mode: LINK_STATUS shows lanes %04h active after EIOS on lanes %04h, expected %04h",
+                     status[27:12], eios_lanes, active_after));
+    end
+  endtask
+
   // cross-trigger
+
+  // Level 0 waits for xtrig_in and the other levels are disabled, so the sequencer triggers in the
+  // cycle after xtrig_in is sampled high. Each trial arms it, then disarms it with xtrig_in rising a
+  // number of core cycles after the disarming write's address phase, one cycle later in each trial.
+  // The disarm takes effect at some edge before the write is answered, so the early trials trigger
+  // and the late ones do not. Every trial must end disarmed at level 0, or triggered at level 3.
+  task automatic disarm_sweep(input logic [31:0] ctrl_off, input logic [31:0] ctrl_disarm, input int trials);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit error;
+    int waits;
+    int taken;
+    int pulses_before;
+    int fired_last = -1;
+    int quiet_first = -1;
+    int answered_cycle;
+    int start_cycle;
+
+    if (triggers.size() != 0 || pulses.size() != 0) begin
+      fail("disarm sweep: a trigger or an xtrig_out pulse is still outstanding");
+      return;
+    end
+    expect_access(1'b1, 12'h080, 32'h30, 3'b010, 1'b0, rdata);
+    for (int level = 1; level < 4; level++) begin
+      expect_access(1'b1, 12'(12'h080 + 4 * level), 32'h0, 3'b010, 1'b0, rdata);
+    end
+
+    for (int offset = 0; offset < trials; offset++) begin
+      expect_access(1'b1, 12'h004, ctrl_off, 3'b010, 1'b0, rdata);
+      expect_access(1'b1, 12'h004, ctrl_off | 32'h1, 3'b010, 1'b0, rdata);
+      repeat (8) @(posedge core_clk);
+      expect_access(1'b0, 12'h010, 32'h0, 3'b010, 1'b0, status);
+      if (status[3:0] !== 4'h8) begin
+        fail($sformatf("disarm sweep, offset %0d: TRIG_STATUS reads %08h after arming, expected armed at level 0",
+                       offset, status));
+        return;
+      end
+
+      // the same phase of hclk against core_clk in every trial
+      @(posedge hclk);
+      if (u_ahb.edges % 2 != 0) begin
+        @(posedge hclk);
+      end
+      pulses_before = pulses.size();
+      start_cycle = core_cycle;
+      fork
+        begin
+          repeat (offset) @(posedge core_clk);
+          xtrig_in <= 1'b1;
+        end
+        begin
+          u_ahb.transfer(1'b1, 12'h004, ctrl_disarm, 3'b010, 1'b1, rdata, error, waits, taken);
+          answered_cycle = core_cycle - start_cycle;
+        end
+      join
+      repeat (8) @(posedge core_clk);
+      xtrig_in <= 1'b0;
+      repeat (2) @(posedge core_clk);
+
+      expect_access(1'b0, 12'h010, 32'h0, 3'b010, 1'b0, status);
+      $display("disarm sweep, xtrig_in %0d cycles after the write (answered after %0d): TRIG_STATUS %01h, %0d xtrig_out pulse(s)",
+               offset, answered_cycle, status[3:0], pulses.size() - pulses_before);
+      if (error || u_ahb.hung) begin
+        fail($sformatf("disarm sweep, offset %0d: the disarming write answered ERROR or never", offset));
+      end
+      if (status[3:0] == 4'h7) begin
+        if (quiet_first >= 0) begin
+          fail($sformatf("disarm sweep: triggered with xtrig_in %0d cycles after the write, but not at %0d",
+                         offset, quiet_first));
+        end
+        if (pulses.size() - pulses_before != 1) begin
+          fail($sformatf("disarm sweep, offset %0d: triggered with %0d xtrig_out pulses", offset,
+                         pulses.size() - pulses_before));
+        end
+        fired_last = offset;
+      end else if (status[3:0] == 4'h0) begin
+        if (quiet_first < 0) begin
+          quiet_first = offset;
+        end
+      end else begin
+        fail($sformatf("disarm sweep, offset %0d: TRIG_STATUS reads %01h after the disarm, expected 0 or 7",
+                       offset, status[3:0]));
+      end
+
+      // the write took effect before its answer, so nothing may pass after it
+      if (offset >= answered_cycle && (status[3:0] != 4'h0 || pulses.size() != pulses_before)) begin
+        fail($sformatf("disarm sweep: xtrig_in raised %0d cycles after the write, which was answered after %0d, still triggered",
+                       offset, answered_cycle));
+        return;
+      end
+      pulses.delete();
+    end
+    if (fired_last < 0 || quiet_first < 0) begin
+      fail("disarm sweep: the trials did not reach both sides of the disarm");
+    end
+  endtask
 
   initial begin : trigger_check
     trigger_t expected;
@@ -690,6 +876,12 @@ module cfe_tb;
       end
       "hreset": begin
         hclk_reset(int'(a), b[11:0], c[11:0], d);
+      end
+      "test_mode_eios": begin
+        test_mode_eios(a[LANES-1:0], b[LANES-1:0], int'(c));
+      end
+      "disarm_sweep": begin
+        disarm_sweep(a, b, int'(c));
       end
       "hreset_read": begin
         hclk_reset_read(a[11:0], b[11:0], c, int'(d));

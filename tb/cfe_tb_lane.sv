@@ -6,6 +6,7 @@ module cfe_tb_lane #(
   parameter int LANE = 0,
   parameter int MAX_SLOTS = 4096
 ) (
+  input  logic        hold,
   output logic        clk,
   output logic        rst_n,
   output logic        valid,
@@ -56,7 +57,8 @@ module cfe_tb_lane #(
 
   // Plays the lane's slots, one per clock edge. STOP slots pass a period with no edge. A paced
   // lane runs on its own clock and presents the next slot only once the link partner's clock
-  // (the pace profile) has sent it, leaving valid low on the edges in between.
+  // (the pace profile) has sent it, leaving valid low on the edges in between. While hold is
+  // high the clock is parked low, and the edges resume one period after its release.
   task automatic play(input string folder, input int slots, input real phase_ps,
                       input real base_ps, input real ppm, input real triangle_ps, input real offset_ps,
                       input bit paced, input real pace_base_ps, input real pace_ppm,
@@ -73,6 +75,11 @@ module cfe_tb_lane #(
     due_ps = edge_ps;
     slot = 0;
     forever begin
+      if (hold) begin
+        wait (!hold);
+        due_ps += $realtime + base_ps - edge_ps;
+        edge_ps = $realtime + base_ps;
+      end
       period_ps = period_at(base_ps, ppm, triangle_ps, offset_ps, edge_ps);
       wait_until(edge_ps - period_ps / 2.0);
 
