@@ -55,7 +55,7 @@
     {"port": "lane13_clk", "period_ns": 0.9997, "target_ns": 0.9997},
     {"port": "lane14_clk", "period_ns": 0.9997, "target_ns": 0.9997},
     {"port": "lane15_clk", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
