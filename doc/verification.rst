@@ -112,6 +112,11 @@ of the trace bank macro. Its parts are:
   ``xtrig_out`` pulse against the expected trigger: one pulse of one cycle,
   never before the trigger flit's last word, and within 24 cycles of it where
   the run measures latency.
+* For test mode the bench parks ``core_clk``, ``hclk`` and every lane clock
+  low, raises ``test_mode`` with ``scan_en`` low and clocks ``scan_clk`` at
+  10 ns. The lane players are held meanwhile, so the bench drives the lane
+  pins itself. It does not look at ``scan_out``, which the RTL ties low and
+  the netlists connect to the chains.
 
 Each run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of its
 length in slots plus 12 us.
@@ -266,7 +271,11 @@ it at the ports or the case counters show that the run reaches it.
    * - ``width``
      - x16, a retrain to x8 (training on all lanes, SDS on lanes 0 to 7,
        EIOS on 8 to 15), a retrain back to x16. No flit lost, a trigger at
-       each width, ``LINK_STATUS`` at each width.
+       each width, ``LINK_STATUS`` at each width. Last, with the functional
+       clocks stopped and ``test_mode`` high, one EIOS on every lane at
+       ``scan_clk``. ``LINK_STATUS`` must show all sixteen lanes active
+       before it and none after, so the lane roots of every partition are
+       seen to run on ``scan_clk``.
      - latency, dropped
      - R4, R13, R14
    * - ``l0p``
@@ -319,7 +328,14 @@ it at the ports or the case counters show that the run reaches it.
        DW carries, so no payload DW may be taken for a start: neither in
        TLPs that enter DW 16 to 23 and end at DW 29 or 31, nor in 120 flits
        of random traffic. The real header at the end triggers.
-       ``TRIG_STATUS`` on the way.
+       ``TRIG_STATUS`` on the way. Last, with the link idle, twenty trials
+       arm a sequencer whose level 0 waits for ``xtrig_in`` (the others
+       disabled) and disarm it while ``xtrig_in`` rises one core cycle
+       later in each trial, from the disarming write's address phase to
+       past its answer. Each trial must end disarmed at level 0, or
+       triggered at level 3 with one ``xtrig_out`` pulse. The early trials
+       must trigger and the late ones not, and nothing may pass from the
+       cycle in which the write was answered.
      - latency, dropped
      - R1, R3
    * - ``mark``
@@ -472,11 +488,15 @@ leaving can join no new set, so ``sds_outside`` now counts only the other
 lanes, and the interface specification says so. All sixteen runs pass with
 that change.
 
-``make -f tb/bench.mk bench-bad`` writes two runs with a planted fault and
+``make -f tb/bench.mk bench-bad`` writes four runs with a planted fault and
 passes only when the bench fails each with the error that names it:
 ``reserved_word`` with every reserved word sent as a data word (record 0
-differs on every lane), and ``core_reset_early`` expecting each launched write
-to have been carried out (``070 reads 00000000, expected dead0070``).
+differs on every lane), ``core_reset_early`` expecting each launched write
+to have been carried out (``070 reads 00000000, expected dead0070``),
+``width`` with the test-mode EIOS left off lanes 14 and 15 (``LINK_STATUS
+shows lanes c000 active``), and ``tlp`` with a disarming write that keeps
+``arm`` set (``xtrig_in raised 15 cycles after the write, which was answered
+after 15, still triggered``).
 
 R9 asks for a build at a second ``EB_DEPTH``; the bench cannot set it, because
 it is a package constant and the bench overrides no parameter. R10 to R12 are
@@ -556,6 +576,19 @@ Choices where the specification is open
   drain that reads far enough ahead to free a second slot fails the run, but
   one that reads a little more than five beats ahead, short of the second
   record's last beat, cannot be told apart at the ports.
+* The interface specification gives the edge at which a write takes effect,
+  but the bench cannot tell which ``core_clk`` edge that is. The disarm
+  sweep in ``tlp`` therefore expects no given trial to be the last one that
+  triggers. It requires that the outcome changes once, from triggered to
+  not, and that nothing passes once the write is answered.
+* In the trial where the outcome changes, the present RTL gives one
+  ``xtrig_out`` pulse while ``TRIG_STATUS`` reads level 0, not triggered
+  and not armed. The sequencer sees the cleared ``arm`` bit one edge after
+  the write, so a level that passes in that cycle still fires, and a record
+  in that cycle would get the trigger mark, but the level and ``triggered``
+  stay as they were. The Sequencer section says that the write stops the
+  sequencer, so this one-cycle pulse is an open point for the RTL. The bench
+  accepts it only before the write is answered.
 
 
 Mutation check
@@ -644,7 +677,7 @@ Exclusions
 ----------
 
 ``tb/coverage_exclusions.txt`` lists every excluded point with the source
-text it expects and the reason. There are 39 points in four groups.
+text it expects and the reason. There are 37 points in three groups.
 
 .. list-table::
    :header-rows: 1
@@ -670,16 +703,15 @@ text it expects and the reason. There are 39 points in four groups.
        a cycle, and the longest run has about 3,600 cycles. The boundary
        walk's entry 0 would need a TLP of two DWs, and a TLP is a NOP of one
        DW, a header of 3 or 4 DWs, or 4 DWs and more with a payload.
-   * - ``cfe_clock_mux`` line 11, ``cfe_reset_sync`` line 25
-     - The ``test_mode`` arms. ``test_mode`` is tied low in every run, as in
-       the sign-off bench, and scan is outside the functional bench.
 
 Results
 -------
 
 These figures come from ``make -f tb/bench.mk coverage`` over all sixteen
-runs, on the RTL of commit 52ecafb (with the export slice), with Verilator
-5.046. All sixteen runs passed.
+runs, on the RTL of commit 3704472 with the bench of commit 8d2df9c (the
+test-mode EIOS in ``width``), with Verilator 5.046. All sixteen runs passed.
+The ``test_mode`` arms of ``cfe_clock_mux`` and ``cfe_reset_sync``, excluded
+before, now count and are reached.
 
 .. list-table::
    :header-rows: 1
@@ -689,11 +721,11 @@ runs, on the RTL of commit 52ecafb (with the export slice), with Verilator
      - Lines
      - Branches
    * - The first twelve
-     - 1,129 of 1,131 (99.8%)
-     - 431 of 434 (99.3%)
+     - 1,138 of 1,140 (99.8%)
+     - 439 of 442 (99.3%)
    * - All sixteen
-     - 1,131 of 1,131 (100%)
-     - 433 of 434 (99.8%)
+     - 1,140 of 1,140 (100%)
+     - 441 of 442 (99.8%)
 
 Per module, over the sixteen runs:
 
@@ -709,7 +741,7 @@ Per module, over the sixteen runs:
      - 24 of 25 (96.0%)
    * - ``cfe_clock_mux``
      - 1 of 1
-     - 1 of 1
+     - 2 of 2
    * - ``cfe_compressor``
      - 84 of 84
      - 28 of 28
@@ -735,8 +767,8 @@ Per module, over the sixteen runs:
      - 48 of 48
      - 19 of 19
    * - ``cfe_export_slice``
-     - 17 of 17
-     - 10 of 10
+     - 26 of 26
+     - 16 of 16
    * - ``cfe_fec_combine``
      - 38 of 38
      - 8 of 8
@@ -769,7 +801,7 @@ Per module, over the sixteen runs:
      - 62 of 62
    * - ``cfe_reset_sync``
      - 8 of 8
-     - 3 of 3
+     - 4 of 4
    * - ``cfe_reset_window``
      - 5 of 5
      - 2 of 2
@@ -786,11 +818,11 @@ Per module, over the sixteen runs:
      - 73 of 73
      - 25 of 25
    * - **Total**
-     - **1,131 of 1,131 (100%)**
-     - **433 of 434 (99.8%)**
+     - **1,140 of 1,140 (100%)**
+     - **441 of 442 (99.8%)**
 
-Without the exclusions the totals are 1,131 of 1,218 lines (92.9%) and 433
-of 444 branches (97.5%). Verilator places no points in the two packages, and
+Without the exclusions the totals are 1,140 of 1,227 lines (92.9%) and 441
+of 450 branches (98.0%). Verilator places no points in the two packages, and
 ``cfe_part``, ``cfe_clock_gate`` and ``cfe_trace_bank`` hold no procedural
 code, so these five files do not appear.
 
@@ -819,8 +851,8 @@ With a 2,500 ps ``hclk`` and the three-cycle minimum of ``hresetn``, the
 earlier answer was back each time before the next access was launched.
 
 The bar is easy to reach with statement and arm points. Every run alone
-passes it except ``ring`` (1,079 of 1,131 lines, 95.4%, and 389 of 434
-branches, 89.6%), so the list of missed points in ``missed.txt`` says more
+passes it except ``ring`` (1,088 of 1,140 lines, 95.4%, and 395 of 442
+branches, 89.4%), so the list of missed points in ``missed.txt`` says more
 than the totals. ``make -f tb/bench.mk coverage-bad`` runs the check on
 ``ring`` alone and on a coverage file that does not exist, and passes only
 when the check fails on the first and cannot run on the second.
@@ -851,7 +883,7 @@ From the repository root:
    make -f tb/bench.mk bench               # all runs in Verilator, logs in build/bench
    make -f tb/bench.mk cover               # the same with the case counters
    make -f tb/bench.mk bench-sim           # all runs in the four-state simulator
-   make -f tb/bench.mk bench-bad           # the bench fails two runs with planted faults
+   make -f tb/bench.mk bench-bad           # the bench fails four runs with planted faults
 
 One run alone: ``build/bench/obj/cfe_tb +test=fec``. ``+cases=DIR`` takes
 the cases from another folder than ``tests/cases``. ``RTL_DIR=DIR`` builds
