@@ -594,36 +594,99 @@ Choices where the specification is open
 Mutation check
 ==============
 
-The sign-off's mutation check draws 30 mutants over all modules and 20 more
-in control logic, and each must make some run fail. In the last run, on the
-RTL of commit e7d4274, the bench caught 28 of the 30 and 17 of the 20 (the
-bars are 26 and 14). The survivors are listed below with the reason the
-bench lets them pass.
+Sign-off's mutation check draws 30 mutants over all modules and 20 more in
+control logic, and each must make some run of the first twelve fail. The
+bars are 26 of 30 and 14 of 20. On the RTL of commit 3704472 with the bench
+of that commit, the check caught 27 of 30 and 17 of 20, with the same six
+survivors as in run 015. With the bench of commit 2c13d9c it catches 28 of
+30 and 18 of 20 (``signoff run signoff/cfe_top.toml --only mutants -j 4``,
+12 minutes on four jobs).
 
-* In ``cfe_deskew_control`` the broken flag of a flit is carried into word 0
-  of the next one. No output changes. A flit is broken only while a lane of
-  its width is outside the active set, the active set grows only at a marked
-  pop, and that pop sets the flag afresh, so every flit in between is broken
-  anyway.
-* In ``cfe_fec_combine`` a missing share of partition 7 is ignored. No output
-  changes. The partition withholds its share only when lane 14 or 15 of the
-  flit's width returned no word, and the crossbar has then marked the flit
-  bad already, so the share check never decides a drop on its own.
-* In ``cfe_trigger_seq`` the level ignores the disarm in the cycle in which
-  the disarming write executes. It shows only when a level passes in that
-  very cycle, and the bench cannot put a register write on a chosen
-  ``core_clk`` edge.
-* In ``cfe_reg_block`` the answer toggle is cleared in the first cycle after
-  the handshake reset instead of in its tenth cycle. No output changes. The
-  slave sees the end of the reset and the cleared toggle through its
-  synchronizers at most one ``hclk`` edge apart, and it waits for an answer
-  only two edges after it has seen the end.
-* In lane 11's elastic buffer the read side's reset window no longer starts
-  its age afresh, so it lasts only as long as the core reset, and the read
-  pointer is zeroed from the first edge of the window instead of the fourth.
-  No output changes with a core reset of at least 16 cycles, as the port
-  table requires: the window still covers the reset, and both pointers are
-  zero before it closes.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 42 24
+
+   * - Mutant
+     - Place
+     - Change
+     - Result
+   * - 8
+     - ``cfe_deskew_control`` line 98
+     - ``word_index != '0`` stuck at 1 in ``broken_now``
+     - survives, no port shows it
+   * - 19
+     - ``cfe_fec_combine`` line 93
+     - partition 7's share counted as present in ``shares_missing``
+     - survives, no port shows it
+   * - 27
+     - ``cfe_clock_tap`` line 10
+     - partition 6's ``scan_clk`` tap stuck at 0
+     - fails ``width``
+   * - 91
+     - ``cfe_trigger_seq`` line 169
+     - the level ignores ``arm`` = 0
+     - fails ``tlp``
+   * - 104
+     - ``cfe_reg_block`` line 98
+     - ``core_in_reset`` inverted in ``clear_answer``
+     - survives, no port shows it
+   * - 106
+     - ``cfe_reset_window`` line 27
+     - ``in_reset_q`` stuck at 1 in the read window of lane 11's elastic
+       buffer
+     - survives, no port shows it
+
+Mutant 27 needs test mode. The RTL ties ``scan_out`` low, so a shift sequence
+shows nothing of the taps, but the interface specification says that
+``test_mode`` selects ``scan_clk`` at every clock root, and an EIOS takes its
+lane out of the active set. ``width`` therefore ends with the EIOS in test
+mode described under Runs. With partition 6's tap stuck, lanes 12 and 13
+never see their EIOS:
+
+.. code-block:: text
+
+   [1847870] ERROR test mode: LINK_STATUS shows lanes 3000 active after EIOS on lanes ffff, expected 0000
+
+Mutant 91 lets the level move on in the cycle in which the sequencer first
+sees ``arm`` = 0, while ``armed`` and ``triggered`` act on the disarm. It shows
+only when a level passes in that very cycle, and the bench cannot put a
+write on a chosen ``core_clk`` edge. The disarm sweep at the end of ``tlp``
+moves ``xtrig_in`` across the write one cycle at a time instead, so one trial
+meets that cycle. There the mutant leaves level 3 without a trigger:
+
+.. code-block:: text
+
+   [4625370] ERROR disarm sweep, offset 8: TRIG_STATUS reads 3 after the disarm, expected 0 or 7
+
+The other four change nothing that a legal stimulus can show at the ports.
+
+* Mutant 8 carries the broken flag of a flit into word 0 of the next one. A
+  flit is broken only while a lane of its width is outside the active set.
+  The active set grows only at a marked pop, because a lane that stops being
+  usable leaves it at the same edge, and the marked pop sets the flag afresh.
+  Every flit between the two is broken anyway.
+* Mutant 19 ignores a missing share of partition 7. The partition withholds
+  its share only when lane 14 or 15 of the flit's width brought no word at
+  the flit's last word, and the crossbar has then marked the flit bad
+  already, so the share check never decides a drop on its own.
+* Mutant 104 clears the answer toggle in the first cycle after the
+  handshake reset instead of in its tenth cycle. The slave sees the end of
+  the reset and the cleared toggle through its synchronizers at most one
+  ``hclk`` edge apart. At worst an access launched at that edge waits one
+  edge longer, which falls at the third or fourth ``hclk`` edge after
+  ``core_rst_n`` rises, where the Resets section lets either answer come.
+  From the fifth edge on both are settled. In ``core_reset`` and
+  ``core_reset_early`` the first read after each release is taken at the
+  fifth edge with 4 or 5 wait states, with and without the mutant.
+* Mutant 106 stops lane 11's read-side reset window from starting its age
+  afresh. With a core reset of at least 16 cycles, as the port table
+  requires, the age is full long before the release either way, so the
+  window still lasts exactly as long as the reset. What changes is that the
+  read pointer is zeroed at the window's first edges instead of its fourth.
+  The writer sees the open window and the zeroed pointer through
+  synchronizers of the same depth, so it is blocked from the cycle in which
+  it could first misread the pointer, and the reader takes nothing while its
+  window is open.
 
 An earlier draw left one more survivor that the bench still cannot catch. In
 lane 13's elastic buffer a word dropped while an earlier loss is still being

@@ -133,11 +133,13 @@ Beyond the open items of `signoff/pending`:
 * The sign-off bench takes at most twelve runs, so the four directed runs
   (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`) are not
   in the sign-off mutation check.
-* Six mutants survived the top's mutation check of run 015, which passed its
-  bars: 8 (`cfe_deskew_control` line 98), 19 (`cfe_fec_combine` line 93), 27
-  (the `scan_clk` tap, which no bench run toggles), 91 (`cfe_trigger_seq`
-  line 169), 104 (`cfe_reg_block` line 98) and 106 (`cfe_reset_window` line
-  27). Each needs a better test.
+* Four mutants survive the top's mutation check on the RTL of commit
+  3704472 (28 of 30 and 18 of 20 caught): 8 (`cfe_deskew_control` line 98),
+  19 (`cfe_fec_combine` line 93), 104 (`cfe_reg_block` line 98) and 106
+  (`cfe_reset_window` line 27). No legal stimulus shows them at the ports,
+  for the reasons in the Mutation check section of the verification plan.
+  Mutants 27 (the partitions' `scan_clk` tap) and 91 (`cfe_trigger_seq` line
+  169), which survived run 015, now fail the bench runs `width` and `tlp`.
 * The bench bounds the drain's read-ahead only from above, as the interface
   specification does: a drain that reads six or seven beats ahead cannot be
   told from the ports. The header comment of `rtl/cfe_drain.sv` still calls
