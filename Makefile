@@ -49,14 +49,16 @@ define digest
 endef
 
 # inputs of each stage
+# The constraints are inputs of every stage: the shift constraints are read
+# after the tree and by the ECO, and the clock targets by the final stage.
 synth_inputs = $(RTL) $(CONSTRAINTS) $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1) \
   $(if $(filter cfe_top,$1),$(foreach view,cfe_part.lef cfe_part_slow.lib cfe_part_typical.lib cfe_part_fast.lib,$(call results,cfe_part)/$(view)))
-floorplan_inputs = $(call results,$1)/1_synth.odb $(call results,$1)/1_synth.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
-place_inputs = $(call results,$1)/2_floorplan.odb $(call results,$1)/2_floorplan.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
-cts_inputs = $(call results,$1)/3_place.odb $(call results,$1)/3_place.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
-route_inputs = $(call results,$1)/4_cts.odb $(call results,$1)/4_cts.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
+floorplan_inputs = $(call results,$1)/1_synth.odb $(call results,$1)/1_synth.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1) $(CONSTRAINTS)
+place_inputs = $(call results,$1)/2_floorplan.odb $(call results,$1)/2_floorplan.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1) $(CONSTRAINTS)
+cts_inputs = $(call results,$1)/3_place.odb $(call results,$1)/3_place.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1) $(CONSTRAINTS)
+route_inputs = $(call results,$1)/4_cts.odb $(call results,$1)/4_cts.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1) $(CONSTRAINTS)
 eco_inputs = $(call results,$1)/5_3_fillcell.odb $(call results,$1)/5_1_grt.sdc $(CONSTRAINTS) $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1) $(ECO_SCRIPT)
-final_inputs = $(call results,$1)/5_route.odb $(call results,$1)/5_route.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
+final_inputs = $(call results,$1)/5_route.odb $(call results,$1)/5_route.sdc $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1) $(CONSTRAINTS)
 views_inputs = $(foreach file,6_final.odb 6_final.sdc 6_final.spef,$(call results,$1)/$(file)) $(TOOL_FILES) $(FLOW_FILES) $(call level_files,$1)
 global_place_inputs = $(place_inputs)
 

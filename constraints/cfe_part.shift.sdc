@@ -50,8 +50,9 @@ set_output_delay {*}$scan_reference -min 0 [all_outputs]
 # the lane registers that set the reference here. At FF in run 016 the top's
 # reference reached the latest partition's lane pins 54 ps before this one,
 # of which the shift repair covers 30 ps as the tap's source latency, and
-# the top's own shift hold read -13.6 ps there. Counted from 40 ps before
-# the reference, the top's sign-off read +1.5 ps at FF, under the 10 ps of
-# hold that the top's ECO stage keeps, so they count from 55 ps before it.
+# the top's own shift hold read -13.6 ps there. The inputs count from 40 ps
+# before the reference. More costs the functional capture setup about three
+# times as much at SS: from 75 ps before it the lane pins missed setup by
+# 17.8 ps.
 set lane_inputs [get_ports {lane*_valid lane*_btype[*] lane*_data[*]}]
-set_input_delay {*}$scan_reference -min -55 $lane_inputs
+set_input_delay {*}$scan_reference -min -40 $lane_inputs

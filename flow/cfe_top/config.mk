@@ -88,3 +88,7 @@ export UPPER_LAYER_ADJUSTMENT = 0.15
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/cfe_top/pre_final_report.tcl
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# ECO after routing: the partitions' lane pins are left to the partitions'
+# own shift hold repair
+export ECO_SHIFT_KEPT_PINS = u_part*/lane*

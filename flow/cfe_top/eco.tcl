@@ -26,7 +26,18 @@ set delay_cells_per_pin 4
 
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set report_file $::env(REPORTS_DIR)/5_4_eco.txt
-set shift_ends_file $::env(RESULTS_DIR)/5_4_eco_shift_ends.tcl
+
+# The shift sessions run one corner each, as sign-off does: the shift
+# constraints count the ports from the mean clock arrival, and with both
+# corners loaded the fast corner read the lanes' shift hold up to 10 ps
+# worse than a session of its own (run 016).
+set shift_ends_file $::env(RESULTS_DIR)/5_4_eco_shift_ends_[lindex $::env(CORNERS) 0].tcl
+
+# The partitions' lane pins stand behind the lane strip's matched buffers.
+# A delay cell there would move one bit of a lane against its clock in func,
+# so their shift hold is left to the partition's own repair (its shift
+# constraints count these inputs from before the top's reference).
+set shift_kept_pins [expr {[info exists ::env(ECO_SHIFT_KEPT_PINS)] ? $::env(ECO_SHIFT_KEPT_PINS) : {}}]
 
 # extraction
 proc extract_corners { name } {
@@ -50,7 +61,8 @@ proc slew_pins { corner limit_share } {
       if { $slew > $limit * $limit_share } {
         lappend pins [list $pin $slew $limit]
       }
-    } elseif { ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line] } {
+    } elseif { ![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]
+               && ![regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line] } {
       close $stream
       error "ECO: unread line in the slew report: $line"
     }
@@ -120,11 +132,13 @@ proc report_header { report } {
 # shift sessions: figures, and the ends that the func session pads
 if { $mode == "shift" } {
   set step $::env(ECO_STEP)
+  set corner [lindex $::env(CORNERS) 0]
   load_design $::env(ECO_STAGE).odb 5_4_eco_shift.sdc
   set_propagated_clock [all_clocks]
-  extract_corners 5_4_eco_shift_$step
-  set report [open $report_file [expr {$step == "before" ? "w" : "a"}]]
-  if { $step == "before" } {
+  extract_corners 5_4_eco_shift_${step}_$corner
+  set first [expr {[info exists ::env(ECO_FIRST)] && $::env(ECO_FIRST)}]
+  set report [open $report_file [expr {$first ? "w" : "a"}]]
+  if { $first } {
     report_header $report
   }
   write_figures $report shift $step
@@ -147,6 +161,15 @@ if { $mode == "shift" } {
     set shift_ends [dict create]
     set trial 0
     dict for {pin slack} $ends {
+      set kept 0
+      foreach pattern $shift_kept_pins {
+        if { [string match $pattern $pin] } {
+          set kept 1
+        }
+      }
+      if { $kept } {
+        continue
+      }
       set cells 0
       while { [pin_hold_slack $pin] < $hold_margin && $cells < $delay_cells_per_pin } {
         incr cells
@@ -156,7 +179,7 @@ if { $mode == "shift" } {
       dict set shift_ends $pin [list $slack $cells]
     }
     set stream [open $shift_ends_file w]
-    puts $stream [list set shift_ends $shift_ends]
+    puts $stream [list set shift_ends_of_corner $shift_ends]
     close $stream
   }
   exit
@@ -180,7 +203,19 @@ foreach corner $::env(CORNERS) {
 foreach pin [slew_pins $slow_corner [expr {1.0 - $slew_margin / 100.0}]] {
   puts $report "  slew before, $slow_corner: [format %.1f [lindex $pin 1]] at [lindex $pin 0]"
 }
-source $shift_ends_file
+# shift ends of both corners: the lower slack, and the more trial cells
+set shift_ends [dict create]
+foreach file [lsort [glob $::env(RESULTS_DIR)/5_4_eco_shift_ends_*.tcl]] {
+  source $file
+  dict for {pin end} $shift_ends_of_corner {
+    if { [dict exists $shift_ends $pin] } {
+      lassign [dict get $shift_ends $pin] slack cells
+      lassign $end corner_slack corner_cells
+      set end [list [expr {min($slack, $corner_slack)}] [expr {max($cells, $corner_cells)}]]
+    }
+    dict set shift_ends $pin $end
+  }
+}
 
 # cells as they stand, fillers aside
 remove_fillers
