@@ -121,19 +121,25 @@ do-congestion-image:
 	$(PYTHON_EXE) $(FLOW_DIR)/congestion_map.py $(RESULTS_DIR)/3_place.def $(REPORTS_DIR)/placed_routes.txt \
 	  $(IMAGE_FILE) $(ADDITIONAL_LEFS) > $(REPORTS_DIR)/placed_cuts.txt
 
-# ECO of the routed top, by laypnr, in three sessions: shift figures and
-# hold ends, the edits on the func constraints with the routing, and shift
-# figures again. It writes the 5_route.odb and .sdc of the final stage.
+# ECO of the routed top, by laypnr: the shift figures and hold ends in a
+# session for each corner, the edits on the func constraints with the
+# routing, and the shift figures again for each corner. It writes the
+# 5_route.odb and .sdc of the final stage.
 ECO_TCL ?= $(FLOW_DIR)/$(DESIGN_NAME)/eco.tcl
 
 .PHONY: do-eco
 do-eco:
-	rm -f $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc $(REPORTS_DIR)/5_4_eco.txt
+	rm -f $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc $(REPORTS_DIR)/5_4_eco.txt $(RESULTS_DIR)/5_4_eco_shift_ends_*.tcl
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(SHIFT_SDC_FILE) > $(RESULTS_DIR)/5_4_eco_shift.sdc
-	ECO_MODE=shift ECO_STEP=before ECO_STAGE=5_3_fillcell $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) \
-	  > $(LOG_DIR)/5_4_eco_shift_before.log 2>&1 || { tail -30 $(LOG_DIR)/5_4_eco_shift_before.log; exit 1; }
+	first=1; for corner in $(CORNERS); do \
+	  CORNERS=$$corner ECO_FIRST=$$first ECO_MODE=shift ECO_STEP=before ECO_STAGE=5_3_fillcell $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) \
+	    > $(LOG_DIR)/5_4_eco_shift_before_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/5_4_eco_shift_before_$$corner.log; exit 1; }; \
+	  first=0; \
+	done
 	ECO_MODE=func $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) \
 	  > $(LOG_DIR)/5_4_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
-	ECO_MODE=shift ECO_STEP=after ECO_STAGE=5_route $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) \
-	  > $(LOG_DIR)/5_4_eco_shift_after.log 2>&1 || { tail -30 $(LOG_DIR)/5_4_eco_shift_after.log; exit 1; }
+	for corner in $(CORNERS); do \
+	  CORNERS=$$corner ECO_MODE=shift ECO_STEP=after ECO_STAGE=5_route $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) \
+	    > $(LOG_DIR)/5_4_eco_shift_after_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/5_4_eco_shift_after_$$corner.log; exit 1; }; \
+	done
 	cat $(REPORTS_DIR)/5_4_eco.txt
