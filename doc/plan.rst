@@ -906,19 +906,19 @@ shift as well. ``scan_clk`` reaches the registers in four ways.
    * - top core registers, partitions' ``core_clk`` pins
      - the core root mux, then the core tree, exactly as ``core_clk``
    * - partitions' ``scan_clk`` pins (lane roots)
-     - a buffer beside the port, a delay line, and a three-level binary tree
-       over the partition row, built after the core tree
+     - the core tree's leaf net at the partition's ``core_clk`` pin, through
+       an AND gate with ``test_mode`` (``cfe_clock_tap``) beside the pin
    * - ``hclk`` registers
      - a delay line into the ``hclk`` root mux, then the ``hclk`` tree
    * - lane registers inside a partition
      - the lane root mux, then the lane tree
 
-The delay lines are sized in the flow, one buffer at a time at SS, until the
-partitions' ``scan_clk`` pins arrive with their ``core_clk`` pins and the
-mean ``hclk`` register arrival equals the mean core register arrival. The
-branches are built of the same LVT buffers as the core tree, so they track
-it at FF. In the functional mode ``scan_clk`` is held low and the branches
-carry nothing.
+The ``hclk`` delay line is sized in the flow, one buffer at a time at SS,
+until the mean ``hclk`` register arrival is just before the mean core
+register arrival. It is built of the same LVT buffers as the core tree, so
+it tracks it at FF. The taps follow the core tree by construction, about
+13 ps after the ``core_clk`` pin at FF. In the functional mode ``scan_clk``
+is held low and ``test_mode`` closes the taps.
 
 Inside the partition the lane trees stand behind the root mux and the
 capture strip and came out about 90 ps later than the core tree at SS in run
@@ -927,6 +927,17 @@ the core registers that drive ``rx_*`` were early against it, and every
 core-to-lane path needed hold buffers. Three buffers at the root of the
 partition's core tree close most of that gap. They add about 60 ps to the
 flat core insertion, which stays under its 600 ps limit.
+
+The tester's inputs count from the mean arrival of the top's own registers,
+which the tree balances to the partitions' core registers. The lane
+registers stand behind the tap, the partition's scan clock line and the
+lane root mux, so at the lane pins the top's reference came 54 ps before the
+partition's own at FF in run 016. The partition's shift constraints
+therefore count the lane inputs from 40 ps before its reference, and its
+shift repair pads them inside the partition; more padding costs the
+functional capture setup about three times as much at SS. The top sees
+these checks because the partition's views for the top are written in both
+modes at once, with ``scan_clk`` among the clocks.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so only
 their slew, load and fanout are checked. Each is distributed by a buffer tree
@@ -1164,7 +1175,7 @@ and both levels' sign-off runs again. The outlines are fixed with it: the
 partition at 35.532 x 143.1 um (5,084.6 um2) and the top at 459.216 x
 241.11 um (110,721.6 um2). Constraints and the flow are not frozen.
 
-Three changes have been made since. Run 009's sign-off found ``exp_ready``,
+Four changes have been made since. Run 009's sign-off found ``exp_ready``,
 which arrives 450 ps into the cycle, steering the drain's clock gate enables
 (-84.2 ps at SS). Commit 52ecafb puts a two-entry register slice between the
 drain and the export ports, and the Export stream section of the interface
@@ -1178,6 +1189,12 @@ each partition's ``scan_clk`` pin. Sign-off's RTL check then read the export
 slice's entry array as a memory, and commit 7f06c7b writes the two entries
 as named registers. Run 015 ran the bench, coverage, mutants, equivalence
 and the RTL check on both.
+
+Run 015's four-state reset check found ``exp_last`` unknown after reset,
+since the slice's entries have no reset. Commit 3704472 moves the entries'
+two last bits onto the free clock with a load enable and the core reset.
+Run 017 ran the bench, coverage, mutants, equivalence and the RTL check on
+it.
 
 Known limitations
 =================
