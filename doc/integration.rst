@@ -340,6 +340,15 @@ integrator needs these steps.
    clock pin (``-reference_pin``), the one nearest the mean arrival, and
    another timer may place that arrival elsewhere.
 
+Inside the build, the top's layout and sign-off time the partitions by other
+views, written in both modes at once: the mode cases are off and
+``scan_clk`` is among the clocks, so one Liberty view per corner has the
+arcs and checks of the ``scan_clk`` pin as well as those of the lane and
+core clocks. The lane roots' muxes then count both inputs, and the lane
+clocks' arcs read up to 16 ps longer at SS than in the hand-off's
+functional view. The hand-off keeps one view for each mode, which is exact
+for a timer that loads the mode it times.
+
 The lane capture is best timed with the tap PHY's view in place of the top's
 lane input delays. ``make phy-view`` writes the PHY side of the lane
 interface as the cell ``tap_phy``, in ``build/phy/tap_phy_slow.lib`` (SS) and

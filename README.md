@@ -152,6 +152,26 @@ Beyond the open items of `signoff/pending`:
   select alone does not stop.
 * The placer crowds the top logic into the east half of the strip, next to
   the bank array, and leaves the west half almost empty (runs 009 to 015).
+* The lane inputs' shift hold at the partitions' pins is thin at the top
+  (+1.5 ps at FF in run 016's sign-off). It rests on the partition's shift
+  budget, which counts the lane inputs from 40 ps before its own reference,
+  and on the top's mean clock arrival, which moved 17 ps between two builds
+  of run 016. More padding in the partition costs the functional capture
+  setup about three times as much at SS, and the ECO stage leaves these
+  pins alone, since a cell there would move one bit against its lane clock.
+  Taking the partitions' `scan_clk` taps from earlier in the top's tree, or
+  tester timing at the pins (design review S6), would widen it.
+* The top's layout and sign-off time the partitions by views written in both
+  modes at once, in which the lane roots' muxes count both inputs (lane
+  clock arcs up to 16 ps longer at SS). The hand-off gives one view for each
+  mode instead.
+* The ECO stage stops on open nets or router violations, but that stop has
+  not been seen to fail on a bad input.
+* In the bench's disarm sweep, the trial in which the disarm takes effect
+  still gives one `xtrig_out` pulse, and would mark a record in that cycle,
+  while `TRIG_STATUS` reads no trigger. The bench accepts that pulse only
+  before the disarming write is answered; the verification plan lists it as
+  an open point against the Sequencer section of the specification.
 
 ## Layout of the repository
 
