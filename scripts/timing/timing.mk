@@ -131,7 +131,7 @@ $(TIMING_BAD)/part_cut.spef: $(TIMING_PART_SPEF)
 
 $(TIMING_BAD)/lane0_branch.spef: $(TIMING_PART_SPEF)
 	@mkdir -p $(@D)
-	$(timing_bad_spef) load $< $@ 'u_lane0\.u_capture\.[^:]*:CLK$$' 8
+	$(timing_bad_spef) load $< $@ 'u_lane0\.u_capture\.[^:]*:CLK$$' 16
 
 $(TIMING_BAD)/fec_share_clock.spef: $(TIMING_PART_SPEF)
 	@mkdir -p $(@D)
