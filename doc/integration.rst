@@ -102,12 +102,12 @@ SS on extracted wires.
 ==============================================  =================  =======  =======
 Figure at SS                                    Value              Limit    Run
 ==============================================  =================  =======  =======
-``core_clk`` insertion, pin to every register   at most 486.5 ps   600 ps   015
-``core_clk`` skew over both levels              41.3 ps            100 ps   015
-Lane strip, lane port to partition pin          26.0 to 27.8 ps    30 ps    015
-Lane insertion, chip pin to every lane flop     at most 298.7 ps   350 ps   015
-Lane data minus clock spread, worst lane        6.1 ps             60 ps    015
-``hclk`` insertion                              310.2 to 312.6 ps  none     015
+``core_clk`` insertion, pin to every register   at most 505.9 ps   600 ps   017
+``core_clk`` skew over both levels              46.0 ps            100 ps   017
+Lane strip, lane port to partition pin          26.1 to 27.7 ps    30 ps    017
+Lane insertion, chip pin to every lane flop     at most 299.4 ps   350 ps   017
+Lane data minus clock spread, worst lane        25.9 ps            60 ps    017
+``hclk`` insertion                              297.7 to 299.6 ps  none     017
 ==============================================  =================  =======  =======
 
 Lane capture
@@ -115,35 +115,35 @@ Lane capture
 
 Each lane's 67 capture flops stand on a short clock branch of their own, and
 the rest of the lane domain on the lane tree. The table gives every lane's
-figures in our flat lane report of run 015, with the slacks derated and the
+figures in our flat lane report of run 017, with the slacks derated and the
 clock figures nominal from the lane clock pin. Spread is that of data minus
 clock over the capture flops, and insertion is the latest clock arrival over
-the lane domain's 1,782 registers. The capture branch alone takes 132.7 to
-154.3 ps at SS and 73.7 to 86.1 ps at FF. The limits are those of the table
+the lane domain's 1,782 registers. The capture branch alone takes 133.1 to
+156.0 ps at SS and 74.2 to 87.4 ps at FF. The limits are those of the table
 above, and both slacks must stay positive.
 
-====  ======  =====  ======  =========  ======  =====  ======  =========
-\     SS, ps                            FF, ps
-----  --------------------------------  --------------------------------
-Lane  Setup   Hold   Spread  Insertion  Setup   Hold   Spread  Insertion
-====  ======  =====  ======  =========  ======  =====  ======  =========
-0     +199.2  +62.4  5.7     277.2      +201.0  +94.0  4.5     154.2
-1     +198.6  +61.0  5.3     297.6      +202.1  +92.3  4.0     169.0
-2     +199.7  +61.8  5.7     277.7      +201.2  +93.8  4.5     154.4
-3     +198.3  +61.4  5.2     297.4      +201.9  +92.5  4.0     168.9
-4     +199.3  +62.3  5.6     277.3      +201.0  +94.0  4.5     154.2
-5     +198.4  +60.9  5.6     297.8      +202.4  +92.2  3.8     169.1
-6     +199.9  +61.4  5.9     278.4      +201.3  +93.5  4.6     154.7
-7     +199.0  +60.0  5.9     298.7      +202.5  +91.8  4.0     169.4
-8     +198.4  +62.7  6.1     276.9      +200.6  +94.1  4.7     154.1
-9     +199.1  +60.3  5.4     298.4      +202.4  +92.0  4.0     169.3
-10    +199.0  +62.6  5.7     277.0      +200.9  +94.1  4.5     154.1
-11    +199.3  +60.3  5.3     298.3      +202.4  +92.0  4.0     169.3
-12    +198.9  +62.8  5.6     276.9      +200.8  +94.1  4.5     154.1
-13    +199.0  +60.7  5.2     298.2      +202.2  +92.2  4.0     169.2
-14    +199.2  +62.5  5.6     277.2      +200.9  +94.0  4.5     154.2
-15    +198.4  +60.9  5.6     297.7      +202.3  +92.2  3.8     169.1
-====  ======  =====  ======  =========  ======  =====  ======  =========
+====  ======  ======  ======  =========  ======  ======  ======  =========
+\     SS, ps                             FF, ps
+----  ---------------------------------  ---------------------------------
+Lane  Setup   Hold    Spread  Insertion  Setup   Hold    Spread  Insertion
+====  ======  ======  ======  =========  ======  ======  ======  =========
+0     +114.1  +125.9  10.7    278.0      +168.8  +125.6  5.3     155.2
+1     +115.9  +122.0  13.2    298.4      +169.2  +121.8  7.2     170.1
+2     +114.6  +125.3  10.8    278.5      +169.0  +125.4  5.3     155.4
+3     +115.7  +122.1  13.6    298.2      +169.2  +122.0  7.2     170.0
+4     +114.4  +125.8  10.4    278.1      +169.0  +125.7  5.1     155.2
+5     +116.0  +121.8  13.2    298.5      +169.3  +121.8  7.2     170.1
+6     +115.0  +124.6  10.9    279.1      +169.1  +125.1  5.5     155.6
+7     +116.8  +120.9  12.9    299.4      +169.7  +121.5  7.1     170.5
+8     +113.8  +125.9  11.1    277.6      +168.7  +125.7  5.3     155.0
+9     +116.6  +121.5  13.0    299.1      +169.5  +121.7  7.0     170.3
+10    +113.9  +126.1  10.8    277.8      +168.7  +125.7  5.3     155.0
+11    +116.5  +121.3  13.2    299.1      +169.5  +121.5  7.2     170.4
+12    +103.4  +126.2  21.5    277.6      +162.2  +125.7  10.8    155.0
+13    +103.7  +121.3  25.9    299.0      +161.3  +122.5  14.6    170.3
+14    +104.2  +125.9  21.2    278.0      +162.3  +125.7  10.9    155.1
+15    +105.3  +123.6  21.9    298.5      +163.5  +121.8  11.6    170.1
+====  ======  ======  ======  =========  ======  ======  ======  =========
 
 
 Test pins and scan chains
@@ -303,6 +303,10 @@ Top drop, VDD / VSS                         1.05% / 0.94%       2%     015
 Partition drop, VDD / VSS                   0.21% / 0.21%       1%     015
 Top power in the drop analysis              224.4 mW                   015
 Partition power                             4.855 mW                   015
+Top drop, VDD / VSS                         1.05% / 0.73%       2%     017
+Partition drop, VDD / VSS                   0.19% / 0.21%       1%     017
+Top power in the drop analysis              224.7 mW                   017
+Partition power                             4.866 mW                   017
 ==========================================  ==================  =====  =====
 
 In both runs the worst VDD drop stands at the east bank column (``u_bank0``)
@@ -314,7 +318,9 @@ the same routed layout it must read each rail's worst drop at the top no more
 than 0.1 points below sign-off's and no more than 0.3 points above it. Its
 partition and top figures added must stay within 3%. In run 015 it read
 1.24% on VDD and 1.10% on VSS at the top, within that tolerance of sign-off's
-figures above, and 1.65% and 1.48% with the partition's added.
+figures above, and 1.65% and 1.48% with the partition's added. In run 017 it
+read 1.24% and 0.92% at the top, 0.19 points above sign-off on each rail,
+and 1.65% and 1.30% added.
 
 
 Timing views and hand-off
@@ -406,19 +412,19 @@ What sign-off leaves out or estimates
   judged. The kit has no device deck and no antenna rules, so LVS traced the
   metal and vias to the cells' pins and no antenna check ran.
 * *Partitions at the top.* Sign-off times the top in both modes with each
-  partition replaced by its functional timing model of the corner, and LVS
-  at the top traces the partitions to their pins only. The models leave out
-  path exceptions with ``-through`` or ``-to``, and their lane arcs start at
-  the lane clocks, which ``shift`` holds at 0. The lane chains and
-  ``scan_clk`` reaching a partition's two clock pins at different times are
-  therefore seen in ``shift`` only by our flat timing across the hierarchy
+  partition replaced by its timing model of the corner, written in both
+  modes at once, and LVS at the top traces the partitions to their pins
+  only. The models leave out path exceptions with ``-through`` or ``-to``,
+  and paths inside a partition between its ``core_clk`` and ``scan_clk``
+  pins are seen only by our flat timing across the hierarchy
   (``make timing``).
 * *Capture cycle.* No mode times it. ``scan_en`` is held by case analysis in
   both modes, so its tree to the scan enables and the clock gates' test
   enables is never timed against ``scan_clk``, and only its slew, load and
   fanout are checked (design review, section Scan shift clock structure,
-  S5). The gate-level scan check only shifts, and sign-off's bench never
-  toggles ``scan_clk``.
+  S5). The gate-level scan check only shifts, and sign-off's bench toggles
+  ``scan_clk`` only in the ``width`` run's test-mode check, with ``scan_en``
+  low.
 * *Noise.* Sign-off has no noise or crosstalk check, and since run 011 the
   router's crosstalk repair is off at the top.
 * *Drop.* Sign-off's drop is static, with ideal supplies at the bumps.
@@ -427,64 +433,27 @@ What sign-off leaves out or estimates
 Open items
 ==========
 
-Each row below is a row of the pending list of the sign-off configuration as
-it stands, with its figure and the run that made it.
+Nothing is pending. In run 017, the ``make signoff`` of a clean checkout of
+commit 0dd7b81, both levels read SIGNOFF PASS with an empty pending list,
+and every check of our own passed. Run 015's five items were closed as
+follows.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 74 10
+===========================  ====================================================
+Item of run 015              Closed by
+===========================  ====================================================
+``cfe_top:slack``            the ECO stage on the routed top (hold at FF +9.6 ps
+                             in ``func`` in run 017)
+``cfe_top:electrical``       the same ECO stage (worst slew 304.7 ps on its own
+                             extraction, sign-off's electrical check passes)
+``cfe_top:constrained``      the partition views for the top in both modes,
+                             which give the lane chains' ``scan_out`` pins arcs
+                             from ``scan_clk``
+``flat_timing``              the partition's lane inputs counted from 40 ps
+                             before its shift reference (flat shift hold +2.9 ps
+                             at FF)
+``x_checks``                 the reset on the export slice's last bits
+===========================  ====================================================
 
-   * - Item
-     - Figure as listed
-     - Run
-   * - ``cfe_top:slack``
-     - Hold -5.2 ps at FF on one endpoint in ``func`` and two in ``shift``
-       (9.4 ps in all), from ``u_compressor.g_bank[14].data_q[62]`` into
-       ``u_bank14.u_regfile/wdata_in[62]``, a bank's write data pin. The hold
-       repair stopped at its 10 ps margin on the global-route estimate, and
-       the routed wires took 15 ps of it. An ECO stage on the routed database
-       is the planned fix.
-     - 015
-   * - ``cfe_top:electrical``
-     - Slew 320.2 ps against 320 ps at SS in both modes at ``_082049_/A``, a
-       full adder's input driven by an LVT ``XNOR2x2``. The slew repair after
-       the hold repair at global route held 10% in hand on the estimate, and
-       the routed wires used it up. The same ECO stage is the planned fix.
-     - 015
-   * - ``cfe_top:constrained``
-     - 32 ``scan_out`` ports unconstrained in ``shift``, ``scan_out[6P]`` to
-       ``scan_out[6P+3]``, the ends of the partitions' lane chains. The top
-       times the partitions by their functional views, whose arcs to those
-       pins start at the lane clocks, and ``shift`` holds the lane clocks at
-       0, so nothing arrives at the ``test_mode`` gates in front of the
-       ports. The partitions' shift views in the top's ``shift`` mode are the
-       planned fix.
-     - 015
-   * - ``flat_timing``
-     - Shift hold of the flat top, -6.0 ps at SS on 255 ends and -15.8 ps at
-       FF on 456, all from the lane data ports into the capture flops. In
-       ``shift`` these ports count from the top's mean ``scan_clk`` arrival,
-       while the capture flops stand behind the tap at the partition's
-       ``scan_clk`` pin, and neither level's own analysis sees the pair.
-       ``func`` passes at SS and FF (setup +2.4 ps, hold +4.5 ps).
-     - 015
-   * - ``x_checks``
-     - ``exp_last`` is unknown after reset in the four-state check of the top
-       (665 samples). Since the export slice it is selected from the slice's
-       entry registers, which have no reset. The bench passes, because
-       ``exp_last`` is only sampled with ``exp_valid``. A reset on the two
-       entries' last bits is the planned fix.
-     - 015
-
-The top's run 015 failed five sign-off items, and each falls under a row
-above.
-
-===========  =====================  =========================
-Check        Item                   Row
-===========  =====================  =========================
-slack        ``hold/func/FF``       ``cfe_top:slack``
-slack        ``hold/shift/FF``      ``cfe_top:slack``
-electrical   ``slew/func/SS``       ``cfe_top:electrical``
-electrical   ``slew/shift/SS``      ``cfe_top:electrical``
-constrained  ``endpoints/shift``    ``cfe_top:constrained``
-===========  =====================  =========================
+The thinnest margin left is the lane inputs' shift hold at the top's
+partition pins, +2.4 ps at FF in sign-off, which rests on that budget and
+on the top's mean clock arrival.

@@ -19,3 +19,7 @@ run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,dr
 014,cfe_top,final,98862,13224.3,31.2,-130.0,-3191.8,not run,313,0,014-top-power-grid.rst
 015,cfe_part,signoff,15083,3147.4,62.4,40.9,0.0,9.8,0,0,015-release-run.rst
 015,cfe_top,signoff,86126,12403.3,29.3,38.9,0.0,-5.2,,0,015-release-run.rst
+016,cfe_part,timing,,,,37.2,0.0,9.8,0,,016-views-in-both-modes-and-eco.rst
+016,cfe_top,timing,,,,,0.0,1.5,0,,016-views-in-both-modes-and-eco.rst
+017,cfe_part,signoff,15228,3162.9,62.7,37.2,0.0,9.8,0,0,017-signed-off-run.rst
+017,cfe_top,signoff,85836,12394.7,29.3,29.0,0.0,2.4,0,0,017-signed-off-run.rst

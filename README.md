@@ -10,48 +10,46 @@ FEC, matches TLP headers for a four-level trigger sequencer, and writes the
 non-idle flits as timestamped records into 16 two-port trace banks, which
 drain over a 512-bit valid/ready stream.
 
-![cfe_top routed in run 015, with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
+![cfe_top routed in run 017, with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
 
-The design is **not signed off**. In run 015, the `make signoff` of a clean
-checkout of commit 7f06c7b, the partition passed its whole sign-off run
-(SIGNOFF PASS). The top's whole run failed on three items: one hold path of
--5.2 ps at FF into a bank's write data pin, one slew of 320.2 ps against
-the 320 ps limit, and 32 `scan_out` ports left unconstrained in shift. All
-three stand in `signoff/pending` with two misses of our own checks. An ECO
-stage on the routed top and the partitions' shift views at the top are the
-next steps. The RTL is frozen from commit 1c0994c, with the changes since named
-in the RTL freeze section of the specification.
+Both levels are **signed off**. In run 017, the `make signoff` of a clean
+checkout of commit 0dd7b81, the partition and the top each passed their
+whole sign-off run (SIGNOFF PASS) with an empty `signoff/pending`, and every
+check of our own passed beside them. The thinnest margin is the lane
+inputs' shift hold at the top, +2.4 ps at FF (see Known weaknesses). The RTL
+is frozen from commit 1c0994c, with the changes since named in the RTL
+freeze section of the specification.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast one
-(FF) for hold, on extracted wires. Every layout figure comes from run 015,
-the `make signoff` of a clean checkout of commit 7f06c7b (`runs/`), and the
-bench figures from the bench on the same commit.
+(FF) for hold, on extracted wires. Every layout figure comes from run 017,
+the `make signoff` of a clean checkout of commit 0dd7b81 (`runs/`), and the
+bench figures from sign-off's bench on the same commit.
 
 | item | target | measured | from |
 |---|---|---|---|
 | flits written into the banks at x16 | 500 per 1,000 cycles | 500 | bench run `workload` |
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped through a width change and an L0p entry and exit | 0 | 0 | bench runs `width`, `l0p` |
-| cross-trigger latency | at most 24 core cycles | 19 in `width` and `l0p`, 20 at worst (`tlp`) | bench, all runs |
-| mutants caught | 85% of all, 70% in control logic | partition 26 of 30 and 16 of 20; top 27 of 30 and 17 of 20 | sign-off, run 015 |
-| line and branch coverage | 90% each | 100% of lines, 99.8% of branches after reasoned exclusions (92.9% and 97.5% raw) | `make coverage`, sixteen runs |
-| partition size | about 23,000 cells, at most 26,000 | 12,770 at synthesis, 15,083 routed | run 015 |
-| top size, own cells | about 19,000, at most 118,000 | 61,120 at synthesis (sign-off's count), 86,126 routed | run 015 |
-| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 015 |
-| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 015 |
-| partition timing, both modes | met at SS and FF | setup +40.9 ps, hold +9.8 ps | sign-off, run 015 |
-| top timing, both modes | met at SS and FF | setup +38.9 ps; hold -5.2 ps at FF at one bank write data pin (`cfe_top:slack`) | sign-off, run 015 |
-| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +198.3 ps, hold +60.0 ps at SS (+91.8 ps at FF), spread 6.1 ps, insertion 154.3 ps to the capture flops and 298.7 ps to the rest | lane report, run 015 |
-| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 486.5 ps, skew 41.3 ps | `make timing`, run 015 |
-| static drop | partition 1%, top 2% | partition 0.21% on VDD and VSS; top 1.05% on VDD, 0.94% on VSS | sign-off, run 015 |
-| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 015 |
-| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 015 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on slack, electrical (320.2 ps against 320 ps) and constrained (32 `scan_out` ports in shift), all three now in `signoff/pending` | run 015 |
+| cross-trigger latency | at most 24 core cycles | 19 in `width` and `l0p`, 20 at worst | bench, all runs |
+| mutants caught | 85% of all, 70% in control logic | partition 26 of 30 and 16 of 20; top 28 of 30 and 18 of 20 | sign-off, run 017 |
+| line and branch coverage | 90% each | top 99.6% of lines and 98.9% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 017 |
+| partition size | about 23,000 cells, at most 26,000 | 12,770 at synthesis, 15,228 routed | run 017 |
+| top size, own cells | about 19,000, at most 118,000 | 60,998 at synthesis (sign-off's count), 85,836 routed | run 017 |
+| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 017 |
+| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 017 |
+| partition timing, both modes | met at SS and FF | setup +37.2 ps, hold +9.8 ps | sign-off, run 017 |
+| top timing, both modes | met at SS and FF | setup +29.0 ps, hold +2.4 ps (shift, FF, at the lane pins of `u_part7`) | sign-off, run 017 |
+| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +103.4 ps, hold +120.9 ps at SS, spread 25.9 ps, insertion 156.0 ps to the capture flops and 299.4 ps to the rest | lane report, run 017 |
+| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 505.9 ps, skew 46.0 ps | `make timing`, run 017 |
+| static drop | partition 1%, top 2% | partition 0.21%; top 1.05% | sign-off, run 017 |
+| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 017 |
+| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 017 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, pending list empty | run 017 |
 
-The per-lane figures of run 015's database are in the integration notes
-(Lane capture), and `runs/excerpts/015_lanes.txt` holds the report.
+The per-lane figures of run 017's database are in `runs/excerpts/017_lanes.txt`,
+and the sign-off lines of both levels beside it.
 
 ## Building
 
@@ -70,7 +68,7 @@ changes, and starts from the previous stage's saved database.
 | `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (about two and a half hours, 36 GB) |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
-| `make cfe_part-views`, `make cfe_top-final` | each level through synthesis, floorplan, placement, clock trees, routing and GDS, the partition with its views for the top (about 2 and 6 minutes on eight threads) |
+| `make cfe_part-views`, `make cfe_top-final` | each level through synthesis, floorplan, placement, clock trees, routing and GDS, the top with an ECO stage on the routed database before its final stage, the partition with its views for the top (about 2 and 8 minutes on eight threads) |
 | `make timing` | flat timing across the hierarchy, the per-lane capture report and `core_clk` insertion and skew, at SS and FF |
 | `make layout-checks` | utilization, SLVT share and the IR split of both levels; `make layout-buffers-LEVEL` counts the inserted cells by step and the hold cells by the paths they pad |
 | `make gate` | a scan shift through every chain and a four-state reset check on the final netlists of both levels |
@@ -90,24 +88,24 @@ own checks are not repeated here.
 
 Sign-off times each level alone, with the partitions at the top replaced by
 their timing views, so the clock targets and the timing across the boundary
-are ours to check. The results of run 015 are in `runs/excerpts/`; each miss
-stands in `signoff/pending` under a key without a colon.
+are ours to check. The results of run 017 are in `runs/excerpts/`; a miss
+would stand in `signoff/pending` under a key without a colon.
 
-| check | limit | result, run 015 |
+| check | limit | result, run 017 |
 |---|---|---|
-| flat timing, func | met at SS and FF | setup +2.4 ps and hold +35.7 ps at SS; setup +200.6 ps and hold +4.5 ps at FF |
-| flat timing, shift | met at SS and FF | hold -6.0 ps at SS and -15.8 ps at FF, from the lane data ports into the capture flops (`flat_timing`) |
+| flat timing, func | met at SS and FF | setup +18.7 ps and hold +34.6 ps at SS; setup +161.3 ps and hold +10.4 ps at FF |
+| flat timing, shift | met at SS and FF | hold +34.6 ps at SS and +2.9 ps at FF |
 | per-lane capture slack, spread, insertion, SS and FF | slack met, 60 ps spread, 350 ps insertion | passed on every lane |
-| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 486.5 ps, 41.3 ps |
-| utilization per level | partition 54 to 70%, top at most 38% | 62.4%, 29.3% |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 505.9 ps, 46.0 ps |
+| utilization per level | partition 54 to 70%, top at most 38% | 62.7%, 29.3% |
 | SLVT share | 28% | 0% |
-| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.41% / 0.38%, top 1.24% / 1.10%, added 1.65% / 1.48% (VDD / VSS) |
-| scan shift, every chain | length and polarity as traced | 6 partition chains (923, 924 and 866 flops) and 64 top chains (up to 1,027 flops) shift with the trace of commit 129651e; the trace of 7f06c7b stopped at the scan ports' `test_mode` gates |
-| control outputs after reset, four-state | none unknown | 17 partition signals known; at the top `exp_last` is unknown after reset (`x_checks`) |
+| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.41% / 0.38%, top 1.24% / 0.92%, added 1.65% / 1.30% (VDD / VSS) |
+| scan shift, every chain | length and polarity as traced | 6 partition chains (923, 924 and 866 flops) and 64 top chains shift |
+| control outputs after reset, four-state | none unknown | 17 partition and 230 top signals known |
 
 ## Known weaknesses
 
-Beyond the open items of `signoff/pending`:
+Sign-off passes at both levels with nothing pending, and these weaknesses remain:
 
 * The capture cycle of scan is not timed. `scan_en` and `test_mode` are held
   by case analysis in both modes, so the `scan_en` tree, the clock gates'
@@ -133,6 +131,12 @@ Beyond the open items of `signoff/pending`:
 * The sign-off bench takes at most twelve runs, so the four directed runs
   (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`) are not
   in the sign-off mutation check.
+* Eight mutants survive the partition's own mutation check of run 017
+  (26 of 30 and 16 of 20 caught, above the bars): 6 (`cfe_reset_window`
+  line 33), 10 (`cfe_reset_sync` line 14), 14 (`cfe_lane` line 136), 30
+  (`cfe_fec_share` line 276), 93 (`cfe_fec_share` line 336), 96
+  (`cfe_descrambler` line 128), 98 (`cfe_sync` line 14) and 103
+  (`cfe_deskew_fifo` line 61). None has been given a better test yet.
 * Four mutants survive the top's mutation check on the RTL of commit
   3704472 (28 of 30 and 18 of 20 caught): 8 (`cfe_deskew_control` line 98),
   19 (`cfe_fec_combine` line 93), 104 (`cfe_reg_block` line 98) and 106
@@ -185,6 +189,18 @@ Beyond the open items of `signoff/pending`:
 | `doc/` | specification (`plan.rst`), interface, design review, verification plan |
 | `doc/integration.rst` | integration notes for the hand-over: clocks, test pins, pins, floorplan, grid, views and open items |
 | `runs/` | the run table and a record of each run that decided something |
+
+## Signed-off build, run 017
+
+Run 017 is the `make signoff` of a clean checkout of commit 0dd7b81 (2 hours
+17 minutes on eight threads and four sign-off jobs). Both levels read
+SIGNOFF PASS with an empty pending list, and the summary of our own checks
+reads PASS (`runs/excerpts/017_summary.txt`). Against release 1.0 it has
+the export slice's reset, the partition views in both modes with the lane
+inputs' shift budget, the top's ECO stage, and the bench's test-mode and
+disarm tests; `runs/016-views-in-both-modes-and-eco.rst` and
+`runs/017-signed-off-run.rst` give the causes and figures. CI (`.ci/run` on
+a clean clone) passed 33 of 33 steps in 20 minutes on commit 3953fac.
 
 ## Release 1.0
 
