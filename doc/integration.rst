@@ -334,7 +334,7 @@ integrator needs these steps.
    and run ``make handoff``. It writes the views into
    ``build/handoff/cfe_top/`` and ``build/handoff/cfe_part/``, and it passes
    only when all 26 readback reports in ``build/handoff/readback/`` pass,
-   as they do on run 015's layouts from commit 17287cf.
+   as they do on run 017's layouts.
 #. Take ``cfe_top.gds``, ``cfe_top.lef`` and ``cfe_top.v`` for the block.
    The GDS holds the partitions but has no layout for the register file,
    whose own layout must be merged at the chip.
@@ -365,8 +365,8 @@ take no input delay, and the PHY instance takes no OCV derate, because the
 window is the PHY's own bound. The Tap PHY view and pin table document gives
 the pins and arcs and a harness with this setup (section View).
 ``make phy-check`` times that harness against the lane report and passes when
-every lane's slacks agree within 1.0 ps. On run 015 the largest difference
-was 0.8 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and 0.2 ps at FF.
+every lane's slacks agree within 1.0 ps. On run 017 the largest difference
+was 0.7 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and 0.2 ps at FF.
 
 
 Latency and throughput

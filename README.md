@@ -157,7 +157,7 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 * The placer crowds the top logic into the east half of the strip, next to
   the bank array, and leaves the west half almost empty (runs 009 to 015).
 * The lane inputs' shift hold at the partitions' pins is thin at the top
-  (+1.5 ps at FF in run 016's sign-off). It rests on the partition's shift
+  (+2.4 ps at FF in run 017's sign-off). It rests on the partition's shift
   budget, which counts the lane inputs from 40 ps before its own reference,
   and on the top's mean clock arrival, which moved 17 ps between two builds
   of run 016. More padding in the partition costs the functional capture
