@@ -492,8 +492,9 @@ reason for none, and the run that covers it.
        (``cfe_clock_tap``), and the partition's shift repair counts the
        gate as source latency.
      - flat timing in shift at SS and FF (``make timing-flat``)
-     - passed inside the partitions (run 015); the lane data inputs still
-       miss by up to 15.8 ps at FF (``flat_timing``)
+     - passed inside the partitions (run 015); the lane data inputs
+       missed by up to 15.8 ps at FF in run 015 and pass by +2.9 ps in run
+       017, padded inside the partition (run 016)
    * - S4
      - The ``hclk`` delay line is cell delay only and replaces a core path
        that includes top wire, so at FF the ``hclk`` registers come early

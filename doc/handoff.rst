@@ -11,14 +11,12 @@ writes them from the routed databases of the current build
 each one back with the tool that takes it in. The views are build outputs
 and are never committed.
 
-The views of the last build come from run 015, the release run, which made
-both levels with ``make signoff`` on a clean checkout of commit 7f06c7b. The
-partition passed its whole sign-off run there. The top missed only the items
-of the pending list, one hold path of -5.2 ps at FF into a bank's write data
-pin and one slew of 320.2 ps against 320 ps, so the block is not signed off.
+The views of the last build come from run 017, which made both levels with
+``make signoff`` on a clean checkout of commit 0dd7b81. Both levels passed
+their whole sign-off runs with nothing pending, so the block is signed off.
 ``make signoff`` sums up both levels' sign-off runs and our own checks in
-``build/signoff/summary.txt``, and the open items stand in the pending list
-of the sign-off configuration.
+``build/signoff/summary.txt``. On run 017's layouts ``make handoff`` wrote
+every view, and all 26 readback sessions passed.
 
 
 Views

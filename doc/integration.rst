@@ -10,17 +10,15 @@ The analyzer chip carries two blocks, one for each direction of the link.
 Every signal pin is on M5 along the north and south edges, and the supply
 enters from bumps on M9.
 
-The block is not signed off. Run 015, the release run, made both levels with
-``make signoff`` on a clean checkout of commit 7f06c7b. The partition passed
-its whole sign-off run (``SIGNOFF PASS``). The top's whole run missed only
-the items of the pending list, one hold path of -5.2 ps at FF into a bank's
-write data pin, one slew of 320.2 ps against 320 ps, and 32 ``scan_out``
-ports left unconstrained in ``shift``. Its log ends with this line::
+The block is signed off. Run 017 made both levels with ``make signoff`` on
+a clean checkout of commit 0dd7b81, and both whole sign-off runs passed with
+an empty pending list, as did every check of our own. The top's log ends
+with this line::
 
-  SIGNOFF FAIL cfe_top (not signed off): 25 passed; failed: slack, electrical, constrained; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS cfe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Each measured figure below names the run that made it, and what is still
-open is listed at the end.
+Each measured figure below names the run that made it, and the end of the
+notes says how run 015's open items were closed.
 
 
 Clocks, resets and modes
