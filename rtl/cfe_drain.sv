@@ -1,9 +1,10 @@
 // Drain: reads each written record as four 512-bit beats, eight banks a cycle,
-// and sends them on the export stream. A read returns its data two cycles
-// after it is issued and the stream registers are driven straight from flops,
-// so two skid entries behind the output register keep one beat a cycle going
-// while exp_ready is high. A read is issued only when the output register and
-// the skid entries have room for it and for the reads in flight.
+// and hands them to the export slice, which drives the ports. A read returns
+// its data two cycles after it is issued and the drain's stream to the slice
+// leaves flops, so two skid entries behind the output register keep one beat
+// a cycle going while the slice takes them. A read is issued only when the
+// output register and the skid entries have room for it and for the reads in
+// flight.
 
 module cfe_drain
   import cfe_pkg::*;
@@ -39,8 +40,9 @@ module cfe_drain
   logic [1:0] data_beat_q;
   logic [1:0] skid_count_q;
 
-  // exp_ready arrives late in the cycle, so both outcomes of the room check
-  // are ready before it selects one.
+  // Both outcomes of the room check are ready before the slice's ready
+  // selects one, because that ready came from the exp_ready port before the
+  // slice was added, late in the cycle.
   logic       waiting;
   logic       room_taken;
   logic       room_held;
