@@ -21,8 +21,8 @@ registers, except for the lanes, which count from the forwarded clock at its
 pin. An input delay is how late after the clock edge the signal may arrive,
 and an output delay is how much of the period the receiver needs. The minimum
 input and output delay is 0 for every port except the lanes. In ``shift`` mode
-every data port is timed against ``scan_clk`` with 2.0 ns of input and output
-delay.
+every data port is timed against ``scan_clk`` at its pin, as the tester drives
+and strobes it (see Test mode).
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +342,100 @@ window.
      - Chains 0 and 1 on ``lane0_clk``, 2 and 3 on ``lane1_clk``, 4 and 5
        on ``core_clk``. The RTL ties ``scan_out`` low.
 
-In ``shift`` mode every data port of the partition is timed against
-``scan_clk`` with 2.0 ns of input and output delay. The lane pins are on the
-south edge and all others on the north edge, all on M5.
+In ``shift`` mode the partition's ports take the budgets of the Test mode
+section. The lane pins are on the south edge and all others on the north
+edge, all on M5.
+
+
+Test mode
+=========
+
+With ``test_mode`` high every clock root of the block selects ``scan_clk``,
+so the tester clocks every register, and the reset synchronizers hold their
+outputs inactive. ``scan_en`` high shifts the chains, and ``scan_en`` low
+with one ``scan_clk`` edge is a capture cycle, in which every register takes
+its functional input. The tester gives every figure at the block's pins,
+against the rising edge of ``scan_clk`` at its pin, because it sees no clock
+inside the block. Inputs change half a period away from the edge that
+captures them, so neither the clock trees' insertion nor their spread
+between domains comes near a hold or setup limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Item
+     - Value
+     - Reason
+   * - ``scan_clk`` period
+     - 10.0 ns
+     - The longest chain has under 900 flops, so a load takes about 9 us.
+   * - ``scan_clk`` waveform
+     - rises at 0, falls at 5.0 ns
+     - Even duty. Only the rising edge clocks registers.
+   * - inputs change
+     - 5.0 ns, within 0.5 ns
+     - Every data input, ``scan_in`` and ``scan_en``, on the tester's cycle
+       boundary at the falling edge. The 0.5 ns is the tester's edge
+       placement and the board's skew between pins.
+   * - outputs strobed
+     - 9.0 ns, within 0.5 ns
+     - 1.0 ns before the next rising edge, on every output. The outputs
+       have 8.5 ns from the edge, and hold until 0.5 ns before the edge.
+   * - ``test_mode``
+     - 1, static
+     - Set before the first ``scan_clk`` edge and held through the test.
+   * - ``core_clk``, ``hclk``, ``laneN_clk``
+     - 0, static
+     - The root muxes ignore them.
+   * - ``laneN_rst_n``
+     - 1, static
+     - Inside the partitions they reach only the reset synchronizers.
+   * - ``core_rst_n``
+     - asynchronous
+     - It still clears the core reset synchronizer, whose output
+       ``test_mode`` holds inactive. It is given a bound, not a window.
+
+In the constraints this is an input delay of 4.5 ns to 5.5 ns and an output
+delay of 0.5 ns to 1.5 ns on every port, against ``scan_clk`` at the pin.
+
+In a shift cycle every output toggles with the registers behind it, and the
+tester compares only ``scan_out``. The other pins carry functional data only
+in a capture cycle. The lane pins and ``exp_ready``, ``xtrig_in``, ``hresetn``
+and the AHB-Lite inputs are captured by the registers they reach, and the
+export stream, ``xtrig_out`` and the AHB-Lite outputs show the registers that
+drive them. The tester compares those outputs after a capture cycle and masks
+them while it shifts.
+
+A partition is timed in test mode with the top's share of these figures.
+The top may take up to 1.0 ns from its pin to a partition pin, through its
+port buffers, the lane strip or the ``scan_in`` gates, and its tree brings
+``scan_clk`` to a partition's ``scan_clk`` and ``core_clk`` pins up to 0.5 ns
+after its own pin. The partition's budgets against ``scan_clk`` at its own pins
+follow, and the two levels add up to the tester's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Partition ports in ``shift``
+     - Delay
+     - Derivation
+   * - ``laneN_valid``, ``laneN_btype``, ``laneN_data``, ``scan_in``,
+       ``scan_en``
+     - input 4.0 to 6.5 ns
+     - 4.5 ns less 0.5 ns of tree, and 5.5 ns plus 1.0 ns of wire
+   * - ``scan_out``
+     - output 0.5 to 3.0 ns
+     - 8.5 ns less 1.0 ns of wire and 0.5 ns of tree leaves 7.0 ns, and the
+       strobe before holds until 0.5 ns before the edge
+   * - ``core_*`` inputs, ``rx_*`` outputs
+     - as in ``func``, against the mean arrival
+     - These join registers of the two levels on the same ``scan_clk`` tree,
+       so the top keeps the shares of the functional mode. The earliest
+       input is taken at the mean itself, because the mean in ``shift``
+       includes the lane registers, which come later than the core
+       registers that these ports meet.
 
 
 Tap PHY lane interface

@@ -196,13 +196,16 @@ There are two modes.
      - ``test_mode`` = ``scan_en`` = 0 (case analysis)
      - ``core_clk``, ``lane0_clk`` to ``lane15_clk``, ``hclk``
    * - ``shift``
-     - ``test_mode`` = ``scan_en`` = 1
+     - ``test_mode`` = 1 (case analysis), ``scan_en`` timed as an input
      - ``scan_clk`` only. A ``cfe_clock_mux`` at the root of every domain
        selects it (``core_clk`` and ``hclk`` at the top, the two lane clocks
        in each partition), and the ``cfe_reset_sync`` outputs are held
        inactive.
 
-Capture is not a separate timing mode.
+The ``shift`` mode covers the capture cycle as well. ``scan_en`` is an input
+from the tester there, with the window of the interface specification's Test
+mode section, so both inputs of every scan flop, the scan enable pins and the
+clock gates' test enables are timed against ``scan_clk``.
 
 
 Partition pipeline
@@ -928,24 +931,20 @@ core-to-lane path needed hold buffers. Three buffers at the root of the
 partition's core tree close most of that gap. They add about 60 ps to the
 flat core insertion, which stays under its 600 ps limit.
 
-The tester's inputs count from the mean arrival of the top's own registers,
-which the tree balances to the partitions' core registers. The lane
-registers stand behind the tap, the partition's scan clock line and the
-lane root mux, so at the lane pins the top's reference came 54 ps before the
-partition's own at FF in run 016. The partition's shift constraints
-therefore count the lane inputs from 40 ps before its reference, and its
-shift repair pads them inside the partition; more padding costs the
-functional capture setup about three times as much at SS. The top sees
-these checks because the partition's views for the top are written in both
-modes at once, with ``scan_clk`` among the clocks.
+The tester times every port at the pins, against the edge of ``scan_clk`` at
+its own pin, and changes the inputs half a period away from the edge that
+captures them (interface specification, Test mode). The partition's shift
+budgets are the top's share of that window, so neither level's port timing
+rests on the other's tree. Paths between the levels' registers keep the
+functional mode's budgets, counted from the mean arrival.
 
-``scan_en`` and ``test_mode`` are held by case analysis in both modes, so only
-their slew, load and fanout are checked. Each is distributed by a buffer tree
-of its own, built right after the scan chains are stitched, with at most 24
-loads on a buffer and at most 240 ps of slew at SS on placement estimates. Run
-009 saw routing add up to 30% to the estimated slews of the top's ``scan_en``
-nets, and the target leaves that much below the kit's 320 ps limit. Later
-repairs leave both trees alone.
+``scan_en`` is timed as an input in ``shift``, and ``test_mode`` is held by case
+analysis. Each is distributed by a buffer tree of its own, built right after
+the scan chains are stitched, with at most 24 loads on a buffer and at most
+240 ps of slew at SS on placement estimates. Run 009 saw routing add up to
+30% to the estimated slews of the top's ``scan_en`` nets, and the target
+leaves that much below the kit's 320 ps limit. Later repairs leave both
+trees alone.
 
 
 Power grid
@@ -1120,8 +1119,8 @@ placement.
 
 Partition P's chains are ``scan_in[6P+5:6P]`` at the top. With the longest
 chain under 900 flops, one load at 100 MHz takes about 9 us. In shift mode
-every other port is timed against ``scan_clk`` with a fifth of the period on
-each side. At the top each scan port has an AND gate with ``test_mode``, so
+every port is timed against ``scan_clk`` at its pin, with the tester's window
+of the interface specification's Test mode section. At the top each scan port has an AND gate with ``test_mode``, so
 in the functional mode the chains' inputs and outputs are held at 0 and no
 functional path starts or ends at a scan port.
 

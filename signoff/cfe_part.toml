@@ -39,11 +39,29 @@ modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
+# In shift, the same budgets as in the functional mode between the levels'
+# registers, and the top's share of the tester's timing
 [[timing.port]]
-name = ["*"]
+name = ["core_rst_n", "core_pop", "core_word_index", "core_width", "core_join"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["rx_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["lane*_valid", "lane*_btype", "lane*_data", "scan_in", "scan_en"]
+modes = ["shift"]
+input_ns = [4.0, 6.5]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.5, 3.0]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
