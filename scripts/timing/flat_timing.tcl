@@ -5,40 +5,6 @@ source [file join [file dirname [info script]] common.tcl]
 set mode [setting TIMING_MODE]
 set corner [setting TIMING_CORNER]
 
-# Partition exceptions
-# The top's constraints stop at the partition pins. Flat, the partition's
-# own clock crossings and lane reset bounds must be added, or every
-# lane-to-core path is timed as if the clocks were related. Its exceptions
-# are taken from its constraints, with its two lane clocks and resets
-# widened to all sixteen. cfg_part_id is tied at the top and has no path.
-proc partition_exceptions {sdc} {
-  set widen [list \
-    {[get_clocks {lane0_clk lane1_clk}]} {[get_clocks lane*_clk]} \
-    {[get_ports {lane0_rst_n lane1_rst_n}]} {[get_ports lane*_rst_n]}]
-  set applied {}
-  set file [open [need_file $sdc]]
-  foreach line [split [read $file] \n] {
-    if {![regexp {^\s*(set_max_delay|set_false_path)\s} $line]} {
-      continue
-    }
-    if {[string match {*cfg_part_id*} $line]} {
-      continue
-    }
-    set command [string map $widen $line]
-    if {[regexp {lane[01]_} $command]} {
-      close $file
-      error "no flat form for: $line"
-    }
-    uplevel #0 $command
-    lappend applied [string trim [lindex [split $command ";"] 0]]
-  }
-  close $file
-  if {![llength $applied]} {
-    error "$sdc gives no exceptions to widen"
-  }
-  return $applied
-}
-
 # failing endpoints and their total negative slack
 proc failing_endpoints {args} {
   set failing 0

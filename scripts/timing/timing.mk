@@ -8,8 +8,8 @@ TIMING_TARGETS = constraints/cfe_clock_targets.tcl
 TIMING_PARTS = 0 1 2 3 4 5 6 7
 
 .PHONY: timing timing-flat timing-lanes timing-lanes-part timing-core-clock timing-core-clock-part \
-  timing-parasitics timing-flat-bad timing-lanes-bad timing-lanes-part-bad timing-core-clock-bad timing-core-clock-part-bad
-timing: timing-flat timing-lanes timing-core-clock
+  timing-capture timing-capture-bad timing-parasitics timing-flat-bad timing-lanes-bad timing-lanes-part-bad timing-core-clock-bad timing-core-clock-part-bad
+timing: timing-flat timing-lanes timing-core-clock timing-capture
 
 # routed inputs
 # The flow's own netlist and SPEF are taken where it wrote them. Otherwise
@@ -56,6 +56,14 @@ timing_flat_settings = TIMING_SCOPE=flat TIMING_TOP=cfe_top TIMING_CORNER=$1 \
 $(TIMING)/sessions/flat.%.txt: FORCE
 	$(call timing_run,$(call timing_flat_settings,$(word 2,$(subst ., ,$*)),$(word 1,$(subst ., ,$*))),flat_timing.tcl)
 
+# The capture-cycle report takes each register's domain from one
+# functional session, and times the shift mode at both corners.
+$(TIMING)/domains.txt: FORCE
+	$(call timing_run,$(call timing_flat_settings,slow,func) TIMING_DOMAINS=$(TIMING)/domains.list,capture_domains.tcl)
+
+$(TIMING)/sessions/capture.%.txt: $(TIMING)/domains.txt FORCE
+	$(call timing_run,$(call timing_flat_settings,$*,shift) TIMING_DOMAINS=$(TIMING)/domains.list $(TIMING_CAPTURE_SDC),capture_paths.tcl)
+
 $(TIMING)/sessions/lanes.%.txt: FORCE
 	$(call timing_run,$(call timing_flat_settings,$*),lane_report.tcl)
 
@@ -81,6 +89,9 @@ endef
 $(TIMING)/flat.txt: $(foreach mode,func shift,$(foreach corner,slow fast,$(TIMING)/sessions/flat.$(mode).$(corner).txt))
 	$(timing_collect)
 
+$(TIMING)/capture.txt: $(TIMING)/domains.txt $(TIMING)/sessions/capture.slow.txt $(TIMING)/sessions/capture.fast.txt
+	$(timing_collect)
+
 $(TIMING)/lanes.txt: $(TIMING)/sessions/lanes.slow.txt $(TIMING)/sessions/lanes.fast.txt
 	$(timing_collect)
 
@@ -94,6 +105,7 @@ $(TIMING)/core_clock_part.txt: $(TIMING)/sessions/core_clock_part.slow.txt $(TIM
 	$(timing_collect)
 
 timing-flat: $(TIMING)/flat.txt
+timing-capture: $(TIMING)/capture.txt
 timing-lanes: $(TIMING)/lanes.txt
 timing-lanes-part: $(TIMING)/lanes_part.txt
 timing-core-clock: $(TIMING)/core_clock.txt
@@ -180,6 +192,22 @@ timing-core-clock-bad: $(TIMING_BAD)/fec_share_clock.spef $(TIMING_BAD)/part_cut
 	@$(timing_make) $(TIMING_BAD)/core_cut/sessions/core_clock.slow.txt TIMING=$(TIMING_BAD)/core_cut TIMING_BAD_PART=0 TIMING_BAD_SPEF=$(TIMING_BAD)/part_cut.spef
 	@$(call timing_expect_line,$(TIMING_BAD)/core_cut/sessions/core_clock.slow.txt,^FAIL could not complete)
 	@echo "the flat core_clk check fails loaded leaves in u_part7 and a SPEF cut short"
+
+# The shift constraints with 6 ns of hold margin, more than the tester's
+# window leaves any path, so every class of the capture report misses.
+TIMING_CAPTURE_SDC ?=
+$(TIMING_BAD)/capture_margin.sdc: constraints/cfe_top.shift.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo 'set_clock_uncertainty -hold 6000 [get_clocks scan_clk]' >> $@
+
+timing-capture-bad: $(TIMING_BAD)/capture_margin.sdc
+	@$(timing_make) $(TIMING_BAD)/capture/sessions/capture.fast.txt TIMING=$(TIMING_BAD)/capture TIMING_CAPTURE_SDC=TIMING_SDC=$(TIMING_BAD)/capture_margin.sdc
+	@$(call timing_expect_line,$(TIMING_BAD)/capture/sessions/capture.fast.txt,^FAIL scan enables of scan flops, hold)
+	@$(call timing_expect_line,$(TIMING_BAD)/capture/sessions/capture.fast.txt,^FAIL test enables of clock gates, hold)
+	@$(call timing_expect_line,$(TIMING_BAD)/capture/sessions/capture.fast.txt,^FAIL functional inputs, core_clk to lane, hold)
+	@$(call timing_expect_line,$(TIMING_BAD)/capture/sessions/capture.fast.txt,^result FAIL)
+	@echo "the capture-cycle report fails every class with 6 ns of hold margin"
 
 # every wire of u_part3 at three times its resistance and capacitance
 timing-flat-bad: $(TIMING_BAD)/every_net_loaded.spef $(TIMING_BAD)/part_cut.spef
