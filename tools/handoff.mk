@@ -7,7 +7,11 @@ HANDOFF_TIMEOUT ?= 1800
 # in HANDOFF_* of the environment. A session past the time-out is killed.
 # The readback fails on every warning but LPN-0068, which only says that a
 # design linked without LEF can be timed and not laid out.
-handoff_session = HANDOFF_HARMLESS=LPN-0068 timeout $(HANDOFF_TIMEOUT) $(LAYPNR) -exit -no_init -no_splash \
+# STA-9716 warns of a model's output pins without a timing group, but names
+# only one of them (not always the first in the file) and counts the rest.
+# The readback lists those pins from the model itself and judges the list,
+# so for the hand-off models it takes this warning as read.
+handoff_session = HANDOFF_HARMLESS=LPN-0068 HANDOFF_UNTIMED=STA-9716 timeout $(HANDOFF_TIMEOUT) $(LAYPNR) -exit -no_init -no_splash \
   -threads $(HANDOFF_THREADS) $1 > $2 2>&1
 
 # $(call handoff_views,FOLDER,SETTINGS): the LEF and one Liberty view per
