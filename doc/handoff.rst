@@ -131,7 +131,8 @@ error of the tool while it reads a view is a ``FAIL`` line that quotes it.
        through the model.
      - a macro that is not a block, a pin without a shape inside the
        outline, a pin that LEF or Liberty lacks or that they give
-       different directions, a netlist port on no pin, no timed path
+       different directions, an output without a timing arc (see below),
+       a netlist port on no pin, no timed path
    * - ``timing_MODE_TAG.txt``, one per mode and corner
      - the cell libraries of the corner (and at the top the partition's
        model), ``LEVEL.v``, ``LEVEL_TAG.spef``, ``LEVEL_MODE.sdc``
@@ -147,21 +148,66 @@ error of the tool while it reads a view is a ``FAIL`` line that quotes it.
 The timing readback prints the worst setup and hold slack, which sign-off
 judges, not the readback.
 
+Every output of a model must have a timing arc, with one exception. The
+top's functional models give its 64 ``scan_out`` pins none, because
+``test_mode`` holds them at 0 behind their gates in that mode. The readback
+lists the untimed outputs of each model it reads, the level's own in
+``views_*`` and the partition's in the top's ``timing_*``, and names every
+one of them. At the top in ``func`` it also needs exactly ``scan_out[0]``
+to ``scan_out[63]`` untimed, and names any of them that has an arc. The
+layout tool's own warning about untimed outputs names only one pin and
+counts the rest, so it is not used to judge them.
+
 ``make handoff-bad`` damages one file in a copy of the partition's views
 for each case below, and passes only when the readback that takes that
 file in fails and names the fault, where it passes on the good views.
+CI runs it.
 
 =============  =========================  =================================  =====================
 Case           File                       Fault                              Readback
 =============  =========================  =================================  =====================
 lef_pin        ``cfe_part.lef``           pin ``rx_lane0_valid`` removed     views_func_ss
 lib_pin        ``cfe_part_func_ss.lib``   pin ``rx_lane1_valid`` removed     views_func_ss
+lib_untimed    ``cfe_part_func_tt.lib``   timing groups of output            views_func_tt
+                                          ``rx_lane0_overflow`` removed
 lib_cut        ``cfe_part_shift_ff.lib``  cut to half its length             views_shift_ff
 netlist_cell   ``cfe_part.v``             one cell misspelt                  timing_func_ss
 spef_net       ``cfe_part_ff.spef``       one net misspelt                   timing_func_ff
 sdc_object     ``cfe_part_shift.sdc``     port ``rx_syn_valid`` misspelt     timing_shift_tt
 gds_cut        ``cfe_part.gds``           cut to half its length             gds
 =============  =========================  =================================  =====================
+
+``make handoff-top-bad`` does the same for the top's functional models,
+with ``xtrig_out`` as the planted untimed output. It needs the top's
+views, which CI does not build, and takes about 5 seconds on a finished
+hand-off.
+
+=============  =========================  =================================  =====================
+Case           File                       Fault                              Readback
+=============  =========================  =================================  =====================
+top_untimed    ``cfe_top_func_ss.lib``    timing groups of ``xtrig_out``     views_func_ss
+                                          removed, 65 untimed outputs
+top_swapped    ``cfe_top_func_ff.lib``    timing groups of ``xtrig_out``     views_func_ff
+                                          moved to ``scan_out[17]``, still
+                                          64 untimed outputs
+=============  =========================  =================================  =====================
+
+On run 017's views both fail with this line (``ss`` or ``ff``)::
+
+  FAIL Liberty cfe_top_func_ss.lib: outputs with a timing arc, the 64 scan_out pins aside: 548 of 549, none for xtrig_out
+
+and ``top_swapped`` adds a second one for the pin that gained the arcs::
+
+  FAIL Liberty cfe_top_func_ff.lib: scan_out pins without a timing arc, as test_mode holds them at 0 in this mode: 63 of 64, an arc for scan_out[17]
+
+The readback of run 017, which took the tool's warning when it named a
+``scan_out`` pin and counted 64, passed ``top_swapped``. It failed
+``top_untimed`` on the count, but its line named ``scan_out[63]``, the pin
+that the warning happened to name.
+
+The partition's ``lib_untimed`` fails with::
+
+  FAIL Liberty cfe_part_func_tt.lib: outputs with a timing arc: 242 of 243, none for rx_lane0_overflow
 
 
 Limits

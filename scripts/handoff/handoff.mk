@@ -14,7 +14,7 @@ HANDOFF_TAGS = ss tt ff
 HANDOFF_VIEWS ?= $(HANDOFF)
 HANDOFF_READBACK ?= $(HANDOFF)/readback
 
-.PHONY: handoff handoff-views handoff-bad
+.PHONY: handoff handoff-views handoff-bad handoff-top-bad
 
 corner_tag = $(if $(filter slow,$1),ss,$(if $(filter fast,$1),ff,tt))
 corner_libraries = $(if $(filter slow,$1),SLOW,$(if $(filter fast,$1),FAST,TYPICAL))_LIB_FILES
@@ -162,35 +162,45 @@ $(HANDOFF_READBACK)/readback.txt: $(HANDOFF_REPORTS)
 handoff: $(HANDOFF_READBACK)/readback.txt
 
 # Bad inputs
-# Each case is a copy of the partition's views with one file damaged by
+# Each case is a copy of one level's views with one file damaged by
 # damage.py. The readback that takes that file in must fail on it with a
 # line that names the fault, where it passes on the good views.
 HANDOFF_BAD = $(HANDOFF)/bad
 handoff_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# $(call handoff_bad_case,CASE,FILE,DAMAGE,REPORT,FAULT)
+# $(call handoff_bad_case,LEVEL,CASE,FILE,DAMAGE,REPORT,FAULT)
 define handoff_bad_case
-	@rm -rf $(HANDOFF_BAD)/$1
-	@mkdir -p $(HANDOFF_BAD)/$1/cfe_part
-	@ln -s $(foreach file,$(wildcard $(HANDOFF)/cfe_part/*.*),$(CURDIR)/$(file)) $(HANDOFF_BAD)/$1/cfe_part/
-	@rm $(HANDOFF_BAD)/$1/cfe_part/$2
-	@python3 $(HANDOFF_SCRIPTS)/damage.py $(HANDOFF)/cfe_part/$2 $(HANDOFF_BAD)/$1/cfe_part/$2 $3
-	@grep -q '^result PASS' $(HANDOFF_READBACK)/cfe_part/$4 || { echo "$(HANDOFF_READBACK)/cfe_part/$4 fails on the good views"; exit 1; }
-	@$(handoff_make) $(HANDOFF_BAD)/$1/readback/cfe_part/$4 HANDOFF_VIEWS=$(HANDOFF_BAD)/$1 HANDOFF_READBACK=$(HANDOFF_BAD)/$1/readback
-	@! grep -q '^result PASS' $(HANDOFF_BAD)/$1/readback/cfe_part/$4 || { echo "the readback passed the damaged $2"; exit 1; }
-	@grep '^FAIL' $(HANDOFF_BAD)/$1/readback/cfe_part/$4 | grep -F -- "$5" \
-	  || { cat $(HANDOFF_BAD)/$1/readback/cfe_part/$4; echo "the readback did not name: $5"; exit 1; }
+	@rm -rf $(HANDOFF_BAD)/$2
+	@mkdir -p $(HANDOFF_BAD)/$2/$1
+	@ln -s $(foreach file,$(wildcard $(HANDOFF)/$1/*.*),$(CURDIR)/$(file)) $(HANDOFF_BAD)/$2/$1/
+	@rm $(HANDOFF_BAD)/$2/$1/$3
+	@python3 $(HANDOFF_SCRIPTS)/damage.py $(HANDOFF)/$1/$3 $(HANDOFF_BAD)/$2/$1/$3 $4
+	@grep -q '^result PASS' $(HANDOFF_READBACK)/$1/$5 || { echo "$(HANDOFF_READBACK)/$1/$5 fails on the good views"; exit 1; }
+	@$(handoff_make) $(HANDOFF_BAD)/$2/readback/$1/$5 HANDOFF_VIEWS=$(HANDOFF_BAD)/$2 HANDOFF_READBACK=$(HANDOFF_BAD)/$2/readback
+	@! grep -q '^result PASS' $(HANDOFF_BAD)/$2/readback/$1/$5 || { echo "the readback passed the damaged $3"; exit 1; }
+	@grep '^FAIL' $(HANDOFF_BAD)/$2/readback/$1/$5 | grep -F -- "$6" \
+	  || { cat $(HANDOFF_BAD)/$2/readback/$1/$5; echo "the readback did not name: $6"; exit 1; }
 endef
 
-HANDOFF_BAD_CASES = 7
+HANDOFF_BAD_CASES = 8
 
-handoff-bad: $(foreach report,views_func_ss views_shift_ff timing_func_ss timing_func_ff timing_shift_tt gds,\
+handoff-bad: $(foreach report,views_func_ss views_func_tt views_shift_ff timing_func_ss timing_func_ff timing_shift_tt gds,\
     $(HANDOFF_READBACK)/cfe_part/$(report).txt)
-	$(call handoff_bad_case,lef_pin,cfe_part.lef,drop-lef-pin rx_lane0_valid,views_func_ss.txt,missing rx_lane0_valid)
-	$(call handoff_bad_case,lib_pin,cfe_part_func_ss.lib,drop-lib-pin rx_lane1_valid,views_func_ss.txt,missing rx_lane1_valid)
-	$(call handoff_bad_case,lib_cut,cfe_part_shift_ff.lib,cut,views_shift_ff.txt,Liberty cfe_part_shift_ff.lib)
-	$(call handoff_bad_case,netlist_cell,cfe_part.v,replace ' INVx1_ASAP7_75t_R ' ' INVx1_ASAP7_75t_Q ',timing_func_ss.txt,INVx1_ASAP7_75t_Q)
-	$(call handoff_bad_case,spef_net,cfe_part_ff.spef,replace '*1 _00001_' '*1 _00001x_',timing_func_ff.txt,_00001x_)
-	$(call handoff_bad_case,sdc_object,cfe_part_shift.sdc,replace '[get_ports {rx_syn_valid}]' '[get_ports {rx_syn_vaild}]',timing_shift_tt.txt,rx_syn_vaild)
-	$(call handoff_bad_case,gds_cut,cfe_part.gds,cut,gds.txt,end-of-file)
+	$(call handoff_bad_case,cfe_part,lef_pin,cfe_part.lef,drop-lef-pin rx_lane0_valid,views_func_ss.txt,missing rx_lane0_valid)
+	$(call handoff_bad_case,cfe_part,lib_pin,cfe_part_func_ss.lib,drop-lib-pin rx_lane1_valid,views_func_ss.txt,missing rx_lane1_valid)
+	$(call handoff_bad_case,cfe_part,lib_untimed,cfe_part_func_tt.lib,untime-lib-pin rx_lane0_overflow,views_func_tt.txt,none for rx_lane0_overflow)
+	$(call handoff_bad_case,cfe_part,lib_cut,cfe_part_shift_ff.lib,cut,views_shift_ff.txt,Liberty cfe_part_shift_ff.lib)
+	$(call handoff_bad_case,cfe_part,netlist_cell,cfe_part.v,replace ' INVx1_ASAP7_75t_R ' ' INVx1_ASAP7_75t_Q ',timing_func_ss.txt,INVx1_ASAP7_75t_Q)
+	$(call handoff_bad_case,cfe_part,spef_net,cfe_part_ff.spef,replace '*1 _00001_' '*1 _00001x_',timing_func_ff.txt,_00001x_)
+	$(call handoff_bad_case,cfe_part,sdc_object,cfe_part_shift.sdc,replace '[get_ports {rx_syn_valid}]' '[get_ports {rx_syn_vaild}]',timing_shift_tt.txt,rx_syn_vaild)
+	$(call handoff_bad_case,cfe_part,gds_cut,cfe_part.gds,cut,gds.txt,end-of-file)
 	@echo "the readback fails each of the $(HANDOFF_BAD_CASES) damaged partition views and names the fault"
+
+# The top's functional models may leave exactly its 64 scan_out pins
+# untimed. One case adds a 65th untimed output, the other moves the timing
+# groups of that output to one of the scan_out pins, which keeps the count
+# at 64. These need the top's views, which CI does not build.
+handoff-top-bad: $(foreach report,views_func_ss views_func_ff,$(HANDOFF_READBACK)/cfe_top/$(report).txt)
+	$(call handoff_bad_case,cfe_top,top_untimed,cfe_top_func_ss.lib,untime-lib-pin xtrig_out,views_func_ss.txt,none for xtrig_out)
+	$(call handoff_bad_case,cfe_top,top_swapped,cfe_top_func_ff.lib,untime-lib-pin xtrig_out 'scan_out[17]',views_func_ff.txt,none for xtrig_out)
+	@echo "the readback fails both damaged functional models of the top and names the untimed pin"

@@ -81,8 +81,9 @@ Each of our own checks has a target ending in `-bad` (`gate-bad`,
 `layout-checks-bad`, `timing-flat-bad` and the like, `coverage-bad`,
 `bench-bad`, `model-selftest-bad`, `check-floorplan-bad`, `handoff-bad`,
 `phy-view-bad`, `pin-order-bad`, `signoff-summary-bad`) that passes only
-when the check fails on a planted fault and names it. The sign-off command's
-own checks are not repeated here.
+when the check fails on a planted fault and names it. `handoff-top-bad`
+needs the top's hand-off views, which CI does not build. The sign-off
+command's own checks are not repeated here.
 
 ## Checks beside sign-off
 
@@ -148,9 +149,6 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   specification does: a drain that reads six or seven beats ahead cannot be
   told from the ports. The header comment of `rtl/cfe_drain.sv` still calls
   its stream registers the ports, which now feed the export slice.
-* The hand-off readback accepts the timer's warning that the top's 64
-  `scan_out` pins have no timing group in the functional models, and only
-  when it counts exactly those pins. No bad input tests that exception yet.
 * `cfe_clock_mux` maps to a complex gate (OA222). Run 008 showed the timer
   passing a clock through its unselected input, which case analysis on the
   select alone does not stop.
