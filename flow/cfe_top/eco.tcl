@@ -4,7 +4,8 @@
 # hold ends and repair the slews that fall inside the margins below, then
 # legalize and route only what changed. The stage runs as three sessions
 # (ECO_MODE): shift before, func with the edits, and shift after, because
-# one session holds the constraints of one mode.
+# one session holds the constraints of one mode. A check session runs the
+# routing stop alone on a saved database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -127,6 +128,92 @@ proc report_header { report } {
   puts $report "(hold_near and slew_near count the ends and pins inside the margins, misses included)"
   puts $report [format "%-6s %-7s %-6s %9s %9s %9s %9s %9s %9s %9s" \
     mode step corner setup_wns hold_wns hold_miss hold_near max_slew slew_over slew_near]
+}
+
+# Routing stop, after the ECO's routing and in the check session. Every net
+# must reach all its pins, and a DRC run over the whole block must find
+# nothing. The routed-design check names open nets only in its warnings, so
+# their names are taken from those lines by looking each word up as a net.
+# Note that OpenROAD's own version of that check only asks for some wire on
+# each net, and would pass a net cut open. The layout tool follows each
+# wire to its pins.
+proc net_list { names } {
+  set shown [lrange $names 0 9]
+  if { [llength $names] > 10 } {
+    lappend shown "and [expr {[llength $names] - 10}] more"
+  }
+  return [join $shown ", "]
+}
+
+proc check_routing { drc_report } {
+  set block [ord::get_db_block]
+
+  set routed [with_output_to_variable warnings { design_is_routed -verbose }]
+  if { ![string is boolean -strict $routed] } {
+    error "ECO: the routed-design check did not run: $routed"
+  }
+  set open_nets {}
+  foreach line [split $warnings \n] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    puts "ECO routing check: $line"
+    foreach word [regexp -all -inline {\S+} $line] {
+      set name [string trimright $word ".,;:"]
+      if { [$block findNet $name] != "NULL" && $name ni $open_nets } {
+        lappend open_nets $name
+      }
+    }
+  }
+
+  file delete -force $drc_report
+  drt::check_drc -output_file $drc_report
+  if { ![file exists $drc_report] } {
+    error "ECO: the DRC run wrote no report $drc_report"
+  }
+  set kinds [dict create]
+  set violations 0
+  set drc_nets {}
+  set stream [open $drc_report]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^violation type: (.+)$} $line -> kind] } {
+      dict incr kinds $kind
+      incr violations
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [regexp {^net:(.+)$} $source -> name] && $name ni $drc_nets } {
+          lappend drc_nets $name
+        }
+      }
+    } elseif { ![regexp {^\s*bbox = } $line] } {
+      close $stream
+      error "ECO: unread line in $drc_report: $line"
+    }
+  }
+  close $stream
+
+  set faults {}
+  if { !$routed } {
+    lappend faults "open nets [expr {[llength $open_nets] ? [net_list $open_nets] : {that the check did not name}}]"
+  }
+  if { $violations } {
+    set counts {}
+    dict for {kind count} $kinds {
+      lappend counts "$kind $count"
+    }
+    lappend faults "$violations DRC violations ([join $counts {, }]) on nets [net_list $drc_nets]"
+  }
+  if { [llength $faults] } {
+    error "ECO: routing left [join $faults {, and }], see $drc_report"
+  }
+  puts "ECO routing check: every net reaches its pins, and the DRC found nothing"
+}
+
+# check session: the routing stop alone on a saved database (ECO_STAGE)
+if { $mode == "check" } {
+  read_db $::env(RESULTS_DIR)/$::env(ECO_STAGE).odb
+  check_routing $::env(REPORTS_DIR)/5_4_eco_check_$::env(ECO_STAGE).rpt
+  exit
 }
 
 # shift sessions: figures, and the ends that the func session pads
@@ -329,18 +416,13 @@ dict for {name net} $nets {
 }
 global_route -end_incremental
 
-# detailed route, fillers, supplies
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-if { ![design_is_routed] } {
-  error "ECO: nets left open after detailed routing"
-}
-if { [file size $drc_report] > 0 } {
-  error "ECO: detailed routing left violations, see $drc_report"
-}
+# detailed route, fillers, supplies, and the stop on the database as it
+# will be written
+detailed_route -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+check_routing $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # figures after, and the database for the final stage
 extract_corners 5_4_eco_after
