@@ -125,6 +125,31 @@ check-floorplan-bad:
 	done < tests/cases/bad_floorplan/expected.txt
 	@echo "the floorplan check fails tests/cases/bad_floorplan on each of its $$(wc -l < tests/cases/bad_floorplan/expected.txt) planted faults"
 
+# The ECO's routing stop, run alone on the routed top and on two copies of
+# it, one with a net cut open and one with a short between two nets. It
+# must pass the first and stop on each copy, naming every planted net.
+ECO_BAD_CASES = eco_open eco_short
+$(foreach case,$(ECO_BAD_CASES),$(eval CONFIG_layout_checks/bad_$(case) = flow/cfe_top/config.mk))
+
+define eco_bad_case
+	@$(call layout_check,bad_$1,do-bad-case,SOURCE_DB=$(CURDIR)/$(call results,cfe_top)/5_route.odb CASE_SCRIPT=$(CURDIR)/tests/layout/$1.tcl)
+	@test -s $(CHECKS)/bad_$1/results/bad.faults || { echo "tests/layout/$1.tcl named no planted net"; exit 1; }
+	@if $(call layout_check,bad_$1,ECO_CHECK_STAGE=bad do-eco-check) > $(CHECKS)/bad_$1/check.log 2>&1; then \
+	  cat $(CHECKS)/bad_$1/check.log; echo "the ECO's routing stop passed tests/layout/$1"; exit 1; fi
+	@while read -r net; do \
+	  grep -F "ECO: routing left" $(CHECKS)/bad_$1/check.log | grep -qF -- "$$net" \
+	    || { cat $(CHECKS)/bad_$1/check.log; echo "the ECO's routing stop did not name $$net"; exit 1; }; \
+	done < $(CHECKS)/bad_$1/results/bad.faults
+	@grep -F "ECO: routing left" $(CHECKS)/bad_$1/check.log
+endef
+
+.PHONY: eco-bad
+eco-bad: $(BUILD)/cfe_top/eco.done
+	@$(call layout_flow,cfe_top,-f $(CURDIR)/scripts/layout/flow.mk do-eco-check)
+	$(call eco_bad_case,eco_open)
+	$(call eco_bad_case,eco_short)
+	@echo "the ECO's routing stop passes the routed top and stops on each of its $(words $(ECO_BAD_CASES)) bad copies, naming the planted nets"
+
 # One or more of the layout flow's own targets on a level, without the
 # digests, for work on a single stage:
 #   make flow LEVEL=cfe_part FLOW_TARGETS=do-cts

@@ -18,7 +18,7 @@ define run_check
 	  exit $$status
 endef
 
-.PHONY: do-check-utilization do-check-vt do-measure-ir do-count-buffers do-bad-case
+.PHONY: do-check-utilization do-check-vt do-measure-ir do-count-buffers do-bad-case do-eco-check
 do-check-utilization:
 	$(call run_check,$(LAYOUT_CHECK_SCRIPTS)/utilization.tcl,LAYOUT_DB=$(LAYOUT_DB))
 
@@ -44,3 +44,14 @@ do-bad-case:
 	  $(OPENROAD_CMD) $(CASE_SCRIPT) > $(LOG_DIR)/bad_case.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/bad_case.log; exit 1; }
 	@grep -h '^planted' $(LOG_DIR)/bad_case.log
+
+# The top ECO's routing stop alone, on a saved database of the level
+# (ECO_CHECK_STAGE in its results)
+ECO_CHECK_STAGE ?= 5_route
+eco_check_log = $(LOG_DIR)/5_4_eco_check_$(ECO_CHECK_STAGE).log
+
+do-eco-check:
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@ECO_MODE=check ECO_STAGE=$(ECO_CHECK_STAGE) $(OPENROAD_CMD) $(ECO_TCL) > $(eco_check_log) 2>&1 \
+	  || { tail -30 $(eco_check_log); exit 1; }
+	@grep '^ECO routing check' $(eco_check_log)
