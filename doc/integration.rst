@@ -321,6 +321,55 @@ read 1.24% and 0.92% at the top, 0.19 points above sign-off on each rail,
 and 1.65% and 1.30% added.
 
 
+ECO of the routed top
+=====================
+
+The top has one stage between routing and its final stage, ``eco``, which
+mends the hold and slew misses that show only on routed wires. It times the
+router's filled database on its own extraction, pads every hold end under
+10 ps and repairs every slew within 5% of its limit, with all other cells
+locked, and routes the touched nets again. The margins cover the gap
+between this extraction and sign-off, which read hold up to 7.0 ps and slew
+up to 3.4% worse (run 016). In run 017 the stage added 15 cells, six of
+them delay cells, resized 4 and rerouted 33 nets. On its own extraction,
+hold at FF in ``func`` went from +5.8 to +12.5 ps, and the worst slew at
+SS from 353.0 to 304.7 ps.
+
+The stage stops when its routing leaves a net that does not reach all of
+its pins, or any DRC violation. The stop runs on the database as it will be
+written, after fill, and its message names the open nets and the nets of
+every violation. ``make eco-bad`` runs the same stop alone on the routed
+top, where it must pass, and on two copies of it with a fault planted by a
+script, where it must stop and name every planted net. It takes about 20
+seconds on a built top. CI does not lay out the top, so it is not in CI.
+
+==========  ===================================================  ===================================
+Case        Planted fault (on run 017's top)                     Stop
+==========  ===================================================  ===================================
+eco_open    the first two-pin signal net by name with a via      open net ``_000111_``
+            between two of its segments loses that via
+            (``_000111_``, VIA23 at 281.061, 229.815 um)
+eco_short   the next such net gets a copy of a segment of the    5 DRC violations (1 short, 4
+            first, on the same layer (``_000112_`` over          end-of-line) on ``_000111_`` and
+            ``_000111_`` on M3)                                  ``_000112_``
+==========  ===================================================  ===================================
+
+The two copies stop with these lines (paths shortened)::
+
+  ECO: routing left open nets _000111_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
+  ECO: routing left 5 DRC violations (Lef58EolKeepOut 4, Short 1) on nets _000111_, _000112_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
+
+The faults are planted after routing because the stop cannot be reached
+otherwise. With the same faults in the stage's input, the stage stopped at
+its first extraction, which refused the open net and the two touching nets.
+The stop of run 017 said only that nets were left open, and judged
+violations by the router's report of the same run, so it named no net and
+could not check a saved database. Note that the routed-design check that
+the stop uses would pass a cut net in OpenROAD itself, which only asks for
+some wire on each net. The layout tool follows each wire to its pins, and
+that is what stops ``eco_open``.
+
+
 Timing views and hand-off
 =========================
 

@@ -82,8 +82,8 @@ Each of our own checks has a target ending in `-bad` (`gate-bad`,
 `bench-bad`, `model-selftest-bad`, `check-floorplan-bad`, `handoff-bad`,
 `phy-view-bad`, `pin-order-bad`, `signoff-summary-bad`) that passes only
 when the check fails on a planted fault and names it. `handoff-top-bad`
-needs the top's hand-off views, which CI does not build. The sign-off
-command's own checks are not repeated here.
+and `eco-bad`, the top ECO's routing stop, need the top's layout, which CI
+does not build. The sign-off command's own checks are not repeated here.
 
 ## Checks beside sign-off
 
@@ -167,8 +167,6 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   modes at once, in which the lane roots' muxes count both inputs (lane
   clock arcs up to 16 ps longer at SS). The hand-off gives one view for each
   mode instead.
-* The ECO stage stops on open nets or router violations, but that stop has
-  not been seen to fail on a bad input.
 * In the bench's disarm sweep, the trial in which the disarm takes effect
   still gives one `xtrig_out` pulse, and would mark a record in that cycle,
   while `TRIG_STATUS` reads no trigger. The bench accepts that pulse only
