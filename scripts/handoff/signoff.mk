@@ -8,6 +8,7 @@ SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 
 # Own checks, each as its key in the pending list and its make target
 SIGNOFF_OWN_CHECKS = flat_timing:timing-flat lane_report:timing-lanes core_clock:timing-core-clock \
+  capture_paths:timing-capture eco_stop:eco-bad \
   utilization:layout-utilization vt_share:layout-vt ir_split:layout-ir \
   scan_shift:gate-scan x_checks:gate-x icg_check:gate-icg
 

@@ -143,6 +143,7 @@ run_check "flat timing, cfe_top with its partitions, mode $mode, corner $corner"
   }
   set into [boundary_paths "core_* into the partitions" $core_pins]
   set out [boundary_paths "rx_* out of the partitions" [get_pins u_part*/rx_*]]
+  set lanes [boundary_paths "lane inputs into the partitions" [get_pins {u_part*/lane*_valid u_part*/lane*_btype* u_part*/lane*_data*}]]
   say ""
 
   say "worst path inside each partition instance"
@@ -151,7 +152,7 @@ run_check "flat timing, cfe_top with its partitions, mode $mode, corner $corner"
 
   judge [expr {$setup_worst >= 0}] "setup WNS [signed_ps $setup_worst] ps, TNS [ps $setup_total] ps"
   judge [expr {$hold_worst >= 0}] "hold WNS [signed_ps $hold_worst] ps, TNS [ps $hold_total] ps"
-  foreach label {"core_* into the partitions" "rx_* out of the partitions"} result [list $into $out] {
+  foreach label {"core_* into the partitions" "rx_* out of the partitions" "lane inputs into the partitions"} result [list $into $out $lanes] {
     foreach side {setup hold} {
       set slack [dict get $result $side]
       judge [expr {$slack >= 0}] "$side across the boundary, $label: worst [signed_ps $slack] ps"
