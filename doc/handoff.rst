@@ -75,8 +75,8 @@ ff     FF, 0.77 V, 0 C      ASAP7 RVT and LVT, fast NLDM tables
 Sign-off times both modes at all three corners, and TT is also the corner
 of the power and drop figures. The modes are those of the constraints. In
 ``func`` the functional clocks run, with ``test_mode``, ``scan_en`` and
-``scan_clk`` held low. In ``shift`` ``test_mode`` and ``scan_en`` are held
-high and ``scan_clk`` clocks every register. The two models of a corner
+``scan_clk`` held low. In ``shift`` ``test_mode`` is held high, ``scan_en``
+is an input timed like the others, and ``scan_clk`` clocks every register. The two models of a corner
 differ in the arcs that each mode's case analysis leaves on, so a timer
 must load the model of the mode that it times.
 
@@ -96,9 +96,15 @@ the mode's SDC without its ``set_driving_cell`` lines, because the timer
 counts the driving cell of the clock port into every arc.
 
 The SDC of a mode is the committed constraints file, read on the routed
-netlist with its SPEF after the clock tree, and written out flat. Each port
-budget then counts from a register clock pin (``-reference_pin``), the one
-nearest the mean clock arrival at SS, TT and FF together. Every clock is
+netlist with its SPEF after the clock tree, and written out flat. In
+``func`` each port budget then counts from a register clock pin
+(``-reference_pin``), the one nearest the mean clock arrival at SS, TT and FF
+together. In ``shift`` the top's ports count from ``scan_clk`` at its pin,
+with the tester's timing: inputs change 4.5 to 5.5 ns after the rising edge
+and outputs are strobed 8.5 to 9.5 ns after it (interface specification,
+section Test mode). The partition's shift file gives its share of that
+window at its own pins, and the functional budgets for the ports between
+the levels' registers. Every clock is
 propagated. ``set_driving_cell`` names ``BUFx2_ASAP7_75t_R`` without a
 library, so that the file reads at every corner. With the library name of
 the slow corner, which the flow's own ``6_final.sdc`` carries, the file

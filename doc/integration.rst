@@ -64,14 +64,16 @@ Reset pin        Edge, row       Low for at least                   After the ri
 Mode       ``test_mode``  ``scan_en``  Clocks
 =========  =============  ===========  ======================================================
 ``func``   0              0            ``core_clk``, the lane clocks and ``hclk``
-``shift``  1              1            ``scan_clk`` only, selected by a mux at every clock
+``shift``  1              timed        ``scan_clk`` only, selected by a mux at every clock
                                        root, with the reset synchronizers held inactive
 =========  =============  ===========  ======================================================
 
 ``test_mode`` drives a plain mux at every clock root, so it must change only
-while the clocks are stopped or the domains are in reset. Both mode pins are
-static in each mode, and the constraints hold them by case analysis. The
-shift constraints take the lane resets as held high by the tester, and
+while the clocks are stopped or the domains are in reset. It is static in
+each mode, and the constraints hold it by case analysis. ``scan_en`` is held
+at 0 in ``func`` and is an input from the tester in ``shift``, timed like the
+others, so the shift mode covers the capture cycle as well. The shift
+constraints take the lane resets as held high by the tester, and
 ``core_rst_n`` still clears the core reset synchronizer in ``shift``.
 
 Port timing
@@ -185,13 +187,38 @@ root takes ``scan_clk`` through a delay line of 12 LVT buffers, which brings
 the mean ``hclk`` register arrival within 8.4 ps of the core registers' mean
 (run 015). In ``func`` the taps and the line carry nothing.
 
-In ``shift`` every data port, the scan ports included, is timed against
-``scan_clk`` with 2.0 ns of input and output delay (a fifth of the period on
-each side) and a minimum of 0, with 300 ps of setup and 10 ps of hold
-uncertainty. As in ``func``, the budgets count from the mean ``scan_clk``
-arrival at the port registers, not from the pin, and the interface
-specification gives no tester timing at the pins (design review, section Scan
-shift clock structure, S6).
+In ``shift`` every port is timed against ``scan_clk`` at its own pin, as the
+tester drives and strobes it (interface specification, section Test mode),
+with 300 ps of setup and 10 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Tester, from the rising edge of ``scan_clk`` at its pin
+     - Value
+     - Delay in the SDC
+   * - ``scan_clk``
+     - 10.0 ns period, high from 0 to 5.0 ns
+     -
+   * - inputs change, ``scan_en`` and ``scan_in`` included
+     - 5.0 ns, within 0.5 ns
+     - input 4.5 to 5.5 ns
+   * - outputs strobed, ``scan_out`` included
+     - 9.0 ns, within 0.5 ns
+     - output 0.5 to 1.5 ns
+   * - ``test_mode``
+     - 1, static
+     - case analysis
+   * - ``core_clk``, ``hclk``, lane clocks
+     - 0, static
+     - case analysis
+   * - lane resets
+     - 1, static
+     - case analysis
+
+The tester compares only ``scan_out`` while it shifts, and the other outputs
+after a capture cycle.
 
 At the top every ``scan_in`` and ``scan_out`` port passes an AND gate with
 ``test_mode``, in the layout since run 011. In ``func`` the chains' inputs and
