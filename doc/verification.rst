@@ -366,7 +366,12 @@ it at the ports or the case counters show that the run reaches it.
        link retrains to x1 and lane 0, its only lane, is reset at a flit
        boundary for 100 cycles. ``LINK_STATUS`` shows no active lane,
        ``FLITS_DROPPED`` must not change, and the first record after lane 0
-       rejoins must have status bit 9.
+       rejoins must have status bit 9. Then lane 0's clock stops between
+       flits for 60 slots, and its reset falls five slots into the stop and
+       is held for 30 running edges after it. ``LINK_STATUS`` read while the
+       clock is still stopped must show no active lane. Lane 0 then trains
+       with the rate identifier 0xFE (speed change set), which
+       ``LINK_STATUS`` must show after the SDS.
      - latency
      - R4, R13, R16, M1, M2, M3, M4, M7, M13
    * - ``core_reset``

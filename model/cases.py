@@ -26,8 +26,8 @@ ID_VALUE = 0x44524346
 TYPE_AND_DW1 = 0xFF000000FFFFFFFF
 
 
-def link_status(width_code, lanes, l0p=False):
-    return width_code | (int(l0p) << 3) | (link.RATE_ID << 4) | (lanes << 12)
+def link_status(width_code, lanes, l0p=False, rate=link.RATE_ID):
+    return width_code | (int(l0p) << 3) | (rate << 4) | (lanes << 12)
 
 
 def aligned_clocks(sc):
@@ -597,6 +597,11 @@ QUARANTINE_IDLE = 1
 SHORT_RESET_LANE = 11
 STOPPED_LANE = 13
 
+# Slots for which lane 0's clock stops at x1, long enough for a register read while it is stopped,
+# and the rate identifier of its training after, with bit 7 (speed change) set.
+STOP_SLOTS = 60
+SPEED_CHANGE_RATE = 0xFE
+
 
 def lane_mask(lanes):
     return sum(1 << lane for lane in lanes)
@@ -622,7 +627,7 @@ def lane_reset():
     sc.tx.reset_between(SHORT_RESET_LANE, start + 10, start + 11)
     stop_clock(sc, STOPPED_LANE, range(start + 20, start + 24))
     sc.tx.reset_between(STOPPED_LANE, start + 23, start + 36)
-    sc.exempt_stops = (STOPPED_LANE,)
+    sc.exempt_stops = (STOPPED_LANE, 0)
     sc.read(LINK_STATUS, 0, lane_mask(RESET_LANES + [SHORT_RESET_LANE, STOPPED_LANE]) << 12)
     while sc.now < start + 98:
         sc.flit(traffic, fate="maybe")
@@ -671,6 +676,23 @@ def lane_reset():
     sc.sds([0], 0)
     sc.flits(4, traffic)
     sc.read(LINK_STATUS, link_status(0, 0x0001))
+
+    # Lane 0's clock stops between flits, and its reset falls while the clock is stopped. The
+    # reset alone must take the lane out of the link, before the clock runs again. The lane then
+    # trains with the speed change bit set in its rate identifier, which LINK_STATUS must show.
+    sc.flits(3, traffic)
+    sc.tx.idle(8)
+    stop = sc.now
+    sc.flit(traffic, fate="lost")
+    sc.read(LINK_STATUS, 0, 0xFFFF << 12)
+    while sc.now < stop + STOP_SLOTS + 30:
+        sc.flit(traffic, fate="lost")
+    stop_clock(sc, 0, range(stop, stop + STOP_SLOTS))
+    sc.tx.reset_between(0, stop + 5, sc.now)
+    sc.tx.training([0], 0, rate=SPEED_CHANGE_RATE)
+    sc.sds([0], 0)
+    sc.flits(4, traffic)
+    sc.read(LINK_STATUS, link_status(0, 0x0001, rate=SPEED_CHANGE_RATE))
 
     sc.finish(idle_flits=3)
     sc.cmd("read_dropped", FLITS_DROPPED, 0)

@@ -29,7 +29,7 @@ RATE_ID = 0x7E
 SKP_INTERVAL = 750
 
 
-def os_symbols(kind, lane, width_code):
+def os_symbols(kind, lane, width_code, rate=RATE_ID):
     if kind == SKP:
         return [SKP] * 16
     if kind == EIEOS:
@@ -41,7 +41,7 @@ def os_symbols(kind, lane, width_code):
         symbols[1] = width_code
         symbols[2] = lane
         symbols[3] = 0x00
-        symbols[4] = RATE_ID
+        symbols[4] = rate
         return symbols
     if kind == SDS:
         return [SDS, width_code] + [0x55] * 14
@@ -83,9 +83,9 @@ class Transmitter:
 
     # per-lane word builders
 
-    def _os_word(self, lane, kind, half, width_code, symbols=None):
+    def _os_word(self, lane, kind, half, width_code, symbols=None, rate=RATE_ID):
         if symbols is None:
-            symbols = os_symbols(kind, lane, width_code)
+            symbols = os_symbols(kind, lane, width_code, rate)
         part = symbols[8 * half : 8 * half + 8]
         lfsr = self.lfsr[lane]
         if kind in (TS1, TS2):
@@ -157,22 +157,22 @@ class Transmitter:
         for _ in range(count):
             self.step({})
 
-    def ordered_set(self, lanes, kind, width_code=0):
-        self.ordered_sets({lane: (kind, width_code) for lane in lanes})
+    def ordered_set(self, lanes, kind, width_code=0, rate=RATE_ID):
+        self.ordered_sets({lane: (kind, width_code) for lane in lanes}, rate)
 
-    def ordered_sets(self, sets):
+    def ordered_sets(self, sets, rate=RATE_ID):
         """One ordered set on each lane named, sent together: sets maps lane -> (kind, width code)."""
         for half in (0, 1):
-            self.step({lane: self._os_word(lane, kind, half, code) for lane, (kind, code) in sets.items()})
+            self.step({lane: self._os_word(lane, kind, half, code, rate=rate) for lane, (kind, code) in sets.items()})
         if set(self.link_lanes) <= set(sets):
             self.since_skp += 2
 
-    def training(self, lanes, width_code, ts1=8, ts2=8):
+    def training(self, lanes, width_code, ts1=8, ts2=8, rate=RATE_ID):
         self.ordered_set(lanes, EIEOS)
         for _ in range(ts1):
-            self.ordered_set(lanes, TS1, width_code)
+            self.ordered_set(lanes, TS1, width_code, rate)
         for _ in range(ts2):
-            self.ordered_set(lanes, TS2, width_code)
+            self.ordered_set(lanes, TS2, width_code, rate)
 
     def skp(self):
         self.ordered_set(self.link_lanes, SKP)
