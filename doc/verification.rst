@@ -362,7 +362,14 @@ it at the ports or the case counters show that the run reaches it.
        SDS realigns the other lanes, and released two edges before the first
        TS1 of a retrain whose SDS comes inside lane 0's quarantine. Lane 0
        stays out of ``LINK_STATUS``, its stale mark is drained, and it joins
-       at the SDS after with an unmarked word still to discard. Last, the
+       at the SDS after with an unmarked word still to discard. Lane 2 is
+       then reset for one lane clock twelve words after an SDS, while its
+       elastic buffer still holds that SDS and the marked word, and must
+       join at the next SDS. Four retrains follow in which lane 5 leaves
+       reset one edge before its SDS and stalls out while the others hold
+       at their marks with full deskew FIFOs. Lane 0's marked word waits at
+       FIFO entry 0, 2, 4 and 6 in turn, and ``LINK_STATUS`` must show every
+       lane but 5 each time. Last, the
        link retrains to x1 and lane 0, its only lane, is reset at a flit
        boundary for 100 cycles. ``LINK_STATUS`` shows no active lane,
        ``FLITS_DROPPED`` must not change, and the first record after lane 0

@@ -597,6 +597,9 @@ QUARANTINE_IDLE = 1
 SHORT_RESET_LANE = 11
 STOPPED_LANE = 13
 
+# A lane reset for one lane clock just after a realign
+GLITCH_LANE = 2
+
 # Slots for which lane 0's clock stops at x1, long enough for a register read while it is stopped,
 # and the rate identifier of its training after, with bit 7 (speed change) set.
 STOP_SLOTS = 60
@@ -658,6 +661,41 @@ def lane_reset():
     sc.flush("maybe")
     sc.sds(ALL_LANES, 4)
     sc.flits(40, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    # Lane 2 is reset for one lane clock twelve words after an SDS, while its elastic buffer still
+    # holds that SDS and the marked word. It must replay none of them and join at the next SDS.
+    sc.flush()
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sds = sc.now
+    sc.flits(30, traffic, fate="maybe")
+    sc.tx.reset_between(GLITCH_LANE, sds + 12, sds + 13)
+    sc.flush("maybe")
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(20, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    # Four retrains in which lane 5 leaves reset one edge before its SDS, so it never shows its
+    # mark and stalls out while the others hold at their marks with full deskew FIFOs. Lane 0's
+    # marked word waits at FIFO entry 0, 2, 4 and 6 in turn, and every other lane's at four
+    # entries two apart as well, so each even entry holds a mark while its FIFO is full.
+    for entry in (0, 2, 4, 6):
+        while sc.tx.data_words(0) % 8 != entry:
+            sc.flit(traffic, fate="maybe")
+        train = sc.now
+        sc.tx.training(ALL_LANES, 4)
+        marked = sc.now
+        sc.sds(ALL_LANES, 4)
+        sc.tx.reset_between(STALLING_LANE, train + 4, marked - 1)
+        sc.flits(15, traffic, fate="maybe")
+        sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << STALLING_LANE)))
+        sc.flits(15, traffic, fate="maybe")
+        sc.flush("maybe")
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(20, traffic)
     sc.read(LINK_STATUS, link_status(4, 0xFFFF))
 
     # The only lane at x1 is reset at a flit boundary. No flit is cut short or counted, the link is

@@ -202,6 +202,11 @@ class Transmitter:
         mask = (1 << width) - 1
         return FlitInfo(serial, data, width_code, first, self.now - 1, mask)
 
+    def data_words(self, lane):
+        """Data words that the lane has taken so far: each passes its deskew FIFO, so this count
+        modulo 8 is the FIFO entry that the next one goes to, while no word has been lost."""
+        return sum(1 for kind, btype, _, reset in self.slots[lane] if kind == WORD and btype == BTYPE_DATA and not reset)
+
     def apply_skew(self, skews, at_slot):
         """Delay lane L by skews[L] slots from at_slot on, then even out the lengths."""
         for lane, skew in enumerate(skews):
