@@ -310,8 +310,10 @@ it at the ports or the case counters show that the run reaches it.
        byte of the flit is corrected once with log S1 - log S0 in range and
        once with it wrapped modulo 255 (all but bytes 0 to 2, where it cannot
        wrap), and each corrected flit is followed by two slots with no word,
-       so no flit comes right behind it. ``CORR_COUNT``, ``UNCORRECTABLE``
-       and ``clear_counters``.
+       so no flit comes right behind it. Then retrains to x2 and x4, each
+       with 12 flits that carry a correction in every codeword on lane 1
+       (x2) or lane 3 (x4), and a retrain back to x16. ``CORR_COUNT``,
+       ``UNCORRECTABLE`` and ``clear_counters``.
      - latency, dropped
      - R3, R8, R16, M11
    * - ``tlp``

@@ -290,6 +290,10 @@ def correction_sweep(sc, traffic):
         sc.flits(2)
 
 
+# Flits at each of the narrow widths x2 and x4
+NARROW_FLITS = 12
+
+
 def fec_run():
     sc = Scenario("fec", 5, 505, "a correction in every codeword on one lane, uncorrectable patterns, idle flits kept, recovery")
     aligned_clocks(sc)
@@ -348,6 +352,17 @@ def fec_run():
     sc.mixed(20, traffic)
 
     correction_sweep(sc, traffic)
+
+    # Retrains to x2 and x4, each with a correction in every codeword on one lane, so that the
+    # shares are summed at the narrow widths too, where lane 1 is the last lane of the width.
+    for width_code, lane in ((1, 1), (2, 3)):
+        sc.retrain(width_code, traffic)
+        for serial in range(sc.serial, sc.serial + NARROW_FLITS):
+            sc.errors[serial] = lane_errors(sc, lane, 1 << width_code)
+        sc.mixed(NARROW_FLITS, traffic, 0.6)
+        sc.read(LINK_STATUS, link_status(width_code, (1 << (1 << width_code)) - 1))
+    sc.retrain(4, traffic)
+    sc.mixed(10, traffic)
 
     sc.finish()
     sc.read(FLITS_DROPPED, 0)
