@@ -282,6 +282,10 @@ it at the ports or the case counters show that the run reaches it.
      - L0p entry to x8 (SDS on 0 to 7, EIOS on 8 to 15) and exit (lanes 8 to
        15 wake with EIEOS, TS1, TS2 while 0 to 7 carry flits, then SDS on
        all). No flit lost, a trigger in each state, L0p in ``LINK_STATUS``.
+       Right after the link-up, and before any SKP, words of the reserved
+       block type that look like an x1 SDS are sent on every odd lane in
+       mid-flit and on lanes 1, 7 and 13 between flits, and must change
+       nothing.
      - latency, dropped
      - R4, R13, R14
    * - ``clocks``

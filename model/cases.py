@@ -175,6 +175,12 @@ def l0p():
     sc.start()
     trigger_on(sc, 0x30)
     sc.link_up(4)
+
+    # Words of the reserved block type that look like an x1 SDS, on the odd lanes in mid-flit and
+    # between flits, before any SKP. They must leave each lane's scrambler as it is.
+    sds_look_alike = link.pack_word([link.SDS, 0] + [0x55] * 6)
+    sc.reserved[sc.serial + 2] = {1: {lane: sds_look_alike for lane in ALL_LANES if lane % 2}}
+    sc.reserved[sc.serial + 5] = {0: {1: sds_look_alike, 7: sds_look_alike, 13: sds_look_alike}}
     sc.mixed(60, traffic)
     wait_for_arm(sc, traffic)
     sc.put(key_tlp(0x30), 31, traffic=traffic)
