@@ -99,6 +99,33 @@ do-eqcheck:
 	  || { tail -30 run.log; exit 1; }
 	tail -5 $(EQCHECK_DIR)/run.log
 
+# Equivalence of one RTL unit with a mutant in it (MUTANT_RTL, a scratch copy
+# of rtl/) against the same unit of rtl/, both from their reset. gatesyn
+# writes the design's unit as the reference and synthesizes the mutated one,
+# and eqcheck compares them with the job eqcheck_mutant.yaml.in in
+# MUTANT_DIR, which must be a real folder. MUTANT_CONSTANTS are inputs held
+# at 0, such as scan_en.
+MUTANT_BUDGET ?= 1800
+
+.PHONY: do-mutant-eqcheck
+do-mutant-eqcheck:
+	rm -rf $(MUTANT_DIR)/in $(MUTANT_DIR)/eqcheck.log $(MUTANT_DIR)/report.json
+	mkdir -p $(MUTANT_DIR)/in
+	$(GATESYN) ref --top $(MUTANT_TOP) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) -o $(MUTANT_DIR)/in/ref.v \
+	  $(addprefix $(PROJECT_DIR)/rtl/,$(MUTANT_FILES)) > $(MUTANT_DIR)/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/ref.log; exit 1; }
+	$(GATESYN) --top $(MUTANT_TOP) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --same-polarity \
+	  $(foreach cell,$(filter-out ICG*,$(DONT_USE_CELLS)),--dont-use '$(cell)') --stages $(MUTANT_DIR)/in/stages \
+	  -o $(MUTANT_DIR)/in/net.v $(addprefix $(MUTANT_RTL)/,$(MUTANT_FILES)) > $(MUTANT_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(MUTANT_DIR)/synth.log; exit 1; }
+	sed -e 's|@TOP@|$(MUTANT_TOP)|' -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SLOW_LIB_FILES))))|" \
+	  -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(MUTANT_CLOCKS))))|" \
+	  -e "s|@RESETS@|$$(echo $(MUTANT_RESETS) | tr ' ' , | sed 's/,/: 0, /g; s/$$/: 0/')|" \
+	  -e "s|@CONSTANTS@|$(subst $(space),$(comma)$(space),$(patsubst %,%: 0,$(strip $(MUTANT_CONSTANTS))))|" \
+	  -e 's|@BUDGET@|$(MUTANT_BUDGET)|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	  $(TOOLS_DIR)/eqcheck_mutant.yaml.in > $(MUTANT_DIR)/job.yaml
+	cd $(MUTANT_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(MUTANT_DIR)/run.log
+
 # floorplan and scan check of a placed level, by OpenROAD
 .PHONY: do-check-floorplan
 do-check-floorplan:
