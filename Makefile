@@ -20,7 +20,7 @@ FLOW_FILES = flow/common.mk $(wildcard flow/*.tcl)
 level_files = flow/$1/config.mk $(filter-out $(ECO_SCRIPT),$(wildcard flow/$1/*.tcl))
 results = $(BUILD)/$1/results
 
-.PHONY: all synth floorplan place views images ci ci-bench equivalence early check-floorplan check-floorplan-top check-floorplan-bad clean flow FORCE
+.PHONY: all synth floorplan place views images ci ci-bench equivalence mutant-equivalence early check-floorplan check-floorplan-top check-floorplan-bad clean flow FORCE
 all: place
 
 include model/murphi/model.mk
@@ -98,6 +98,23 @@ $(eval $(call stage_rules,cfe_part,global_place))
 equivalence: $(BUILD)/cfe_part/global_place.done
 	$(call equivalence_command,cfe_part)
 
+# Sign-off's surviving mutants that no input can show, each applied to a
+# scratch copy of rtl/ and its unit proved equal to the design's from reset
+# (NUMBER:UNIT:CLOCKS:RESETS:HELD:FILES, lists joined by commas, HELD the
+# inputs held at 0 or -)
+MUTANT_PROOFS = 8:cfe_deskew_control:clk:rst_n:-:cfe_pkg.sv,cfe_deskew_control.sv
+
+mutant-equivalence:
+	@for entry in $(MUTANT_PROOFS); do \
+	  set -- $$(echo $$entry | tr ':' ' '); \
+	  folder=$$(realpath -m $(BUILD))/mutants/$$1; \
+	  PYTHONDONTWRITEBYTECODE=1 python3 tb/mutants.py $$1 $$folder/rtl || exit 1; \
+	  $(call layout_flow,cfe_part,MUTANT_DIR=$$folder MUTANT_RTL=$$folder/rtl MUTANT_TOP=$$2 \
+	    MUTANT_CLOCKS="$$(echo $$3 | tr , ' ')" MUTANT_RESETS="$$(echo $$4 | tr , ' ')" \
+	    MUTANT_CONSTANTS="$$(echo $$5 | tr , ' ' | tr -d -)" MUTANT_FILES="$$(echo $$6 | tr , ' ')" \
+	    do-mutant-eqcheck) || exit 1; \
+	done
+
 # Sign-off's early checks: the partition's DEF after global placement, and
 # the top's synthesized netlist, which CI does not place
 early: $(BUILD)/cfe_part/global_place.done $(BUILD)/cfe_top/synth.done
@@ -152,7 +169,7 @@ doc/images/%_congestion.png: $(BUILD)/%/place.done
 
 # CI: every step runs, and the last line counts them
 CI_STEPS = tools-present ci-bench cfe_part-global_place equivalence early check-floorplan check-floorplan-bad \
-  coverage coverage-bad bench-bad model-selftest-bad \
+  coverage coverage-bad bench-bad model-selftest-bad assertions assertions-bad mutant-equivalence \
   cfe_part-final gate-icg gate-scan-part gate-x-part gate-icg-bad gate-scan-bad gate-x-bad \
   timing-lanes-part timing-core-clock-part timing-lanes-part-bad timing-core-clock-part-bad \
   layout-utilization-cfe_part layout-vt-cfe_part layout-ir-measure-cfe_part \

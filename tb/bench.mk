@@ -11,7 +11,8 @@ BENCH_TB = tb/cfe_tb_lane.sv tb/cfe_tb_ahb.sv tb/cfe_tb_export.sv tb/cfe_tb.sv
 BENCH_BIN = $(BENCH_DIR)/obj/cfe_tb
 COVERAGE_DIR ?= build/coverage
 
-.PHONY: cases cases-check model-selftest model-selftest-bad bench bench-bad bench-sim cover coverage coverage-bad coverage-return-arm
+.PHONY: cases cases-check model-selftest model-selftest-bad bench bench-bad bench-sim cover coverage coverage-bad coverage-return-arm \
+  assertions assertions-bad
 
 cases:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m model generate --out tests/cases
@@ -118,6 +119,50 @@ cover: $(COVER_BIN)
 	  printf '%-17s %-10s %s\n' $$run "$${verdict:-BENCH ERROR}" "$${covered:-COVER ERROR}"; \
 	  grep -E '^COVER [a-z_]+ [0-9]+' $(BENCH_DIR)/cover_$$run.log | grep -v ' 0$$' | sed 's/^COVER /                  /'; \
 	  [ "$${covered%%:*}" = "COVER PASS" ] || status=1; \
+	done; exit $$status
+
+# The bench with the unit checks of tb/cfe_tb_assert.sv bound in, for the cases that no port shows.
+# Only our own runs use it, since the sign-off bench must not reach inside the design.
+ASSERT_BIN = $(BENCH_DIR)/assert/cfe_tb
+
+$(BENCH_DIR)/assert.f: $(BENCH_DIR)/files.f tb/cfe_tb_assert.sv
+	cat $< > $@
+	echo tb/cfe_tb_assert.sv >> $@
+
+$(ASSERT_BIN): $(BENCH_DIR)/assert.f
+	verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j 3 --top-module cfe_tb \
+	  -f $< -Mdir $(BENCH_DIR)/assert -o cfe_tb > $(BENCH_DIR)/verilate_assert.log 2>&1 || (tail -30 $(BENCH_DIR)/verilate_assert.log; false)
+
+assertions: $(ASSERT_BIN)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(ASSERT_BIN) +test=$$run > $(BENCH_DIR)/assert_$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/assert_$$run.log | tail -1); \
+	  failed=$$(grep -c 'Assertion failed' $(BENCH_DIR)/assert_$$run.log); \
+	  printf '%-17s %-10s %s failed check(s)\n' $$run "$${verdict:-BENCH ERROR}" $$failed; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$failed -eq 0 ] || status=1; \
+	done; exit $$status
+
+# Sign-off's surviving mutants that no port shows, each applied to a scratch copy of rtl/ by
+# tb/mutants.py: 6 of the partition and 19, 104 and 106 of the top. The run named must fail on the
+# check named.
+ASSERT_MUTANTS = 6:lane_reset:pointer_cleared_four_edges_into_window \
+  19:overflow:share_of_every_partition_below_width \
+  104:core_reset:answer_cleared_in_handshake_reset \
+  106:core_reset:pointer_cleared_four_edges_into_window
+
+assertions-bad:
+	@status=0; for entry in $(ASSERT_MUTANTS); do \
+	  number=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; check=$${rest#*:}; \
+	  folder=$(BENCH_DIR)/mutant_$$number; \
+	  PYTHONDONTWRITEBYTECODE=1 python3 tb/mutants.py $$number $$folder/rtl > /dev/null || exit 1; \
+	  $(MAKE) --no-print-directory -f tb/bench.mk RTL_DIR=$$folder/rtl BENCH_DIR=$$folder $$folder/assert/cfe_tb || exit 1; \
+	  $$folder/assert/cfe_tb +test=$$run > $$folder/$$run.log 2>&1; \
+	  if grep -q "$$check" $$folder/$$run.log && ! grep -q '^BENCH PASS' $$folder/$$run.log; then \
+	    printf 'mutant %-4s %-11s failed as it must: %s\n' $$number $$run "$$(grep -m1 "$$check" $$folder/$$run.log)"; \
+	  else \
+	    printf 'mutant %-4s %-11s passed its check, see %s\n' $$number $$run $$folder/$$run.log; \
+	    status=1; \
+	  fi; \
 	done; exit $$status
 
 # Line and branch coverage of rtl/ over every run, merged, against the bar. The report and the missed
