@@ -614,15 +614,175 @@ Mutation check
 
 Sign-off's mutation check draws 30 mutants over all modules and 20 more in
 control logic, and each must make some run of the first twelve fail. The
-bars are 26 of 30 and 14 of 20. On the RTL of commit 3704472 with the bench
-of that commit, the check caught 27 of 30 and 17 of 20, with the same six
-survivors as in run 015. With the bench of commit 2c13d9c it catches 28 of
-30 and 18 of 20 (``signoff run signoff/cfe_top.toml --only mutants -j 4``,
-12 minutes on four jobs).
+bars are 26 of 30 and 14 of 20. The partition's check runs the top's bench
+with the mutant in every ``cfe_part`` instance, so a partition mutant must
+show at the top's ports too. The bench may not look inside the design, so
+a unit check of ours can catch a mutant in our own build only, and
+sign-off's figures do not count it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 26 42 24
+   :widths: 16 28 28 28
+
+   * - Level
+     - Bench of commit 96fe8cb
+     - Bench of commit d21d1b4
+     - Survivors after
+   * - ``cfe_part``
+     - 26 of 30, 16 of 20
+     - 29 of 30, 19 of 20
+     - 6, 93
+   * - ``cfe_top``
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 8, 19, 104, 106
+
+Each figure comes from ``signoff run signoff/LEVEL.toml --only mutants -j
+4`` on a clean checkout of the commit named (4 minutes for the partition
+and 13 for the top on four jobs). The RTL is the same in both.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 40 28
+
+   * - Mutant
+     - Place
+     - Change
+     - Result
+   * - 6
+     - ``cfe_reset_window`` line 33
+     - ``age_q[2]`` stuck at 1 in ``clear_pointer`` of lane 1's write
+       window
+     - survives sign-off, fails our window check in ``lane_reset``
+   * - 10
+     - ``cfe_reset_sync`` line 14
+     - lane 0's ``stage2_q`` never reset
+     - fails ``lane_reset``
+   * - 14
+     - ``cfe_lane`` line 136
+     - lane 0's ``rx_os_info[15]`` stuck at 0
+     - fails ``lane_reset``
+   * - 30
+     - ``cfe_fec_share`` line 276
+     - a bit of lane 1's first-word weights stuck at 1
+     - fails ``fec``
+   * - 93
+     - ``cfe_fec_share`` line 336
+     - ``|adding`` stuck at 1, so the sums load in every cycle
+     - survives
+   * - 96
+     - ``cfe_descrambler`` line 128
+     - lane 1 takes a word of the reserved block type for an ordered set
+     - fails ``l0p``
+   * - 98
+     - ``cfe_sync`` line 14
+     - lane 0's reader never sees the writer's reset window
+     - fails ``lane_reset``
+   * - 103
+     - ``cfe_deskew_fifo`` line 61
+     - lane 0's deskew entry 4 written in every cycle that the write
+       pointer is at it, push or not
+     - fails ``lane_reset``
+
+Since every instance holds the mutant, a lane 0 mutant acts on every even
+lane and a lane 1 mutant on every odd lane. The failing lines below are the
+first error of each mutant's run in sign-off's own log.
+
+Mutant 10 delays a lane reset to the next edge of the lane clock. With the
+clock running, one more word reaches the descrambler, which is then reset.
+It shows when the clock is stopped, because the interface specification
+makes the reset asynchronous and the only lane of an x1 link then leaves
+the link at once. ``lane_reset`` now stops lane 0's clock at x1 and drops
+its reset meanwhile:
+
+.. code-block:: text
+
+   [1880370] ERROR 00c reads 000017e0, expected 00000000 under mask 0ffff000
+
+Mutant 14 clears bit 7 of symbol 4, the rate identifier, which
+``LINK_STATUS`` shows from the lowest lane that reports. Our rate
+identifier was 0x7E in every run. Lane 0 now trains with 0xFE after that
+clock stop, the speed change bit of the PCI Express rate identifier set:
+
+.. code-block:: text
+
+   [2110370] ERROR 00c reads 000017e0, expected 00001fe0 under mask ffffffff
+
+Mutant 30 changes a weight that only x2 uses, and no sign-off run went
+below x8 except to x1. ``fec`` now retrains to x2 and x4 with a correction
+in every codeword, and lane 1's share at x2 is wrong:
+
+.. code-block:: text
+
+   [1845500] ERROR export: record 319 (flit serial 678): byte 191 is bf, expected dd; status 0032, expected 0023; lanes 0002 differ at x2
+
+Mutant 96 needs a word of the reserved block type, which only
+``reserved_word`` sent, and it needs the last ordered set on the lane to
+be one that advances the scrambler. ``l0p`` now sends SDS look-alikes of
+the reserved type on the odd lanes right after the link-up, before any
+SKP:
+
+.. code-block:: text
+
+   [104500] ERROR export: record 2 (flit serial 2): byte 129 is c2, expected 36; status 009c, expected 0080; lanes aaaa differ at x16
+
+Mutant 98 makes the reader follow only the writer's reset, not its window.
+After a long reset the two end together. After a reset of one lane clock
+the window lasts ten edges, while the reader sees the reset end after about
+four and reads the old write pointer against its own zeroed one, replaying
+what the buffer still holds. ``lane_reset`` now resets lane 2 for one clock
+twelve words after an SDS, and lane 2 must join at the next SDS:
+
+.. code-block:: text
+
+   [825370] ERROR 00c reads 0fffb7e4, expected 0ffff7e4 under mask ffffffff
+
+Mutant 103 overwrites entry 4 while the FIFO is full and its head is entry
+4. That happens in the hold before a marked pop, where the head is the
+marked word. A FIFO fills to eight there only while a realign waits for a
+lane that never shows its mark, and the entry of the marked word is the
+count of data words the lane took, modulo 8. ``lane_reset`` now has four
+realigns in which lane 5 stalls out, with lane 0's marked word at entry 0,
+2, 4 and 6 in turn. In the third the even lanes lose their marks and stall
+out too:
+
+.. code-block:: text
+
+   [1095370] ERROR 00c reads 0aa8f7e4, expected 0ffdf7e4 under mask ffffffff
+
+Two partition mutants still survive.
+
+* Mutant 6 zeroes lane 1's write pointer at the first edge of the write
+  window instead of the fourth. The window opens only on the writer's own
+  reset, which the reader sees through its own synchronizer, and that
+  reset falls before the edge that moves the pointer. So the reader is
+  blocked no later than the zeroed pointer reaches it, and both pointers
+  are zero when the window closes. Our window check (``make -f tb/bench.mk
+  assertions-bad``) catches it in ``lane_reset``:
+
+  .. code-block:: text
+
+     [164000] %Error: cfe_tb_assert.sv:83: Assertion failed in cfe_tb.dut.u_part2.u_lane1.u_elastic_buffer.u_write_window.u_check.pointer_cleared_four_edges_into_window: pointer cleared after edge 1 of the reset window
+
+  A proof of the elastic buffer with the mutant, on two clocks, had no
+  answer after five minutes and was stopped.
+* Mutant 93 zeroes the partition's sums in a cycle that adds no word,
+  when the index that came with it is 0. The top sends index 0 with no pop
+  only between flits, and the next pop there is a word 0, which starts the
+  sums afresh anyway. At the partition's ports the index is free in a
+  cycle without a pop, so there the mutant shows, and no proof of the unit
+  can hold. Only a top that sends index 0 without a pop inside a flit
+  would show it.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 40 28
 
    * - Mutant
      - Place
@@ -631,11 +791,11 @@ survivors as in run 015. With the bench of commit 2c13d9c it catches 28 of
    * - 8
      - ``cfe_deskew_control`` line 98
      - ``word_index != '0`` stuck at 1 in ``broken_now``
-     - survives, no port shows it
+     - proved equivalent
    * - 19
      - ``cfe_fec_combine`` line 93
-     - partition 7's share counted as present in ``shares_missing``
-     - survives, no port shows it
+     - ``share_valid_q[7]`` stuck at 1 in ``shares_missing``
+     - survives sign-off, fails our share check in ``overflow``
    * - 27
      - ``cfe_clock_tap`` line 10
      - partition 6's ``scan_clk`` tap stuck at 0
@@ -647,12 +807,12 @@ survivors as in run 015. With the bench of commit 2c13d9c it catches 28 of
    * - 104
      - ``cfe_reg_block`` line 98
      - ``core_in_reset`` inverted in ``clear_answer``
-     - survives, no port shows it
+     - survives sign-off, fails our handshake check in ``core_reset``
    * - 106
      - ``cfe_reset_window`` line 27
      - ``in_reset_q`` stuck at 1 in the read window of lane 11's elastic
        buffer
-     - survives, no port shows it
+     - survives sign-off, fails our window check in ``core_reset``
 
 Mutant 27 needs test mode. The RTL ties ``scan_out`` low, so a shift sequence
 shows nothing of the taps, but the interface specification says that
@@ -682,11 +842,24 @@ The other four change nothing that a legal stimulus can show at the ports.
   flit is broken only while a lane of its width is outside the active set.
   The active set grows only at a marked pop, because a lane that stops being
   usable leaves it at the same edge, and the marked pop sets the flag afresh.
-  Every flit between the two is broken anyway.
+  Every flit between the two is broken anyway. This holds for any input
+  from reset, and ``make mutant-equivalence`` proves ``cfe_deskew_control``
+  with the mutant equal to the design's from its reset (mode ``reset``,
+  registers free, 7 seconds). The same job reports a difference when
+  ``normal_uncovered`` is dropped from that line instead.
 * Mutant 19 ignores a missing share of partition 7. The partition withholds
   its share only when lane 14 or 15 of the flit's width brought no word at
   the flit's last word, and the crossbar has then marked the flit bad
-  already, so the share check never decides a drop on its own.
+  already, so the share check never decides a drop on its own. At the unit
+  it is not equivalent, since its inputs are free there. Our share check
+  asks that ``shares_missing`` be set exactly when a partition holding a
+  lane below the flit's width gave no share. In ``overflow`` lane 15 stalls
+  out at x16 alone, and the mutant counts such a flit complete:
+
+  .. code-block:: text
+
+     [2137000] %Error: cfe_tb_assert.sv:25: Assertion failed in cfe_tb.dut.u_datapath.u_fec_combine.u_check.share_of_every_partition_below_width: flit of width code 4 with shares 7f counted as complete
+
 * Mutant 104 clears the answer toggle in the first cycle after the
   handshake reset instead of in its tenth cycle. The slave sees the end of
   the reset and the cleared toggle through its synchronizers at most one
@@ -695,7 +868,16 @@ The other four change nothing that a legal stimulus can show at the ports.
   ``core_rst_n`` rises, where the Resets section lets either answer come.
   From the fifth edge on both are settled. In ``core_reset`` and
   ``core_reset_early`` the first read after each release is taken at the
-  fifth edge with 4 or 5 wait states, with and without the mutant.
+  fifth edge with 4 or 5 wait states, with and without the mutant. The
+  architecture plan has the toggle cleared after the tenth cycle of the
+  handshake reset, and our handshake check looks for it from the twelfth.
+  It fails only when the toggle is 1 at the reset, as it is at the reset
+  in ``core_reset``:
+
+  .. code-block:: text
+
+     [246000] %Error: cfe_tb_assert.sv:56: Assertion failed in cfe_tb.dut.u_reg_block.u_check.answer_cleared_in_handshake_reset: answer toggle still 1 in cycle 13 of the handshake reset
+
 * Mutant 106 stops lane 11's read-side reset window from starting its age
   afresh. With a core reset of at least 16 cycles, as the port table
   requires, the age is full long before the release either way, so the
@@ -704,7 +886,14 @@ The other four change nothing that a legal stimulus can show at the ports.
   The writer sees the open window and the zeroed pointer through
   synchronizers of the same depth, so it is blocked from the cycle in which
   it could first misread the pointer, and the reader takes nothing while its
-  window is open.
+  window is open. A shorter core reset would show it, which the port table
+  rules out, so no unit proof can hold. Our window check asks for the
+  pointer to be zeroed four edges into each window, as the architecture
+  plan has it:
+
+  .. code-block:: text
+
+     [234000] %Error: cfe_tb_assert.sv:83: Assertion failed in cfe_tb.dut.u_part5.u_lane1.u_elastic_buffer.u_read_window.u_check.pointer_cleared_four_edges_into_window: pointer cleared after edge 1 of the reset window
 
 An earlier draw left one more survivor that the bench still cannot catch. In
 lane 13's elastic buffer a word dropped while an earlier loss is still being
@@ -713,6 +902,46 @@ of losses is missing, which moves the end of the lane's quarantine by a few
 cycles and decides whether a ``clear_counters`` in those cycles leaves its
 ``LANE_OVERFLOW`` bit set. The interface specification times the report only
 to about eight cycles, so no SDS or clear can be planned into that window.
+
+Our own checks
+--------------
+
+``tb/cfe_tb_assert.sv`` binds three checks into our own build of the bench,
+each written from the unit's description in the interface specification
+or the architecture plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Check
+     - Unit
+     - Rule
+   * - ``share_of_every_partition_below_width``
+     - ``cfe_fec_combine``
+     - a flit misses a share exactly when a partition holding a lane below
+       its width gave none with its last word
+   * - ``answer_cleared_in_handshake_reset``,
+       ``handshake_reset_twenty_cycles``
+     - ``cfe_reg_block``
+     - the answer toggle is 0 from the twelfth cycle of a handshake reset,
+       and the handshake reset lasts at least 20 cycles
+   * - ``pointer_cleared_four_edges_into_window``
+     - ``cfe_reset_window``
+     - a side zeroes its pointer no sooner than four edges into its window
+
+The first window and handshake reset after power-up are left out, since
+their state settles only during that reset. ``make -f tb/bench.mk
+assertions`` runs all sixteen runs with the checks, which must all pass.
+``make -f tb/bench.mk assertions-bad`` applies mutants 6, 19, 104 and 106
+to scratch copies of ``rtl/`` with ``tb/mutants.py``, which gives each the
+change that sign-off made and in the same instances, and passes only when
+each fails its run on its check. ``make mutant-equivalence`` runs the proof
+of mutant 8. All three are CI steps.
+
+There is no mutation check of our own beside sign-off's. The four directed
+runs stay in our bench, coverage and assertion targets, and no mutant
+figure counts them.
 
 Coverage
 ========
@@ -965,6 +1194,9 @@ From the repository root:
    make -f tb/bench.mk cover               # the same with the case counters
    make -f tb/bench.mk bench-sim           # all runs in the four-state simulator
    make -f tb/bench.mk bench-bad           # the bench fails four runs with planted faults
+   make -f tb/bench.mk assertions          # all runs with the unit checks bound in
+   make -f tb/bench.mk assertions-bad      # mutants 6, 19, 104 and 106 fail their unit checks
+   make mutant-equivalence                 # the proof of mutant 8
 
 One run alone: ``build/bench/obj/cfe_tb +test=fec``. ``+cases=DIR`` takes
 the cases from another folder than ``tests/cases``. ``RTL_DIR=DIR`` builds

@@ -33,7 +33,7 @@ bench figures from sign-off's bench on the same commit.
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped through a width change and an L0p entry and exit | 0 | 0 | bench runs `width`, `l0p` |
 | cross-trigger latency | at most 24 core cycles | 19 in `width` and `l0p`, 20 at worst | bench, all runs |
-| mutants caught | 85% of all, 70% in control logic | partition 26 of 30 and 16 of 20; top 28 of 30 and 18 of 20 | sign-off, run 017 |
+| mutants caught | 85% of all, 70% in control logic | partition 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | sign-off, bench of commit d21d1b4 |
 | line and branch coverage | 90% each | top 99.6% of lines and 98.9% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 017 |
 | partition size | about 23,000 cells, at most 26,000 | 12,770 at synthesis, 15,228 routed | run 017 |
 | top size, own cells | about 19,000, at most 118,000 | 60,998 at synthesis (sign-off's count), 85,836 routed | run 017 |
@@ -64,7 +64,7 @@ changes, and starts from the previous stage's saved database.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (about 16 minutes) |
+| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (about 21 minutes) |
 | `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (about two and a half hours, 36 GB) |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
@@ -74,13 +74,14 @@ changes, and starts from the previous stage's saved database.
 | `make gate` | a scan shift through every chain and a four-state reset check on the final netlists of both levels |
 | `make coverage` | line and branch coverage over the sixteen bench runs, against the 90% bar |
 | `make -f tb/bench.mk bench` | the sixteen testbench runs in Verilator |
+| `make -f tb/bench.mk assertions`, `make mutant-equivalence` | the sixteen runs with the unit checks of `tb/cfe_tb_assert.sv` bound in, and the proof of the equivalent mutant 8 |
 | `make -f tb/bench.mk cases`, `make pin-order` | regenerate `tests/cases` from the reference model, and the pin order table from its generator |
 | `make model` | the Murphi models of the lane alignment protocol (not in CI) |
 
 Each of our own checks has a target ending in `-bad` (`gate-bad`,
 `layout-checks-bad`, `timing-flat-bad` and the like, `coverage-bad`,
-`bench-bad`, `model-selftest-bad`, `check-floorplan-bad`, `handoff-bad`,
-`phy-view-bad`, `pin-order-bad`, `signoff-summary-bad`) that passes only
+`bench-bad`, `assertions-bad`, `model-selftest-bad`, `check-floorplan-bad`,
+`handoff-bad`, `phy-view-bad`, `pin-order-bad`, `signoff-summary-bad`) that passes only
 when the check fails on a planted fault and names it. The sign-off command's
 own checks are not repeated here.
 
@@ -131,19 +132,17 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 * The sign-off bench takes at most twelve runs, so the four directed runs
   (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`) are not
   in the sign-off mutation check.
-* Eight mutants survive the partition's own mutation check of run 017
-  (26 of 30 and 16 of 20 caught, above the bars): 6 (`cfe_reset_window`
-  line 33), 10 (`cfe_reset_sync` line 14), 14 (`cfe_lane` line 136), 30
-  (`cfe_fec_share` line 276), 93 (`cfe_fec_share` line 336), 96
-  (`cfe_descrambler` line 128), 98 (`cfe_sync` line 14) and 103
-  (`cfe_deskew_fifo` line 61). None has been given a better test yet.
-* Four mutants survive the top's mutation check on the RTL of commit
-  3704472 (28 of 30 and 18 of 20 caught): 8 (`cfe_deskew_control` line 98),
-  19 (`cfe_fec_combine` line 93), 104 (`cfe_reg_block` line 98) and 106
-  (`cfe_reset_window` line 27). No legal stimulus shows them at the ports,
-  for the reasons in the Mutation check section of the verification plan.
-  Mutants 27 (the partitions' `scan_clk` tap) and 91 (`cfe_trigger_seq` line
-  169), which survived run 015, now fail the bench runs `width` and `tlp`.
+* Two mutants survive the partition's mutation check with the bench of
+  commit d21d1b4 (29 of 30 and 19 of 20 caught, 26 and 16 before): 6
+  (`cfe_reset_window` line 33) and 93 (`cfe_fec_share` line 336). Four
+  mutants survive the top's (28 of 30 and 18 of 20): 8
+  (`cfe_deskew_control` line 98), 19 (`cfe_fec_combine` line 93), 104
+  (`cfe_reg_block` line 98) and 106 (`cfe_reset_window` line 27). No legal
+  stimulus shows them at the ports, for the reasons in the Mutation check
+  section of the verification plan. Mutant 8 is proved equivalent, and 6,
+  19, 104 and 106 fail checks that `make -f tb/bench.mk assertions` binds
+  into the units, which sign-off's bench may not do, so its figures do not
+  count them. Mutant 93 shows only at the partition's own ports.
 * The bench bounds the drain's read-ahead only from above, as the interface
   specification does: a drain that reads six or seven beats ahead cannot be
   told from the ports. The header comment of `rtl/cfe_drain.sv` still calls
