@@ -844,8 +844,9 @@ The other four change nothing that a legal stimulus can show at the ports.
   usable leaves it at the same edge, and the marked pop sets the flag afresh.
   Every flit between the two is broken anyway. This holds for any input
   from reset, and ``make mutant-equivalence`` proves ``cfe_deskew_control``
-  with the mutant equal to the design's from its reset (mode ``reset``,
-  registers free, 7 seconds). The same job reports a difference when
+  with the mutant equal to the design's from its reset, with registers
+  matched by what they hold rather than by name, in 7 seconds. The same
+  proof reports a difference when
   ``normal_uncovered`` is dropped from that line instead.
 * Mutant 19 ignores a missing share of partition 7. The partition withholds
   its share only when lane 14 or 15 of the flit's width brought no word at
@@ -869,10 +870,10 @@ The other four change nothing that a legal stimulus can show at the ports.
   From the fifth edge on both are settled. In ``core_reset`` and
   ``core_reset_early`` the first read after each release is taken at the
   fifth edge with 4 or 5 wait states, with and without the mutant. The
-  architecture plan has the toggle cleared after the tenth cycle of the
-  handshake reset, and our handshake check looks for it from the twelfth.
-  It fails only when the toggle is 1 at the reset, as it is at the reset
-  in ``core_reset``:
+  Clocks, resets and modes section of the specification has the toggle
+  cleared after the tenth cycle of the handshake reset, and our handshake
+  check looks for it from the twelfth. It fails only when the toggle is 1
+  at the reset, as it is at the reset in ``core_reset``:
 
   .. code-block:: text
 
@@ -888,8 +889,8 @@ The other four change nothing that a legal stimulus can show at the ports.
   it could first misread the pointer, and the reader takes nothing while its
   window is open. A shorter core reset would show it, which the port table
   rules out, so no unit proof can hold. Our window check asks for the
-  pointer to be zeroed four edges into each window, as the architecture
-  plan has it:
+  pointer to be zeroed four edges into each window, as the Clocks, resets
+  and modes section of the specification has it:
 
   .. code-block:: text
 
@@ -908,7 +909,7 @@ Our own checks
 
 ``tb/cfe_tb_assert.sv`` binds three checks into our own build of the bench,
 each written from the unit's description in the interface specification
-or the architecture plan:
+or the Clocks, resets and modes section of the specification:
 
 .. list-table::
    :header-rows: 1
