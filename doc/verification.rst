@@ -69,7 +69,10 @@ bytes is corrected and charged to the right lane at every width, and agrees
 with a trial decoder. Each uncorrectable pattern gives its syndromes and changes
 nothing. The striping follows the example of the specification, and a hand-built
 pair of flits parses to known header positions. Finally, the lane streams of six
-runs are decoded back by a separate receiver into the expected records.
+runs are decoded back by a separate receiver into the expected records. The
+receiver takes a lane's first word at the third edge after its reset rises,
+and a segment in which a lane of the width shows no mark gives no flit, as a
+realign with a lane that stalls out drops them.
 ``--fault`` feeds one of these checks a deliberately wrong input (a flipped FEC
 check byte, a bit flipped on one lane, two lanes swapped, a changed expected
 record, reserved words sent as data words), and the self-test must then fail.

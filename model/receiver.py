@@ -13,13 +13,20 @@ def lane_words(slots, lane):
     words = []
     pending = None
     mark_next = False
+    waking = 0
     for slot, (kind, btype, data, reset) in enumerate(slots):
         if reset:
             lfsr.reseed()
             pending = None
             mark_next = False
+            waking = 2
             if not words or words[-1][1] != "reset":
                 words.append((None, "reset", slot))
+            continue
+
+        # the first word taken is the one at the third edge after the reset rises
+        if waking and kind != link.STOP:
+            waking -= 1
             continue
         if kind != link.WORD:
             continue
@@ -50,7 +57,8 @@ def lane_words(slots, lane):
 
 def flits(slots_by_lane, skew=8):
     """Rebuild the flit sequence: each SDS mark opens a segment at the width it names, and the
-    segments of the lanes are matched by the slot of their marked word."""
+    segments of the lanes are matched by the slot of their marked word. A lane of the width that
+    shows no mark there leaves every flit of the segment incomplete, so none is received."""
     segments = []
     for lane in range(16):
         current = None
@@ -72,9 +80,13 @@ def flits(slots_by_lane, skew=8):
         columns = []
         for lane in range(width):
             near = [s for s in segments[lane] if abs(s["slot"] - segment["slot"]) <= skew]
+            if not near:
+                break
             if len(near) != 1 or near[0]["width"] != segment["width"]:
                 raise ValueError("lane %d has no segment beside slot %d" % (lane, segment["slot"]))
             columns.append(near[0]["words"])
+        if len(columns) < width:
+            continue
         count = min(len(column) for column in columns) // words
         for f in range(count):
             grid = [[columns[lane][f * words + k] for k in range(words)] for lane in range(width)]
