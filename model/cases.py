@@ -26,8 +26,8 @@ ID_VALUE = 0x44524346
 TYPE_AND_DW1 = 0xFF000000FFFFFFFF
 
 
-def link_status(width_code, lanes, l0p=False):
-    return width_code | (int(l0p) << 3) | (link.RATE_ID << 4) | (lanes << 12)
+def link_status(width_code, lanes, l0p=False, rate=link.RATE_ID):
+    return width_code | (int(l0p) << 3) | (rate << 4) | (lanes << 12)
 
 
 def aligned_clocks(sc):
@@ -175,6 +175,12 @@ def l0p():
     sc.start()
     trigger_on(sc, 0x30)
     sc.link_up(4)
+
+    # Words of the reserved block type that look like an x1 SDS, on the odd lanes in mid-flit and
+    # between flits, before any SKP. They must leave each lane's scrambler as it is.
+    sds_look_alike = link.pack_word([link.SDS, 0] + [0x55] * 6)
+    sc.reserved[sc.serial + 2] = {1: {lane: sds_look_alike for lane in ALL_LANES if lane % 2}}
+    sc.reserved[sc.serial + 5] = {0: {1: sds_look_alike, 7: sds_look_alike, 13: sds_look_alike}}
     sc.mixed(60, traffic)
     wait_for_arm(sc, traffic)
     sc.put(key_tlp(0x30), 31, traffic=traffic)
@@ -290,6 +296,10 @@ def correction_sweep(sc, traffic):
         sc.flits(2)
 
 
+# Flits at each of the narrow widths x2 and x4
+NARROW_FLITS = 12
+
+
 def fec_run():
     sc = Scenario("fec", 5, 505, "a correction in every codeword on one lane, uncorrectable patterns, idle flits kept, recovery")
     aligned_clocks(sc)
@@ -348,6 +358,17 @@ def fec_run():
     sc.mixed(20, traffic)
 
     correction_sweep(sc, traffic)
+
+    # Retrains to x2 and x4, each with a correction in every codeword on one lane, so that the
+    # shares are summed at the narrow widths too, where lane 1 is the last lane of the width.
+    for width_code, lane in ((1, 1), (2, 3)):
+        sc.retrain(width_code, traffic)
+        for serial in range(sc.serial, sc.serial + NARROW_FLITS):
+            sc.errors[serial] = lane_errors(sc, lane, 1 << width_code)
+        sc.mixed(NARROW_FLITS, traffic, 0.6)
+        sc.read(LINK_STATUS, link_status(width_code, (1 << (1 << width_code)) - 1))
+    sc.retrain(4, traffic)
+    sc.mixed(10, traffic)
 
     sc.finish()
     sc.read(FLITS_DROPPED, 0)
@@ -597,6 +618,14 @@ QUARANTINE_IDLE = 1
 SHORT_RESET_LANE = 11
 STOPPED_LANE = 13
 
+# A lane reset for one lane clock just after a realign
+GLITCH_LANE = 2
+
+# Slots for which lane 0's clock stops at x1, long enough for a register read while it is stopped,
+# and the rate identifier of its training after, with bit 7 (speed change) set.
+STOP_SLOTS = 60
+SPEED_CHANGE_RATE = 0xFE
+
 
 def lane_mask(lanes):
     return sum(1 << lane for lane in lanes)
@@ -622,7 +651,7 @@ def lane_reset():
     sc.tx.reset_between(SHORT_RESET_LANE, start + 10, start + 11)
     stop_clock(sc, STOPPED_LANE, range(start + 20, start + 24))
     sc.tx.reset_between(STOPPED_LANE, start + 23, start + 36)
-    sc.exempt_stops = (STOPPED_LANE,)
+    sc.exempt_stops = (STOPPED_LANE, 0)
     sc.read(LINK_STATUS, 0, lane_mask(RESET_LANES + [SHORT_RESET_LANE, STOPPED_LANE]) << 12)
     while sc.now < start + 98:
         sc.flit(traffic, fate="maybe")
@@ -655,6 +684,41 @@ def lane_reset():
     sc.flits(40, traffic)
     sc.read(LINK_STATUS, link_status(4, 0xFFFF))
 
+    # Lane 2 is reset for one lane clock twelve words after an SDS, while its elastic buffer still
+    # holds that SDS and the marked word. It must replay none of them and join at the next SDS.
+    sc.flush()
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sds = sc.now
+    sc.flits(30, traffic, fate="maybe")
+    sc.tx.reset_between(GLITCH_LANE, sds + 12, sds + 13)
+    sc.flush("maybe")
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(20, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    # Four retrains in which lane 5 leaves reset one edge before its SDS, so it never shows its
+    # mark and stalls out while the others hold at their marks with full deskew FIFOs. Lane 0's
+    # marked word waits at FIFO entry 0, 2, 4 and 6 in turn, and every other lane's at four
+    # entries two apart as well, so each even entry holds a mark while its FIFO is full.
+    for entry in (0, 2, 4, 6):
+        while sc.tx.data_words(0) % 8 != entry:
+            sc.flit(traffic, fate="maybe")
+        train = sc.now
+        sc.tx.training(ALL_LANES, 4)
+        marked = sc.now
+        sc.sds(ALL_LANES, 4)
+        sc.tx.reset_between(STALLING_LANE, train + 4, marked - 1)
+        sc.flits(15, traffic, fate="maybe")
+        sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << STALLING_LANE)))
+        sc.flits(15, traffic, fate="maybe")
+        sc.flush("maybe")
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(20, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
     # The only lane at x1 is reset at a flit boundary. No flit is cut short or counted, the link is
     # down, and the first record after lane 0 comes back must carry the loss flag.
     sc.retrain(0, traffic)
@@ -671,6 +735,23 @@ def lane_reset():
     sc.sds([0], 0)
     sc.flits(4, traffic)
     sc.read(LINK_STATUS, link_status(0, 0x0001))
+
+    # Lane 0's clock stops between flits, and its reset falls while the clock is stopped. The
+    # reset alone must take the lane out of the link, before the clock runs again. The lane then
+    # trains with the speed change bit set in its rate identifier, which LINK_STATUS must show.
+    sc.flits(3, traffic)
+    sc.tx.idle(8)
+    stop = sc.now
+    sc.flit(traffic, fate="lost")
+    sc.read(LINK_STATUS, 0, 0xFFFF << 12)
+    while sc.now < stop + STOP_SLOTS + 30:
+        sc.flit(traffic, fate="lost")
+    stop_clock(sc, 0, range(stop, stop + STOP_SLOTS))
+    sc.tx.reset_between(0, stop + 5, sc.now)
+    sc.tx.training([0], 0, rate=SPEED_CHANGE_RATE)
+    sc.sds([0], 0)
+    sc.flits(4, traffic)
+    sc.read(LINK_STATUS, link_status(0, 0x0001, rate=SPEED_CHANGE_RATE))
 
     sc.finish(idle_flits=3)
     sc.cmd("read_dropped", FLITS_DROPPED, 0)
