@@ -354,13 +354,16 @@ ECO of the routed top
 The top has one stage between routing and its final stage, ``eco``, which
 mends the hold and slew misses that show only on routed wires. It times the
 router's filled database on its own extraction, pads every hold end under
-10 ps and repairs every slew within 5% of its limit, with all other cells
+16 ps and repairs every slew within 5% of its limit, with all other cells
 locked, and routes the touched nets again. The margins cover the gap
 between this extraction and sign-off, which read hold up to 7.0 ps and slew
-up to 3.4% worse (run 016). In run 017 the stage added 15 cells, six of
-them delay cells, resized 4 and rerouted 33 nets. On its own extraction,
-hold at FF in ``func`` went from +5.8 to +12.5 ps, and the worst slew at
-SS from 353.0 to 304.7 ps.
+up to 4.8% worse. A net that the stage reroutes can come out of detailed
+routing slower than its global route said, so the slews are read again on
+the new extraction, and the driver of any pin still within the margin is
+upsized once and its nets routed again. In run 017 the stage added 15
+cells, six of them delay cells, resized 4 and rerouted 33 nets. On its own
+extraction, hold at FF in ``func`` went from +5.8 to +12.5 ps, and the worst
+slew at SS from 353.0 to 304.7 ps.
 
 The stage stops when its routing leaves a net that does not reach all of
 its pins, or any DRC violation. The stop runs on the database as it will be

@@ -11,9 +11,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # Run 015 lost 15 ps of hold between the global-route estimate and sign-off.
 # On extracted wires the gap is smaller: sign-off read the bank write pins
-# of a build of commit 68feb73 up to 7.0 ps below this extraction. 10 ps
-# covers that and the short new nets of the ECO.
-set hold_margin 10.0
+# of a build of commit 68feb73 up to 7.0 ps below this extraction, and
+# those of the first build with the tester's shift timing 6 ps below it,
+# +4.1 ps after a margin of 10 ps here. 16 ps leaves sign-off about 9 ps.
+set hold_margin 16.0
 
 # Run 015's slew repair kept 10% in hand on the estimate, and the routed
 # wires took 11%. Sign-off read slews 2.9% (build of commit 68feb73) and
@@ -209,6 +210,85 @@ proc check_routing { drc_report } {
   puts "ECO routing check: every net reaches its pins, and the DRC found nothing"
 }
 
+# Only the touched cells may move, so every other placed cell is locked
+# around the legalizer and placed again after it. The wires of their nets
+# are then routed again, and the database is filled and checked as it will
+# be written. Returns the rerouted nets.
+proc place_and_route { touched } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets [dict create]
+  dict for {name inst} $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  detailed_route -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  check_routing $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  return $nets
+}
+
+proc dont_use { name } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next drive strength of a cell's family and threshold voltage
+# (INVx3 to INVx4, BUFx2 to BUFx3), or an empty string at the largest.
+proc stronger_master { master } {
+  if { ![regexp {^(.*?)x(p?)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> family point digits fast vt] } {
+    return ""
+  }
+  set drive [expr {$point eq "p" ? "0.$digits" : $digits}]
+  set best ""
+  set best_drive Inf
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if { [regexp {^(.*?)x(p?)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> other_family other_point other_digits - other_vt]
+           && $other_family eq $family && $other_vt eq $vt && ![dont_use $name] } {
+        set other [expr {$other_point eq "p" ? "0.$other_digits" : $other_digits}]
+        if { $other > $drive && $other < $best_drive } {
+          set best $name
+          set best_drive $other
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # check session: the routing stop alone on a saved database (ECO_STAGE)
 if { $mode == "check" } {
   read_db $::env(RESULTS_DIR)/$::env(ECO_STAGE).odb
@@ -365,7 +445,7 @@ dict for {pin short} $padded {
 # slew
 repair_design -slew_margin $slew_margin
 
-# new, resized and moved cells
+# new, resized and moved cells, legalized alone, and their nets routed again
 set touched [dict create]
 set added 0
 set resized 0
@@ -381,51 +461,61 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set nets [place_and_route $touched]
 
-# Only the touched cells may move, so every other placed cell is locked
-# around the legalizer and placed again after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $touched [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+extract_corners 5_4_eco_after
+
+# A net that this stage rerouted can come out of detailed routing slower
+# than its global route said. In the first build with the tester's shift
+# timing, a new hold buffer at the far end of a 200 um wire read 314.8 ps
+# here and 329.8 ps in sign-off. The drivers of the pins still inside the
+# slew margin on these extracted wires are upsized once, and their nets
+# routed again.
+set late_pins [slew_pins $slow_corner [expr {1.0 - $slew_margin / 100.0}]]
+if { [llength $late_pins] > 0 } {
+  remove_fillers
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of the touched nets
-set nets [dict create]
-dict for {name inst} $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} } {
-      dict set nets [$net getName] $net
+  global_route -start_incremental
+  set upsized [dict create]
+  foreach pin $late_pins {
+    lassign $pin name slew limit
+    set object [get_pins $name]
+    if { [get_property $object direction] ne "output" } {
+      set object [get_pins -of_objects [get_nets -of_objects $object] -filter "direction==output"]
     }
+    if { [llength $object] != 1 } {
+      error "ECO: no single driver for the slew at $name"
+    }
+    set driver [get_full_name [get_cells -of_objects $object]]
+    set inst [$block findInst $driver]
+    if { [dict exists $upsized $driver] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set master [stronger_master [[$inst getMaster] getName]]
+    if { $master eq "" } {
+      puts $report "  slew after routing, $slow_corner: [format %.1f $slew] at $name, driver $driver already at its largest"
+      continue
+    }
+    puts $report "  slew after routing, $slow_corner: [format %.1f $slew] at $name, driver $driver from [[$inst getMaster] getName] to $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    dict set upsized $driver $inst
+    incr resized
+  }
+  if { [dict size $upsized] } {
+    dict for {name net} [place_and_route $upsized] {
+      dict set nets $name $net
+    }
+    extract_corners 5_4_eco_after
+  } else {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-
-# detailed route, fillers, supplies, and the stop on the database as it
-# will be written
-detailed_route -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-check_routing $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # figures after, and the database for the final stage
-extract_corners 5_4_eco_after
 write_figures $report func after
 foreach corner $::env(CORNERS) {
   foreach end [hold_ends $corner $hold_margin] {
