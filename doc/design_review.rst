@@ -493,8 +493,9 @@ reason for none, and the run that covers it.
        gate as source latency.
      - flat timing in shift at SS and FF (``make timing-flat``)
      - passed inside the partitions (run 015); the lane data inputs
-       missed by up to 15.8 ps at FF in run 015 and pass by +2.9 ps in run
-       017, padded inside the partition (run 016)
+       missed by up to 15.8 ps at FF in run 015, passed by +2.9 ps in run
+       017 padded inside the partition, and pass by +4,201.5 ps at FF in
+       run 018, timed from the tester's window at the pins
    * - S4
      - The ``hclk`` delay line is cell delay only and replaces a core path
        that includes top wire, so at FF the ``hclk`` registers come early
@@ -510,18 +511,30 @@ reason for none, and the run that covers it.
        analysis in both modes, so its tree to the SE pins and the clock
        gates' test enables is never timed against ``scan_clk``.
      - medium
-     - None. The requirements name two modes, functional and scan shift.
-       The capture cycle's timing (``scan_en`` as a timed input, its
-       distribution, and the D pins between domains at the capture edge)
-       is listed as a known limitation of this release.
-     - not covered
-     - open
+     - ``scan_en`` is an input from the tester in ``shift`` at both levels,
+       with the window of the interface specification's Test mode section
+       and no case analysis, so the scan enables, the test enables and
+       every functional D input are timed at the capture edge. Our
+       capture-cycle report (``make timing-capture``) gives their worst
+       slack flat, by class.
+     - sign-off slack of both levels in ``shift`` at SS and FF; flat timing
+       and the capture-cycle report in ``shift``
+     - closed (run 018: scan enables hold +4,339.9 ps at SS, test enables
+       +4,463.7 ps at FF, functional inputs between domains +10.0 ps at
+       FF from ``hclk`` to ``core_clk``)
    * - S6
      - The scan port budgets count from the internal mean clock arrival,
        which the tester never sees, and the partition's and the top's
        2,000 ps shift budgets do not add up.
      - low
-     - None in this release. The tester's timing at the pins is not in the
-       interface specification; setup in shift has over 7 ns in hand.
-     - not covered
-     - open
+     - The interface specification's Test mode section gives the tester's
+       timing at the pins (inputs change 5.0 ns after the rising edge of
+       ``scan_clk``, outputs strobed 1.0 ns before the next, each within
+       0.5 ns). The top's shift constraints take it against ``scan_clk`` at
+       the port, and the partition's are the top's share at its own pins
+       (inputs 4.0 to 6.5 ns, ``scan_out`` 0.5 to 3.0 ns), derived in the
+       same section.
+     - sign-off slack and sdc of both levels in ``shift``; flat timing in
+       ``shift``
+     - closed (run 018: the lane inputs' shift hold +4,041.7 ps at SS and
+       +4,201.5 ps at FF flat, +3,873.9 ps at FF at the partition's pins)

@@ -110,16 +110,17 @@ would stand in `signoff/pending` under a key without a colon.
 
 Sign-off passes at both levels with nothing pending, and these weaknesses remain:
 
-* The capture cycle of scan is not timed. `scan_en` and `test_mode` are held
-  by case analysis in both modes, so the `scan_en` tree, the clock gates'
-  test enables and the D pins between domains at the capture edge are never
-  timed against `scan_clk` (design review S5). The scan check only shifts,
-  and the chain trace does not check where each flop's scan enable comes
-  from; only the simulation catches a tied-off enable.
-* The tester's timing at the scan pins is not in the interface
-  specification. The shift budgets count from the mean internal clock
-  arrival, which the tester never sees, and the two levels' 2,000 ps shift
-  budgets do not add up (design review S6).
+* The shift mode times the capture cycle at the tester's 10 ns, with the
+  tester's window of the interface specification's Test mode section. A
+  tester that changes its inputs closer to the `scan_clk` edge needs the
+  constraints of both levels again. The scan check only shifts, and the
+  chain trace does not check where each flop's scan enable comes from; only
+  the simulation catches a tied-off enable.
+* The top's sign-off reads its shift budgets against the mean register
+  arrival, because a configuration file that is not locked may not move a
+  locked level's budgets to the pin. The constraints count the tester's
+  window from the pin; the partition, whose locked limits hold no port
+  budget, is judged against its pins.
 * The partition's shift repair counts the top's tap gate before its
   `scan_clk` pin as 12 to 30 ps of source latency. The gate measured 28 ps
   at SS in run 012; a top with another gate or load would need that figure
@@ -147,22 +148,17 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   count them. Mutant 93 shows only at the partition's own ports.
 * The bench bounds the drain's read-ahead only from above, as the interface
   specification does: a drain that reads six or seven beats ahead cannot be
-  told from the ports. The header comment of `rtl/cfe_drain.sv` still calls
-  its stream registers the ports, which now feed the export slice.
+  told from the ports.
 * `cfe_clock_mux` maps to a complex gate (OA222). Run 008 showed the timer
   passing a clock through its unselected input, which case analysis on the
   select alone does not stop.
 * The placer crowds the top logic into the east half of the strip, next to
   the bank array, and leaves the west half almost empty (runs 009 to 015).
-* The lane inputs' shift hold at the partitions' pins is thin at the top
-  (+2.4 ps at FF in run 017's sign-off). It rests on the partition's shift
-  budget, which counts the lane inputs from 40 ps before its own reference,
-  and on the top's mean clock arrival, which moved 17 ps between two builds
-  of run 016. More padding in the partition costs the functional capture
-  setup about three times as much at SS, and the ECO stage leaves these
-  pins alone, since a cell there would move one bit against its lane clock.
-  Taking the partitions' `scan_clk` taps from earlier in the top's tree, or
-  tester timing at the pins (design review S6), would widen it.
+* The top's thinnest hold is at the trace banks' write data pins, +9.1 ps
+  at FF in both modes in run 018. The register file has only a typical
+  view, derated by 10%, and sign-off reads these pins about 6 ps below the
+  ECO stage's own extraction, which pads them to 16 ps. The ECO's second
+  slew round upsizes a driver once and does not check again after that.
 * The top's layout and sign-off time the partitions by views written in both
   modes at once, in which the lane roots' muxes count both inputs (lane
   clock arcs up to 16 ps longer at SS). The hand-off gives one view for each
