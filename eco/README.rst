@@ -1,0 +1,325 @@
+Sequencer disarm ECO
+====================
+
+This folder holds the change that stops a disarm from letting a trigger
+through. The fix is made as a functional ECO on the routed top of the next
+release. The RTL change and the bench change will be added here as patches,
+and make applies them to a copy of the release, whose own RTL, bench and
+scripts are not edited. So far only this proposal is here.
+
+The defect
+----------
+
+The trigger sequencer (``cfe_trigger_seq``) keeps its state in ``armed``,
+``triggered`` and ``level[1:0]``, which ``TRIG_STATUS`` reads, and in two
+pulse registers. ``fire_q`` feeds ``xtrig_out`` one cycle later, and ``mark``
+goes to the compressor, which puts it into status bit 8 of the record. Both
+pulse registers load ``fire``, which is ``armed & end_state[FIRED]``, every
+cycle. ``end_state[FIRED]`` says that the final level passes in this cycle,
+from the composition tree over the half-flit's matches and the levels that
+pass without a match (disabled, or on ``xtrig_in`` through ``xtrig_q``).
+
+We count edges from E, the ``core_clk`` edge at which the register block
+executes the ``CTRL`` write and ``ctrl_arm`` takes its new value. A disarm
+that meets a final pass goes as follows.
+
+* Up to E, ``ctrl_arm`` and ``armed`` are 1.
+* In the cycle from E to E+1 the final level passes. ``fire`` is 1, because
+  ``armed`` is still 1 and ``fire`` does not look at ``ctrl_arm``.
+* At E+1 the ``!ctrl_arm`` branch clears ``armed`` and leaves ``level`` and
+  ``triggered`` alone, since it ranks above the level update. ``fire_q``
+  loads 1 all the same, and ``mark`` loads ``match_valid``.
+* At E+2 ``xtrig_out`` rises for one cycle.
+
+``TRIG_STATUS`` then reads the old level, not triggered and not armed. Yet
+the cross-trigger network has had a pulse, and the record of the flit whose
+half-flit was in the match stage in that cycle carries the mark. The
+Sequencer section of the interface specification says that writing ``arm`` =
+0 stops the sequencer, and that the pulse and the mark come only with
+``triggered`` at level 3.
+
+A pass that does not reach the final level is already handled. The level
+stays where it was, and nothing else moves. A final pass one cycle earlier,
+in the cycle that ends at E, is an ordinary trigger, because ``ctrl_arm`` is
+still 1 there.
+
+The ``tlp`` run shows it in the disarm sweep at the end. On commit 0fad8b9
+the trial that meets E+1 is the one with ``xtrig_in`` eight cycles after
+the write's address phase::
+
+   disarm sweep, xtrig_in 7 cycles after the write (answered after 15): TRIG_STATUS 7, 1 xtrig_out pulse(s)
+   disarm sweep, xtrig_in 8 cycles after the write (answered after 15): TRIG_STATUS 0, 1 xtrig_out pulse(s)
+   disarm sweep, xtrig_in 9 cycles after the write (answered after 15): TRIG_STATUS 0, 0 xtrig_out pulse(s)
+
+The sweep accepts that trial because the pulse comes before the write is
+answered. It runs with the link idle, so ``match_valid`` is 0 and no record
+could show the mark.
+
+Outcome: the disarm wins
+------------------------
+
+A disarm that meets a passing level in the same cycle wins. There is no
+pulse and no mark, and ``TRIG_STATUS`` keeps the level and ``triggered`` it
+had before the write.
+
+We chose it because it is the smaller change at the sequencer. The disarm
+already wins for ``armed``, ``triggered`` and ``level``, so only ``fire``
+has to learn about ``ctrl_arm``. That is one more AND input in front of
+``fire_q`` and ``mark``, which is one gate in the netlist. Letting the
+trigger win would leave ``fire_q`` and ``mark`` alone but rewrite the
+priority of the disarm over the level update in ``triggered`` and both
+``level`` bits. That touches three registers, and in run 017's netlist the
+select terms of all three, about four to six gates. The disarm winning also
+keeps the present wording of the specification and only adds the cycle
+rule to it.
+
+Specification text
+------------------
+
+The last paragraph of the Sequencer section in the interface specification
+is replaced by the text below when the ECO lands. The open point in the
+verification plan (Choices where the specification is open) and the entry
+under Known weaknesses in the README close with it.
+
+   Writing ``arm`` = 0 clears ``armed`` and stops the sequencer. No level
+   passes in any cycle after the ``core_clk`` edge at which the write takes
+   effect, and that includes the final level. A trigger that would have
+   come in the first of those cycles is dropped, so ``triggered`` stays
+   clear, the level stays where it was, ``xtrig_out`` stays low and no
+   record gets the trigger mark. A level that passed in an earlier cycle,
+   up to the cycle that ends at the write's own edge, keeps its outcome,
+   and a trigger there sets ``triggered`` and reads level 3, with its
+   ``xtrig_out`` pulse and mark as usual. ``TRIG_STATUS`` keeps its level
+   and ``triggered`` until the next arming.
+
+RTL change
+----------
+
+Line 133 of ``cfe_trigger_seq`` (commit 0fad8b9) is
+``assign fire = armed & end_state[FIRED];``. ``ctrl_arm``, already a port of
+the module, becomes a third term of that AND. Nothing else in the module
+changes. The uses of ``fire`` in the ``armed`` and ``triggered`` updates sit
+in the branch that runs only with ``ctrl_arm`` at 1, so their functions stay
+as they are.
+
+.. list-table:: Registers of the sequencer and what the change does to them
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Register
+     - Next value (not in reset)
+     - After the change
+   * - ``u_trigger_seq.fire_q``
+     - ``fire``
+     - gains ``ctrl_arm``
+   * - ``u_trigger_seq.mark``
+     - ``fire & match_valid``
+     - gains ``ctrl_arm``
+   * - ``u_trigger_seq.xtrig_out``
+     - ``fire_q``
+     - same function, follows ``fire_q``
+   * - ``armed``, ``triggered``, ``level[1:0]``
+     - the arm, disarm and level updates
+     - unchanged
+   * - ``arm_delay_q``, ``config_q``, ``xtrig_q``
+     - the arming delay and the working set
+     - unchanged
+
+In run 017's routed top, ``fire`` together with the reset is one OR3 of the
+reset (the QN of ``core_reset_n_q``), ``armed``'s QN and the inverted
+``end_state[FIRED]``. It drives only an inverter into ``fire_q`` and a NOR2
+with ``match_valid``'s QN into ``mark``. Every register maps to DFFHQN, so
+``u_reg_block.ctrl_arm`` offers its inverse on QN, and that net already
+reaches the sequencer for the ``triggered`` and ``level`` logic. The change
+is therefore one cell swapped for one with an extra input (OR3 to OR4), one
+new branch on ``ctrl_arm``'s net, and no register added. The kit's widest
+OR4 is x2 against the OR3's x4, and the composition tree reaches ``fire_q``
+and ``mark`` through this gate, so that path must be timed again. If it
+misses, ``ctrl_arm`` goes in at the last gate instead (the inverter into
+``fire_q`` becomes a NOR2 and the NOR2 into ``mark`` a NOR3), two cells
+swapped and the OR3 kept.
+
+The grouping differs between builds. A later build of the same RTL joins
+the reset and ``armed`` in an OR2 that again drives only those two gates.
+The ECO must find the gate by its function, not by its instance name.
+
+A scratch copy of the RTL with this one change was run through ``tlp``. The
+trial at eight cycles then reads ``TRIG_STATUS`` 0 with no pulse, and the
+run passes. Mutant 91 of the verification plan (the level ignores ``arm`` =
+0) should stay caught, since it still moves the level to 3 without a
+trigger in that trial. It has not been run against the change.
+
+Bench change
+------------
+
+Every trial of the disarm sweep must show ``xtrig_out``, the trigger mark
+and ``TRIG_STATUS`` in agreement. The bench sees them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Signal
+     - How the bench sees it
+   * - ``xtrig_out``
+     - The per-cycle monitor in ``cfe_tb`` already records each pulse at
+       the edge that raised it and fails a pulse longer than one cycle. The
+       sweep counts the pulses of the trial.
+   * - ``TRIG_STATUS``
+     - An AHB-Lite read after the trial, bits 3:0, as now.
+   * - Trigger mark
+     - Status bit 8 of the exported records. The model flags the sweep's
+       records in their meta word, and the export checker leaves bit 8 of
+       a flagged record out of the comparison and hands the record's
+       timestamp and bit 8 to the sweep instead.
+
+The mark needs half-flits in the match stage, which the idle link of the
+present sweep never has. The model therefore lays one burst of ordinary TLP
+traffic at x16 for each trial, with compression on and idle flits between
+the bursts. None of it can pass level 0, which selects only ``xtrig_in``.
+Compression leaves the idle flits out, so the ring drains between bursts.
+Each trial waits on lane progress for its burst before its disarming write,
+and the burst must last from the write's address phase to past the trial's
+last cycle. A trial that reaches its burst late fails.
+
+A record's timestamp t stands for bench cycle r + t, r being the cycle that
+the export checker takes as the release of the core reset. A pulse first
+seen at the edge of bench cycle p belongs to the record with r + t = p - 7
+when the final level passed on the flit's first half-flit, and p - 8 when it
+passed on the second. These distances were read off the present bench
+(7 on twelve triggers and 8 on four, over ``mark``, ``tlp``, ``fec``,
+``workload`` and ``lane_reset``).
+
+.. list-table:: What the sweep requires of each trial
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``TRIG_STATUS[3:0]``
+     - Pulses and marks
+   * - 7 (triggered, level 3)
+     - Exactly one pulse, at p. The only marked record of the burst is the
+       one at p - 7 or p - 8. A trial with no marked record passes only if
+       the burst has no record at either distance (a SKP gap, for
+       instance).
+   * - 0 (not armed, level 0)
+     - No pulse and no marked record.
+   * - anything else
+     - The trial fails.
+
+The rules already in the sweep stay. The outcome changes once, from
+triggered to not, both sides are reached, and nothing passes once the write
+is answered. The bench-bad case ``disarm_left_armed`` must still fail with
+its present error. Run on the release's RTL, the changed sweep must fail at
+the trial that meets E+1 with a pulse and ``TRIG_STATUS`` 0, and with the
+patched RTL every run must pass.
+
+ECO on the routed top
+---------------------
+
+1. Apply the patches to a copy of the release and run every bench run
+   there, then the changed ``tlp`` on the release's RTL as above.
+2. Synthesize the patched top with the release's synthesis settings, with
+   registers kept as written and of the same polarity, so that register
+   names match the routed database.
+3. Compare the new netlist with the routed top's register by register. Only
+   ``u_trigger_seq.fire_q`` and ``u_trigger_seq.mark`` may differ. Any other
+   register or port that differs stops the ECO.
+4. Bring the fan-in cones of those two registers into the routed database,
+   cut at the nets that are equal in both netlists (``armed``,
+   ``ctrl_arm``, the net of ``end_state[FIRED]``, ``match_valid`` and the
+   reset). One gate is expected, two at most.
+5. Remove the gates that the change leaves without a load.
+6. Place and legalize only the new and resized cells, beside the gate they
+   replace.
+7. Route only the touched nets (the new gate's pins and the new branch of
+   ``ctrl_arm``'s net) and keep all other routing.
+8. Check for open nets and router violations, prove the routed netlist
+   after the ECO equivalent to the patched RTL, time both modes at every corner
+   on extracted wires, and run the top's sign-off against the unchanged
+   partition views.
+
+What stays frozen
+-----------------
+
+The eight partitions and their views, the clock trees of every clock with
+the shift taps, the power grid, the pins and the scan chains stay as they
+are. The two changed registers keep their cells and places, so the chains
+keep their order. Every cell and net outside the cone keeps its place and
+its routing. The release's RTL, bench, model, cases, constraints and
+scripts are not edited, and the patches here are applied to a copy.
+
+Cases for review
+----------------
+
+Each case should be worked through the RTL cycle by cycle. E is the edge at
+which a ``CTRL`` write executes, and "a pass at X" means that the level
+moves at edge X, computed in the cycle before it. One access is outstanding
+at a time, so two executes are at least an answer's crossing and a request's
+crossing apart. The closest pair in the bench is eight ``core_clk`` edges
+(after an ``hclk`` reset), and back-to-back accesses in ``tlp`` execute 18
+edges apart. Both are more than the four edges of the arming delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - Release
+     - Proposed
+   * - Disarm at E, pass from level 0 to 1 at E+1
+     - ``armed`` clears at E+1, level 0 kept, no pulse or mark.
+       ``TRIG_STATUS`` 0x0.
+     - Same.
+   * - As above from level 1 to 2
+     - Level 1 kept. ``TRIG_STATUS`` 0x1.
+     - Same.
+   * - As above from level 2 to 3
+     - Level 2 kept. ``TRIG_STATUS`` 0x2.
+     - Same.
+   * - Disarm at E, final level passes at E+1 (from level 3, or from a lower
+       level through free levels as in the sweep)
+     - ``armed`` clears and the level is kept, but ``fire_q`` and ``mark``
+       load at E+1 and ``xtrig_out`` is high from E+2. ``TRIG_STATUS`` 0x0 in
+       the sweep, 0x3 from level 3.
+     - No pulse, no mark. ``TRIG_STATUS`` as on the left.
+   * - Disarm at E, final level passes at E
+     - Trigger at E, pulse from E+1, mark at E. ``TRIG_STATUS`` 0x7.
+     - Same.
+   * - Disarm at E, nothing passes
+     - ``armed`` clears at E+1, level and ``triggered`` kept.
+     - Same.
+   * - Arm at E while a level passes
+     - ``config_q`` loads at E+1, ``arm_delay_q[2]`` is high in the cycle
+       before E+4, and ``armed`` sets with level 0 at E+4. A pass computed
+       before E+4 is not taken, because ``armed`` is still 0 and the arming
+       branch ranks above the level update. The first pass taken is at E+5,
+       on the first half-flit matched with the new settings. With every
+       level free, the trigger comes at E+5 and the pulse from E+6.
+     - Same, with ``ctrl_arm`` at 1 throughout.
+   * - Re-arm after a disarm
+     - The disarm clears ``armed`` at E+1. The arm, at least eight edges
+       later, runs as in the row above and clears ``triggered`` and the
+       level at its fourth edge.
+     - Same.
+   * - Arm and disarm in back-to-back writes
+     - ``armed`` is set four edges after the arm, and the disarm executes
+       eight or more edges after the arm, so the disarm rows above apply. A
+       disarm inside the arming delay cannot come through the slave. If it
+       did, ``!ctrl_arm`` ranks above ``arm_delay_q[2]`` and ``armed`` would
+       stay clear.
+     - Same.
+
+Other observations
+------------------
+
+``fire`` does not look at ``arm_delay_q[2]`` either. If ``armed`` were 1 in
+the arming cycle, a final pass would give a pulse and a mark while the
+arming branch clears ``triggered``. This cannot happen, because arming needs
+a write of 0 first, and that clears ``armed`` at least eight edges before.
+The ECO leaves it as it is.
+
+A pulse without a mark, with ``triggered`` set, is already in the
+specification. That happens when no half-flit is in the match stage in the
+pass cycle or the marked flit is not written (a full ring, or an idle flit
+left out). The bench's rules above allow for the first and keep the ring
+clear of the second.
