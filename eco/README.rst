@@ -77,20 +77,37 @@ Specification text
 ------------------
 
 The last paragraph of the Sequencer section in the interface specification
-is replaced by the text below when the ECO lands. The open point in the
-verification plan (Choices where the specification is open) and the entry
-under Known weaknesses in the README close with it.
+is replaced by the text below when the ECO lands, and the Colliding requests
+section gets the row after it. The open point in the verification plan
+(Choices where the specification is open) and the entry under Known
+weaknesses in the README close with it. The verification plan's description
+of ``tlp`` and its bench-bad entry for ``disarm_left_armed`` are rewritten to
+the rules under Bench change.
 
-   Writing ``arm`` = 0 clears ``armed`` and stops the sequencer. No level
-   passes in any cycle after the ``core_clk`` edge at which the write takes
-   effect, and that includes the final level. A trigger that would have
-   come in the first of those cycles is dropped, so ``triggered`` stays
-   clear, the level stays where it was, ``xtrig_out`` stays low and no
-   record gets the trigger mark. A level that passed in an earlier cycle,
-   up to the cycle that ends at the write's own edge, keeps its outcome,
-   and a trigger there sets ``triggered`` and reads level 3, with its
-   ``xtrig_out`` pulse and mark as usual. ``TRIG_STATUS`` keeps its level
-   and ``triggered`` until the next arming.
+   Writing ``arm`` = 0 clears ``armed`` and stops the sequencer. From the
+   cycle that begins at the ``core_clk`` edge at which the write takes
+   effect until the next arming, no level passes, the final level included.
+   A trigger that would have come in the first of those cycles is dropped,
+   so ``triggered`` stays clear, the level stays where it was, ``xtrig_out``
+   does not pulse and no record gets the trigger mark. A level that passed
+   in an earlier cycle, up to the cycle that ends at the write's own edge,
+   keeps its outcome, and a trigger there sets ``triggered`` and reads
+   level 3, with its ``xtrig_out`` pulse and mark as usual. ``TRIG_STATUS``
+   keeps its level and ``triggered`` until the next arming. Every
+   ``xtrig_out`` pulse and every trigger mark therefore comes with
+   ``TRIG_STATUS.triggered`` set, however the write falls against a pass.
+
+.. list-table:: Row for Colliding requests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``arm`` = 0 written in the cycle of a passing level
+     - The disarm wins. The level and ``triggered`` stay as they were, and
+       there is no ``xtrig_out`` pulse and no trigger mark, also when the
+       final level passes. A pass in the cycle that ends at the write's own
+       edge still counts (Sequencer).
 
 RTL change
 ----------
