@@ -197,7 +197,9 @@ the bursts. None of it can pass level 0, which selects only ``xtrig_in``.
 Compression leaves the idle flits out, so the ring drains between bursts.
 Each trial waits on lane progress for its burst before its disarming write,
 and the burst must last from the write's address phase to past the trial's
-last cycle. A trial that reaches its burst late fails.
+last cycle. A trial that reaches its burst late fails. The model keeps SKP
+and every other gap out of that window, so a half-flit of a written flit is
+in the match stage in every cycle of it.
 
 A record's timestamp t stands for bench cycle r + t, r being the cycle that
 the export checker takes as the release of the core reset. A pulse first
@@ -205,7 +207,16 @@ seen at the edge of bench cycle p belongs to the record with r + t = p - 7
 when the final level passed on the flit's first half-flit, and p - 8 when it
 passed on the second. These distances were read off the present bench
 (7 on twelve triggers and 8 on four, over ``mark``, ``tlp``, ``fec``,
-``workload`` and ``lane_reset``).
+``workload`` and ``lane_reset``). The bench is written from the
+specification, so the interface specification gives this relation when the
+ECO lands (Records and export, from a marked record's timestamp to the edge
+at which ``xtrig_out`` rises), and the bench takes it from there.
+
+The pass cycle of a trial does not depend on the disarm. It is set by
+``xtrig_in`` alone, so p stands at the same distance from the edge at which
+``xtrig_in`` rises in every trial, and the triggered trials show that
+distance. A quiet trial thus has a p too, the edge at which its pulse would
+have come.
 
 .. list-table:: What the sweep requires of each trial
    :header-rows: 1
@@ -213,22 +224,28 @@ passed on the second. These distances were read off the present bench
 
    * - ``TRIG_STATUS[3:0]``
      - Pulses and marks
+   * - any
+     - The burst has a written record at p - 7 or p - 8. A trial without
+       one fails, because it cannot show the mark.
    * - 7 (triggered, level 3)
-     - Exactly one pulse, at p. The only marked record of the burst is the
-       one at p - 7 or p - 8. A trial with no marked record passes only if
-       the burst has no record at either distance (a SKP gap, for
-       instance).
+     - Exactly one pulse, at p, and exactly one marked record in the burst,
+       the one at p - 7 or p - 8.
    * - 0 (not armed, level 0)
-     - No pulse and no marked record.
+     - No pulse and no marked record in the burst.
    * - anything else
      - The trial fails.
 
 The rules already in the sweep stay. The outcome changes once, from
 triggered to not, both sides are reached, and nothing passes once the write
 is answered. The bench-bad case ``disarm_left_armed`` must still fail with
-its present error. Run on the release's RTL, the changed sweep must fail at
-the trial that meets E+1 with a pulse and ``TRIG_STATUS`` 0, and with the
-patched RTL every run must pass.
+its present error, and with the patched RTL every run must pass.
+
+Two faults in the ECO's sign-off configuration show that the sweep sees the
+pulse and the mark apart. The first reverses the whole RTL change, which is
+the release's RTL, and the second removes ``ctrl_arm`` from the ``mark``
+update alone. Each must make ``tlp`` fail, the first at the trial that meets
+E+1 with a pulse and ``TRIG_STATUS`` 0, the second there with a marked
+record and no pulse.
 
 ECO on the routed top
 ---------------------
