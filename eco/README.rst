@@ -63,8 +63,8 @@ pulse and no mark, and ``TRIG_STATUS`` keeps the level and ``triggered`` it
 had before the write.
 
 We chose it because it is the smaller change at the sequencer. The disarm
-already wins for ``armed``, ``triggered`` and ``level``, so only ``fire``
-has to learn about ``ctrl_arm``. That is one more AND input in front of
+already wins for ``armed``, ``triggered`` and ``level``, so only the two
+fire registers have to learn about ``ctrl_arm``. That is one more AND input in front of
 ``fire_q`` and ``mark``, which is one gate in the netlist. Letting the
 trigger win would leave ``fire_q`` and ``mark`` alone but rewrite the
 priority of the disarm over the level update in ``triggered`` and both
@@ -112,12 +112,15 @@ the rules under Bench change.
 RTL change
 ----------
 
-Line 133 of ``cfe_trigger_seq`` (commit 0fad8b9) is
-``assign fire = armed & end_state[FIRED];``. ``ctrl_arm``, already a port of
-the module, becomes a third term of that AND. Nothing else in the module
-changes. The uses of ``fire`` in the ``armed`` and ``triggered`` updates sit
-in the branch that runs only with ``ctrl_arm`` at 1, so their functions stay
-as they are.
+Lines 165 and 166 of ``cfe_trigger_seq`` (commit 0fad8b9) load ``fire_q``
+and ``mark`` from ``fire``. ``ctrl_arm``, already a port of the module, joins
+both (``fire_q <= fire & ctrl_arm;`` and
+``mark <= fire & ctrl_arm & match_valid;``). Nothing else in the module
+changes. Gating ``fire`` itself would give the same registers, because its
+uses in the ``armed`` and ``triggered`` updates sit in the branch that runs
+only with ``ctrl_arm`` at 1. We leave ``fire`` alone all the same, so that
+the mutation check draws no mutant of the new term there, where no port
+could show it.
 
 .. list-table:: Registers of the sequencer and what the change does to them
    :header-rows: 1
@@ -128,10 +131,10 @@ as they are.
      - After the change
    * - ``u_trigger_seq.fire_q``
      - ``fire``
-     - gains ``ctrl_arm``
+     - ``fire & ctrl_arm``
    * - ``u_trigger_seq.mark``
      - ``fire & match_valid``
-     - gains ``ctrl_arm``
+     - ``fire & ctrl_arm & match_valid``
    * - ``u_trigger_seq.xtrig_out``
      - ``fire_q``
      - same function, follows ``fire_q``
@@ -147,18 +150,26 @@ reset (the QN of ``core_reset_n_q``), ``armed``'s QN and the inverted
 ``end_state[FIRED]``. It drives only an inverter into ``fire_q`` and a NOR2
 with ``match_valid``'s QN into ``mark``. Every register maps to DFFHQN, so
 ``u_reg_block.ctrl_arm`` offers its inverse on QN, and that net already
-reaches the sequencer for the ``triggered`` and ``level`` logic. The change
-is therefore one cell swapped for one with an extra input (OR3 to OR4), one
-new branch on ``ctrl_arm``'s net, and no register added. The kit's widest
-OR4 is x2 against the OR3's x4, and the composition tree reaches ``fire_q``
-and ``mark`` through this gate, so that path must be timed again. If it
-misses, ``ctrl_arm`` goes in at the last gate instead (the inverter into
-``fire_q`` becomes a NOR2 and the NOR2 into ``mark`` a NOR3), two cells
-swapped and the OR3 kept.
+reaches the sequencer for the ``armed``, ``triggered`` and ``level`` logic.
+
+The ``end_state[FIRED]`` input ends the longest paths into ``fire_q`` and
+``mark``, which start at ``config_q`` and run through the composition tree.
+``ctrl_arm`` therefore goes in on the ``armed`` side, where there is time to
+spare. A new OR2 of ``armed``'s QN and ``ctrl_arm``'s QN drives the OR3's
+``armed`` pin, and the OR3, the inverter and the NOR2 stay as they are. An
+OR4 in place of the OR3 (x2 at most in the kit, against the OR3's x4), or
+``ctrl_arm`` at the last gates, would lengthen those paths instead.
 
 The grouping differs between builds. A later build of the same RTL joins
-the reset and ``armed`` in an OR2 that again drives only those two gates.
-The ECO must find the gate by its function, not by its instance name.
+the reset and ``armed`` in an OR2 that again drives only those two gates,
+and the new OR2 then drives that gate's ``armed`` pin. The ECO finds the pin
+by its function, as the load of ``armed``'s QN that lies in the fan-in of
+``fire_q`` and ``mark`` and of no other register, not by an instance name.
+On that later build the worst paths into ``mark`` and ``fire_q`` had +73.3
+and +92.2 ps at SS, all through ``end_state[FIRED]``, and the paths through
+the OR2 of the reset and ``armed`` had +442.2 ps. These come from a timing
+session on its routed database and its own extraction, not from a recorded
+run.
 
 A scratch copy of the RTL with this one change was run through ``tlp``. The
 trial at eight cycles then reads ``TRIG_STATUS`` 0 with no pulse, and the
@@ -250,27 +261,49 @@ record and no pulse.
 ECO on the routed top
 ---------------------
 
+The ECO runs on the top's database that the hold and slew ECO stage writes,
+before the final stage, so that the final report, the GDS merge, the SPEF
+and the top's hand-off views all come from the changed database. ``make
+signoff`` and ``make handoff`` run it.
+
 1. Apply the patches to a copy of the release and run every bench run
-   there, then the changed ``tlp`` on the release's RTL as above.
-2. Synthesize the patched top with the release's synthesis settings, with
-   registers kept as written and of the same polarity, so that register
-   names match the routed database.
-3. Compare the new netlist with the routed top's register by register. Only
-   ``u_trigger_seq.fire_q`` and ``u_trigger_seq.mark`` may differ. Any other
-   register or port that differs stops the ECO.
-4. Bring the fan-in cones of those two registers into the routed database,
-   cut at the nets that are equal in both netlists (``armed``,
-   ``ctrl_arm``, the net of ``end_state[FIRED]``, ``match_valid`` and the
-   reset). One gate is expected, two at most.
-5. Remove the gates that the change leaves without a load.
-6. Place and legalize only the new and resized cells, beside the gate they
-   replace.
-7. Route only the touched nets (the new gate's pins and the new branch of
-   ``ctrl_arm``'s net) and keep all other routing.
-8. Check for open nets and router violations, prove the routed netlist
-   after the ECO equivalent to the patched RTL, time both modes at every corner
-   on extracted wires, and run the top's sign-off against the unchanged
-   partition views.
+   there.
+2. Prove the routed netlist of the database that the ECO reads against the
+   patched RTL. It must differ at ``u_trigger_seq.fire_q`` and
+   ``u_trigger_seq.mark`` and nowhere else. Any other register or port that
+   differs stops the ECO.
+3. Find the load pin of ``armed``'s QN that lies in the fan-in of
+   ``fire_q`` and ``mark`` and of no other register, and put the OR2 of
+   ``armed``'s QN and ``ctrl_arm``'s QN in front of it. No other cell is
+   added, removed or swapped.
+4. Remove the fill cells, place and legalize only the new cell beside the
+   gate that it drives with every other cell locked, and place the fill
+   cells again.
+5. Route only the touched nets (the new gate's output, ``armed``'s QN and
+   ``ctrl_arm``'s QN) and keep all other routing.
+6. Check for open nets and router violations, prove the routed netlist
+   after the ECO equivalent to the patched RTL, time both modes at every
+   corner on extracted wires, and run the ECO's sign-off configuration
+   against the unchanged partition views.
+
+The patched top is synthesized only to give sign-off's equivalence check
+its synthesis netlist. None of its gates is carried into the routed
+database, because a fresh synthesis groups the cone differently and shares
+no net inside it with the routed netlist.
+
+Sign-off of the ECO
+-------------------
+
+The ECO has its own sign-off configuration. It includes the top's limits
+unchanged, names the patched RTL in its design description and takes the
+resynthesized patched top as its synthesis netlist. Its ``[frozen]`` table
+starts from the database that the ECO reads and keeps the ports, the pins
+and their order, the outline, the clock tree and the placement. The fill
+cells moved for the new gate are the only exception to the placement, named
+with that reason. Logic and the netlist cannot be kept, since a gate is
+added. Its own targets bound the edit to one cell added, none removed or
+resized, no cell moved but fill, and at most three nets rerouted. It holds
+the two faults of Bench change.
 
 What stays frozen
 -----------------
@@ -278,9 +311,17 @@ What stays frozen
 The eight partitions and their views, the clock trees of every clock with
 the shift taps, the power grid, the pins and the scan chains stay as they
 are. The two changed registers keep their cells and places, so the chains
-keep their order. Every cell and net outside the cone keeps its place and
-its routing. The release's RTL, bench, model, cases, constraints and
-scripts are not edited, and the patches here are applied to a copy.
+keep their order. Every cell but the new gate and the fill beside it keeps
+its place, and every net but the three touched ones keeps its routing. The
+release's RTL, bench, model, cases, constraints and flow scripts are not
+edited, and the patches here are applied to a copy.
+
+Some files do change when the ECO lands. The Makefile and the tools' make
+include gain the ECO stage and its sign-off run, and the top's GDS, SPEF,
+netlist and hand-off views are rebuilt from the changed database and read
+back. The documents change as listed under Specification text, and the
+mutation table of the verification plan is redone from the ECO's sign-off
+run.
 
 Cases for review
 ----------------
