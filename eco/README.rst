@@ -354,8 +354,9 @@ edges apart. Both are more than the four edges of the arming delay.
    * - Disarm at E, final level passes at E+1 (from level 3, or from a lower
        level through free levels as in the sweep)
      - ``armed`` clears and the level is kept, but ``fire_q`` and ``mark``
-       load at E+1 and ``xtrig_out`` is high from E+2. ``TRIG_STATUS`` 0x0 in
-       the sweep, 0x3 from level 3.
+       load at E+1 and ``xtrig_out`` is high from E+2. ``TRIG_STATUS``
+       reads the level it waited at, not armed and not triggered (0x0 in the
+       sweep, 0x3 from level 3).
      - No pulse, no mark. ``TRIG_STATUS`` as on the left.
    * - Disarm at E, final level passes at E
      - Trigger at E, pulse from E+1, mark at E. ``TRIG_STATUS`` 0x7.
@@ -389,12 +390,14 @@ Other observations
 
 ``fire`` does not look at ``arm_delay_q[2]`` either. If ``armed`` were 1 in
 the arming cycle, a final pass would give a pulse and a mark while the
-arming branch clears ``triggered``. This cannot happen, because arming needs
-a write of 0 first, and that clears ``armed`` at least eight edges before.
-The ECO leaves it as it is.
+arming branch clears ``triggered``. This cannot happen, and not only
+because accesses are eight or more edges apart. An arming write changes
+``ctrl_arm`` from 0 to 1 at E, so the sequencer still sees 0 at E and
+clears ``armed`` there, three edges before the arming cycle. The ECO leaves
+it as it is.
 
 A pulse without a mark, with ``triggered`` set, is already in the
 specification. That happens when no half-flit is in the match stage in the
 pass cycle or the marked flit is not written (a full ring, or an idle flit
-left out). The bench's rules above allow for the first and keep the ring
-clear of the second.
+left out). The sweep's rules above exclude both, because every trial must
+have a written record at its pass cycle.
