@@ -525,3 +525,172 @@ reason for none, and the run that covers it.
        interface specification; setup in shift has over 7 ns in hand.
      - not covered
      - open
+
+Sequencer disarm ECO
+--------------------
+
+The proposal for the sequencer disarm ECO (Sequencer disarm ECO, as
+committed in eb8ce8c) was reviewed against the requirements, the Sequencer
+section of the interface specification and the RTL of commit 0fad8b9 with
+the change applied. Every case of its table was worked through cycle by
+cycle and simulated on the sequencer alone, the release's RTL beside the
+patched one. The cases were a disarm meeting a pass from level 0, 1, 2 and
+the final level, a disarm with nothing passing, a disarm while waiting at
+level 3, a final pass in the cycle that ends at the write's edge, arming
+while levels pass, re-arming after a disarm, and an arm and a disarm eight
+edges apart. The table holds in every case, and the disarm wins as the
+proposal says. An equivalence check of the release's sequencer against the
+patched one finds exactly ``fire_q`` and ``mark`` different, so the cone is
+as listed. The rows below are the faults found. A row whose fix is a change
+to the proposal's text is closed by that change, and the others stay open
+until the run that covers them has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 27 20 10
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passed
+   * - E1
+     - The proposal put ``ctrl_arm`` into the OR3 that also takes
+       ``end_state[FIRED]`` (an OR4, x2 at most against the OR3's x4), or
+       else into the last gates before ``fire_q`` and ``mark``. Both
+       lengthen the longest paths into those registers, which run from
+       ``config_q`` through the composition tree and that input. On the
+       later build that the proposal names they had +73.3 ps (``mark``) and
+       +92.2 ps (``fire_q``) at SS, against +442.2 ps through the reset and
+       ``armed`` side, and run 017's top has +29.0 ps of setup overall.
+     - medium
+     - ``ctrl_arm`` goes in on the ``armed`` side. A new OR2 of ``armed``'s
+       QN and ``ctrl_arm``'s QN drives the ``armed`` pin of the gate that
+       feeds ``fire_q`` and ``mark``, and that gate keeps its cell. The
+       proposal was changed in commit cb9b5c5.
+     - the ECO's sign-off run (setup and hold in both modes at SS and FF on
+       extracted wires)
+     - open
+   * - E2
+     - The last step ran the top's sign-off on the changed layout. An ECO
+       needs a sign-off configuration of its own with the same limits, a
+       ``[frozen]`` table and its own targets. Without it nothing bounds
+       what the edit moved, and the planted faults of E4 have no place.
+     - medium
+     - The ECO's configuration includes the top's limits, names the patched
+       RTL, and takes the resynthesized patched top as its synthesis
+       netlist. Its ``[frozen]`` table starts from the database that the
+       ECO reads and keeps ports, pins and their order, outline, clock tree
+       and placement, with the fill beside the new gate as the only named
+       exception. Its targets allow one cell added, none removed or resized
+       and at most three nets rerouted. The proposal was changed in commit
+       cb9b5c5.
+     - the ECO's sign-off run (its ``[frozen]`` items and figures)
+     - open
+   * - E3
+     - The proposal did not say which database the ECO edits or how make
+       reaches it. Run after the final stage, the GDS, the SPEF and the
+       top's hand-off views would stay the release's. Its frozen list also
+       said that no script changes and that every cell outside the cone
+       keeps its place, while the Makefile and the tools' make include must
+       gain the stage, and fill cells must make room for any new gate.
+     - medium
+     - The ECO edits the database that the hold and slew ECO stage writes,
+       before the final stage, and ``make signoff`` and ``make handoff`` run
+       it. The proposal now lists the Makefile, the tools' include, the
+       rebuilt top views with their readback, and the moved fill among what
+       changes. It was changed in commit cb9b5c5.
+     - ``make signoff`` of a clean checkout with the ECO, and the hand-off
+       readback of the top's views
+     - open
+   * - E4
+     - A quiet trial of the sweep proves that no record is marked only if a
+       written flit's half-flit is in the match stage in its pass cycle. The
+       proposed rules let a trial with no record at p - 7 or p - 8 pass (a
+       SKP gap). If the trial that meets E+1 falls in such a gap, a layout
+       that mended ``fire_q`` but not ``mark`` passes the sweep. The
+       distances 7 and 8 were also read off the bench rather than taken
+       from the specification.
+     - medium
+     - Every trial must have a written record at p - 7 or p - 8, with p
+       taken from the rise of ``xtrig_in`` for the quiet trials too, and the
+       model keeps SKP out of the trial's window. A triggered trial needs
+       exactly one marked record. The interface specification gives the
+       relation from a marked record's timestamp to ``xtrig_out``. Two
+       faults in the ECO's sign-off (the release's RTL, and ``mark`` alone
+       without ``ctrl_arm``) must each make ``tlp`` fail. The proposal was
+       changed in commit c0f3266.
+     - the bench's disarm sweep in ``tlp``, and the two faults of the ECO's
+       sign-off run
+     - open
+   * - E5
+     - Steps 2 to 4 carried the resynthesized cones into the routed
+       database, cut at the nets equal in both netlists, such as
+       ``end_state[FIRED]``. That net has no name in either netlist (the
+       later build calls it ``_062573_``, after a remap), and a fresh
+       synthesis groups the cone differently, so the cut could pull in much
+       of the composition tree.
+     - low
+     - The edit is made by function on the routed database. The routed
+       netlist is first proved against the patched RTL and must differ at
+       ``fire_q`` and ``mark`` alone, and the resynthesized top serves only
+       as sign-off's synthesis netlist. The proposal was changed in commit
+       cb9b5c5.
+     - the ECO's equivalence check before and after the edit
+     - open
+   * - E6
+     - The proposed specification text said that no level passes in any
+       cycle after the write's edge, with no end, so that after a later
+       arming no level could pass either. It also left out the rule that
+       the bench checks, that every pulse and every mark comes with
+       ``triggered`` set.
+     - low
+     - The text now runs until the next arming and ends with that rule.
+     - the proposal (Sequencer disarm ECO, Specification text)
+     - closed in the proposal (commit c7e0765)
+   * - E7
+     - A disarm meeting a passing level is two requests on the sequencer,
+       and the Colliding requests section of the interface specification,
+       which gives the arming case, had no row for it.
+     - low
+     - A row for ``arm`` = 0 written in the cycle of a passing level goes
+       in with the new paragraph.
+     - the proposal (Sequencer disarm ECO, Specification text)
+     - closed in the proposal (commit c7e0765)
+   * - E8
+     - Mutant 91 stays caught. With the change, a disarm meeting a pass
+       from level 0 leaves level 3, not armed and not triggered, with no
+       pulse, which the sweep fails as "expected 0 or 7". Mutant numbers
+       belong to one draw, though, and with ``ctrl_arm`` inside ``fire`` a
+       mutant of the new term in the ``armed`` or ``triggered`` logic would
+       change nothing at a port and count against the bar.
+     - low
+     - ``ctrl_arm`` joins the ``fire_q`` and ``mark`` updates and ``fire``
+       stays as it is, which is proved equivalent on the sequencer. The
+       verification plan's mutation table is redone from the ECO's own
+       draw. The proposal was changed in commit cb9b5c5.
+     - the mutation check of the ECO's sign-off run
+     - open
+   * - E9
+     - The proposal named only the Sequencer paragraph, the open point of
+       the verification plan and the README's weakness among the texts
+       that change. The verification plan's description of ``tlp`` (the
+       link idle, one pulse) and its bench-bad entry would then contradict
+       the bench.
+     - low
+     - Both are listed with the specification text.
+     - the proposal (Sequencer disarm ECO, Specification text)
+     - closed in the proposal (commit c7e0765)
+   * - E10
+     - The case table gave ``TRIG_STATUS`` after a final pass at E+1 only
+       for level 0 and level 3, while a pass from level 1 or 2 through free
+       levels reads 0x1 or 0x2. The reason given for ``armed`` being clear
+       in the arming cycle rested on the spacing of accesses, though the
+       RTL clears ``armed`` at the arming write's own edge, where the
+       sequencer still sees ``ctrl_arm`` at 0.
+     - low
+     - Both are stated in the proposal.
+     - the proposal (Sequencer disarm ECO, Cases for review and Other
+       observations)
+     - closed in the proposal (commit 608fca7)
