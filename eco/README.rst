@@ -171,11 +171,13 @@ the OR2 of the reset and ``armed`` had +442.2 ps. These come from a timing
 session on its routed database and its own extraction, not from a recorded
 run.
 
-A scratch copy of the RTL with this one change was run through ``tlp``. The
-trial at eight cycles then reads ``TRIG_STATUS`` 0 with no pulse, and the
-run passes. Mutant 91 of the verification plan (the level ignores ``arm`` =
-0) should stay caught, since it still moves the level to 3 without a
-trigger in that trial. It has not been run against the change.
+A scratch copy of the RTL with ``ctrl_arm`` in ``fire``, which gives the
+same registers, was run through ``tlp``. The trial at eight cycles then
+reads ``TRIG_STATUS`` 0 with no pulse, and the run passes. Mutant 91 of the
+verification plan (the level ignores ``arm`` = 0) stays caught. Simulated
+on the sequencer alone with the change, it moves the level to 3 without a
+trigger in that trial and gives no pulse, so ``TRIG_STATUS`` reads 3. It has
+not been run through the whole bench against the change.
 
 Bench change
 ------------
