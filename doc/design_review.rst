@@ -669,7 +669,7 @@ until the run that covers them has passed.
      - ``ctrl_arm`` joins the ``fire_q`` and ``mark`` updates and ``fire``
        stays as it is, which is proved equivalent on the sequencer. The
        verification plan's mutation table is redone from the ECO's own
-       draw. The proposal was changed in commit cb9b5c5.
+       draw. The proposal was changed in commits cb9b5c5 and a5da8d5.
      - the mutation check of the ECO's sign-off run
      - open
    * - E9
