@@ -31,6 +31,7 @@ include scripts/layout/layout_checks.mk
 include scripts/phy/phy.mk
 include scripts/handoff/handoff.mk
 include scripts/handoff/signoff.mk
+include eco/eco.mk
 
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)

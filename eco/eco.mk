@@ -1,0 +1,82 @@
+# Sequencer disarm ECO: patched copies of the release and the bench runs on them
+
+ECO_DIR = $(BUILD)/eco
+ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/mark_ungated.patch
+ECO_SOURCES = $(RTL) rtl/macros/fakeregfile_128x64.sv $(wildcard tb/*.sv) $(wildcard model/*.py)
+
+# Three copies: the released RTL under the patched bench, the patched RTL, and the patched RTL
+# with ctrl_arm taken out of the mark update alone.
+ECO_COPIES = release patched mark_ungated
+eco_patches_release = eco/bench.patch
+eco_patches_patched = eco/rtl.patch eco/bench.patch
+eco_patches_mark_ungated = eco/rtl.patch eco/bench.patch eco/mark_ungated.patch
+
+ECO_BENCH_THREADS ?= 2
+ECO_BENCH_TB = tb/cfe_tb_lane.sv tb/cfe_tb_ahb.sv tb/cfe_tb_export.sv tb/cfe_tb.sv
+
+.PHONY: eco-copies eco-cases eco-bench
+
+$(ECO_DIR)/%/copy.done: $(ECO_SOURCES) $(ECO_PATCHES)
+	rm -rf $(@D)/src
+	mkdir -p $(@D)/src
+	cp -r rtl tb model $(@D)/src/
+	rm -rf $(@D)/src/model/__pycache__
+	for patch in $(eco_patches_$*); do patch -s -p1 -d $(@D)/src < $$patch || exit 1; done
+	touch $@
+
+eco-copies: $(ECO_COPIES:%=$(ECO_DIR)/%/copy.done)
+
+$(ECO_DIR)/cells.sv: $(BENCH_DIR)/cells.sv
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_DIR)/%/obj/cfe_tb: $(ECO_DIR)/%/copy.done $(ECO_DIR)/cells.sv
+	cd $(ECO_DIR)/$*/src && printf '%s\n' $(CURDIR)/$(ECO_DIR)/cells.sv $(BENCH_PKGS) \
+	  $(filter-out $(BENCH_PKGS),$(wildcard rtl/*.sv)) rtl/macros/fakeregfile_128x64.sv $(ECO_BENCH_TB) > ../files.f
+	cd $(ECO_DIR)/$*/src && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(ECO_BENCH_THREADS) \
+	  --top-module cfe_tb -f ../files.f -Mdir ../obj -o cfe_tb > ../verilate.log 2>&1 \
+	  || (tail -30 ../verilate.log; false)
+
+# every run's cases, written by the patched model
+$(ECO_DIR)/cases/done: $(ECO_DIR)/patched/copy.done
+	rm -rf $(@D)
+	cd $(ECO_DIR)/patched/src && PYTHONDONTWRITEBYTECODE=1 python3 -m model generate --out $(CURDIR)/$(@D) > /dev/null
+	touch $@
+
+eco-cases: $(ECO_DIR)/cases/done
+
+# The patched RTL must pass every run and the release must fail tlp at the trial that meets E+1
+# with a pulse. Without ctrl_arm in the mark update the same trial must show a mark with no pulse.
+ECO_BENCH_FAILS = release:'disarm sweep, offset [0-9]*: TRIG_STATUS 0 with 1 xtrig_out pulse' \
+  mark_ungated:'disarm sweep, offset [0-9]*: TRIG_STATUS 0 with 1 marked record'
+
+eco-bench: $(ECO_COPIES:%=$(ECO_DIR)/%/obj/cfe_tb) $(ECO_DIR)/cases/done
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(ECO_DIR)/patched/obj/cfe_tb +test=$$run +cases=$(ECO_DIR)/cases > $(ECO_DIR)/patched/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO_DIR)/patched/$$run.log | tail -1); \
+	  printf 'patched       %-17s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	for entry in $(ECO_BENCH_FAILS); do \
+	  copy=$${entry%%:*}; expected=$${entry#*:}; \
+	  $(ECO_DIR)/$$copy/obj/cfe_tb +test=tlp +cases=$(ECO_DIR)/cases > $(ECO_DIR)/$$copy/tlp.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO_DIR)/$$copy/tlp.log | tail -1); \
+	  if [ "$$verdict" = "BENCH FAIL" ] && grep -q "ERROR $$expected" $(ECO_DIR)/$$copy/tlp.log; then \
+	    printf '%-13s tlp               failed as it must: %s\n' $$copy "$$(grep -m1 "ERROR $$expected" $(ECO_DIR)/$$copy/tlp.log | sed 's/^.*ERROR //')"; \
+	  else \
+	    printf '%-13s tlp               %s without the expected error, see %s\n' $$copy "$${verdict:-BENCH ERROR}" $(ECO_DIR)/$$copy/tlp.log; \
+	    status=1; \
+	  fi; \
+	done; \
+	fault=disarm_left_armed; rm -rf $(ECO_DIR)/bad/$$fault; mkdir -p $(ECO_DIR)/bad; \
+	(cd $(ECO_DIR)/patched/src && PYTHONDONTWRITEBYTECODE=1 python3 -m model generate --out $(CURDIR)/$(ECO_DIR)/bad/$$fault --fault $$fault > /dev/null) \
+	  || { echo "$$fault: the model could not write the case"; exit 1; }; \
+	$(ECO_DIR)/patched/obj/cfe_tb +test=tlp +cases=$(ECO_DIR)/bad/$$fault > $(ECO_DIR)/bad/$$fault.log 2>&1; \
+	expected='disarm sweep: xtrig_in raised [0-9]* cycles after the write, which was answered after [0-9]*, still triggered'; \
+	if grep -q '^BENCH FAIL' $(ECO_DIR)/bad/$$fault.log && grep -q "ERROR $$expected" $(ECO_DIR)/bad/$$fault.log; then \
+	  printf 'patched       %-17s failed as it must: %s\n' $$fault "$$(grep -m1 "ERROR $$expected" $(ECO_DIR)/bad/$$fault.log | sed 's/^.*ERROR //')"; \
+	else \
+	  printf 'patched       %-17s without the expected error, see %s\n' $$fault $(ECO_DIR)/bad/$$fault.log; status=1; \
+	fi; \
+	exit $$status
+
