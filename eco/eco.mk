@@ -80,3 +80,23 @@ eco-bench: $(ECO_COPIES:%=$(ECO_DIR)/%/obj/cfe_tb) $(ECO_DIR)/cases/done
 	fi; \
 	exit $$status
 
+
+# The synthesis and equivalence commands are in tools/eco.mk. Runs use at most four threads,
+# and the partition's views come from the release's build unless ECO_PART_VIEWS names others.
+ECO_THREADS ?= 4
+ECO_PART_VIEWS ?= $(BUILD)/cfe_part/results
+
+include tools/eco.mk
+
+.PHONY: eco-equivalence
+
+# The patched sequencer, synthesized by the project's script, must differ from the released RTL
+# at fire_q and mark and nowhere else, and be equivalent to the patched RTL.
+ECO_SEQUENCER = rtl/cfe_pkg.sv rtl/cfe_trigger_seq.sv
+eco_sequencer_released = $(addprefix $(CURDIR)/,$(ECO_SEQUENCER))
+eco_sequencer_patched = $(addprefix $(CURDIR)/$(ECO_DIR)/patched/src/,$(ECO_SEQUENCER))
+
+eco-equivalence: $(ECO_DIR)/patched/copy.done
+	$(call eco_module_synth_command,sequencer,cfe_trigger_seq,clk,rst_n,$(eco_sequencer_patched),$(CURDIR)/eco/cfe_trigger_seq.sdc)
+	$(call eco_module_equivalence_command,sequencer,cfe_trigger_seq,clk,rst_n,$(eco_sequencer_released),fire_q mark,release_rtl)
+	$(call eco_module_equivalence_command,sequencer,cfe_trigger_seq,clk,rst_n,$(eco_sequencer_patched),,patched_rtl)
