@@ -27,3 +27,10 @@ eco_module_synth_command = $(call eco_module,$1,$2,$3,$4,VERILOG_FILES="$5" SDC_
 # given, else different at exactly those registers.
 eco_module_equivalence_command = $(call eco_module,$1,$2,$3,$4,ECO_GOLDEN_FILES="$5" ECO_DIFFERENCES="$6" \
   ECO_EQUIVALENCE=$7 do-eco-equivalence)
+
+# the disarm edit on the routed top in FOLDER, then the final stage there
+eco_disarm_command = $(call eco_flow,$1,ECO_BASE_STAGE=5_route_base do-eco-base-def do-eco-disarm)
+eco_final_command = $(call eco_flow,$1,do-final do-gds)
+
+# the patched top, synthesized by the project's script
+eco_top_synth_command = $(call eco_flow,$1,VERILOG_FILES="$2" do-gatesyn)

@@ -27,3 +27,21 @@ do-eco-equivalence:
 	tail -1 $(ECO_EQ_DIR)/run.log
 	$(PYTHON_EXE) $(TOOLS_DIR)/eco_differences.py $(ECO_EQ_DIR)/report.json $$(cat $(ECO_EQ_DIR)/exit_code) \
 	  $(ECO_DIFFERENCES) | tee $(ECO_EQ_DIR)/verdict.txt; exit $${PIPESTATUS[0]}
+
+# The disarm edit on a routed top (ECO_BASE_STAGE.odb and .sdc), by laypnr.
+# It writes the 5_route.odb and .sdc that the final stage reads.
+.PHONY: do-eco-disarm
+do-eco-disarm:
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR) $(OBJECTS_DIR)
+	rm -f $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc
+	ECO_BASE_STAGE=$(ECO_BASE_STAGE) $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco/disarm.tcl \
+	  > $(LOG_DIR)/5_5_disarm.log 2>&1 || { tail -30 $(LOG_DIR)/5_5_disarm.log; exit 1; }
+	cat $(REPORTS_DIR)/5_5_disarm.txt
+
+# DEF of the base database, the start of the ECO's frozen checks
+.PHONY: do-eco-base-def
+do-eco-base-def:
+	mkdir -p $(LOG_DIR)
+	ODB_FILE=$(RESULTS_DIR)/$(ECO_BASE_STAGE).odb DEF_FILE=$(RESULTS_DIR)/$(ECO_BASE_STAGE).def \
+	  $(OPENROAD_CMD) $(SCRIPTS_DIR)/write_def.tcl > $(LOG_DIR)/$(ECO_BASE_STAGE)_def.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(ECO_BASE_STAGE)_def.log; exit 1; }
