@@ -1,15 +1,16 @@
 # Sequencer disarm ECO: patched copies of the release and the bench runs on them
 
 ECO_DIR = $(BUILD)/eco
-ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/mark_ungated.patch
+ECO_PATCHES = eco/rtl.patch eco/bench.patch eco/faults/mark_ungated.patch
 ECO_SOURCES = $(RTL) rtl/macros/fakeregfile_128x64.sv $(wildcard tb/*.sv) $(wildcard model/*.py)
 
 # Three copies: the released RTL under the patched bench, the patched RTL, and the patched RTL
-# with ctrl_arm taken out of the mark update alone.
+# with ctrl_arm taken out of the mark update alone. The last is the sign-off fault, whose patch
+# names the file in the patched copy under build/eco.
 ECO_COPIES = release patched mark_ungated
 eco_patches_release = eco/bench.patch
 eco_patches_patched = eco/rtl.patch eco/bench.patch
-eco_patches_mark_ungated = eco/rtl.patch eco/bench.patch eco/mark_ungated.patch
+eco_patches_mark_ungated = eco/rtl.patch eco/bench.patch
 
 ECO_BENCH_THREADS ?= 2
 ECO_BENCH_TB = tb/cfe_tb_lane.sv tb/cfe_tb_ahb.sv tb/cfe_tb_export.sv tb/cfe_tb.sv
@@ -22,6 +23,7 @@ $(ECO_DIR)/%/copy.done: $(ECO_SOURCES) $(ECO_PATCHES)
 	cp -r rtl tb model $(@D)/src/
 	rm -rf $(@D)/src/model/__pycache__
 	for patch in $(eco_patches_$*); do patch -s -p1 -d $(@D)/src < $$patch || exit 1; done
+	$(if $(filter mark_ungated,$*),patch -s -p5 -d $(@D)/src < eco/faults/mark_ungated.patch)
 	touch $@
 
 eco-copies: $(ECO_COPIES:%=$(ECO_DIR)/%/copy.done)
@@ -85,6 +87,7 @@ eco-bench: $(ECO_COPIES:%=$(ECO_DIR)/%/obj/cfe_tb) $(ECO_DIR)/cases/done
 # and the partition's views come from the release's build unless ECO_PART_VIEWS names others.
 ECO_THREADS ?= 4
 ECO_PART_VIEWS ?= $(BUILD)/cfe_part/results
+eco_rtl = $(foreach file,$(RTL),$(CURDIR)/$(ECO_DIR)/$1/src/$(file))
 
 include tools/eco.mk
 
@@ -100,3 +103,25 @@ eco-equivalence: $(ECO_DIR)/patched/copy.done
 	$(call eco_module_synth_command,sequencer,cfe_trigger_seq,clk,rst_n,$(eco_sequencer_patched),$(CURDIR)/eco/cfe_trigger_seq.sdc)
 	$(call eco_module_equivalence_command,sequencer,cfe_trigger_seq,clk,rst_n,$(eco_sequencer_released),fire_q mark,release_rtl)
 	$(call eco_module_equivalence_command,sequencer,cfe_trigger_seq,clk,rst_n,$(eco_sequencer_patched),,patched_rtl)
+
+# The patched top, synthesized by the project's script. No gate of it goes into the layout. It
+# is the synthesis netlist of the ECO's own sign-off.
+.PHONY: eco-synth eco-layout
+
+$(ECO_DIR)/top/results/1_2_yosys.v: $(ECO_DIR)/patched/copy.done
+	$(call eco_top_synth_command,top,$(call eco_rtl,patched))
+
+eco-synth: $(ECO_DIR)/top/results/1_2_yosys.v
+
+# The ECO on a copy of a routed top. ECO_BASE holds the 5_route.odb and .sdc that the top's hold
+# and slew ECO stage writes. The edit, its placement and routing run in one session, and the final
+# stage then runs in the same folder.
+ECO_BASE ?= $(BUILD)/cfe_top/results
+
+eco-layout:
+	rm -rf $(ECO_DIR)/layout
+	mkdir -p $(ECO_DIR)/layout/results
+	cp $(ECO_BASE)/5_route.odb $(ECO_DIR)/layout/results/5_route_base.odb
+	cp $(ECO_BASE)/5_route.sdc $(ECO_DIR)/layout/results/5_route_base.sdc
+	$(call eco_disarm_command,layout)
+	$(call eco_final_command,layout)

@@ -1,5 +1,6 @@
---- a/rtl/cfe_trigger_seq.sv
-+++ b/rtl/cfe_trigger_seq.sv
+deliberate test bug: ctrl_arm left out of the mark update alone
+--- a/build/eco/patched/src/rtl/cfe_trigger_seq.sv
++++ b/build/eco/patched/src/rtl/cfe_trigger_seq.sv
 @@ -164,7 +164,7 @@
      end else begin
        // A disarm wins over a final pass in its first cycle: no pulse and no mark.
