@@ -570,8 +570,10 @@ until the run that covers them has passed.
        feeds ``fire_q`` and ``mark``, and that gate keeps its cell. The
        proposal was changed in commit cb9b5c5.
      - the ECO's sign-off run (setup and hold in both modes at SS and FF on
-       extracted wires)
-     - open
+       extracted wires). The ECO's own timing on release 5's top (func, SS
+       and FF, extracted) keeps the setup slack of ``fire_q`` and ``mark``
+       within 0.1 ps (Sequencer disarm ECO, Built and measured).
+     - open (the sign-off run's timing and shift mode not run)
    * - E2
      - The last step ran the top's sign-off on the changed layout. An ECO
        needs a sign-off configuration of its own with the same limits, a
@@ -586,8 +588,11 @@ until the run that covers them has passed.
        exception. Its targets allow one cell added, none removed or resized
        and at most three nets rerouted. The proposal was changed in commit
        cb9b5c5.
-     - the ECO's sign-off run (its ``[frozen]`` items and figures)
-     - open
+     - the ECO's sign-off run (its ``[frozen]`` items and figures). The
+       configuration validates, and its frozen, equivalence and routing
+       checks pass on release 5's top with the ECO, where the router's
+       patch on a neighbour makes 4 nets rerouted against the bound of 3.
+     - open (the whole sign-off run not made)
    * - E3
      - The proposal did not say which database the ECO edits or how make
        reaches it. Run after the final stage, the GDS, the SPEF and the
@@ -622,8 +627,9 @@ until the run that covers them has passed.
        without ``ctrl_arm``) must each make ``tlp`` fail. The proposal was
        changed in commit c0f3266.
      - the bench's disarm sweep in ``tlp``, and the two faults of the ECO's
-       sign-off run
-     - open
+       sign-off run. ``make eco-bench`` passes every run on the patched RTL
+       and fails ``tlp`` on both faults at offset 7.
+     - open (the sign-off run's faults not run)
    * - E5
      - Steps 2 to 4 carried the resynthesized cones into the routed
        database, cut at the nets equal in both netlists, such as
@@ -637,8 +643,12 @@ until the run that covers them has passed.
        ``fire_q`` and ``mark`` alone, and the resynthesized top serves only
        as sign-off's synthesis netlist. The proposal was changed in commit
        cb9b5c5.
-     - the ECO's equivalence check before and after the edit
-     - open
+     - the ECO's equivalence check before and after the edit. After the
+       edit, sign-off's equivalence check passes on release 5's top. Before
+       it, only the sequencer is proved (``make eco-equivalence``: exactly
+       ``fire_q`` and ``mark`` differ), since the check at the top ran out
+       of its budget.
+     - open (the routed netlist before the edit not proved)
    * - E6
      - The proposed specification text said that no level passes in any
        cycle after the write's edge, with no end, so that after a later

@@ -3,9 +3,11 @@ Sequencer disarm ECO
 
 This folder holds the change that stops a disarm from letting a trigger
 through. The fix is made as a functional ECO on the routed top of the next
-release. The RTL change and the bench change will be added here as patches,
-and make applies them to a copy of the release, whose own RTL, bench and
-scripts are not edited. So far only this proposal is here.
+release. The RTL change and the bench change are patches here, and make
+applies them to copies of the release under ``build/eco``, so the release's
+own RTL, bench and scripts are not edited. The proposal below is the one
+amended by the design review (Sequencer disarm ECO). What has been built
+and run so far is under Built and measured at the end.
 
 The defect
 ----------
@@ -403,3 +405,231 @@ specification. That happens when no half-flit is in the match stage in the
 pass cycle or the marked flit is not written (a full ring, or an idle flit
 left out). The sweep's rules above exclude both, because every trial must
 have a written record at its pass cycle.
+
+Built and measured
+------------------
+
+The patches and the ECO's own files are listed below. Every make target
+here is new, and none of the release's targets or stage inputs changes, so
+``make`` still rebuilds the release's databases as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - ``ctrl_arm`` into the ``fire_q`` and ``mark`` updates of
+       ``cfe_trigger_seq``
+   * - ``bench.patch``
+     - the disarm sweep of ``tlp``, in the bench and in the model
+   * - ``faults/release_rtl.patch``, ``faults/mark_ungated.patch``
+     - the two faults of Bench change, written against the patched copy so
+       that sign-off can plant them
+   * - ``cfe_trigger_seq.sdc``
+     - the core clock on the sequencer alone, for its synthesis
+   * - ``eco.mk``
+     - the make targets below (tool commands in ``tools/``)
+   * - ``flow/eco/disarm.tcl``
+     - the edit on the routed top, with its placement and routing
+   * - ``signoff/cfe_top_eco.toml``, ``designs/cfe_top_eco.json``
+     - the ECO's own sign-off, on the patched copy and the ECO's layout
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make eco-bench``
+     - Applies the patches to three copies (released RTL, patched RTL, and
+       patched RTL with ``mark`` left ungated), all under the patched
+       bench, and writes every run's cases with the patched model. Every
+       run must pass on the patched RTL, ``tlp`` must fail on the other two
+       with the errors given below, and ``disarm_left_armed`` must still
+       fail with its present error. Verilator builds on two threads.
+   * - ``make eco-equivalence``
+     - Synthesizes the patched sequencer alone with the project's synthesis
+       script, then proves it against both RTLs.
+   * - ``make eco-synth``
+     - Synthesizes the patched top, which is sign-off's synthesis netlist.
+   * - ``make eco-layout``
+     - Copies ``5_route.odb`` and ``.sdc`` from ``ECO_BASE`` (by default
+       the top's results), writes the base's DEF, makes the edit and runs
+       the final stage on the copy, on four threads.
+
+The partition's views come from ``build/cfe_part/results`` unless
+``ECO_PART_VIEWS`` names another folder. The runs below used a copy of
+release 5's routed top as ``ECO_BASE`` and release 5's partition views.
+
+The sweep as built
+~~~~~~~~~~~~~~~~~~
+
+The sweep is now four script commands, so that the model can lay traffic
+between them. ``sweep_setup`` writes the level settings, ``sweep_arm``
+arms and checks ``TRIG_STATUS`` 0x8, ``sweep_trial`` runs one offset and
+``sweep_check`` applies the record rules after the drain. Each trial's
+burst is 16 flits before the trial's start slot and 32 after it, with a SKP
+just ahead of it, and 30 and 50 idle flits carry the status read and the
+next arming. The model tags the burst's records with the trial in bits
+55:48 of their meta word. The trial fails if the bench reaches it more than
+16 slots after its start slot. ``tlp`` grows to 8,620 slots and 1,546
+records, so the bench's memories grow to 16,384 slots and 2,048 records.
+
+``xtrig_in`` now changes at a falling edge of ``core_clk``. The old bench
+raised it at the rising edge that also samples it, so trials 0 and 1 came
+out alike, and the trial that meets E+1 is now offset 7 rather than 8. On
+the patched RTL the seven triggered trials carry their mark at p - 7 five
+times and at p - 8 twice, and every trial has exactly one written record at
+p - 7 or p - 8.
+
+.. list-table:: ``make eco-bench``
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Copy
+     - Verdict
+     - First error
+   * - patched
+     - all 16 runs pass
+     -
+   * - release
+     - ``tlp`` fails
+     - ``disarm sweep, offset 7: TRIG_STATUS 0 with 1 xtrig_out pulse(s)``,
+       then ``disarm sweep, offset 7: TRIG_STATUS 0 with 1 marked
+       record(s), the last at cycle 5332 (pass cycle 5340)``
+   * - mark_ungated
+     - ``tlp`` fails
+     - ``disarm sweep, offset 7: TRIG_STATUS 0 with 1 marked record(s), the
+       last at cycle 5332 (pass cycle 5340)``
+   * - patched, ``disarm_left_armed``
+     - ``tlp`` fails
+     - ``disarm sweep: xtrig_in raised 15 cycles after the write, which was
+       answered after 15, still triggered``
+
+Equivalence
+~~~~~~~~~~~
+
+The patched sequencer synthesizes to 936 cells with 35 registers. Against
+the released RTL the check ends NOT-EQUIVALENT with exactly ``fire_q`` and
+``mark`` different and nothing undecided, and against the patched RTL it
+ends EQUIVALENT. Each job takes a few seconds. The same comparison of the
+whole patched top against the released RTL ran out of its budget after 26
+minutes without relating the registers, so the routed netlist before the
+edit has not been proved against the patched RTL at the top. After the
+edit, sign-off's own equivalence check proves the ECO's layout against the
+resynthesized patched top (below).
+
+The ECO on release 5's routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate is an OR3 as in run 017. The edit session takes 25 s and the
+whole target about a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - Gate found
+     - ``_108449_`` (OR3x4_ASAP7_75t_L), pin C on ``armed``'s QN
+       (``_015385_``), whose logic reaches ``fire_q``/D and ``mark``/D and
+       nothing else
+   * - New cell
+     - ``eco1_disarm_gate`` (OR2x2_ASAP7_75t_R) at (324.432, 238.95) um, one
+       row above the OR3, A on ``_015385_``, B on ``ctrl_arm``'s QN
+       (``_015386_``), Y on ``eco1_disarm_n`` to the OR3's pin C
+   * - Cells
+     - 1 added, none removed, resized or moved, no dead gate to sweep. 25
+       fill cells were taken out around the OR3 and 29 placed again
+       (``eco1_fill_*``).
+   * - Nets
+     - 3 routed again (``_015385_``, ``_015386_``, ``eco1_disarm_n``). The
+       router also rewrote one M3 segment of ``_021378_``, 8 um west, with a
+       metal patch, so sign-off counts 4. No open nets and no router
+       violations.
+
+.. list-table:: Timing on extracted wires, func mode (ps)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - Setup WNS before
+     - after
+     - Hold WNS before
+     - after
+     - ``fire_q``/D setup, hold before
+     - after
+   * - SS
+     - 18.7
+     - 18.7
+     - 39.9
+     - 39.9
+     - 76.6, 127.2
+     - 76.7, 161.6
+   * - FF
+     - 152.7
+     - 152.7
+     - 12.5
+     - 12.5
+     - 497.2, 53.5
+     - 497.2, 69.5
+
+``mark``/D reads 78.2 and 79.4 ps at SS and 498.9 and 32.8 ps at FF, before
+and after within 0.1 ps. The new gate adds delay only on the ``armed``
+side, so the paths through ``end_state[FIRED]`` keep their slack and only
+the hold slack of ``fire_q`` grows. The final stage's own timing report
+shows no failing end at either corner, as on the base.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff validate signoff/cfe_top_eco.toml`` passes. A first run with
+``--only frozen,equiv,routing`` on the ECO's layout gave the lines below.
+Its ``[frozen]`` table then excepted ``eco1_*`` and ``FILLER_*``, which
+failed because no kept item sees an added cell or fill, so the table now
+has no exception.
+
+::
+
+   PASS  equiv        6 of 6 items passed, 137 s
+   FAIL  frozen       6 of 7 items passed, 244 s
+           fail listed: 2 frozen.except names that match no change: eco1_*, FILLER_*
+   PASS  routing      5 of 5 items passed, 736 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Its report gives 1 cell added, none removed, resized or moved, 4 nets
+rerouted and no router violations. The second run, without the
+exceptions and with the goals added (``--only frozen,equiv,routing,goals``,
+12 minutes on four jobs), gave::
+
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  frozen       6 of 6 items passed, 222 s
+   PASS  routing      5 of 5 items passed, 714 s
+   FAIL  goals        4 of 10 items passed, 0 s
+           fail nets_rerouted: 4 (at most 3)
+
+The other five goals come from the top's limits and need figures of the
+bench and the layout checks, which this run left out. The bound of three
+nets is kept as the review set it, and the miss stands in the sign-off's
+pending list. Holding every other net as do-not-touch through the detailed
+route was tried and did not stop the router's patch on the neighbour.
+
+Not done yet
+~~~~~~~~~~~~
+
+* The ECO runs on a copy through ``make eco-layout``. ``make signoff`` and
+  ``make handoff`` do not run it yet, and the top's hand-off views have not
+  been rebuilt from its layout (E3).
+* The whole sign-off run of ``cfe_top_eco`` has not been made: bench,
+  mutants, faults, timing in both modes at every corner, DRC, LVS and the
+  rest (E1, E2, E4, E8). The ECO's own timing covers the func mode alone.
+* The routed netlist before the edit has not been proved against the
+  patched RTL at the top (E5). It rests on the release's own equivalence
+  with its RTL and on the sequencer's check.
+* ``nets_rerouted`` misses its goal by one net.
+* The texts of Specification text, the verification plan's entries and the
+  committed cases of ``tlp`` change only when the ECO lands.
+

@@ -10,7 +10,7 @@ ECO_SOURCES = $(RTL) rtl/macros/fakeregfile_128x64.sv $(wildcard tb/*.sv) $(wild
 ECO_COPIES = release patched mark_ungated
 eco_patches_release = eco/bench.patch
 eco_patches_patched = eco/rtl.patch eco/bench.patch
-eco_patches_mark_ungated = eco/rtl.patch eco/bench.patch
+eco_patches_mark_ungated = $(eco_patches_patched)
 
 ECO_BENCH_THREADS ?= 2
 ECO_BENCH_TB = tb/cfe_tb_lane.sv tb/cfe_tb_ahb.sv tb/cfe_tb_export.sv tb/cfe_tb.sv
