@@ -90,18 +90,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=width",
-      "+test=l0p",
-      "+test=clocks",
-      "+test=fec",
-      "+test=tlp",
-      "+test=mark",
-      "+test=lane_reset",
-      "+test=core_reset",
-      "+test=hclk_reset",
-      "+test=ring",
-      "+test=overflow"
+      "+test=workload +cases=build/eco/cases",
+      "+test=width +cases=build/eco/cases",
+      "+test=l0p +cases=build/eco/cases",
+      "+test=clocks +cases=build/eco/cases",
+      "+test=fec +cases=build/eco/cases",
+      "+test=tlp +cases=build/eco/cases",
+      "+test=mark +cases=build/eco/cases",
+      "+test=lane_reset +cases=build/eco/cases",
+      "+test=core_reset +cases=build/eco/cases",
+      "+test=hclk_reset +cases=build/eco/cases",
+      "+test=ring +cases=build/eco/cases",
+      "+test=overflow +cases=build/eco/cases"
     ]
   },
   "spec": "doc/plan.rst",
