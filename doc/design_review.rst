@@ -628,8 +628,10 @@ until the run that covers them has passed.
        changed in commit c0f3266.
      - the bench's disarm sweep in ``tlp``, and the two faults of the ECO's
        sign-off run. ``make eco-bench`` passes every run on the patched RTL
-       and fails ``tlp`` on both faults at offset 7.
-     - open (the sign-off run's faults not run)
+       and fails ``tlp`` on both faults at offset 7, and the ECO's sign-off
+       catches both faults in its bench.
+     - open (the runs pass, and the specification's relation goes in when
+       the ECO lands)
    * - E5
      - Steps 2 to 4 carried the resynthesized cones into the routed
        database, cut at the nets equal in both netlists, such as

@@ -612,7 +612,17 @@ exceptions and with the goals added (``--only frozen,equiv,routing,goals``,
            fail nets_rerouted: 4 (at most 3)
 
 The other five goals come from the top's limits and need figures of the
-bench and the layout checks, which this run left out. The bound of three
+bench and the layout checks, which this run left out.
+
+The bench runs of the design description read the patched model's cases
+from ``build/eco/cases`` (``+cases=``). A run with
+``--only lock,design,bench,faults`` (5 minutes) passed everything, and each
+fault was caught by ``tlp`` with the errors of ``make eco-bench``::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 24 s
+   PASS  bench        33 of 33 items passed, 70 s
+   PASS  faults       2 of 2 items passed, 218 s The bound of three
 nets is kept as the review set it, and the miss stands in the sign-off's
 pending list. Holding every other net as do-not-touch through the detailed
 route was tried and did not stop the router's patch on the neighbour.
@@ -623,9 +633,10 @@ Not done yet
 * The ECO runs on a copy through ``make eco-layout``. ``make signoff`` and
   ``make handoff`` do not run it yet, and the top's hand-off views have not
   been rebuilt from its layout (E3).
-* The whole sign-off run of ``cfe_top_eco`` has not been made: bench,
-  mutants, faults, timing in both modes at every corner, DRC, LVS and the
-  rest (E1, E2, E4, E8). The ECO's own timing covers the func mode alone.
+* The whole sign-off run of ``cfe_top_eco`` has not been made. Timing in
+  both modes at every corner, DRC, LVS and the other layout checks have
+  not run on the ECO's layout (E1, E2), and the ECO's own timing covers the
+  func mode alone.
 * The routed netlist before the edit has not been proved against the
   patched RTL at the top (E5). It rests on the release's own equivalence
   with its RTL and on the sequencer's check.
