@@ -1,10 +1,4 @@
-# Sequencer disarm ECO on the routed top
-#
-# ctrl_arm joins the fire_q and mark updates through one new OR2 on the
-# armed side of the gate that feeds both registers. That gate is found by
-# what it drives, since its name and grouping change from build to build.
-# Only the new cell is placed, with every other cell locked, and only the
-# three nets that it touches are routed again.
+# Sequencer disarm ECO on the routed top: ctrl_arm into the fire_q and mark updates
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_BASE_STAGE).odb $::env(ECO_BASE_STAGE).sdc
@@ -122,7 +116,9 @@ proc reached { inst } {
   return [lsort -unique $found]
 }
 
-# the gate: a load of armed's output whose logic reaches fire_q and mark alone
+# The gate is a load of armed's output whose logic reaches fire_q and mark
+# alone. It is found by what it drives, since its name and grouping change
+# from build to build, and the new OR2 goes on its armed pin.
 set wanted [lsort [list "[$fire_q getName]/D" "[$mark getName]/D"]]
 set candidates {}
 foreach load [$armed_net getITerms] {
