@@ -682,8 +682,10 @@ until the run that covers them has passed.
        stays as it is, which is proved equivalent on the sequencer. The
        verification plan's mutation table is redone from the ECO's own
        draw. The proposal was changed in commits cb9b5c5 and a5da8d5.
-     - the mutation check of the ECO's sign-off run
-     - open
+     - the mutation check of the ECO's sign-off run, which passes on the
+       patched copy (28 of 30 and 18 of 20 caught, mutant 91 caught by
+       ``tlp``)
+     - open (the verification plan's table is redone when the ECO lands)
    * - E9
      - The proposal named only the Sequencer paragraph, the open point of
        the verification plan and the README's weakness among the texts

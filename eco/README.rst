@@ -622,7 +622,16 @@ fault was caught by ``tlp`` with the errors of ``make eco-bench``::
    PASS  lock         1 of 1 items passed, 0 s
    PASS  design       14 of 14 items passed, 24 s
    PASS  bench        33 of 33 items passed, 70 s
-   PASS  faults       2 of 2 items passed, 218 s The bound of three
+   PASS  faults       2 of 2 items passed, 218 s
+
+The mutation check on the patched copy (``--only lock,design,bench,mutants``,
+14 minutes on four jobs) passed. It caught 28 of the 30 mutants drawn over
+all modules and 18 of the 20 in control logic, against bars of 26 and 14.
+Mutant 91 of this draw is the one the review names (``ctrl_arm`` stuck at 1
+as the condition of the disarm in ``cfe_trigger_seq``), and ``tlp`` catches
+it. None of the four survivors lies in the sequencer::
+
+   PASS  mutants      2 of 2 items passed, 835 s The bound of three
 nets is kept as the review set it, and the miss stands in the sign-off's
 pending list. Holding every other net as do-not-touch through the detailed
 route was tried and did not stop the router's patch on the neighbour.
