@@ -631,7 +631,16 @@ Mutant 91 of this draw is the one the review names (``ctrl_arm`` stuck at 1
 as the condition of the disarm in ``cfe_trigger_seq``), and ``tlp`` catches
 it. None of the four survivors lies in the sequencer::
 
-   PASS  mutants      2 of 2 items passed, 835 s The bound of three
+   PASS  mutants      2 of 2 items passed, 835 s
+
+Sign-off's own timing (``--only slack,electrical``, 10 minutes) passed on
+the ECO's layout in both modes at SS, TT and FF. Its worst setup and hold
+slacks are those that run 017 recorded for the release's top, so the ECO
+moved neither::
+
+   PASS  electrical   13 of 13 items passed, 569 s
+   PASS  slack        42 of 42 items passed, 571 s
+   figures: period_ns=1 setup_slack_ns=0.028999 hold_slack_ns=0.002368 The bound of three
 nets is kept as the review set it, and the miss stands in the sign-off's
 pending list. Holding every other net as do-not-touch through the detailed
 route was tried and did not stop the router's patch on the neighbour.
@@ -642,10 +651,9 @@ Not done yet
 * The ECO runs on a copy through ``make eco-layout``. ``make signoff`` and
   ``make handoff`` do not run it yet, and the top's hand-off views have not
   been rebuilt from its layout (E3).
-* The whole sign-off run of ``cfe_top_eco`` has not been made. Timing in
-  both modes at every corner, DRC, LVS and the other layout checks have
-  not run on the ECO's layout (E1, E2), and the ECO's own timing covers the
-  func mode alone.
+* The whole sign-off run of ``cfe_top_eco`` has not been made. DRC, LVS,
+  coverage, the gate-level runs and the other layout checks have not run
+  on the ECO's layout (E2).
 * The routed netlist before the edit has not been proved against the
   patched RTL at the top (E5). It rests on the release's own equivalence
   with its RTL and on the sequencer's check.
