@@ -590,10 +590,12 @@ until the run that covers them has passed.
        and at most three nets rerouted. The proposal was changed in commit
        cb9b5c5.
      - the ECO's sign-off run (its ``[frozen]`` items and figures). The
-       configuration validates, and its frozen, equivalence and routing
-       checks pass on release 5's top with the ECO, where the router's
-       patch on a neighbour makes 4 nets rerouted against the bound of 3.
-     - open (the whole sign-off run not made)
+       configuration validates, and its frozen, equivalence, routing,
+       timing, placement, LVS, bench, faults and mutation checks pass on
+       release 5's top with the ECO. The router's patch on a neighbour
+       makes 4 nets rerouted against the bound of 3.
+     - open (the rerouted-nets goal missed, DRC and the other checks not
+       run to the end)
    * - E3
      - The proposal did not say which database the ECO edits or how make
        reaches it. Run after the final stage, the GDS, the SPEF and the

@@ -612,7 +612,10 @@ exceptions and with the goals added (``--only frozen,equiv,routing,goals``,
            fail nets_rerouted: 4 (at most 3)
 
 The other five goals come from the top's limits and need figures of the
-bench and the layout checks, which this run left out.
+bench and the layout checks, which this run left out. The bound of three
+nets is kept as the review set it, and the miss stands in the sign-off's
+pending list. Holding every other net as do-not-touch through the detailed
+route was tried and did not stop the router's patch on the neighbour.
 
 The bench runs of the design description read the patched model's cases
 from ``build/eco/cases`` (``+cases=``). A run with
@@ -640,10 +643,16 @@ moved neither::
 
    PASS  electrical   13 of 13 items passed, 569 s
    PASS  slack        42 of 42 items passed, 571 s
-   figures: period_ns=1 setup_slack_ns=0.028999 hold_slack_ns=0.002368 The bound of three
-nets is kept as the review set it, and the miss stands in the sign-off's
-pending list. Holding every other net as do-not-touch through the detailed
-route was tried and did not stop the router's patch on the neighbour.
+   figures: period_ns=1 setup_slack_ns=0.028999 hold_slack_ns=0.002368
+
+A run of the layout checks (``--only placement,antenna,drc,lvs``) passed
+placement and LVS, the latter by tracing the GDS's metal to the cells'
+pins, since the kit has no LVS deck. Its DRC had checked 128 of 230
+windows after 45 minutes and was stopped, so DRC is unchecked::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  lvs          7 of 7 items passed, 545 s
 
 Not done yet
 ~~~~~~~~~~~~
@@ -651,9 +660,9 @@ Not done yet
 * The ECO runs on a copy through ``make eco-layout``. ``make signoff`` and
   ``make handoff`` do not run it yet, and the top's hand-off views have not
   been rebuilt from its layout (E3).
-* The whole sign-off run of ``cfe_top_eco`` has not been made. DRC, LVS,
-  coverage, the gate-level runs and the other layout checks have not run
-  on the ECO's layout (E2).
+* The whole sign-off run of ``cfe_top_eco`` has not been made. DRC,
+  coverage, the gate-level runs, IR drop and the remaining structure and
+  constraint checks have not run to the end on the ECO's layout (E2).
 * The routed netlist before the edit has not been proved against the
   patched RTL at the top (E5). It rests on the release's own equivalence
   with its RTL and on the sequencer's check.
