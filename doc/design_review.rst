@@ -573,7 +573,7 @@ until the run that covers them has passed.
        extracted wires). The ECO's own timing keeps the setup slack of
        ``fire_q`` and ``mark`` within 0.1 ps (Sequencer disarm ECO, Built
        and measured).
-     - passed (the ECO's sign-off slack check on release 5's top with the
+     - passed (the ECO's sign-off slack check on run 017's top with the
        ECO, +29.0 ps setup and +2.4 ps hold as before it)
    * - E2
      - The last step ran the top's sign-off on the changed layout. An ECO
@@ -592,7 +592,7 @@ until the run that covers them has passed.
      - the ECO's sign-off run (its ``[frozen]`` items and figures). The
        configuration validates, and its frozen, equivalence, routing,
        timing, placement, LVS, bench, faults and mutation checks pass on
-       release 5's top with the ECO. The router's patch on a neighbour
+       run 017's top with the ECO. The router's patch on a neighbour
        makes 4 nets rerouted against the bound of 3.
      - open (the rerouted-nets goal missed, DRC and the other checks not
        run to the end)
@@ -649,7 +649,7 @@ until the run that covers them has passed.
        as sign-off's synthesis netlist. The proposal was changed in commit
        cb9b5c5.
      - the ECO's equivalence check before and after the edit. After the
-       edit, sign-off's equivalence check passes on release 5's top. Before
+       edit, sign-off's equivalence check passes on run 017's top. Before
        it, only the sequencer is proved (``make eco-equivalence``: exactly
        ``fire_q`` and ``mark`` differ), since the check at the top ran out
        of its budget.

@@ -461,7 +461,7 @@ here is new, and none of the release's targets or stage inputs changes, so
 
 The partition's views come from ``build/cfe_part/results`` unless
 ``ECO_PART_VIEWS`` names another folder. The runs below used a copy of
-release 5's routed top as ``ECO_BASE`` and release 5's partition views.
+run 017's routed top as ``ECO_BASE`` and run 017's partition views.
 
 The sweep as built
 ~~~~~~~~~~~~~~~~~~
@@ -521,7 +521,7 @@ edit has not been proved against the patched RTL at the top. After the
 edit, sign-off's own equivalence check proves the ECO's layout against the
 resynthesized patched top (below).
 
-The ECO on release 5's routed top
+The ECO on run 017's routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The gate is an OR3 as in run 017. The edit session takes 25 s and the
