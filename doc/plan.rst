@@ -1195,6 +1195,18 @@ two last bits onto the free clock with a load enable and the core reset.
 Run 017 ran the bench, coverage, mutants, equivalence and the RTL check on
 it.
 
+Release 1.2 adds a fifth. The disarm sweep of the bench's ``tlp`` run showed
+a disarm that meets a final pass still giving an ``xtrig_out`` pulse and a
+trigger mark while ``TRIG_STATUS`` reads no trigger. ``ctrl_arm`` now joins
+the ``fire_q`` and ``mark`` updates of ``cfe_trigger_seq``, so the disarm
+wins (Sequencer, in the interface specification). The change is made as a
+functional ECO on release 1.1's routed top, one OR2 of ``armed`` and
+``ctrl_arm`` on the ``armed`` side of the gate that feeds ``fire_q`` and
+``mark``. The RTL and bench changes are held as patches beside the ECO, which
+make applies to a copy, so ``rtl/`` and ``tb/`` stay those of release 1.1.
+The ECO's own sign-off runs the bench, coverage, mutants and the RTL check on
+the patched copy.
+
 Known limitations
 =================
 

@@ -17,7 +17,11 @@ ECO_BENCH_TB = tb/cfe_tb_lane.sv tb/cfe_tb_ahb.sv tb/cfe_tb_export.sv tb/cfe_tb.
 
 .PHONY: eco-copies eco-cases eco-bench
 
-$(ECO_DIR)/%/copy.done: $(ECO_SOURCES) $(ECO_PATCHES)
+# The copies are made again when the content of the sources or patches changes.
+$(ECO_DIR)/copies.inputs: FORCE
+	$(call digest,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO_DIR)/%/copy.done: $(ECO_DIR)/copies.inputs
 	rm -rf $(@D)/src
 	mkdir -p $(@D)/src
 	cp -r rtl tb model $(@D)/src/
@@ -106,22 +110,42 @@ eco-equivalence: $(ECO_DIR)/patched/copy.done
 
 # The patched top, synthesized by the project's script. No gate of it goes into the layout. It
 # is the synthesis netlist of the ECO's own sign-off.
-.PHONY: eco-synth eco-layout
+.PHONY: eco-synth eco-layout eco-final
 
-$(ECO_DIR)/top/results/1_2_yosys.v: $(ECO_DIR)/patched/copy.done
+eco_synth_inputs = $(call eco_rtl,patched) $(CONSTRAINTS) $(TOOL_FILES) tools/eco.mk $(FLOW_FILES) $(call level_files,cfe_top) \
+  $(foreach view,cfe_part.lef cfe_part_slow.lib cfe_part_typical.lib cfe_part_fast.lib,$(ECO_PART_VIEWS)/$(view))
+
+$(ECO_DIR)/synth.inputs: $(ECO_DIR)/patched/copy.done $(if $(filter $(BUILD)/cfe_part/results,$(ECO_PART_VIEWS)),$(BUILD)/cfe_part/views.done) FORCE
+	$(call digest,$(eco_synth_inputs))
+
+$(ECO_DIR)/synth.done: $(ECO_DIR)/synth.inputs
 	$(call eco_top_synth_command,top,$(call eco_rtl,patched))
+	touch $@
 
-eco-synth: $(ECO_DIR)/top/results/1_2_yosys.v
+eco-synth: $(ECO_DIR)/synth.done
 
 # The ECO on a copy of a routed top. ECO_BASE holds the 5_route.odb and .sdc that the top's hold
-# and slew ECO stage writes. The edit, its placement and routing run in one session, and the final
-# stage then runs in the same folder.
+# and slew ECO stage writes: by default release 1.1's top, which make builds first. The edit, its
+# placement and routing run in one session, and the final stage then runs in the same folder. The
+# stage runs again when the content of the base, the edit's script or the flow changes.
 ECO_BASE ?= $(BUILD)/cfe_top/results
+eco_layout_inputs = $(ECO_BASE)/5_route.odb $(ECO_BASE)/5_route.sdc flow/eco/disarm.tcl tools/eco.mk tools/eco_layout.mk \
+  $(CONSTRAINTS) $(TOOL_FILES) $(FLOW_FILES) $(call level_files,cfe_top)
 
-eco-layout:
+$(ECO_DIR)/layout.inputs: $(if $(filter $(BUILD)/cfe_top/results,$(ECO_BASE)),$(BUILD)/cfe_top/eco.done) FORCE
+	$(call digest,$(eco_layout_inputs))
+
+$(ECO_DIR)/layout.done: $(ECO_DIR)/layout.inputs
 	rm -rf $(ECO_DIR)/layout
 	mkdir -p $(ECO_DIR)/layout/results
 	cp $(ECO_BASE)/5_route.odb $(ECO_DIR)/layout/results/5_route_base.odb
 	cp $(ECO_BASE)/5_route.sdc $(ECO_DIR)/layout/results/5_route_base.sdc
 	$(call eco_disarm_command,layout)
 	$(call eco_final_command,layout)
+	touch $@
+
+eco-layout: $(ECO_DIR)/layout.done
+
+# everything that the ECO's sign-off reads: the patched copies, the cases, the patched top's
+# synthesis and the ECO's layout
+eco-final: eco-copies eco-cases eco-synth eco-layout

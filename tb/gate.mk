@@ -36,7 +36,7 @@ endef
 $(GATE_DIR)/%/cfe_part.v: build/cfe_part/results/%.odb
 	$(gate_write_netlist)
 
-$(GATE_DIR)/%/cfe_top.v: build/cfe_top/results/%.odb
+$(GATE_DIR)/%/cfe_top.v: $(call final_results,cfe_top)/%.odb
 	$(gate_write_netlist)
 
 # The top is laid out around the partition's routed views, so its runs load the routed

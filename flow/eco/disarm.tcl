@@ -116,24 +116,43 @@ proc reached { inst } {
   return [lsort -unique $found]
 }
 
-# The gate is a load of armed's output whose logic reaches fire_q and mark
-# alone. It is found by what it drives, since its name and grouping change
-# from build to build, and the new OR2 goes on its armed pin.
-set wanted [lsort [list "[$fire_q getName]/D" "[$mark getName]/D"]]
+# The gate is a load of armed's output whose logic reaches fire_q and mark.
+# It is found by what it drives, since its name and grouping change from
+# build to build, and the new OR2 goes on its armed pin. Where synthesis
+# shares fire with the armed and triggered updates, the gate reaches those
+# registers too. They take fire only while ctrl_arm is 1, so gating it
+# there leaves them as they are, and the sign-off's equivalence check proves
+# the result against the patched RTL. Any other register stops the ECO.
+set wanted [list "[$fire_q getName]/D" "[$mark getName]/D"]
+set shared [list "[$armed getName]/D" "[[register u_trigger_seq.triggered] getName]/D"]
 set candidates {}
 foreach load [$armed_net getITerms] {
-  if { [$load isInputSignal] && [reached [$load getInst]] == $wanted } {
-    lappend candidates $load
+  if { ![$load isInputSignal] } {
+    continue
+  }
+  set ends [reached [$load getInst]]
+  set others {}
+  set foreign 0
+  foreach end $ends {
+    if { $end in $shared } {
+      lappend others $end
+    } elseif { $end ni $wanted } {
+      incr foreign
+    }
+  }
+  if { [lindex $wanted 0] in $ends && [lindex $wanted 1] in $ends && !$foreign } {
+    lappend candidates [list $load $others]
   }
 }
 if { [llength $candidates] != 1 } {
-  error "ECO: [llength $candidates] loads of [$armed_net getName] feed fire_q and mark alone"
+  error "ECO: [llength $candidates] loads of [$armed_net getName] feed fire_q and mark, with at most the armed and triggered updates besides"
 }
-set gate_pin [lindex $candidates 0]
+lassign [lindex $candidates 0] gate_pin shared_ends
 set gate [$gate_pin getInst]
 puts $report "Sequencer disarm ECO on $::env(ECO_BASE_STAGE).odb"
 puts $report "armed [$armed getName] drives [$armed_net getName], ctrl_arm [$ctrl_arm getName] drives [$ctrl_arm_net getName]"
-puts $report "gate [$gate getName] ([[$gate getMaster] getName]) pin [[$gate_pin getMTerm] getName] feeds only $wanted"
+puts $report "gate [$gate getName] ([[$gate getMaster] getName]) pin [[$gate_pin getMTerm] getName] feeds [join $wanted {, }]\
+ and [expr {[llength $shared_ends] ? [join $shared_ends {, }] : {no other register}}]"
 
 # timing before, on extracted wires
 extract_corners 5_5_disarm_before
@@ -270,8 +289,22 @@ foreach net $nets {
 }
 global_route -end_incremental
 
+# Every other net's wires are held as fixed through the detailed route.
+# Otherwise the router clears a spacing conflict of a new wire by moving a
+# neighbour, which then counts as rerouted too.
+set held_nets {}
+foreach net [$block getNets] {
+  if { $net ni $nets && ![$net isSpecial] && [$net getWire] != "NULL" && [$net getWireType] == "ROUTED" } {
+    $net setWireType FIXED
+    lappend held_nets $net
+  }
+}
+
 set drc_report $::env(REPORTS_DIR)/5_5_disarm_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+foreach net $held_nets {
+  $net setWireType ROUTED
+}
 if { ![design_is_routed] } {
   error "ECO: nets left open after detailed routing"
 }

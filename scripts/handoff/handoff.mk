@@ -34,15 +34,15 @@ handoff-views: $(HANDOFF_VIEW_FILES)
 # GDS, netlist and SPEF as the routed database has them. ASAP7's extraction
 # rules have one model, so every corner gets the same SPEF.
 define handoff_copies
-$(HANDOFF)/$1/$1.gds: $(call results,$1)/6_final.gds
+$(HANDOFF)/$1/$1.gds: $(call final_results,$1)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$1/$1.v: $(call results,$1)/6_final.v
+$(HANDOFF)/$1/$1.v: $(call final_results,$1)/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/$1/$1_$(tag).spef): $(call results,$1)/6_final.spef
+$(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/$1/$1_$(tag).spef): $(call final_results,$1)/6_final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -51,12 +51,12 @@ endef
 # cell loses its library's name, which is that of the slow corner and
 # stops the file at the others.
 define handoff_sdc
-$(HANDOFF)/$1/$1_$2.sdc: constraints/$1.$2.sdc $(call results,$1)/6_final.v $(call results,$1)/6_final.spef \
+$(HANDOFF)/$1/$1_$2.sdc: constraints/$1.$2.sdc $(call final_results,$1)/6_final.v $(call final_results,$1)/6_final.spef \
     $(HANDOFF_SCRIPTS)/write_sdc.tcl $(if $(filter cfe_top,$1),$(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/cfe_part/cfe_part_$2_$(tag).lib))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@HANDOFF_LEVEL=$1 HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$$(call handoff_libs,$1,$(corner),$2)") \
-	  HANDOFF_NETLIST=$(call results,$1)/6_final.v HANDOFF_SPEF=$(call results,$1)/6_final.spef \
+	  HANDOFF_NETLIST=$(call final_results,$1)/6_final.v HANDOFF_SPEF=$(call final_results,$1)/6_final.spef \
 	  HANDOFF_SDC=$$< HANDOFF_SDC_OUT=$$@.written \
 	  $$(call handoff_session,$(HANDOFF_SCRIPTS)/write_sdc.tcl,$(HANDOFF_WORK)/$1_$2_sdc.log) \
 	  || { tail -20 $(HANDOFF_WORK)/$1_$2_sdc.log; exit 1; }
@@ -72,11 +72,11 @@ define handoff_models
 CONFIG_handoff/work/$1_$2 = flow/$1/config.mk
 
 $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/$1/$1_$2_$(tag).lib) $(if $(filter func,$2),$(HANDOFF)/$1/$1.lef) &: \
-    $(HANDOFF)/$1/$1_$2.sdc $(call results,$1)/6_final.odb $(call results,$1)/6_final.spef \
+    $(HANDOFF)/$1/$1_$2.sdc $(call final_results,$1)/6_final.odb $(call final_results,$1)/6_final.spef \
     $(if $(filter cfe_top,$1),$(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/cfe_part/cfe_part_$2_$(tag).lib))
 	rm -rf $(HANDOFF_WORK)/$1_$2
 	mkdir -p $(HANDOFF_WORK)/$1_$2/results $(HANDOFF_WORK)/$1_$2/logs
-	ln -s $(CURDIR)/$(call results,$1)/6_final.odb $(CURDIR)/$(call results,$1)/6_final.spef $(HANDOFF_WORK)/$1_$2/results/
+	ln -s $(CURDIR)/$(call final_results,$1)/6_final.odb $(CURDIR)/$(call final_results,$1)/6_final.spef $(HANDOFF_WORK)/$1_$2/results/
 	cp $(HANDOFF)/$1/$1_$2.sdc $(HANDOFF_WORK)/$1_$2/results/6_final.sdc
 	$(if $(filter cfe_top,$1),mkdir -p $(HANDOFF_WORK)/$1_$2/partition; \
 	  $(foreach corner,$(HANDOFF_CORNERS),ln -s $(CURDIR)/$(HANDOFF)/cfe_part/cfe_part_$2_$(call corner_tag,$(corner)).lib \

@@ -6,9 +6,16 @@ SIGNOFF_OWN ?= $(SIGNOFF_DIR)/own
 SIGNOFF_PENDING ?= signoff/pending
 SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 
-# Own checks, each as its key in the pending list and its make target
+# The levels signed off: the partition, and the top after the sequencer
+# disarm ECO. Release 1.1's own top (cfe_top) is built as the ECO's base,
+# and its sign-off stands in release 1.1's record.
+SIGNOFF_LEVELS ?= cfe_part cfe_top_eco
+
+# Own checks, each as its key in the pending list and its make target. The
+# checks of the top read its final database (TOP_FINAL), the ECO's layout;
+# eco_stop reads the base's hold and slew ECO stage.
 SIGNOFF_OWN_CHECKS = flat_timing:timing-flat lane_report:timing-lanes core_clock:timing-core-clock \
-  capture_paths:timing-capture eco_stop:eco-bad \
+  capture_paths:timing-capture eco_stop:eco-bad disarm_bench:eco-bench \
   utilization:layout-utilization vt_share:layout-vt ir_split:layout-ir \
   scan_shift:gate-scan x_checks:gate-x icg_check:gate-icg
 
@@ -18,6 +25,7 @@ signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory cfe_part-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory cfe_top-final THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-final THREADS=$(THREADS) ECO_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory signoff-runs
 	$(MAKE) --no-print-directory signoff-own THREADS=$(THREADS)
 	$(MAKE) --no-print-directory signoff-summary
@@ -26,7 +34,7 @@ signoff:
 # report. A run that fails still leaves its report, and the summary decides.
 signoff-runs:
 	@mkdir -p $(SIGNOFF_DIR)
-	@for level in $(LEVELS); do \
+	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off run of $$level, log in $(SIGNOFF_DIR)/$$level.log"; \
 	  $(call signoff_run,$$level,$(SIGNOFF_DIR)/$$level,$(SIGNOFF_DIR)/$$level.log) \
 	    || echo "the sign-off run of $$level ended with exit $$?"; \
@@ -45,7 +53,7 @@ signoff-own:
 	  echo "$$name: make $$target, exit $$status"; \
 	done
 
-summary_command = python3 $(HANDOFF_SCRIPTS)/signoff_summary.py --levels $(LEVELS) --checks $(SIGNOFF_OWN_CHECKS)
+summary_command = python3 $(HANDOFF_SCRIPTS)/signoff_summary.py --levels $(SIGNOFF_LEVELS) --checks $(SIGNOFF_OWN_CHECKS)
 
 # The reports of another folder can be summed up, for example those of a
 # run made elsewhere:  make signoff-summary SIGNOFF_REPORTS=FOLDER
@@ -84,7 +92,7 @@ signoff-summary-bad:
 	@grep -q '^$(SIGNOFF_BAD_ROW) ' $(SIGNOFF_PENDING) || { echo "$(SIGNOFF_PENDING) has no row $(SIGNOFF_BAD_ROW) to leave out"; exit 1; }
 	@grep -v '^$(SIGNOFF_BAD_ROW) ' $(SIGNOFF_PENDING) > $(SIGNOFF_BAD)/pending
 	$(call summary_must_fail,pending_row,--reports $(SIGNOFF_REPORTS) --own $(SIGNOFF_OWN) --pending $(SIGNOFF_BAD)/pending,$(bad_row_line))
-	@ln -s $(foreach level,$(filter-out $(signoff_bad_level),$(LEVELS)),$(abspath $(SIGNOFF_REPORTS))/$(level)) $(SIGNOFF_BAD)/reports/
+	@ln -s $(foreach level,$(filter-out $(signoff_bad_level),$(SIGNOFF_LEVELS)),$(abspath $(SIGNOFF_REPORTS))/$(level)) $(SIGNOFF_BAD)/reports/
 	$(call summary_must_fail,no_report,--reports $(SIGNOFF_BAD)/reports --own $(SIGNOFF_OWN) --pending $(SIGNOFF_PENDING),$(bad_report_line))
 	@cp $(SIGNOFF_OWN)/*.status $(SIGNOFF_BAD)/own/
 	@rm $(SIGNOFF_BAD)/own/$(SIGNOFF_BAD_CHECK).status

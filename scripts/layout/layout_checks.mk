@@ -20,7 +20,7 @@ layout-vt: $(LEVELS:%=layout-vt-%)
 layout_check = $(call layout_flow,layout_checks/$1,-f $(CURDIR)/scripts/layout/flow.mk NUM_CORES=$(LAYOUT_CHECK_THREADS) $3 $2)
 $(foreach level,$(LEVELS),$(eval CONFIG_layout_checks/$(level) = flow/$(level)/config.mk))
 check_stage = $(or $(LAYOUT_CHECK_STAGE_$1),$(LAYOUT_CHECK_STAGE))
-check_results = $(or $(LAYOUT_CHECK_RESULTS_$1),$(CURDIR)/$(call results,$1))
+check_results = $(or $(LAYOUT_CHECK_RESULTS_$1),$(CURDIR)/$(call final_results,$1))
 stage_file = $(call check_results,$1)/$(call check_stage,$1).$2
 
 $(LEVELS:%=layout-utilization-%): layout-utilization-%:

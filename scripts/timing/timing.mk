@@ -18,8 +18,8 @@ timing: timing-flat timing-lanes timing-core-clock timing-capture
 TIMING_PART_DB ?= $(call results,cfe_part)/6_final.odb
 TIMING_PART_NETLIST ?= $(call results,cfe_part)/6_final.v
 TIMING_PART_SPEF ?= $(call results,cfe_part)/6_final.spef
-TIMING_TOP_NETLIST ?= $(call results,cfe_top)/6_final.v
-TIMING_TOP_SPEF ?= $(call results,cfe_top)/6_final.spef
+TIMING_TOP_NETLIST ?= $(call final_results,cfe_top)/6_final.v
+TIMING_TOP_SPEF ?= $(call final_results,cfe_top)/6_final.spef
 
 # Library settings come from the layout flow's platform, one corner a
 # session. The flat design reads the partition's netlist, not its views.
