@@ -868,6 +868,17 @@ to the flit whose half-flit is in the match stage in that cycle. If there is no
 such flit, or it is not written (an idle flit left out, or a full ring), no
 record carries the mark.
 
+A marked record also dates the ``xtrig_out`` pulse of its trigger. A
+half-flit reaches the match stage three cycles after it leaves the correction
+stage, and the second half-flit of a flit leaves that stage one cycle after
+the first. Counted from the cycle that the record's timestamp counts,
+``xtrig_out`` therefore rises at the fifth ``core_clk`` edge when the final
+level passed on the flit's first half-flit, and at the sixth when it passed on
+the second. For example, a record with timestamp t whose final level passed
+on its first half-flit has its pulse rise at the (t + 8)-th ``core_clk`` edge
+after ``core_rst_n`` rises, since the count is 0 in the cycle that begins at
+the third edge.
+
 Trace banks
 -----------
 
@@ -1084,8 +1095,17 @@ the trigger mark.
 Nothing more happens until the next arming. With every level disabled, arming
 triggers at once.
 
-Writing ``arm`` = 0 clears ``armed`` and stops the sequencer. ``TRIG_STATUS``
-keeps its level and ``triggered`` until the next arming.
+Writing ``arm`` = 0 clears ``armed`` and stops the sequencer. From the cycle
+that begins at the ``core_clk`` edge at which the write takes effect until the
+next arming, no level passes, the final level included. A trigger that would
+have come in the first of those cycles is dropped, so ``triggered`` stays
+clear, the level stays where it was, ``xtrig_out`` does not pulse and no record
+gets the trigger mark. A level that passed in an earlier cycle, up to the cycle
+that ends at the write's own edge, keeps its outcome, and a trigger there sets
+``triggered`` and reads level 3, with its ``xtrig_out`` pulse and mark as
+usual. ``TRIG_STATUS`` keeps its level and ``triggered`` until the next
+arming. Every ``xtrig_out`` pulse and every trigger mark therefore comes with
+``TRIG_STATUS.triggered`` set, however the write falls against a pass.
 
 Access timing
 -------------
@@ -1220,6 +1240,11 @@ Where two requests meet on one address or resource, the outcome is as below.
      - Half-flits compared before the new settings took effect do not count.
        The sequencer starts at level 0 with the first half-flit compared
        with the new settings.
+   * - ``arm`` = 0 written in the cycle of a passing level
+     - The disarm wins. The level and ``triggered`` stay as they were, and
+       there is no ``xtrig_out`` pulse and no trigger mark, also when the
+       final level passes. A pass in the cycle that ends at the write's own
+       edge still counts (see Sequencer).
    * - Width change during a record
      - Cannot split a record. The width changes only at a marked word, which
        is word 0 of a flit, so every record has one width and its status

@@ -337,14 +337,10 @@ it at the ports or the case counters show that the run reaches it.
        DW carries, so no payload DW may be taken for a start: neither in
        TLPs that enter DW 16 to 23 and end at DW 29 or 31, nor in 120 flits
        of random traffic. The real header at the end triggers.
-       ``TRIG_STATUS`` on the way. Last, with the link idle, twenty trials
-       arm a sequencer whose level 0 waits for ``xtrig_in`` (the others
-       disabled) and disarm it while ``xtrig_in`` rises one core cycle
-       later in each trial, from the disarming write's address phase to
-       past its answer. Each trial must end disarmed at level 0, or
-       triggered at level 3 with one ``xtrig_out`` pulse. The early trials
-       must trigger and the late ones not, and nothing may pass from the
-       cycle in which the write was answered.
+       ``TRIG_STATUS`` on the way. Last, the disarm sweep races a
+       disarming write against ``xtrig_in`` in twenty trials, each in a
+       burst of traffic, and checks ``TRIG_STATUS``, the ``xtrig_out``
+       pulses and the trigger marks of every trial (see Disarm sweep).
      - latency, dropped
      - R1, R3
    * - ``mark``
@@ -515,13 +511,91 @@ passes only when the bench fails each with the error that names it:
 differs on every lane), ``core_reset_early`` expecting each launched write
 to have been carried out (``070 reads 00000000, expected dead0070``),
 ``width`` with the test-mode EIOS left off lanes 14 and 15 (``LINK_STATUS
-shows lanes c000 active``), and ``tlp`` with a disarming write that keeps
-``arm`` set (``xtrig_in raised 15 cycles after the write, which was answered
-after 15, still triggered``).
+shows lanes c000 active``), and ``tlp`` with every disarming write of the
+sweep keeping ``arm`` set (``disarm sweep: xtrig_in raised 15 cycles after
+the write, which was answered after 15, still triggered``). The patched bench
+of release 1.2 fails that case (``disarm_left_armed``) with the same line, and
+``make eco-bench`` runs it there.
 
 R9 asks for a build at a second ``EB_DEPTH``; the bench cannot set it, because
 it is a package constant and the bench overrides no parameter. R10 to R12 are
 covered by flow runs.
+
+Disarm sweep
+------------
+
+This is the sweep of release 1.2's bench, the copy of ``tb/`` and ``model/``
+that the patch of the Sequencer disarm ECO makes under ``build/eco``, with its
+cases written by the patched model. The frozen ``tb/`` of release 1.1 and the
+committed cases still run the old sweep, in which twenty trials on an idle
+link count ``xtrig_out`` pulses and no record is looked at.
+
+Level 0 waits for ``xtrig_in`` and the other levels are disabled, so the
+sequencer passes its final level in the cycle after it samples ``xtrig_in``
+high. Each of the twenty trials arms the sequencer, checks that
+``TRIG_STATUS`` reads 0x8, and then disarms it while ``xtrig_in`` rises a
+number of core cycles after the disarming write's address phase, one more in
+each trial, from the address phase to past the answer. ``xtrig_in`` changes at
+a falling edge of ``core_clk``, so the rising edge that first samples it is
+never in doubt. The trial whose pass falls in the cycle that begins at the
+write's edge is offset 7. The old sweep raised ``xtrig_in`` at the rising edge
+that also samples it, so trials 0 and 1 came out alike and that trial was
+offset 8.
+
+A trial can show the mark only if a half-flit of a written flit is in the
+match stage in its pass cycle. The model therefore lays a burst of ordinary
+TLP traffic at x16 for each trial, with compression on: a SKP, then 16 flits
+before the trial's start slot and 32 after it, with no SKP or other gap among
+them. None of this traffic can pass level 0, which selects only ``xtrig_in``.
+Between the bursts, 30 idle flits carry the status read and 50 the next
+arming, and because compression leaves them out, the ring drains. The bench
+waits on lane progress for each burst before its disarming write, and a trial
+that starts more than 16 slots after its burst's start slot fails. With the
+sweep, ``tlp`` has 8,620 slots and 1,546 records, and the bench's memories
+hold 16,384 slots and 2,048 records.
+
+The model tags each burst's records with the trial plus one in bits 55:48 of
+their meta word. The export checker leaves status bit 8 of a tagged record out
+of its comparison and hands the record's timestamp t and bit 8 to the sweep,
+which puts the record at cycle r + t, r being the first edge after
+``core_rst_n`` rises. Let p be the edge at which the trial's pulse rises. The
+Records and export section of the interface specification puts that edge at
+the (t + 8)-th edge after the rise when the final level passed on the flit's
+first half-flit, and at the (t + 9)-th on its second, so the marked record
+lies at p - 7 or p - 8. The pass cycle is set by ``xtrig_in`` alone, not by
+the disarm. Every triggered trial must therefore show the same distance from
+the rise of ``xtrig_in`` to p, and a quiet trial takes as its p the edge at
+that distance from its own rise, where its pulse would have come.
+
+.. list-table:: What the sweep requires of each trial
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``TRIG_STATUS[3:0]``
+     - Pulses and marks
+   * - any
+     - A record of the trial's burst is written at p - 7 or p - 8. A trial
+       without one fails, because it cannot show the mark.
+   * - 0x7 (triggered, level 3)
+     - Exactly one pulse, at p, and exactly one marked record in the burst,
+       at p - 7 or p - 8.
+   * - 0x0 (not armed, level 0)
+     - No pulse and no marked record in the burst.
+   * - anything else
+     - The trial fails.
+
+The rules of the old sweep stay. The outcome must change once, from triggered
+to not, both sides must be reached, and nothing may pass once the write is
+answered. The pulses are checked as each trial ends, and the records after
+the drain.
+
+Two faults show that the sweep sees the pulse and the mark apart. The first
+takes the RTL change out again, which gives release 1.1's sequencer, and the
+second takes ``ctrl_arm`` out of the ``mark`` update alone. Each must make
+``tlp`` fail at offset 7, the first with a pulse and the second with a marked
+record and no pulse, while ``TRIG_STATUS`` reads 0. The patches are in
+``eco/faults``, and the errors are listed under Choices where the
+specification is open.
 
 
 Choices where the specification is open
@@ -602,14 +676,22 @@ Choices where the specification is open
   sweep in ``tlp`` therefore expects no given trial to be the last one that
   triggers. It requires that the outcome changes once, from triggered to
   not, and that nothing passes once the write is answered.
-* In the trial where the outcome changes, the present RTL gives one
-  ``xtrig_out`` pulse while ``TRIG_STATUS`` reads level 0, not triggered
-  and not armed. The sequencer sees the cleared ``arm`` bit one edge after
-  the write, so a level that passes in that cycle still fires, and a record
-  in that cycle would get the trigger mark, but the level and ``triggered``
-  stay as they were. The Sequencer section says that the write stops the
-  sequencer, so this one-cycle pulse is an open point for the RTL. The bench
-  accepts it only before the write is answered.
+* In the trial where the outcome changes, release 1.1's RTL gives one
+  ``xtrig_out`` pulse while ``TRIG_STATUS`` reads level 0, not triggered and
+  not armed, and a record in that cycle gets the trigger mark. The sequencer
+  sees the cleared ``arm`` bit one edge after the write, and ``fire_q`` and
+  ``mark`` still load a final pass of that cycle. Release 1.2 decides the
+  point. The disarm wins, as the Sequencer and Colliding requests sections
+  of the interface specification now give it, and ``ctrl_arm`` joins the
+  ``fire_q`` and ``mark`` updates of ``cfe_trigger_seq`` (Sequencer disarm
+  ECO). ``make eco-bench`` covers it. Every run passes on
+  the patched RTL, and ``tlp`` fails on the release's RTL with ``disarm
+  sweep, offset 7: TRIG_STATUS 0 with 1 xtrig_out pulse(s)`` and on the
+  mark-ungated fault with ``disarm sweep, offset 7: TRIG_STATUS 0 with 1
+  marked record(s), the last at cycle 5332 (pass cycle 5340)``. The
+  ``[[fault]]`` entries of the ECO's sign-off configuration
+  (``signoff/cfe_top_eco.toml``) plant the same two faults, and each must
+  make sign-off's bench fail.
 
 
 Mutation check
