@@ -520,7 +520,7 @@ reason for none, and the run that covers it.
      - sign-off slack of both levels in ``shift`` at SS and FF; flat timing
        and the capture-cycle report in ``shift``
      - closed (run 018: scan enables hold +4,339.9 ps at SS, test enables
-       +4,463.7 ps at FF, functional inputs between domains +10.0 ps at
+       +4,463.7 ps at FF, functional inputs between domains +17.4 ps at
        FF from ``hclk`` to ``core_clk``)
    * - S6
      - The scan port budgets count from the internal mean clock arrival,
@@ -537,7 +537,8 @@ reason for none, and the run that covers it.
      - sign-off slack and sdc of both levels in ``shift``; flat timing in
        ``shift``
      - closed (run 018: the lane inputs' shift hold +4,041.7 ps at SS and
-       +4,201.5 ps at FF flat, +3,873.9 ps at FF at the partition's pins)
+       +4,201.5 ps at FF flat, and both levels' sign-off passes in shift
+       with the budgets at the pins)
 
 Sequencer disarm ECO
 --------------------

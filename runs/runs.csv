@@ -23,3 +23,5 @@ run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,dr
 016,cfe_top,timing,,,,,0.0,1.5,0,,016-views-in-both-modes-and-eco.rst
 017,cfe_part,signoff,15228,3162.9,62.7,37.2,0.0,9.8,0,0,017-signed-off-run.rst
 017,cfe_top,signoff,85836,12394.7,29.3,29.0,0.0,2.4,0,0,017-signed-off-run.rst
+018,cfe_part,signoff,15137,3145.3,62.3,35.9,0.0,9.8,0,0,018-release-1.1.rst
+018,cfe_top,signoff,87222,12509.0,29.5,50.9,0.0,9.1,0,0,018-release-1.1.rst

@@ -10,22 +10,23 @@ FEC, matches TLP headers for a four-level trigger sequencer, and writes the
 non-idle flits as timestamped records into 16 two-port trace banks, which
 drain over a 512-bit valid/ready stream.
 
-![cfe_top routed in run 017, with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
+![cfe_top routed in run 018, with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
 
-Both levels are **signed off**. In run 017, the `make signoff` of a clean
-checkout of commit 0dd7b81, the partition and the top each passed their
-whole sign-off run (SIGNOFF PASS) with an empty `signoff/pending`, and every
-check of our own passed beside them. The thinnest margin is the lane
-inputs' shift hold at the top, +2.4 ps at FF (see Known weaknesses). The RTL
+Both levels are **signed off** in release 1.1 (commit 3bb595a). In run
+018, the `make signoff` of a clean checkout of that commit with the locked
+limits beside it, the partition and the top each passed their whole
+sign-off run (SIGNOFF PASS) with an empty `signoff/pending`, and every check
+of our own passed beside them. The thinnest margin is the top's hold at the
+trace banks' write data pins, +9.1 ps at FF (see Known weaknesses). The RTL
 is frozen from commit 1c0994c, with the changes since named in the RTL
 freeze section of the specification.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast one
-(FF) for hold, on extracted wires. Every layout figure comes from run 017,
-the `make signoff` of a clean checkout of commit 0dd7b81 (`runs/`), and the
-bench figures from sign-off's bench on the same commit.
+(FF) for hold, on extracted wires. Every layout figure comes from run 018,
+the `make signoff` of a clean checkout of commit 3bb595a (`runs/`), and the
+bench figures from sign-off's bench in the same run.
 
 | item | target | measured | from |
 |---|---|---|---|
@@ -33,22 +34,22 @@ bench figures from sign-off's bench on the same commit.
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped through a width change and an L0p entry and exit | 0 | 0 | bench runs `width`, `l0p` |
 | cross-trigger latency | at most 24 core cycles | 19 in `width` and `l0p`, 20 at worst | bench, all runs |
-| mutants caught | 85% of all, 70% in control logic | partition 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | sign-off, bench of commit d21d1b4 |
-| line and branch coverage | 90% each | top 99.6% of lines and 98.9% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 017 |
-| partition size | about 23,000 cells, at most 26,000 | 12,770 at synthesis, 15,228 routed | run 017 |
-| top size, own cells | about 19,000, at most 118,000 | 60,998 at synthesis (sign-off's count), 85,836 routed | run 017 |
-| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 017 |
-| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 017 |
-| partition timing, both modes | met at SS and FF | setup +37.2 ps, hold +9.8 ps | sign-off, run 017 |
-| top timing, both modes | met at SS and FF | setup +29.0 ps, hold +2.4 ps (shift, FF, at the lane pins of `u_part7`) | sign-off, run 017 |
-| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +103.4 ps, hold +120.9 ps at SS, spread 25.9 ps, insertion 156.0 ps to the capture flops and 299.4 ps to the rest | lane report, run 017 |
-| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 505.9 ps, skew 46.0 ps | `make timing`, run 017 |
-| static drop | partition 1%, top 2% | partition 0.21%; top 1.05% | sign-off, run 017 |
-| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 017 |
-| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 017 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, pending list empty | run 017 |
+| mutants caught | 85% of all, 70% in control logic | partition 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | sign-off, run 018 |
+| line and branch coverage | 90% each | top 99.6% of lines and 99.1% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 018 |
+| partition size | about 23,000 cells, at most 26,000 | 12,770 at synthesis, 15,137 routed | run 018 |
+| top size, own cells | about 19,000, at most 118,000 | 61,547 at synthesis (sign-off's count), 87,222 routed | run 018 |
+| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 018 |
+| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 018 |
+| partition timing, both modes | met at SS and FF | setup +35.9 ps, hold +9.8 ps | sign-off, run 018 |
+| top timing, both modes | met at SS and FF | setup +50.9 ps, hold +9.1 ps (FF, both modes, at the write data pins of the trace banks) | sign-off, run 018 |
+| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +197.9 ps, hold +59.0 ps at SS, spread 6.3 ps, insertion 154.8 ps to the capture flops and 300.7 ps to the rest | lane report, run 018 |
+| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 527.0 ps, skew 51.9 ps | `make timing`, run 018 |
+| static drop | partition 1%, top 2% | partition 0.20%; top 1.05% | sign-off, run 018 |
+| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 018 |
+| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 018 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, pending list empty, lock compared | run 018 |
 
-The per-lane figures of run 017's database are in `runs/excerpts/017_lanes.txt`,
+The per-lane figures of run 018's database are in `runs/excerpts/018_lanes.txt`,
 and the sign-off lines of both levels beside it.
 
 ## Building
@@ -64,7 +65,7 @@ changes, and starts from the previous stage's saved database.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (about 21 minutes) |
+| `make ci` | the test command: the disarm ECO's bench runs and sequencer proofs, the sign-off command's lock, design, bench and mutant checks on the top as released (the ECO's patched copy), the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (45 minutes on commit 19d7ec5 beside two sign-off runs, about 25 alone) |
 | `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (about two and a half hours, 36 GB) |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
@@ -91,18 +92,19 @@ sign-off command's own checks are not repeated here.
 
 Sign-off times each level alone, with the partitions at the top replaced by
 their timing views, so the clock targets and the timing across the boundary
-are ours to check. The results of run 017 are in `runs/excerpts/`; a miss
+are ours to check. The results of run 018 are in `runs/excerpts/`; a miss
 would stand in `signoff/pending` under a key without a colon.
 
-| check | limit | result, run 017 |
+| check | limit | result, run 018 |
 |---|---|---|
-| flat timing, func | met at SS and FF | setup +18.7 ps and hold +34.6 ps at SS; setup +161.3 ps and hold +10.4 ps at FF |
-| flat timing, shift | met at SS and FF | hold +34.6 ps at SS and +2.9 ps at FF |
+| flat timing, func | met at SS and FF | setup +43.9 ps and hold +17.4 ps at SS; setup +200.6 ps and hold +10.3 ps at FF |
+| flat timing, shift | met at SS and FF | hold +17.4 ps at SS and +10.3 ps at FF; lane inputs into the partitions +4,041.7 ps and +4,201.5 ps |
+| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,339.9 ps at SS and +4,368.0 ps at FF, setup +3,648.2 ps; test enables hold +4,463.7 ps at FF; functional inputs between domains hold +17.4 ps at FF (`hclk` to `core_clk`) |
 | per-lane capture slack, spread, insertion, SS and FF | slack met, 60 ps spread, 350 ps insertion | passed on every lane |
-| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 505.9 ps, 46.0 ps |
-| utilization per level | partition 54 to 70%, top at most 38% | 62.7%, 29.3% |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 527.0 ps, 51.9 ps |
+| utilization per level | partition 54 to 70%, top at most 38% | 62.3%, 29.5% |
 | SLVT share | 28% | 0% |
-| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.41% / 0.38%, top 1.24% / 0.92%, added 1.65% / 1.30% (VDD / VSS) |
+| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.41% / 0.38%, top 1.24% / 1.09%, added 1.65% / 1.47% (VDD / VSS) |
 | scan shift, every chain | length and polarity as traced | 6 partition chains (923, 924 and 866 flops) and 64 top chains shift |
 | control outputs after reset, four-state | none unknown | 17 partition and 230 top signals known |
 
@@ -182,17 +184,21 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 | `doc/integration.rst` | integration notes for the hand-over: clocks, test pins, pins, floorplan, grid, views and open items |
 | `runs/` | the run table and a record of each run that decided something |
 
-## Signed-off build, run 017
+## Release 1.1
 
-Run 017 is the `make signoff` of a clean checkout of commit 0dd7b81 (2 hours
-17 minutes on eight threads and four sign-off jobs). Both levels read
-SIGNOFF PASS with an empty pending list, and the summary of our own checks
-reads PASS (`runs/excerpts/017_summary.txt`). Against release 1.0 it has
-the export slice's reset, the partition views in both modes with the lane
-inputs' shift budget, the top's ECO stage, and the bench's test-mode and
-disarm tests; `runs/016-views-in-both-modes-and-eco.rst` and
-`runs/017-signed-off-run.rst` give the causes and figures. CI (`.ci/run` on
-a clean clone) passed 33 of 33 steps in 20 minutes on commit 3953fac.
+Release 1.1 is commit 3bb595a, and run 018 signed it off: the `make
+signoff` of a clean checkout of that commit with the locked limits beside
+it, so the lock check compared the project's copies with them at both levels
+(3 hours 50 minutes on eight threads and four sign-off jobs, most of it beside the next release run). Both levels read SIGNOFF
+PASS with an empty pending list, and the summary of our own checks reads
+PASS (`runs/excerpts/018_summary.txt`). `make handoff` wrote every view of
+both levels from its layouts and all 26 readback sessions passed, and `make
+phy-check` agreed with the lane report. Against run 017 (commit 0dd7b81,
+signed off with the lock left uncompared) it times the tester's window at
+the pins in shift with `scan_en` as a timed input, closes design review S5
+and S6, and catches eight more partition mutants in the bench;
+`runs/018-release-1.1.rst` gives the causes and the before-and-after
+figures.
 
 ## Release 1.0
 
