@@ -587,8 +587,9 @@ until the run that covers them has passed.
        extracted wires). The ECO's own timing keeps the setup slack of
        ``fire_q`` and ``mark`` within 0.1 ps (Sequencer disarm ECO, Built
        and measured).
-     - passed (the ECO's sign-off slack check on run 017's top with the
-       ECO, +29.0 ps setup and +2.4 ps hold as before it)
+     - passed (run 019: the ECO's sign-off on release 1.1's top reads
+       +51.7 ps of setup and +9.1 ps of hold over both modes, and the edit's own timing keeps the setup of ``fire_q`` and
+       ``mark`` within 0.1 ps)
    * - E2
      - The last step ran the top's sign-off on the changed layout. An ECO
        needs a sign-off configuration of its own with the same limits, a
@@ -603,13 +604,13 @@ until the run that covers them has passed.
        exception. Its targets allow one cell added, none removed or resized
        and at most three nets rerouted. The proposal was changed in commit
        cb9b5c5.
-     - the ECO's sign-off run (its ``[frozen]`` items and figures). The
-       configuration validates, and its frozen, equivalence, routing,
-       timing, placement, LVS, bench, faults and mutation checks pass on
-       run 017's top with the ECO. The router's patch on a neighbour
-       makes 4 nets rerouted against the bound of 3.
-     - open (the rerouted-nets goal missed, DRC and the other checks not
-       run to the end)
+     - the ECO's sign-off run (its ``[frozen]`` items and figures). On run
+       017's top the router's patch on a neighbour made 4 nets rerouted
+       against the bound of 3. The ECO now holds every other net's wires
+       as fixed through its detailed route.
+     - passed (run 019: the whole sign-off run of ``cfe_top_eco`` passes,
+       with 1 cell added, none removed, resized or moved, and 3 nets
+       rerouted)
    * - E3
      - The proposal did not say which database the ECO edits or how make
        reaches it. Run after the final stage, the GDS, the SPEF and the
@@ -625,7 +626,8 @@ until the run that covers them has passed.
        changes. It was changed in commit cb9b5c5.
      - ``make signoff`` of a clean checkout with the ECO, and the hand-off
        readback of the top's views
-     - open
+     - passed (run 019, and ``make handoff`` on its layouts, 26 of 26
+       readback sessions)
    * - E4
      - A quiet trial of the sweep proves that no record is marked only if a
        written flit's half-flit is in the match stage in its pass cycle. The
@@ -647,8 +649,9 @@ until the run that covers them has passed.
        sign-off run. ``make eco-bench`` passes every run on the patched RTL
        and fails ``tlp`` on both faults at offset 7, and the ECO's sign-off
        catches both faults in its bench.
-     - open (the runs pass, and the specification's relation goes in when
-       the ECO lands)
+     - passed (run 019: sign-off's bench passes and both faults fail
+       ``tlp``; the relation is in the Records and export section of the
+       interface specification)
    * - E5
      - Steps 2 to 4 carried the resynthesized cones into the routed
        database, cut at the nets equal in both netlists, such as
@@ -667,7 +670,11 @@ until the run that covers them has passed.
        it, only the sequencer is proved (``make eco-equivalence``: exactly
        ``fire_q`` and ``mark`` differ), since the check at the top ran out
        of its budget.
-     - open (the routed netlist before the edit not proved)
+     - closed by two proofs (run 018's RTL check proves release 1.1's
+       routed netlist equal to release 1.1's RTL, and ``make
+       eco-equivalence`` proves the patched sequencer different from the
+       release's at exactly ``fire_q`` and ``mark``); no single proof of
+       the whole top before the edit, which ran out of its budget
    * - E6
      - The proposed specification text said that no level passes in any
        cycle after the write's edge, with no end, so that after a later
@@ -702,7 +709,9 @@ until the run that covers them has passed.
      - the mutation check of the ECO's sign-off run, which passes on the
        patched copy (28 of 30 and 18 of 20 caught, mutant 91 caught by
        ``tlp``)
-     - open (the verification plan's table is redone when the ECO lands)
+     - passed (run 019: 28 of 30 and 18 of 20 caught, mutant 91 by
+       ``tlp``, the same four survivors as the release; Mutation check in
+       the verification plan)
    * - E9
      - The proposal named only the Sequencer paragraph, the open point of
        the verification plan and the README's weakness among the texts

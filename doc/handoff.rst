@@ -6,17 +6,24 @@ Chip integration takes Draa-CFE as one hardened block, ``cfe_top``, which
 holds the eight placed copies of the partition ``cfe_part`` and the sixteen
 trace banks. Both levels are handed off with the same set of views, so that
 the partition can be placed and timed on its own as well. ``make handoff``
-writes them from the routed databases of the current build
-(``build/LEVEL/results/6_final.*``) into ``build/handoff/LEVEL/`` and reads
-each one back with the tool that takes it in. The views are build outputs
-and are never committed.
+writes them from the final databases of the current build into
+``build/handoff/LEVEL/`` and reads each one back with the tool that takes it
+in. The partition's come from ``build/cfe_part/results/6_final.*``. The
+top's come from the layout of the sequencer disarm ECO
+(``build/eco/layout/results/6_final.*``), which is made on release 1.1's
+routed top. The views are build outputs and are never committed.
 
-The views of the last build come from run 017, which made both levels with
-``make signoff`` on a clean checkout of commit 0dd7b81. Both levels passed
-their whole sign-off runs with nothing pending, so the block is signed off.
-``make signoff`` sums up both levels' sign-off runs and our own checks in
-``build/signoff/summary.txt``. On run 017's layouts ``make handoff`` wrote
-every view, and all 26 readback sessions passed.
+The views of the last build are those of release 1.2, from run 019. Release
+1.2 is release 1.1 (commit 3bb595a, signed off in run 018) with the disarm
+ECO, which adds one cell inside the top and changes no pin. The partition is
+that of release 1.1. Run 019 made both levels and the ECO with
+``make signoff``. The partition and the ECO's top, signed off under the name
+``cfe_top_eco``, passed their whole sign-off runs with nothing pending, so
+the block is signed off. ``make signoff`` sums up both sign-off runs and our
+own checks in ``build/signoff/summary.txt``. On run 019's layouts
+``make handoff`` wrote every view, and all 26 readback sessions passed. The
+Draa-CFE integration notes say what the ECO changes for the chip (section
+Sequencer disarm ECO).
 
 
 Views

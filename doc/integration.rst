@@ -10,14 +10,19 @@ The analyzer chip carries two blocks, one for each direction of the link.
 Every signal pin is on M5 along the north and south edges, and the supply
 enters from bumps on M9.
 
-The block is signed off. Run 017 made both levels with ``make signoff`` on
-a clean checkout of commit 0dd7b81, and both whole sign-off runs passed with
-an empty pending list, as did every check of our own. The top's log ends
-with this line::
+The block is signed off as release 1.2. Release 1.2 is release 1.1 (commit
+3bb595a, signed off in run 018) with the sequencer disarm ECO, which is made
+on release 1.1's routed top as its base. The top that is handed off is the
+ECO's layout, and the partition is that of release 1.1 unchanged. Run 019
+built both with ``make signoff`` and signed off the partition and the ECO's
+layout, the latter under the name ``cfe_top_eco``. Both whole sign-off runs
+passed with an empty pending list, as did every check of our own. The log
+of ``cfe_top_eco`` ends with this line::
 
-  SIGNOFF PASS cfe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS cfe_top_eco: 31 passed; not applicable: antenna, rebuilt, record
 
-Each measured figure below names the run that made it, and the end of the
+The section Sequencer disarm ECO below says what the ECO changes for the
+chip. Each measured figure names the run that made it, and the end of the
 notes says how run 015's open items were closed.
 
 
@@ -102,11 +107,11 @@ SS on extracted wires.
 ==============================================  =================  =======  =======
 Figure at SS                                    Value              Limit    Run
 ==============================================  =================  =======  =======
-``core_clk`` insertion, pin to every register   at most 505.9 ps   600 ps   017
-``core_clk`` skew over both levels              46.0 ps            100 ps   017
+``core_clk`` insertion, pin to every register   at most 527.0 ps   600 ps   019
+``core_clk`` skew over both levels              51.9 ps            100 ps   019
 Lane strip, lane port to partition pin          26.1 to 27.7 ps    30 ps    017
-Lane insertion, chip pin to every lane flop     at most 299.4 ps   350 ps   017
-Lane data minus clock spread, worst lane        25.9 ps            60 ps    017
+Lane insertion, chip pin to every lane flop     at most 300.7 ps   350 ps   019
+Lane data minus clock spread, worst lane        6.3 ps             60 ps    019
 ``hclk`` insertion                              297.7 to 299.6 ps  none     017
 ==============================================  =================  =======  =======
 
@@ -115,11 +120,11 @@ Lane capture
 
 Each lane's 67 capture flops stand on a short clock branch of their own, and
 the rest of the lane domain on the lane tree. The table gives every lane's
-figures in our flat lane report of run 017, with the slacks derated and the
+figures in our flat lane report of run 019, with the slacks derated and the
 clock figures nominal from the lane clock pin. Spread is that of data minus
 clock over the capture flops, and insertion is the latest clock arrival over
-the lane domain's 1,782 registers. The capture branch alone takes 133.1 to
-156.0 ps at SS and 74.2 to 87.4 ps at FF. The limits are those of the table
+the lane domain's 1,782 registers. The capture branch alone takes 132.2 to
+154.8 ps at SS and 73.2 to 86.4 ps at FF. The limits are those of the table
 above, and both slacks must stay positive.
 
 ====  ======  ======  ======  =========  ======  ======  ======  =========
@@ -127,22 +132,22 @@ above, and both slacks must stay positive.
 ----  ---------------------------------  ---------------------------------
 Lane  Setup   Hold    Spread  Insertion  Setup   Hold    Spread  Insertion
 ====  ======  ======  ======  =========  ======  ======  ======  =========
-0     +114.1  +125.9  10.7    278.0      +168.8  +125.6  5.3     155.2
-1     +115.9  +122.0  13.2    298.4      +169.2  +121.8  7.2     170.1
-2     +114.6  +125.3  10.8    278.5      +169.0  +125.4  5.3     155.4
-3     +115.7  +122.1  13.6    298.2      +169.2  +122.0  7.2     170.0
-4     +114.4  +125.8  10.4    278.1      +169.0  +125.7  5.1     155.2
-5     +116.0  +121.8  13.2    298.5      +169.3  +121.8  7.2     170.1
-6     +115.0  +124.6  10.9    279.1      +169.1  +125.1  5.5     155.6
-7     +116.8  +120.9  12.9    299.4      +169.7  +121.5  7.1     170.5
-8     +113.8  +125.9  11.1    277.6      +168.7  +125.7  5.3     155.0
-9     +116.6  +121.5  13.0    299.1      +169.5  +121.7  7.0     170.3
-10    +113.9  +126.1  10.8    277.8      +168.7  +125.7  5.3     155.0
-11    +116.5  +121.3  13.2    299.1      +169.5  +121.5  7.2     170.4
-12    +103.4  +126.2  21.5    277.6      +162.2  +125.7  10.8    155.0
-13    +103.7  +121.3  25.9    299.0      +161.3  +122.5  14.6    170.3
-14    +104.2  +125.9  21.2    278.0      +162.3  +125.7  10.9    155.1
-15    +105.3  +123.6  21.9    298.5      +163.5  +121.8  11.6    170.1
+0     +198.6  +62.3   5.9     276.5      +200.9  +93.9   4.9     153.7
+1     +201.5  +59.7   4.9     299.6      +202.8  +91.8   4.0     170.7
+2     +199.1  +61.8   5.9     277.1      +201.1  +93.7   4.8     153.9
+3     +201.4  +60.6   4.4     299.5      +202.6  +92.0   3.9     170.6
+4     +198.7  +62.1   6.0     276.7      +200.9  +93.8   4.8     153.7
+5     +201.3  +59.9   4.7     299.8      +202.9  +91.7   3.8     170.8
+6     +199.4  +61.3   6.0     277.7      +201.2  +93.5   4.8     154.2
+7     +202.5  +59.0   4.7     300.7      +203.2  +91.2   3.8     171.1
+8     +197.9  +62.6   6.3     276.2      +200.6  +94.0   4.9     153.6
+9     +202.3  +59.3   4.4     300.4      +203.1  +91.6   3.8     171.0
+10    +198.5  +62.5   5.9     276.3      +200.8  +94.0   4.9     153.6
+11    +202.3  +59.0   4.9     300.3      +203.1  +91.5   4.0     171.0
+12    +198.4  +62.7   5.9     276.2      +200.8  +94.0   4.9     153.6
+13    +202.1  +59.8   4.5     300.2      +202.9  +91.7   3.9     171.0
+14    +198.6  +62.2   6.0     276.5      +200.9  +93.8   4.9     153.7
+15    +201.3  +59.9   4.7     299.8      +202.9  +91.7   3.8     170.8
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 
 
@@ -156,12 +161,13 @@ test enable of every clock gate. A chain holds the registers of one
 functional clock domain, and in ``shift`` every register runs on
 ``scan_clk``.
 
-The lengths below are those of the chains as stitched in run 015 at both
-levels, and the polarities those that the gate-level scan check traced on
-run 015's routed netlists. With the trace of commit 129651e, which passes the
-``test_mode`` gates at the scan ports like buffers, it found 58,903 scan flops,
-none off a chain, and shifted all 64 chains of the top and the six of the
-partition. P is the partition, 0 to 7.
+The chains have the lengths of run 015, and the ECO moved no register on
+them. The lengths and polarities below are those that the gate-level scan
+check traced on run 019's routed netlists, the ECO's top and the
+partition. Its trace, since commit 129651e, passes the ``test_mode`` gates
+at the scan ports like buffers. It found 58,903 scan flops, none off a
+chain, and shifted all 64 chains of the top and the six of the partition.
+P is the partition, 0 to 7.
 
 =============  ==========================================  ======================  =========================
 Chains         Domain                                      Flops                   Polarity
@@ -261,7 +267,7 @@ and the host row 20 um west of the bank array.
 Floorplan
 =========
 
-The outlines are fixed at RTL freeze, and the routed layouts of run 015 have
+The outlines are fixed at RTL freeze, and the routed layouts of run 019 have
 exactly these. The figures come from the specification's Floorplan
 and RTL freeze sections, with coordinates from the die's south-west corner.
 
@@ -320,23 +326,30 @@ figures are those of run 014. The block's abstract gives no supply pin on M9,
 so the chip's bumps must stand on the power sources of the top's sign-off
 configuration.
 
-==========================================  ==================  =====  =====
-Figure at TT, sign-off                      Value               Limit  Run
-==========================================  ==================  =====  =====
-Top drop, VDD / VSS                         1.05% / 1.03%       2%     014
-Top drop, VDD / VSS                         1.05% / 0.94%       2%     015
-Partition drop, VDD / VSS                   0.21% / 0.21%       1%     015
-Top power in the drop analysis              224.4 mW                   015
-Partition power                             4.855 mW                   015
-Top drop, VDD / VSS                         1.05% / 0.73%       2%     017
-Partition drop, VDD / VSS                   0.19% / 0.21%       1%     017
-Top power in the drop analysis              224.7 mW                   017
-Partition power                             4.866 mW                   017
-==========================================  ==================  =====  =====
+==========================================  ===================================================  =====  =====
+Figure at TT, sign-off                      Value                                                Limit  Run
+==========================================  ===================================================  =====  =====
+Top drop, VDD / VSS                         1.05% / 1.03%                                        2%     014
+Top drop, VDD / VSS                         1.05% / 0.94%                                        2%     015
+Partition drop, VDD / VSS                   0.21% / 0.21%                                        1%     015
+Top power in the drop analysis              224.4 mW                                                    015
+Partition power                             4.855 mW                                                    015
+Top drop, VDD / VSS                         1.05% / 0.73%                                        2%     017
+Partition drop, VDD / VSS                   0.19% / 0.21%                                        1%     017
+Top power in the drop analysis              224.7 mW                                                    017
+Partition power                             4.866 mW                                                    017
+Top drop, VDD / VSS                         1.05% / 0.95%                                        2%     019
+Partition drop, VDD / VSS                   0.20% / 0.20%                                        1%     019
+Top power in the drop analysis              224.9 mW                                                    019
+Partition power                             4.861 mW                                                    019
+==========================================  ===================================================  =====  =====
 
-In both runs the worst VDD drop stands at the east bank column (``u_bank0``)
-and the worst VSS drop in the row below the bank array's south-west corner.
-Sign-off charges each partition at the top with the power of its own run.
+In runs 014 and 015 the worst VDD drop stood at the east bank column
+(``u_bank0``) and the worst VSS drop in the row below the bank array's
+south-west corner. Our own check of run 019 puts the worst VDD drop at the
+register file of ``u_bank8``, also in the east bank column, and the worst VSS
+drop at a clock buffer below the bank array. Sign-off charges each partition
+at the top with the power of its own run.
 
 Our own drop check (``make layout-checks``) runs without a workload, and on
 the same routed layout it must read each rail's worst drop at the top no more
@@ -345,7 +358,9 @@ partition and top figures added must stay within 3%. In run 015 it read
 1.24% on VDD and 1.10% on VSS at the top, within that tolerance of sign-off's
 figures above, and 1.65% and 1.48% with the partition's added. In run 017 it
 read 1.24% and 0.92% at the top, 0.19 points above sign-off on each rail,
-and 1.65% and 1.30% added.
+and 1.65% and 1.30% added. In run 019 it read 1.237% on VDD and 1.091% on
+VSS at the top, 0.407% and 0.378% in the partition, and 1.645% and 1.469%
+added.
 
 
 ECO of the routed top
@@ -361,9 +376,12 @@ up to 4.8% worse. A net that the stage reroutes can come out of detailed
 routing slower than its global route said, so the slews are read again on
 the new extraction, and the driver of any pin still within the margin is
 upsized once and its nets routed again. In run 017 the stage added 15
-cells, six of them delay cells, resized 4 and rerouted 33 nets. On its own
-extraction, hold at FF in ``func`` went from +5.8 to +12.5 ps, and the worst
-slew at SS from 353.0 to 304.7 ps.
+cells, six of them delay cells, resized 4 and rerouted 33 nets. On release
+1.1's top, as run 019 builds it for the disarm ECO, it added 34 cells, 12 of
+them delay cells, resized 10, moved 19 and rerouted 127 nets. On its own
+extraction, hold at FF went from +8.5 to +15.7 ps in ``func`` and from +7.7
+to +15.7 ps in ``shift``. The worst slew at SS stayed at 302.0 ps, and one
+driver was upsized after routing, where the new wires gave 314.8 ps.
 
 The stage stops when its routing leaves a net that does not reach all of
 its pins, or any DRC violation. The stop runs on the database as it will be
@@ -400,6 +418,83 @@ some wire on each net. The layout tool follows each wire to its pins, and
 that is what stops ``eco_open``.
 
 
+Sequencer disarm ECO
+====================
+
+Release 1.2 changes one behaviour of the block. A disarm (a ``CTRL`` write
+of ``arm`` = 0) that meets a pass of the final level in the same cycle now
+wins, so ``xtrig_out`` does not pulse, no record gets the trigger mark, and
+``TRIG_STATUS`` keeps the level and ``triggered`` that it had (interface
+specification, section Sequencer). In release 1.1 such a write still gave
+the pulse and the mark while ``TRIG_STATUS`` read no trigger. The Sequencer
+disarm ECO document gives the cause, the cycle rules and how the change was
+proved.
+
+The change is made as a functional ECO on release 1.1's routed top (run
+018), after the hold and slew ECO stage and before the final stage. It adds
+one OR2 inside the top and routes three nets again, and no other logic cell
+moves or changes size.
+
+================================  ==========================================================
+Item                              Release 1.2 against release 1.1
+================================  ==========================================================
+Pins                              none changed, in name, direction, layer or place
+Outline, power grid               unchanged
+Clock trees, scan chains          unchanged
+Partition ``cfe_part``            unchanged, with the same layout and views
+New cell                          ``eco1_disarm_gate`` (``OR2x2_ASAP7_75t_R``) at
+                                  (336.636, 238.14) um in the top strip
+Cells moved or resized            none. The 27 fill cells around the new cell were
+                                  removed and 26 were placed again.
+Nets routed again                 ``_015385_`` (``armed``'s QN), ``_015386_``
+                                  (``ctrl_arm``'s QN) and ``eco1_disarm_n``, the new
+                                  cell's output. Every other net keeps its wires.
+================================  ==========================================================
+
+The new cell takes ``armed``'s QN and ``ctrl_arm``'s QN and drives pin B of
+``remap83541``, the OR2 through which ``armed`` reaches ``fire_q``, ``mark``
+and ``triggered``. The ECO's cone therefore lies inside the top and runs from
+registers to registers, from ``armed`` and ``ctrl_arm`` to ``fire_q``,
+``mark`` and ``triggered``. No port is in it, and none of its paths starts
+or ends at a pin. The readback of run 019 finds all 1,842 pins in the LEF
+and in every Liberty view, with the same directions, and a timing arc on
+every output of each model, the 64 ``scan_out`` pins of the functional
+models aside (549 outputs timed in ``func`` and 613 in ``shift``). Compared
+with release 1.1's models at every mode and corner, the top's hand-off
+Liberty views give this result. Every view has the same pins and the same
+timing arcs (6,829 tables in each ``func`` view and 7,225 in each ``shift``
+view). Their values moved by at most 2.2 ps, at the setup of
+``scan_in[53]`` in ``shift`` at SS, and by at most 1.4 ps for a clock to
+output, ``hrdata[26]`` from ``hclk`` at SS. No port lies in the ECO's cone,
+so these small moves come from the rest of the final stage, run again on
+the changed database (fill and extraction). We have not traced them
+further.
+
+The edit's own timing in run 019, on the extracted wires of the top in
+``func`` before and after the new cell, moves only the hold slack of
+``fire_q``. The ``end_state[FIRED]`` paths, which set the setup slack of
+``fire_q`` and ``mark``, do not pass the new cell.
+
+=============================  ==================  ==================
+Figure, ps                     Release 1.1         Release 1.2
+=============================  ==================  ==================
+Setup WNS, SS / FF             +50.8 / +192.0      +50.8 / +192.0
+Hold WNS, SS / FF              +17.4 / +15.7       +17.4 / +15.7
+``fire_q`` setup, SS / FF      +91.3 / +498.2      +91.3 / +498.2
+``fire_q`` hold, SS / FF       +169.9 / +72.1      +195.3 / +87.6
+``mark`` setup, SS / FF        +72.3 / +489.3      +72.3 / +489.3
+``mark`` hold, SS / FF         +77.2 / +31.6       +77.2 / +31.6
+=============================  ==================  ==================
+
+Sign-off of ``cfe_top_eco`` in run 019 reads a worst setup slack of
++51.7 ps and a worst hold slack of +9.1 ps over
+both modes and all three corners. Our flat timing of the ECO's top with its
+partitions passes in both modes in the same run. Its worst setup is +43.9 ps
+at SS in ``func``, and its worst hold +10.3 ps at FF in both modes, inside
+every partition. The new figures of the clocks, the lanes, the scan chains
+and the drop are those of run 019 in the sections above.
+
+
 Timing views and hand-off
 =========================
 
@@ -407,11 +502,13 @@ The hand-off views are build outputs and are never committed. The Draa-CFE
 hand-off views document describes each of them and its readback. An
 integrator needs these steps.
 
-#. Build both levels (``make cfe_part-views``, then ``make cfe_top-final``)
-   and run ``make handoff``. It writes the views into
-   ``build/handoff/cfe_top/`` and ``build/handoff/cfe_part/``, and it passes
-   only when all 26 readback reports in ``build/handoff/readback/`` pass,
-   as they do on run 017's layouts.
+#. Build the partition, release 1.1's top and the ECO's layout on it
+   (``make cfe_part-views``, ``make cfe_top-final``, then
+   ``make eco-layout``), and run ``make handoff``. It writes the views into
+   ``build/handoff/cfe_top/`` and ``build/handoff/cfe_part/``, the top's
+   from the ECO's layout in ``build/eco/layout/results/``. It passes only
+   when all 26 readback reports in ``build/handoff/readback/`` pass, as they
+   do on run 019's layouts.
 #. Take ``cfe_top.gds``, ``cfe_top.lef`` and ``cfe_top.v`` for the block.
    The GDS holds the partitions but has no layout for the register file,
    whose own layout must be merged at the chip.
@@ -442,8 +539,8 @@ take no input delay, and the PHY instance takes no OCV derate, because the
 window is the PHY's own bound. The Tap PHY view and pin table document gives
 the pins and arcs and a harness with this setup (section View).
 ``make phy-check`` times that harness against the lane report and passes when
-every lane's slacks agree within 1.0 ps. On run 017 the largest difference
-was 0.7 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and 0.2 ps at FF.
+every lane's slacks agree within 1.0 ps. On run 019 the largest difference
+was 0.8 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and 0.2 ps at FF.
 
 
 Latency and throughput
@@ -495,13 +592,16 @@ What sign-off leaves out or estimates
   and paths inside a partition between its ``core_clk`` and ``scan_clk``
   pins are seen only by our flat timing across the hierarchy
   (``make timing``).
-* *Capture cycle.* No mode times it. ``scan_en`` is held by case analysis in
-  both modes, so its tree to the scan enables and the clock gates' test
-  enables is never timed against ``scan_clk``, and only its slew, load and
-  fanout are checked (design review, section Scan shift clock structure,
-  S5). The gate-level scan check only shifts, and sign-off's bench toggles
-  ``scan_clk`` only in the ``width`` run's test-mode check, with ``scan_en``
-  low.
+* *Capture cycle.* Since release 1.1 ``scan_en`` is a timed input in
+  ``shift``, so that mode times the capture cycle too (design review,
+  section Scan shift clock structure, S5). Our capture-cycle report
+  (``make timing-capture``) gives the paths that only this adds, flat. In
+  run 019 the scan enables and the clock gates' test enables have at least
+  3,587.9 ps of setup slack and 4,339.9 ps of hold slack, and the thinnest
+  class is the functional inputs from ``hclk`` to ``core_clk``, with a hold
+  slack of +17.6 ps at FF. The capture cycle is timed but not simulated. The gate-level scan check only shifts, and
+  sign-off's bench toggles ``scan_clk`` only in the ``width`` run's
+  test-mode check, with ``scan_en`` low.
 * *Noise.* Sign-off has no noise or crosstalk check, and since run 011 the
   router's crosstalk repair is off at the top.
 * *Drop.* Sign-off's drop is static, with ideal supplies at the bumps.
@@ -510,10 +610,9 @@ What sign-off leaves out or estimates
 Open items
 ==========
 
-Nothing is pending. In run 017, the ``make signoff`` of a clean checkout of
-commit 0dd7b81, both levels read SIGNOFF PASS with an empty pending list,
-and every check of our own passed. Run 015's five items were closed as
-follows.
+Nothing is pending. In run 019 the partition and ``cfe_top_eco`` read
+SIGNOFF PASS with an empty pending list, and every check of our own passed.
+Run 015's five items were closed in run 017 as follows.
 
 ===========================  ====================================================
 Item of run 015              Closed by
@@ -527,10 +626,12 @@ Item of run 015              Closed by
                              from ``scan_clk``
 ``flat_timing``              the partition's lane inputs counted from 40 ps
                              before its shift reference (flat shift hold +2.9 ps
-                             at FF)
+                             at FF in run 017)
 ``x_checks``                 the reset on the export slice's last bits
 ===========================  ====================================================
 
-The thinnest margin left is the lane inputs' shift hold at the top's
-partition pins, +2.4 ps at FF in sign-off, which rests on that budget and
-on the top's mean clock arrival.
+Since release 1.1 the lane inputs take the tester's window in ``shift`` at
+both levels instead of that 40 ps, and their flat shift hold reads
++4,041.7 ps at SS and +4,201.5 ps at FF (run 019). The thinnest margin left
+is the top's worst hold, which the section Sequencer disarm ECO gives for
+sign-off and for our flat timing.

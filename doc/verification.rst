@@ -724,7 +724,17 @@ sign-off's figures do not count it.
 
 Each figure comes from ``signoff run signoff/LEVEL.toml --only mutants -j
 4`` on a clean checkout of the commit named (4 minutes for the partition
-and 13 for the top on four jobs). The RTL is the same in both.
+and 13 for the top on four jobs). The RTL is the same in both. Release 1.1's
+sign-off (run 018) gave the same figures and survivors.
+
+Release 1.2's top is the patched copy of the sequencer disarm ECO, and its
+sign-off (``cfe_top_eco``, run 019) draws its mutants from that copy with
+the patched bench. It catches 28 of 30 and 18 of 20 with the same four
+survivors (8, 19, 104 and 106), which the sections below cover. Two of its
+mutants lie in the sequencer, and ``tlp`` catches both: 13 (line 97, a
+level's position map stuck at 0) and 91 (line 170, ``ctrl_arm`` stuck at 1
+as the condition of the disarm), the case that the design review's row E8
+names.
 
 Partition
 ---------

@@ -165,8 +165,17 @@ OR4 in place of the OR3 (x2 at most in the kit, against the OR3's x4), or
 The grouping differs between builds. A later build of the same RTL joins
 the reset and ``armed`` in an OR2 that again drives only those two gates,
 and the new OR2 then drives that gate's ``armed`` pin. The ECO finds the pin
-by its function, as the load of ``armed``'s QN that lies in the fan-in of
-``fire_q`` and ``mark`` and of no other register, not by an instance name.
+by its function, not by an instance name, as the load of ``armed``'s QN
+whose logic reaches ``fire_q`` and ``mark``.
+
+Release 1.1's top has that later grouping, with one more share. The OR2 of
+the reset and ``armed``'s QN (``remap83541``) drives the NOR2 that gives
+``fire`` and the OR2 into ``mark``'s NOR2, and the ``fire`` NOR2 also drives
+the AO32 in front of ``triggered``. The OR2 therefore reaches ``triggered``
+as well. That update takes ``fire`` only in the branch that runs with
+``ctrl_arm`` at 1, as the ``armed`` update does, so gating it there gives
+the registers of the patched RTL, and the ECO accepts a gate that reaches
+those two updates besides ``fire_q`` and ``mark``.
 On that later build the worst paths into ``mark`` and ``fire_q`` had +73.3
 and +92.2 ps at SS, all through ``end_state[FIRED]``, and the paths through
 the OR2 of the reset and ``armed`` had +442.2 ps. These come from a timing
@@ -272,19 +281,26 @@ signoff`` and ``make handoff`` run it.
 
 1. Apply the patches to a copy of the release and run every bench run
    there.
-2. Prove the routed netlist of the database that the ECO reads against the
-   patched RTL. It must differ at ``u_trigger_seq.fire_q`` and
-   ``u_trigger_seq.mark`` and nowhere else. Any other register or port that
-   differs stops the ECO.
-3. Find the load pin of ``armed``'s QN that lies in the fan-in of
-   ``fire_q`` and ``mark`` and of no other register, and put the OR2 of
-   ``armed``'s QN and ``ctrl_arm``'s QN in front of it. No other cell is
-   added, removed or swapped.
+2. Show that the routed netlist of the database that the ECO reads differs
+   from the patched RTL at ``u_trigger_seq.fire_q`` and
+   ``u_trigger_seq.mark`` and nowhere else. The proof of the whole top ran
+   out of its budget, so this rests on two proofs. The release's own
+   sign-off proves its routed netlist equal to the release's RTL, and
+   ``make eco-equivalence`` proves the patched sequencer different from the
+   release's at exactly ``fire_q`` and ``mark``.
+3. Find the load pin of ``armed``'s QN whose logic reaches ``fire_q`` and
+   ``mark``, and besides them at most the ``armed`` and ``triggered``
+   updates, and put the OR2 of ``armed``'s QN and ``ctrl_arm``'s QN in
+   front of it. Those two updates take ``fire`` only while ``ctrl_arm`` is
+   1, so gating it for them changes nothing (RTL change). Any other
+   register in reach stops the ECO. No other cell is added, removed or
+   swapped.
 4. Remove the fill cells, place and legalize only the new cell beside the
    gate that it drives with every other cell locked, and place the fill
    cells again.
 5. Route only the touched nets (the new gate's output, ``armed``'s QN and
-   ``ctrl_arm``'s QN) and keep all other routing.
+   ``ctrl_arm``'s QN), with every other net's wires held as fixed so that
+   the router cannot move them.
 6. Check for open nets and router violations, prove the routed netlist
    after the ECO equivalent to the patched RTL, time both modes at every
    corner on extracted wires, and run the ECO's sign-off configuration
@@ -302,10 +318,10 @@ The ECO has its own sign-off configuration. It includes the top's limits
 unchanged, names the patched RTL in its design description and takes the
 resynthesized patched top as its synthesis netlist. Its ``[frozen]`` table
 starts from the database that the ECO reads and keeps the ports, the pins
-and their order, the outline, the clock tree and the placement. The fill
-cells moved for the new gate are the only exception to the placement, named
-with that reason. Logic and the netlist cannot be kept, since a gate is
-added. Its own targets bound the edit to one cell added, none removed or
+and their order, the outline, the clock tree and the placement. Sign-off's
+placement item does not see an added cell or the fill placed again beside
+it, and an exception that matches no change fails, so the table names none.
+Logic and the netlist cannot be kept, since a gate is added. Its own targets bound the edit to one cell added, none removed or
 resized, no cell moved but fill, and at most three nets rerouted. It holds
 the two faults of Bench change.
 
@@ -409,9 +425,12 @@ have a written record at its pass cycle.
 Built and measured
 ------------------
 
-The patches and the ECO's own files are listed below. Every make target
-here is new, and none of the release's targets or stage inputs changes, so
-``make`` still rebuilds the release's databases as before.
+The patches and the ECO's own files are listed below. No stage input of
+release 1.1 changes, so ``make`` rebuilds release 1.1's databases as before
+and then makes the ECO on its routed top. ``make signoff`` signs off the
+partition and the ECO's layout (``cfe_top_eco``), and the own checks, the
+hand-off views and the timing reports of the top read the ECO's final
+database.
 
 .. list-table::
    :header-rows: 1
@@ -456,12 +475,16 @@ here is new, and none of the release's targets or stage inputs changes, so
      - Synthesizes the patched top, which is sign-off's synthesis netlist.
    * - ``make eco-layout``
      - Copies ``5_route.odb`` and ``.sdc`` from ``ECO_BASE`` (by default
-       the top's results), writes the base's DEF, makes the edit and runs
-       the final stage on the copy, on four threads.
+       the top's results, which make builds first), writes the base's DEF,
+       makes the edit and runs the final stage on the copy. It runs again
+       when the content of the base, the edit's script or the flow changes.
+   * - ``make eco-final``
+     - All of the above that the ECO's sign-off reads: the copies, the
+       cases, the patched top's synthesis and the ECO's layout.
 
 The partition's views come from ``build/cfe_part/results`` unless
-``ECO_PART_VIEWS`` names another folder. The runs below used a copy of
-run 017's routed top as ``ECO_BASE`` and run 017's partition views.
+``ECO_PART_VIEWS`` names another folder. The first runs below used a copy
+of run 017's routed top as ``ECO_BASE``, and the later ones release 1.1's.
 
 The sweep as built
 ~~~~~~~~~~~~~~~~~~
@@ -583,6 +606,71 @@ side, so the paths through ``end_state[FIRED]`` keep their slack and only
 the hold slack of ``fire_q`` grows. The final stage's own timing report
 shows no failing end at either corner, as on the base.
 
+The ECO on release 1.1's routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of run 019's ECO stage
+(``runs/excerpts/019_disarm.txt``), equal to a trial on a copy of run 018's
+routed top. Release 1.1's top groups the cone as described under RTL change,
+and the first edit stopped there (``ECO: 0 loads of _015385_ feed fire_q
+and mark alone``), because the gate also reaches ``triggered``. The edit
+now accepts that gate. With all other nets free, the router's first
+iteration met one M4 spacing and one V4 cut spacing violation beside a new
+wire and cleared them by moving a segment of
+``scan_port_gate_scan_in_55__net``, which sign-off counted as a fourth net
+rerouted. The other nets' wires are now held as fixed through the detailed
+route, and only the three touched nets change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - Gate found
+     - ``remap83541`` (OR2x2_ASAP7_75t_R), pin B on ``armed``'s QN
+       (``_015385_``), whose logic reaches ``fire_q``/D, ``mark``/D and
+       ``triggered``/D
+   * - New cell
+     - ``eco1_disarm_gate`` (OR2x2_ASAP7_75t_R) at (336.636, 238.14) um,
+       A on ``_015385_``, B on ``ctrl_arm``'s QN (``_015386_``), Y on
+       ``eco1_disarm_n`` to the gate's pin B
+   * - Cells
+     - 1 added, none removed, resized or moved, no dead gate to sweep. 27
+       fill cells were taken out around the gate and 26 placed again.
+   * - Nets
+     - 3 routed again (``_015385_``, ``_015386_``, ``eco1_disarm_n``), no
+       open net and no router violation in any iteration
+
+.. list-table:: The edit's own timing on extracted wires, func mode (ps)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - Setup WNS before
+     - after
+     - Hold WNS before
+     - after
+     - ``fire_q``/D setup, hold before
+     - after
+   * - SS
+     - 50.8
+     - 50.8
+     - 17.4
+     - 17.4
+     - 91.3, 169.9
+     - 91.3, 195.3
+   * - FF
+     - 192.0
+     - 192.0
+     - 15.7
+     - 15.7
+     - 498.2, 72.1
+     - 498.2, 87.6
+
+``mark``/D reads 72.3 and 77.2 ps at SS and 489.3 and 31.6 ps at FF before
+the edit, and the same within 0.1 ps after it.
+
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
@@ -654,19 +742,33 @@ windows after 45 minutes and was stopped, so DRC is unchecked::
    PASS  placement    4 of 4 items passed, 36 s
    PASS  lvs          7 of 7 items passed, 545 s
 
-Not done yet
-~~~~~~~~~~~~
+Release 1.2, run 019
+~~~~~~~~~~~~~~~~~~~~
 
-* The ECO runs on a copy through ``make eco-layout``. ``make signoff`` and
-  ``make handoff`` do not run it yet, and the top's hand-off views have not
-  been rebuilt from its layout (E3).
-* The whole sign-off run of ``cfe_top_eco`` has not been made. DRC,
-  coverage, the gate-level runs, IR drop and the remaining structure and
-  constraint checks have not run to the end on the ECO's layout (E2).
-* The routed netlist before the edit has not been proved against the
-  patched RTL at the top (E5). It rests on the release's own equivalence
-  with its RTL and on the sequencer's check.
-* ``nets_rerouted`` misses its goal by one net.
-* The texts of Specification text, the verification plan's entries and the
-  committed cases of ``tlp`` change only when the ECO lands.
+Run 019, the ``make signoff`` of a clean checkout of commit 678e58a,
+rebuilt release 1.1's top bit for bit as the base (its ``5_route.odb``
+equals run 018's), made the ECO on it with the report above, and signed off
+the partition and ``cfe_top_eco`` with an empty pending list::
 
+   SIGNOFF PASS cfe_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Its frozen check keeps every item, with 1 cell added, none removed, resized
+or moved, and 3 nets rerouted. Its equivalence and RTL checks prove the
+ECO's layout against the resynthesized patched top and the patched RTL, its
+bench passes on the patched copy, both faults make ``tlp`` fail, and the
+gate-level runs pass the disarm sweep on the final netlist. The top's
+setup and hold read +51.7 ps and +9.1 ps over both modes and three corners, against +50.9 and +9.1 ps on release 1.1. Our own checks of the ECO's top pass, ``make
+eco-bench`` among them, and ``make handoff`` on its layouts passed all 26
+readback sessions.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* The routed netlist before the edit is not proved against the patched RTL
+  in one piece, since that proof ran out of its budget. It rests on
+  release 1.1's RTL check and the sequencer's proof (design review E5).
+* DRC reads 230 of the top's 1,150 windows, as in every top sign-off run.
+* The ECO's detailed route holds the other nets as fixed, so any spacing
+  conflict with a new wire must be solved by the new wires alone. It found
+  none on release 1.1's top. On another base it could stop with router
+  violations, and the stage then fails.
