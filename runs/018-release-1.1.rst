@@ -66,7 +66,7 @@ hold, flat, FF
 ``scan_en`` to SE pins, hold, FF            untimed             +4,368.0 ps
 ``scan_en`` to clock gates' test enables,   untimed             +3,587.9 /
 setup / hold, SS                                                +4,511.5 ps
-functional inputs between domains at the   untimed             +17.4 ps
+functional inputs between domains at the    untimed             +17.4 ps
 capture edge, worst hold, FF                                    (``hclk`` to
                                                                 ``core_clk``)
 partition setup / hold, sign-off            +37.2 / +9.8 ps     +35.9 / +9.8 ps

@@ -25,3 +25,5 @@ run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,dr
 017,cfe_top,signoff,85836,12394.7,29.3,29.0,0.0,2.4,0,0,017-signed-off-run.rst
 018,cfe_part,signoff,15137,3145.3,62.3,35.9,0.0,9.8,0,0,018-release-1.1.rst
 018,cfe_top,signoff,87222,12509.0,29.5,50.9,0.0,9.1,0,0,018-release-1.1.rst
+019,cfe_part,signoff,15137,3145.3,62.3,35.9,0.0,9.8,0,0,019-release-1.2.rst
+019,cfe_top_eco,signoff,87223,12509.1,29.5,51.7,0.0,9.1,0,0,019-release-1.2.rst

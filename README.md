@@ -10,23 +10,27 @@ FEC, matches TLP headers for a four-level trigger sequencer, and writes the
 non-idle flits as timestamped records into 16 two-port trace banks, which
 drain over a 512-bit valid/ready stream.
 
-![cfe_top routed in run 018, with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
+![cfe_top routed in run 018 (release 1.1, the base of release 1.2's ECO), with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
 
-Both levels are **signed off** in release 1.1 (commit 3bb595a). In run
-018, the `make signoff` of a clean checkout of that commit with the locked
-limits beside it, the partition and the top each passed their whole
-sign-off run (SIGNOFF PASS) with an empty `signoff/pending`, and every check
-of our own passed beside them. The thinnest margin is the top's hold at the
-trace banks' write data pins, +9.1 ps at FF (see Known weaknesses). The RTL
-is frozen from commit 1c0994c, with the changes since named in the RTL
-freeze section of the specification.
+Both levels are **signed off** in release 1.2 (commit 678e58a), which is
+release 1.1 with the sequencer disarm ECO made on its routed top (`eco/`).
+In run 019, the `make signoff` of a clean checkout of that commit with the
+locked limits beside it, the partition and the ECO's top (`cfe_top_eco`)
+each passed their whole sign-off run (SIGNOFF PASS) with an empty
+`signoff/pending`, and every check of our own passed beside them. The
+thinnest margin is the top's hold at the trace banks' write data pins,
++9.1 ps at FF (see Known weaknesses). The RTL is frozen from commit 1c0994c, with
+the changes since named in the RTL freeze section of the specification;
+release 1.2's change is held as a patch that make applies to a copy.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast one
-(FF) for hold, on extracted wires. Every layout figure comes from run 018,
-the `make signoff` of a clean checkout of commit 3bb595a (`runs/`), and the
-bench figures from sign-off's bench in the same run.
+(FF) for hold, on extracted wires. Every layout figure comes from run 019,
+the `make signoff` of a clean checkout of commit 678e58a (`runs/`), and the
+bench figures from sign-off's bench of the ECO's patched copy in the same
+run. Run 018 (release 1.1) gave the same figures except where its record
+says otherwise.
 
 | item | target | measured | from |
 |---|---|---|---|
@@ -34,22 +38,22 @@ bench figures from sign-off's bench in the same run.
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped through a width change and an L0p entry and exit | 0 | 0 | bench runs `width`, `l0p` |
 | cross-trigger latency | at most 24 core cycles | 19 in `width` and `l0p`, 20 at worst | bench, all runs |
-| mutants caught | 85% of all, 70% in control logic | partition 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | sign-off, run 018 |
-| line and branch coverage | 90% each | top 99.6% of lines and 99.1% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 018 |
-| partition size | about 23,000 cells, at most 26,000 | 12,770 at synthesis, 15,137 routed | run 018 |
-| top size, own cells | about 19,000, at most 118,000 | 61,547 at synthesis (sign-off's count), 87,222 routed | run 018 |
-| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 018 |
-| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 018 |
-| partition timing, both modes | met at SS and FF | setup +35.9 ps, hold +9.8 ps | sign-off, run 018 |
-| top timing, both modes | met at SS and FF | setup +50.9 ps, hold +9.1 ps (FF, both modes, at the write data pins of the trace banks) | sign-off, run 018 |
-| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +197.9 ps, hold +59.0 ps at SS, spread 6.3 ps, insertion 154.8 ps to the capture flops and 300.7 ps to the rest | lane report, run 018 |
-| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 527.0 ps, skew 51.9 ps | `make timing`, run 018 |
-| static drop | partition 1%, top 2% | partition 0.20%; top 1.05% | sign-off, run 018 |
-| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 018 |
-| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 018 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, pending list empty, lock compared | run 018 |
+| mutants caught | 85% of all, 70% in control logic | partition 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 (release 1.2's patched copy) | sign-off, run 019 |
+| line and branch coverage | 90% each | top 99.6% of lines and 99.1% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 019 |
+| partition size | about 23,000 cells, at most 26,000 | 12,770 at synthesis, 15,137 routed | run 019 |
+| top size, own cells | about 19,000, at most 118,000 | 61,393 at synthesis of the patched copy (sign-off's count), 87,223 routed | run 019 |
+| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 019 |
+| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 019 |
+| partition timing, both modes | met at SS and FF | setup +35.9 ps, hold +9.8 ps | sign-off, run 019 |
+| top timing, both modes | met at SS and FF | setup +51.7 ps, hold +9.1 ps (FF, both modes, at the write data pins of the trace banks) | sign-off, run 019 |
+| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +197.9 ps, hold +59.0 ps at SS, spread 6.3 ps, insertion 154.8 ps to the capture flops and 300.7 ps to the rest | lane report, run 019 |
+| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 527.0 ps, skew 51.9 ps | `make timing`, run 019 |
+| static drop | partition 1%, top 2% | partition 0.20%; top 1.05% | sign-off, run 019 |
+| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 019 |
+| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 019 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for the partition and the ECO's top, pending list empty, lock compared | run 019 |
 
-The per-lane figures of run 018's database are in `runs/excerpts/018_lanes.txt`,
+The per-lane figures of run 019's database are in `runs/excerpts/019_lanes.txt`,
 and the sign-off lines of both levels beside it.
 
 ## Building
@@ -66,7 +70,7 @@ changes, and starts from the previous stage's saved database.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the disarm ECO's bench runs and sequencer proofs, the sign-off command's lock, design, bench and mutant checks on the top as released (the ECO's patched copy), the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (45 minutes on commit 19d7ec5 beside two sign-off runs, about 25 alone) |
-| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (about two and a half hours, 36 GB) |
+| `make signoff` | both levels rebuilt to GDS, release 1.1's top as the ECO's base and the ECO's layout on it, the whole sign-off run of the partition and then of the ECO's top (`-j 4`, recording `runs/signoff.csv`), our own checks on the ECO's top, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (run 019 took 3 hours 55 minutes beside another release run; run 017, without the ECO, 137 minutes alone) |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
 | `make cfe_part-views`, `make cfe_top-final` | each level through synthesis, floorplan, placement, clock trees, routing and GDS, the top with an ECO stage on the routed database before its final stage, the partition with its views for the top (about 2 and 8 minutes on eight threads) |
@@ -92,14 +96,14 @@ sign-off command's own checks are not repeated here.
 
 Sign-off times each level alone, with the partitions at the top replaced by
 their timing views, so the clock targets and the timing across the boundary
-are ours to check. The results of run 018 are in `runs/excerpts/`; a miss
+are ours to check. The results of run 019 are in `runs/excerpts/`; a miss
 would stand in `signoff/pending` under a key without a colon.
 
-| check | limit | result, run 018 |
+| check | limit | result, run 019 |
 |---|---|---|
 | flat timing, func | met at SS and FF | setup +43.9 ps and hold +17.4 ps at SS; setup +200.6 ps and hold +10.3 ps at FF |
 | flat timing, shift | met at SS and FF | hold +17.4 ps at SS and +10.3 ps at FF; lane inputs into the partitions +4,041.7 ps and +4,201.5 ps |
-| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,339.9 ps at SS and +4,368.0 ps at FF, setup +3,648.2 ps; test enables hold +4,463.7 ps at FF; functional inputs between domains hold +17.4 ps at FF (`hclk` to `core_clk`) |
+| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,339.9 ps at SS and +4,368.0 ps at FF, setup +3,648.2 ps; test enables hold +4,463.7 ps at FF; functional inputs between domains hold +17.6 ps at FF (`hclk` to `core_clk`) |
 | per-lane capture slack, spread, insertion, SS and FF | slack met, 60 ps spread, 350 ps insertion | passed on every lane |
 | `core_clk` insertion and skew, flat | 600 ps, 100 ps | 527.0 ps, 51.9 ps |
 | utilization per level | partition 54 to 70%, top at most 38% | 62.3%, 29.5% |
@@ -157,7 +161,7 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 * The placer crowds the top logic into the east half of the strip, next to
   the bank array, and leaves the west half almost empty (runs 009 to 015).
 * The top's thinnest hold is at the trace banks' write data pins, +9.1 ps
-  at FF in both modes in run 018. The register file has only a typical
+  at FF in both modes in runs 018 and 019. The register file has only a typical
   view, derated by 10%, and sign-off reads these pins about 6 ps below the
   ECO stage's own extraction, which pads them to 16 ps. The ECO's second
   slew round upsizes a driver once and does not check again after that.
@@ -165,11 +169,16 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   modes at once, in which the lane roots' muxes count both inputs (lane
   clock arcs up to 16 ps longer at SS). The hand-off gives one view for each
   mode instead.
-* In the bench's disarm sweep, the trial in which the disarm takes effect
-  still gives one `xtrig_out` pulse, and would mark a record in that cycle,
-  while `TRIG_STATUS` reads no trigger. The bench accepts that pulse only
-  before the disarming write is answered; the verification plan lists it as
-  an open point against the Sequencer section of the specification.
+* Release 1.2's RTL and bench are the ECO's patches applied to copies of
+  `rtl/`, `tb/` and `model/` under `build/eco`, and the committed
+  `tests/cases` are release 1.1's. `make -f tb/bench.mk bench`, coverage
+  and the unit checks still run release 1.1's copies; the ECO's bench runs
+  in `make eco-bench` and in sign-off.
+* The ECO's routed netlist before the edit is proved against the patched
+  RTL only in two parts (release 1.1's RTL check and the sequencer's own
+  proof), since the proof of the whole top ran out of its budget. The ECO
+  holds every other net's wires fixed while it routes, so a base where a
+  new wire cannot avoid its neighbours would stop the stage.
 
 ## Layout of the repository
 
@@ -181,8 +190,27 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 | `flow/`, `tools/` | layout scripts per level, and everything that names the tools |
 | `signoff/`, `designs/` | sign-off configurations, limits and pending items; design descriptions |
 | `doc/` | specification (`plan.rst`), interface, design review, verification plan |
+| `eco/` | the sequencer disarm ECO of release 1.2: its document, the RTL and bench patches, the faults that its sign-off plants, and its make targets |
 | `doc/integration.rst` | integration notes for the hand-over: clocks, test pins, pins, floorplan, grid, views and open items |
 | `runs/` | the run table and a record of each run that decided something |
+
+## Release 1.2
+
+Release 1.2 is commit 678e58a: release 1.1 with the sequencer disarm ECO,
+which makes a disarm that meets a final pass give no `xtrig_out` pulse and
+no trigger mark (Sequencer, in the interface specification). The ECO adds
+one OR2 to release 1.1's routed top and routes three nets again; no pin,
+clock tree, partition or other cell changes. Run 019 signed it off: the
+`make signoff` of a clean checkout with the locked limits beside it
+(3 hours 55 minutes, beside run 018 for most of it) rebuilt release 1.1's routed top bit for bit, made the ECO
+on it, and the partition and `cfe_top_eco` read SIGNOFF PASS with an
+empty pending list, with every own check passing
+(`runs/excerpts/019_summary.txt`). The ECO's sign-off keeps the placement,
+clock tree, pins and outline of release 1.1's top (its frozen check), and
+its bench fails on release 1.1's RTL and passes on release 1.2's.
+`make handoff` on its layouts passed all 26 readback sessions. The run
+record (`runs/019-release-1.2.rst`), the ECO's document (`eco/README.rst`)
+and the integration notes give the figures and what changed for the chip.
 
 ## Release 1.1
 
