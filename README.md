@@ -74,6 +74,7 @@ changes, and starts from the previous stage's saved database.
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
 | `make cfe_part-views`, `make cfe_top-final` | each level through synthesis, floorplan, placement, clock trees, routing and GDS, the top with an ECO stage on the routed database before its final stage, the partition with its views for the top (about 2 and 8 minutes on eight threads) |
+| `make eco-bench`, `make eco-equivalence`, `make eco-final` | the disarm ECO of release 1.2 (`eco/`): the sixteen bench runs on the patched copy with release 1.1's RTL and the mark-ungated fault made to fail `tlp`, the patched sequencer proved against both RTLs, and everything that the ECO's sign-off reads (the patched copies, the patched top's synthesis and the ECO's layout on the routed top) |
 | `make timing` | flat timing across the hierarchy, the per-lane capture report and `core_clk` insertion and skew, at SS and FF |
 | `make layout-checks` | utilization, SLVT share and the IR split of both levels; `make layout-buffers-LEVEL` counts the inserted cells by step and the hold cells by the paths they pad |
 | `make gate` | a scan shift through every chain and a four-state reset check on the final netlists of both levels |
@@ -111,6 +112,7 @@ would stand in `signoff/pending` under a key without a colon.
 | IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.41% / 0.38%, top 1.24% / 1.09%, added 1.65% / 1.47% (VDD / VSS) |
 | scan shift, every chain | length and polarity as traced | 6 partition chains (923, 924 and 866 flops) and 64 top chains shift |
 | control outputs after reset, four-state | none unknown | 17 partition and 230 top signals known |
+| disarm sweep (`make eco-bench`) | every run passes on release 1.2, `tlp` fails on release 1.1 and on the mark-ungated fault | as required, each failing with its named error |
 
 ## Known weaknesses
 
