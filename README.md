@@ -69,7 +69,7 @@ changes, and starts from the previous stage's saved database.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the disarm ECO's bench runs and sequencer proofs, the sign-off command's lock, design, bench and mutant checks on the top as released (the ECO's patched copy), the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (45 minutes on commit 19d7ec5 beside two sign-off runs, about 25 alone) |
+| `make ci` | the test command: the disarm ECO's bench runs and sequencer proofs, the sign-off command's lock, design, bench and mutant checks on the top as released (the ECO's patched copy), the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (40 minutes alone on commit 140763a, 45 on commit 19d7ec5 beside two sign-off runs) |
 | `make signoff` | both levels rebuilt to GDS, release 1.1's top as the ECO's base and the ECO's layout on it, the whole sign-off run of the partition and then of the ECO's top (`-j 4`, recording `runs/signoff.csv`), our own checks on the ECO's top, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (run 019 took 3 hours 55 minutes beside another release run; run 017, without the ECO, 137 minutes alone) |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
