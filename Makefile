@@ -20,10 +20,9 @@ FLOW_FILES = flow/common.mk $(wildcard flow/*.tcl)
 level_files = flow/$1/config.mk $(filter-out $(ECO_SCRIPT),$(wildcard flow/$1/*.tcl))
 results = $(BUILD)/$1/results
 
-# The final database of each level, which the own checks, the hand-off and
-# sign-off read. The top's is the sequencer disarm ECO's layout (eco/) on the
-# routed top of release 1.1, which make builds first as the ECO's base.
-TOP_FINAL ?= $(BUILD)/eco/layout/results
+# the final database of each level, which the own checks, the hand-off and
+# sign-off read
+TOP_FINAL ?= $(BUILD)/cfe_top/results
 final_results = $(if $(filter cfe_top,$1),$(TOP_FINAL),$(call results,$1))
 
 .PHONY: all synth floorplan place views images ci ci-bench equivalence mutant-equivalence early check-floorplan check-floorplan-top check-floorplan-bad clean flow FORCE
@@ -37,7 +36,6 @@ include scripts/layout/layout_checks.mk
 include scripts/phy/phy.mk
 include scripts/handoff/handoff.mk
 include scripts/handoff/signoff.mk
-include eco/eco.mk
 
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
@@ -200,7 +198,7 @@ doc/images/%_congestion.png: $(BUILD)/%/place.done
 	$(call layout_flow,$*,IMAGE_FILE=$(CURDIR)/$@ do-congestion-image)
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = tools-present eco-bench eco-equivalence ci-bench cfe_part-global_place equivalence early check-floorplan check-floorplan-bad \
+CI_STEPS = tools-present ci-bench cfe_part-global_place equivalence early check-floorplan check-floorplan-bad \
   coverage coverage-bad bench-bad model-selftest-bad assertions assertions-bad mutant-equivalence \
   cfe_part-final gate-icg gate-scan-part gate-x-part gate-icg-bad gate-scan-bad gate-x-bad \
   timing-lanes-part timing-core-clock-part timing-lanes-part-bad timing-core-clock-part-bad \
@@ -216,12 +214,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the sign-off bench and mutation check of the top as released, with the
-# disarm ECO's patched RTL and bench
-ci-bench: eco-copies eco-cases
-	$(SIGNOFF) run signoff/cfe_top_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-bench
+ci-bench:
+	$(SIGNOFF) run signoff/cfe_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-bench
 
 clean:
-	rm -rf $(BUILD)/cfe_part $(BUILD)/cfe_top $(BUILD)/eco
+	rm -rf $(BUILD)/cfe_part $(BUILD)/cfe_top
 
 FORCE:

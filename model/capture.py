@@ -45,6 +45,7 @@ class Record:
         self.after_reset = False
         self.spare = False
         self.burst = 0
+        self.sweep = 0
         self.index = None
 
     def image(self):
@@ -84,6 +85,7 @@ class Analyzer:
         self.corrections = [0] * LANES
         self.measure = False
         self.burst = 0
+        self.sweep = 0
         self.guard = False
 
     # configuration
@@ -208,6 +210,7 @@ class Analyzer:
         status |= int(self.lost_pending) << 9
         record = Record(decoded.data, info.serial, status)
         record.burst = self.burst
+        record.sweep = self.sweep
         record.may_skip = spare
         record.spare = spare
         record.index = len(self.records)

@@ -125,6 +125,20 @@ TEST_MODE_CYCLES = 48
 # its answer (4 or 5 wait states of 2.5 ns)
 DISARM_TRIALS = 20
 
+# Each disarm trial runs in a burst of traffic, so that a half-flit of a written flit is in the match
+# stage in every cycle of the trial. The lead flits reach the match stage before the disarming
+# write, and the tail lasts past the last cycle at which the trial's pass can come. The idle flits
+# between bursts leave no record: the first carry the trial's status read, the others the next
+# arming.
+SWEEP_LEAD_FLITS = 16
+SWEEP_TAIL_FLITS = 32
+SWEEP_READ_FLITS = 30
+SWEEP_ARM_FLITS = 50
+
+# Slots that the bench may start a trial after its burst's planned start before the trial fails as
+# late. The tail leaves the trial about 60 slots.
+SWEEP_LATE_SLOTS = 16
+
 
 def width():
     sc = Scenario("width", 2, 202, "retrain x16 to x8 and back, no flit dropped, trigger latency at each width")
@@ -527,14 +541,36 @@ def tlp():
     sc.put(flitmod.make_tlp(LOOKALIKE_DW[0], int.from_bytes(LOOKALIKE_DW[2:], "big"), bytes(8)), 20)
     sc.mixed(20, traffic)
 
+    sc.mixed(60, None)
+    disarm_sweep(sc, traffic)
+
     sc.finish()
     sc.read(FLITS_DROPPED, 0)
     sc.expected_counters()
-
-    # with the link idle, the disarm raced against xtrig_in at every offset through its crossing
-    sc.cmd("disarm_sweep", sc.ctrl_value(False), sc.ctrl_value(False), DISARM_TRIALS)
+    sc.cmd("sweep_check")
     sc.close()
     return sc
+
+
+def disarm_sweep(sc, traffic):
+    """The disarm raced against xtrig_in at every offset through its crossing, each trial in a burst
+    of traffic with no SKP. The burst's records are tagged with the trial, and the bench takes
+    their trigger marks from the export instead of the model."""
+    sc.disarm()
+    sc.mixed(SWEEP_ARM_FLITS, None)
+    sc.access("sweep_setup")
+    for offset in range(DISARM_TRIALS):
+        sc.mixed(SWEEP_READ_FLITS, None)
+        sc.access("sweep_arm", sc.ctrl_value(False))
+        sc.mixed(SWEEP_ARM_FLITS, None)
+        sc.tx.skp()
+        sc.analyzer.sweep = offset + 1
+        sc.flits(SWEEP_LEAD_FLITS, traffic)
+        sc.cmd("sweep_trial", offset, sc.ctrl_value(False), sc.now + SWEEP_LATE_SLOTS)
+        sc.flits(SWEEP_TAIL_FLITS, traffic)
+        sc.flush()
+        sc.analyzer.sweep = 0
+    sc.mixed(SWEEP_READ_FLITS, None)
 
 
 def mark():
@@ -1397,7 +1433,7 @@ def eios_lanes_left_out(sc):
 def disarm_left_armed(sc):
     """The disarming write of the sweep leaves arm set."""
     for index, item in enumerate(sc.script):
-        if item[0] == "disarm_sweep":
+        if item[0] == "sweep_trial":
             sc.script[index] = (item[0], item[1], item[2] | 1, item[3])
 
 

@@ -75,6 +75,16 @@ module cfe_tb_export #(
   int drain_beats = -1;
   int drain_cycles = 0;
 
+  // Records of the disarm sweep (meta bits 55:48 give the trial plus one). Their trigger mark is
+  // left out of the comparison and handed to the sweep with the cycle that the timestamp stands for.
+  typedef struct {
+    int trial;
+    int cycle;
+    bit mark;
+  } sweep_record_t;
+
+  sweep_record_t sweep_records [$];
+
   int errors = 0;
   int error_prints = 0;
 
@@ -150,6 +160,9 @@ module cfe_tb_export #(
     wanted_status = wanted[2047:2032];
     actual_status = actual[2047:2032];
     care = 16'hFFFF;
+    if (meta[index][55:48] != 8'h0) begin
+      care[8] = 1'b0;
+    end
     if (any_lost || meta[index][33] || meta[index][34]) begin
       care[9] = 1'b0;
     end else if (lost) begin
@@ -268,6 +281,10 @@ module cfe_tb_export #(
       end
     end else begin
       spare_run = 0;
+    end
+    if (meta[next][55:48] != 8'h0) begin
+      sweep_records.push_back('{trial: int'(meta[next][55:48]) - 1, cycle: release_cycle + int'(stamp),
+                               mark: actual[2040]});
     end
     have_stamp = 1'b1;
     last_stamp = stamp;

@@ -6,16 +6,12 @@ SIGNOFF_OWN ?= $(SIGNOFF_DIR)/own
 SIGNOFF_PENDING ?= signoff/pending
 SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 
-# The levels signed off: the partition, and the top after the sequencer
-# disarm ECO. Release 1.1's own top (cfe_top) is built as the ECO's base,
-# and its sign-off stands in release 1.1's record.
-SIGNOFF_LEVELS ?= cfe_part cfe_top_eco
+# the levels signed off, the partition first
+SIGNOFF_LEVELS ?= cfe_part cfe_top
 
-# Own checks, each as its key in the pending list and its make target. The
-# checks of the top read its final database (TOP_FINAL), the ECO's layout;
-# eco_stop reads the base's hold and slew ECO stage.
+# Own checks, each as its key in the pending list and its make target
 SIGNOFF_OWN_CHECKS = flat_timing:timing-flat lane_report:timing-lanes core_clock:timing-core-clock \
-  capture_paths:timing-capture eco_stop:eco-bad disarm_bench:eco-bench \
+  capture_paths:timing-capture eco_stop:eco-bad \
   utilization:layout-utilization vt_share:layout-vt ir_split:layout-ir \
   scan_shift:gate-scan x_checks:gate-x icg_check:gate-icg
 
@@ -25,7 +21,6 @@ signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory cfe_part-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory cfe_top-final THREADS=$(THREADS)
-	$(MAKE) --no-print-directory eco-final THREADS=$(THREADS) ECO_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory signoff-runs
 	$(MAKE) --no-print-directory signoff-own THREADS=$(THREADS)
 	$(MAKE) --no-print-directory signoff-summary
