@@ -457,9 +457,9 @@ the lane), and nothing is captured then.
      - First word of an ordered set, symbols 0 to 7.
    * - 2'b11
      - Second word of an ordered set, symbols 8 to 15. It is the next valid
-       word after the first, and takes its kind from that first word. A
-       second word with no first word since the lane reset is taken as a set
-       with an unknown identifier.
+       word after the first that is not reserved, and takes its kind from
+       that first word. A second word with no first word since the lane
+       reset is taken as a set with an unknown identifier.
    * - 2'b00
      - Reserved. The word is ignored and leaves the scrambler as it is.
 
@@ -491,7 +491,7 @@ ignored.
      - 2
      - Training. Symbol 4 is the rate identifier, which ``LINK_STATUS``
        shows. Symbol 1 is the trained width code, against which L0p is
-       judged.
+       judged, with a code above 4 taken as x16.
    * - TS2
      - 0x2D
      - 3
@@ -506,7 +506,8 @@ ignored.
      - 0x66
      - 5
      - The lane goes to electrical idle. It leaves the active set once its
-       words are used up, and any other ordered set on the lane cancels this.
+       words are used up. Any other ordered set that gives an event on the
+       lane cancels the EIOS. SKP and sets with an unknown identifier do not.
 
 Every set except SKP and sets with an unknown identifier reaches the top as an
 event on ``rx_laneL_os_type`` with the code above (0 is no event), with
@@ -636,7 +637,8 @@ lowest-numbered lane's fields are taken.
 * A marked word with no realign pending holds the link, and nothing is popped
   until an SDS arrives.
 * An EIOS takes its lane out of the active set once that lane has no word
-  left to pop. Any other ordered set from the lane cancels the EIOS.
+  left to pop. Any other ordered set that gives an event on the lane cancels
+  the EIOS. SKP and sets with an unknown identifier do not.
 * A lane whose elastic buffer dropped a word, or that was reset while a
   realign was pending, is in quarantine for 63 cycles and joins no new set
   meanwhile.
@@ -646,7 +648,8 @@ lowest-numbered lane's fields are taken.
 
 A realign from an empty active set is a link-up, and an empty active set
 means the link is down. Until the first link-up ``LINK_STATUS`` shows width
-x1, rate 0, no L0p and no active lanes.
+x1, no L0p and no active lanes, and the rate of the last TS1 or TS2 (0 before
+any).
 
 The design expects these sequences from the link.
 
@@ -807,7 +810,8 @@ so DW 0 starts a TLP or a NOP. Whenever a correctable flit has the flag set,
 the boundary stage parses it from DW 0 and drops any TLP it was carrying.
 After a dropped flit, or in an uncorrectable flit, the stage drops the TLP it
 was carrying and marks no start in the uncorrectable flit or in any later flit
-until one arrives with the start flag set.
+until one arrives with the start flag set. After a core reset the stage marks
+no start until a flit arrives with the start flag set.
 
 An idle flit has all 236 TLP bytes zero after correction and the start flag
 set, so that no TLP runs into it. A flit with an uncorrectable codeword is
@@ -936,13 +940,14 @@ Records leave in the order written, each as four 512-bit beats.
      - 1
 
 The handshake follows the AMBA 4 AXI4-Stream Protocol Specification, section
-2.2. Once ``exp_valid`` is high it stays high, and ``exp_data`` and
-``exp_last`` stay stable, until a rising edge of ``core_clk`` at which
-``exp_ready`` is high. A beat can be accepted every cycle, and ``exp_valid``
-may stay high from one record into the next. The first beat of a record is
-offered four cycles after the record is written, when the stream is idle.
-A record's slot is freed when the read of its last beat is issued, which
-happens at most five beats before that beat is accepted.
+2.2. Outside a core reset, once ``exp_valid`` is high it stays high, and
+``exp_data`` and ``exp_last`` stay stable, until a rising edge of ``core_clk``
+at which ``exp_ready`` is high. A beat can be accepted every cycle, and
+``exp_valid`` may stay high from one record into the next. When the stream is
+idle, ``exp_valid`` rises with the first beat at the fourth ``core_clk`` edge
+after the one at which the record counts as written (the eleventh, counted as
+in Trace banks). A record's slot is freed when the read of its last beat is
+issued, which happens at most five beats before that beat is accepted.
 
 The ports are driven from a two-entry register slice. ``exp_ready`` is
 sampled only into the slice's count and read pointer, and ``exp_data`` and
@@ -1083,15 +1088,14 @@ a write of 0 first.
 
 While armed, the level in ``TRIG_STATUS`` waits for its condition. A level
 passes when one of the matchers it selects hits a start. A level with enable
-0, or one that selects ``xtrig_in`` while ``xtrig_in`` is high (sampled one
-cycle earlier), passes at once, in the same cycle as the level before it, also
-in cycles with no half-flit. A level with enable 1 and nothing selected never
-passes. Within a half-flit the
-starts are taken in DW order, and each start can pass one level, so several
-levels can pass in one cycle, each on a later start than the one before. When
-level 3 passes, ``triggered`` is set, ``armed`` is cleared, the level reads
-3, ``xtrig_out`` is high for one cycle two cycles later, and the record gets
-the trigger mark.
+0, or one that selects ``xtrig_in`` in a cycle that begins at a ``core_clk``
+edge at which ``xtrig_in`` is high, passes at once, in the same cycle as the
+level before it, also in cycles with no half-flit. A level with enable 1 and
+nothing selected never passes. Within a half-flit the starts are taken in DW
+order, and each start can pass one level, so several levels can pass in one
+cycle, each on a later start than the one before. When level 3 passes,
+``triggered`` is set, ``armed`` is cleared, the level reads 3, ``xtrig_out``
+is high for one cycle two cycles later, and the record gets the trigger mark.
 Nothing more happens until the next arming. With every level disabled, arming
 triggers at once.
 
@@ -1155,9 +1159,12 @@ Each domain's reset can be asserted alone at any time, also in mid-traffic.
        (disarmed) and the timestamp. The elastic buffers are emptied on both
        sides, and the lanes discard their words while their writers see the
        core side's reset window.
-     - ``exp_valid`` and ``xtrig_out`` go low and records in the ring are
-       lost. The AHB slave answers every new access with ERROR, and a pending
-       one too unless it was executed before the reset. No access from
+     - ``exp_valid`` and ``xtrig_out`` are low from the second ``core_clk``
+       edge after ``core_rst_n`` falls, so a beat on offer is withdrawn, and
+       records in the ring are lost. The reset clears the loss state, so
+       status bit 9 of the first record after it reports only losses after
+       the reset. The AHB slave answers every new access with ERROR, and a
+       pending one too unless it was executed before the reset. No access from
        before the reset is executed after it.
    * - ``hresetn``
      - The AHB slave returns to idle with ``hreadyout`` high and clears

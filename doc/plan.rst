@@ -421,7 +421,7 @@ are neither active nor already in the pending set get a one-cycle
 ``core_join`` pulse and drop words to their mark. Lanes that stay pop in step, and the new width takes effect at the
 marked pop, so no flit in flight is lost. A realign from an empty active set
 is a link-up, and an empty active set means the link is down. Before the first
-link-up the width in use is x1 and the rate 0.
+link-up the width in use is x1.
 
 A lane is quarantined for 63 cycles after its elastic buffer dropped a word,
 or after a reset while a realign was pending, and is left out of every new set
