@@ -3,7 +3,9 @@
 // The 23-bit Galois LFSR is unrolled over a whole word: each keystream bit and each state bit 64 steps
 // on is an XOR of state bits, with masks computed at elaboration from the serial definition. Data words
 // are descrambled in full. SKP holds the LFSR, EIEOS reseeds it after its second word, and every other
-// ordered set advances it, with symbols 1 to 13 of TS1 and TS2 descrambled.
+// ordered set advances it, with symbols 1 to 13 of TS1 and TS2 descrambled. After a reset the LFSR is
+// out of step with the transmitter's until the first EIEOS reseeds it, so until then only EIEOS words
+// pass and out_of_step stays high.
 
 module cfe_descrambler
   import cfe_pkg::*;
@@ -17,7 +19,8 @@ module cfe_descrambler
   output logic        out_valid,
   output logic [1:0]  out_btype,
   output logic [2:0]  out_event,
-  output logic [63:0] out_data
+  output logic [63:0] out_data,
+  output logic        out_of_step
 );
 
   typedef logic [63:0][22:0] key_masks_t;
@@ -77,6 +80,8 @@ module cfe_descrambler
   logic [1:0]  word_kind;
   logic        word_is_first;
   logic [2:0]  first_event;
+  logic        word_is_eieos;
+  logic        reseed;
 
   assign seed = scrambler_seed(int'(lane_number));
 
@@ -115,6 +120,8 @@ module cfe_descrambler
 
   assign word_is_first = (in_btype == BTYPE_OS_FIRST);
   assign word_kind = word_is_first ? first_kind : os_kind_q;
+  assign word_is_eieos = (in_btype == BTYPE_OS_FIRST || in_btype == BTYPE_OS_SECOND) && (word_kind == KIND_EIEOS);
+  assign reseed = in_valid && (in_btype == BTYPE_OS_SECOND) && (word_kind == KIND_EIEOS);
 
   // LFSR step and descramble mask per word
   always_comb begin
@@ -143,12 +150,16 @@ module cfe_descrambler
       lfsr_q <= seed;
       os_kind_q <= KIND_OTHER;
       out_valid <= 1'b0;
+      out_of_step <= 1'b1;
     end else begin
       lfsr_q <= lfsr_next;
       if (in_valid && word_is_first) begin
         os_kind_q <= first_kind;
       end
-      out_valid <= in_valid && (in_btype != BTYPE_IDLE);
+      out_valid <= in_valid && (in_btype != BTYPE_IDLE) && (!out_of_step || word_is_eieos);
+      if (reseed) begin
+        out_of_step <= 1'b0;
+      end
     end
   end
 

@@ -4,7 +4,9 @@
 // waits for the pending realign and is then popped on every lane of the new
 // set as word 0 of a flit at the new width. Lanes in reset, overflowed,
 // stalled or emptied after EIOS leave the active set, and while the width
-// still covers them the flits are popped and marked broken.
+// still covers them the flits are popped and marked broken. A lane stalls
+// when it holds up the others beyond what their deskew FIFOs are sized for,
+// so that their elastic buffers never overflow, at any depth.
 
 module cfe_deskew_control
   import cfe_pkg::*;
@@ -42,7 +44,14 @@ module cfe_deskew_control
   output logic                  lane_lost
 );
 
-  localparam int STALL_LIMIT = 16;
+  // A lane that is only late never meets a full deskew FIFO on another lane,
+  // because the FIFO holds five words of skew above its working fill. A full
+  // FIFO while a lane is blocked therefore means that the lane has stopped or
+  // missed its mark, and the two cycles only ride out a pop in flight. From
+  // here the full lanes' elastic buffers must take the words that arrive until
+  // their pops resume, four cycles later, which fits the smallest depth.
+  localparam int STALL_LIMIT = 2;
+  localparam int STALL_BITS = $clog2(STALL_LIMIT);
 
   // per-lane view of the FIFO
   logic [LANES-1:0] usable;
@@ -67,8 +76,12 @@ module cfe_deskew_control
   logic             normal_pop;
   logic             marked_pop;
 
-  assign link_lanes = active & usable;
-  assign target_lanes = (pending_valid ? pending_lanes : active) & usable;
+  // A lane that stalled is left out of the pops at once, a cycle before it
+  // leaves the active set, so that the others resume as early as possible.
+  logic [LANES-1:0] stall_exit;
+
+  assign link_lanes = active & usable & ~stall_exit;
+  assign target_lanes = (pending_valid ? pending_lanes : active) & usable & ~stall_exit;
   assign link_any = |link_lanes;
   assign any_mark = |(link_lanes & credit_ok & mark_next);
 
@@ -117,8 +130,7 @@ module cfe_deskew_control
   logic             any_full;
   logic [LANES-1:0] blocked;
   logic [LANES-1:0] stalled;
-  logic [LANES-1:0] stall_exit;
-  logic [3:0]       stall_count [LANES];
+  logic [STALL_BITS-1:0] stall_count [LANES];
 
   assign hold_mode = any_mark | ~link_any;
   assign any_full = |((link_lanes | target_lanes) & full);
@@ -127,7 +139,7 @@ module cfe_deskew_control
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      stalled[lane] = blocked[lane] & any_full & (stall_count[lane] == 4'(STALL_LIMIT - 1));
+      stalled[lane] = blocked[lane] & any_full & (stall_count[lane] == STALL_BITS'(STALL_LIMIT - 1));
     end
   end
 
@@ -143,8 +155,8 @@ module cfe_deskew_control
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n || !blocked[lane]) begin
         stall_count[lane] <= '0;
-      end else if (stall_count[lane] != 4'(STALL_LIMIT - 1)) begin
-        stall_count[lane] <= stall_count[lane] + 4'd1;
+      end else if (stall_count[lane] != STALL_BITS'(STALL_LIMIT - 1)) begin
+        stall_count[lane] <= stall_count[lane] + 1'b1;
       end
     end
   end

@@ -4,7 +4,8 @@
 // count modulo 2*DEPTH and cross as the middle 2*DEPTH codes of a reflected Gray sequence, which is
 // cyclic with one bit changing per step for any depth. The writer drops a word when the buffer is full
 // and reports the loss by a request and acknowledge pair. A reset of either side empties the buffer by
-// the reset windows below.
+// the reset windows below, and after its own reset the read side waits until the writer has answered
+// that it zeroed its pointer, which also holds when the lane clock is stopped.
 
 module cfe_elastic_buffer
   import cfe_pkg::*;
@@ -16,6 +17,7 @@ module cfe_elastic_buffer
 
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_hold,
   input  logic             write_request,
   input  logic [WIDTH-1:0] write_entry,
 
@@ -58,6 +60,10 @@ module cfe_elastic_buffer
   logic      write_window;
   logic      write_clear;
   logic      reader_window_seen;
+  logic      clear_request_seen;
+  logic      reader_hold_seen;
+  logic      clear_ack_q;
+  logic      writer_hold_seen;
   position_t read_gray_seen;
   position_t write_position_q;
   position_t write_gray_q;
@@ -79,6 +85,9 @@ module cfe_elastic_buffer
   logic      writer_window_seen;
   logic      writer_flag_seen;
   logic      writer_reset_n_seen;
+  logic      clear_request_q;
+  logic      clear_ack_seen;
+  logic      clear_ack_held_q;
   position_t write_gray_seen;
   position_t read_position_q;
   position_t read_gray_q;
@@ -126,7 +135,46 @@ module cfe_elastic_buffer
     .q  (writer_reset_n_seen)
   );
 
-  assign writer_window_seen = writer_flag_seen || !writer_reset_n_seen;
+  // The writer's hold keeps the read side as in the writer's window, for as long as the lane's
+  // words must not be used (from its reset until its descrambler is back in step).
+  cfe_sync u_writer_hold_sync (
+    .clk(read_clk),
+    .d  (write_hold),
+    .q  (writer_hold_seen)
+  );
+
+  assign writer_window_seen = writer_flag_seen || !writer_reset_n_seen || writer_hold_seen;
+
+  // Clear handshake. The read side raises its request in its reset window and keeps it until it has
+  // seen the writer's acknowledge for two edges, so the zeroed write pointer has settled through its
+  // synchronizer. The writer zeroes its pointer and writes nothing while it sees the request. A
+  // writer whose clock is stopped answers once its clock runs again, and until then nothing is read.
+  cfe_sync u_clear_request_sync (
+    .clk(write_clk),
+    .d  (clear_request_q),
+    .q  (clear_request_seen)
+  );
+
+  cfe_sync u_clear_ack_sync (
+    .clk(read_clk),
+    .d  (clear_ack_q),
+    .q  (clear_ack_seen)
+  );
+
+  always_ff @(posedge read_clk) begin
+    clear_ack_held_q <= clear_ack_seen;
+    if (read_window) begin
+      clear_request_q <= 1'b1;
+    end else if (clear_ack_seen && clear_ack_held_q) begin
+      clear_request_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    clear_ack_q <= clear_request_seen;
+  end
+
+  assign reader_hold_seen = reader_window_seen || clear_request_seen;
 
   // pointer crossings
   cfe_sync #(.WIDTH(POINTER_BITS)) u_read_gray_sync (
@@ -155,7 +203,7 @@ module cfe_elastic_buffer
   );
 
   // write side
-  assign write_blocked = write_window || reader_window_seen;
+  assign write_blocked = write_window || reader_hold_seen;
   assign write_full = (read_gray_seen == write_full_gray_q);
   assign write_enable = write_request && !write_blocked && !write_full;
   assign write_lost = write_request && !write_blocked && write_full;
@@ -165,7 +213,7 @@ module cfe_elastic_buffer
 
   // Positions are not reset with the domain: they move only by the zeroing rules above.
   always_ff @(posedge write_clk) begin
-    if (write_clear || reader_window_seen) begin
+    if (write_clear || reader_hold_seen) begin
       write_position_q <= '0;
       write_index_q <= '0;
       write_gray_q <= to_gray('0);
@@ -214,7 +262,7 @@ module cfe_elastic_buffer
   end
 
   // read side
-  assign read_available = !read_window && !writer_window_seen && (write_gray_seen != read_gray_q);
+  assign read_available = !read_window && !clear_request_q && !writer_window_seen && (write_gray_seen != read_gray_q);
   assign read_entry = entries[read_index_q];
 
   assign read_position_step = step_position(read_position_q);

@@ -48,6 +48,7 @@ module cfe_lane
   logic [1:0]  descrambled_btype;
   logic [2:0]  descrambled_event;
   logic [63:0] descrambled_data;
+  logic        descrambler_out_of_step;
   logic        write_request;
   logic [2:0]  write_event;
   logic        write_mark;
@@ -92,7 +93,8 @@ module cfe_lane
     .out_valid  (descrambled_valid),
     .out_btype  (descrambled_btype),
     .out_event  (descrambled_event),
-    .out_data   (descrambled_data)
+    .out_data   (descrambled_data),
+    .out_of_step(descrambler_out_of_step)
   );
 
   cfe_os_finder u_os_finder (
@@ -116,6 +118,7 @@ module cfe_lane
     .scan_en             (scan_en),
     .write_clk           (lane_clk),
     .write_rst_n         (lane_reset_n),
+    .write_hold          (descrambler_out_of_step),
     .write_request       (write_request),
     .write_entry         ({write_event, write_mark, write_data}),
     .read_clk            (core_clk),

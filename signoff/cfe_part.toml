@@ -94,6 +94,16 @@ from = ["u_lane*.u_elastic_buffer.loss_request_q", "u_lane*.u_elastic_buffer.los
 reason = "lost words are reported by a four-phase request and acknowledge, each a level"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_elastic_buffer.clear_request_q", "u_lane*.u_elastic_buffer.clear_ack_q"]
+reason = "after its reset the read side asks the writer to zero its pointer by a four-phase request and acknowledge, each a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_descrambler.out_of_step"]
+reason = "the descrambler's out-of-step flag is a level that holds from the lane's reset until its first EIEOS reseeds the LFSR"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_lane*.u_elastic_buffer.g_entry*.entry_q"]
 reason = "a buffer entry is read only after the write pointer that covers it has passed its synchronizer, and it is not written again until the read pointer has come back"
