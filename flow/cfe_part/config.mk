@@ -42,7 +42,10 @@ export KEEP_SHIFT_HOLD_BUFFERS = 1
 # hold repair takes it as 12 to 30 ps of source latency.
 export SHIFT_SCAN_PORT_LATENCY = 12 30
 export CORE_ROOT_DELAY_CELL = BUFx4_ASAP7_75t_L
-export CORE_ROOT_DELAY_CELLS = 3
+# Four cells, so that the core registers that drive rx_* meet the shift
+# output hold budget, which counts from the mean scan_clk arrival, also when
+# a lane tree comes out 16 ps later at FF.
+export CORE_ROOT_DELAY_CELLS = 4
 export SCAN_CLOCK_LINE_CELL = BUFx6f_ASAP7_75t_L
 export SCAN_CLOCK_LINE_PITCH = 40
 
