@@ -951,6 +951,15 @@ module cfe_tb;
           fail($sformatf("%03h reads %08h, expected %08h under mask %08h", a[11:0], rdata, b, c));
         end
       end
+      "read_link": begin
+        expect_access(1'b0, a[11:0], 32'h0, 3'b010, 1'b0, rdata);
+        if ((rdata[27:12] & d[15:0]) != 16'h0) begin
+          fail($sformatf("LINK_STATUS shows lanes %04h active, expected %04h; lanes %04h had no EIEOS since their reset",
+                         rdata[27:12], b[27:12], rdata[27:12] & d[15:0]));
+        end else if ((rdata & c) !== (b & c)) begin
+          fail($sformatf("%03h reads %08h, expected %08h under mask %08h", a[11:0], rdata, b, c));
+        end
+      end
       "read_either": begin
         expect_access(1'b0, a[11:0], 32'h0, 3'b010, 1'b0, rdata);
         if (rdata !== b && rdata !== c) begin
@@ -1027,8 +1036,9 @@ module cfe_tb;
       end
       "read_dropped": begin
         expect_access(1'b0, a[11:0], 32'h0, 3'b010, 1'b0, rdata);
-        if (b == 0 && rdata !== 32'(u_export.skipped)) begin
-          fail($sformatf("FLITS_DROPPED reads %0d, %0d flits missing from the export", rdata, u_export.skipped));
+        if (b == 0 && rdata !== 32'(u_export.skipped) + c) begin
+          fail($sformatf("FLITS_DROPPED reads %0d, expected %0d dropped and %0d flits missing from the export", rdata,
+                         c, u_export.skipped));
         end
         if (b != 0 && rdata == 0) begin
           fail("FLITS_DROPPED reads 0 after flits were lost");

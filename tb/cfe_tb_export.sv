@@ -40,6 +40,8 @@ module cfe_tb_export #(
   bit gap = 1'b0;
   bit after_reset = 1'b0;
   bit checking = 1'b0;
+  // reported once per core reset, since the beat stays offered
+  bit early_valid = 1'b0;
 
   // timestamps and bursts
   bit have_stamp = 1'b0;
@@ -116,6 +118,7 @@ module cfe_tb_export #(
 
   // Records in the ring are lost; the next record checked is the one named by resume.
   task automatic core_reset();
+    early_valid = 1'b0;
     beat = 0;
     held = 1'b0;
     have_stamp = 1'b0;
@@ -332,8 +335,9 @@ module cfe_tb_export #(
     end
 
     // Nothing is written after a core reset before the run resumes checking.
-    if (core_rst_n === 1'b1 && !checking && exp_valid !== 1'b0) begin
+    if (core_rst_n === 1'b1 && !checking && exp_valid !== 1'b0 && !early_valid) begin
       fail("exp_valid high after a core reset before a record was written");
+      early_valid = 1'b1;
     end
 
     if (core_rst_n === 1'b1 && checking) begin
