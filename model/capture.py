@@ -128,9 +128,13 @@ class Analyzer:
 
     def flit(self, info, fate="deliver"):
         """Take one flit as it leaves the pins; fate is deliver, maybe (timing decides), lost (never
-        delivered, and the next record carries the loss flag) or unseen (before capture starts)."""
+        delivered, and the next record carries the loss flag), dropped (lost and counted in
+        FLITS_DROPPED) or unseen (before capture starts)."""
         if fate == "unseen":
             return None
+        if fate == "dropped":
+            self.counters["dropped"] += 1
+            fate = "lost"
         width = 1 << info.width_code
         decoded = fec.decode(info.data, width)
         if fate in ("maybe", "lost"):

@@ -13,6 +13,7 @@ from .scenario import (
     LANE_ENABLE,
     LANE_OVERFLOW,
     LINK_STATUS,
+    RECORDS,
     TRIG_STATUS,
     Scenario,
     Traffic,
@@ -663,6 +664,24 @@ STOP_SLOTS = 60
 SPEED_CHANGE_RATE = 0xFE
 
 
+# Lanes reset in traffic before a realign that brings no EIEOS (x8 to x4, x4 to x8 at an L0p exit,
+# x16 to x8, inside a retrain's training sets), and the edges from the EIEOS's second word to the
+# reset inside the training sets.
+UNLOADED_LANES = (1, 2, 6, 9)
+TRAINING_RESET_DELAY = 2
+
+
+def reset_in_traffic(sc, traffic, lane, edges=12):
+    """A lane reset for some edges in traffic. The flits around the reset may be lost, and every flit
+    after it up to the next realign is dropped."""
+    sc.flits(4, traffic, fate="maybe")
+    start = sc.now
+    sc.flits(2, traffic, fate="maybe")
+    sc.flits(6, traffic, fate="dropped")
+    sc.flush("dropped")
+    sc.tx.reset_between(lane, start, start + edges)
+
+
 def lane_mask(lanes):
     return sum(1 << lane for lane in lanes)
 
@@ -693,8 +712,8 @@ def lane_reset():
         sc.flit(traffic, fate="maybe")
     sc.before_loss(0x80, fate="maybe")
 
-    # the lanes leave reset two edges before the first TS1, which must be their first word taken
-    sc.tx.release_reset(RESET_LANES)
+    # the lanes leave reset two edges before the EIEOS, which must be their first word taken
+    sc.tx.release_reset(RESET_LANES, early=2)
     sc.tx.training(ALL_LANES, 4)
     sc.sds(ALL_LANES, 4)
     sc.after_loss(0x80)
@@ -708,7 +727,7 @@ def lane_reset():
     sc.sds(ALL_LANES, 4)
     sc.flits(QUARANTINE_FLITS, traffic, fate="maybe")
     sc.tx.idle(QUARANTINE_IDLE)
-    sc.tx.release_reset([0])
+    sc.tx.release_reset([0], early=2)
     sc.tx.training(ALL_LANES, 4)
     sc.sds(ALL_LANES, 4)
     start = sc.now
@@ -755,6 +774,53 @@ def lane_reset():
     sc.flits(20, traffic)
     sc.read(LINK_STATUS, link_status(4, 0xFFFF))
 
+    # Lanes reset in traffic and let in by a realign with no EIEOS since: x8 to x4 (lane 1), x4 to
+    # x8 at an L0p exit (lane 2), x16 to x8 (lane 6), and a retrain whose training sets hold the
+    # reset (lane 9). Each must stay out, and every flit of a width that includes it is dropped.
+    sc.retrain(3, traffic)
+    sc.flits(20, traffic)
+    sc.read(LINK_STATUS, link_status(3, 0x00FF))
+    reset_in_traffic(sc, traffic, UNLOADED_LANES[0])
+    sc.l0p_enter(2)
+    sc.flits(12, traffic, fate="dropped")
+    sc.cmd("read_link", LINK_STATUS, link_status(2, 0x000D, l0p=True), 0xFFFFFFFF, 1 << UNLOADED_LANES[0])
+    sc.flits(12, traffic, fate="dropped")
+    sc.retrain(3, traffic, fate="dropped")
+    sc.flits(20, traffic)
+
+    sc.l0p_enter(2)
+    sc.flits(20, traffic)
+    sc.read(LINK_STATUS, link_status(2, 0x000F, l0p=True))
+    reset_in_traffic(sc, traffic, UNLOADED_LANES[1])
+    sc.l0p_exit(3, traffic, fate="dropped")
+    sc.flits(12, traffic, fate="dropped")
+    sc.cmd("read_link", LINK_STATUS, link_status(3, 0x00FB), 0xFFFFFFFF, 1 << UNLOADED_LANES[1])
+    sc.flits(12, traffic, fate="dropped")
+    sc.retrain(4, traffic, fate="dropped")
+    sc.flits(20, traffic)
+
+    reset_in_traffic(sc, traffic, UNLOADED_LANES[2])
+    sc.l0p_enter(3)
+    sc.flits(12, traffic, fate="dropped")
+    sc.cmd("read_link", LINK_STATUS, link_status(3, 0x00BF, l0p=True), 0xFFFFFFFF, 1 << UNLOADED_LANES[2])
+    sc.flits(12, traffic, fate="dropped")
+    sc.retrain(4, traffic, fate="dropped")
+    sc.flits(20, traffic)
+
+    sc.flits(2, traffic, fate="maybe")
+    sc.flush("maybe")
+    eieos = sc.now + 1
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.tx.reset_between(UNLOADED_LANES[3], eieos + TRAINING_RESET_DELAY, eieos + TRAINING_RESET_DELAY + 8)
+    sc.flits(12, traffic, fate="dropped")
+    sc.cmd("read_link", LINK_STATUS, link_status(4, 0xFFFF & ~(1 << UNLOADED_LANES[3])), 0xFFFFFFFF,
+           1 << UNLOADED_LANES[3])
+    sc.flits(12, traffic, fate="dropped")
+    sc.retrain(4, traffic, fate="dropped")
+    sc.flits(20, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
     # The only lane at x1 is reset at a flit boundary. No flit is cut short or counted, the link is
     # down, and the first record after lane 0 comes back must carry the loss flag.
     sc.retrain(0, traffic)
@@ -766,7 +832,7 @@ def lane_reset():
     sc.read(LINK_STATUS, 0, 0xFFFF << 12)
     while sc.now < start + 100:
         sc.flit(traffic, fate="lost")
-    sc.tx.release_reset([0])
+    sc.tx.release_reset([0], early=2)
     sc.tx.training([0], 0)
     sc.sds([0], 0)
     sc.flits(4, traffic)
@@ -783,14 +849,14 @@ def lane_reset():
     while sc.now < stop + STOP_SLOTS + 30:
         sc.flit(traffic, fate="lost")
     stop_clock(sc, 0, range(stop, stop + STOP_SLOTS))
-    sc.tx.reset_between(0, stop + 5, sc.now)
+    sc.tx.reset_between(0, stop + 5, sc.now - 2)
     sc.tx.training([0], 0, rate=SPEED_CHANGE_RATE)
     sc.sds([0], 0)
     sc.flits(4, traffic)
     sc.read(LINK_STATUS, link_status(0, 0x0001, rate=SPEED_CHANGE_RATE))
 
     sc.finish(idle_flits=3)
-    sc.cmd("read_dropped", FLITS_DROPPED, 0)
+    sc.read_dropped()
     sc.read(LANE_OVERFLOW, 0)
     sc.expected_counters()
     sc.cover.update(empty_at_boundary=1, joiner_unmarked=1, stale_mark_drained=1)
@@ -804,7 +870,25 @@ def core_reset():
     sc.flags.update(dropped=0, latency=1)
     traffic = Traffic(sc.rng, "dense")
     sc.start()
+
+    # Every lane sends EIOS after a short link-up and stops its clock, and the core reset comes
+    # while the elastic buffers still hold the link-up. Nothing may arrive until the lanes send again.
+    sc.tx.training(ALL_LANES, 4, ts1=2, ts2=2, rate=STOPPED_RESET_RATE)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(6, traffic)
+    sc.tx.ordered_set(ALL_LANES, link.EIOS)
+    stop_lanes(sc, ALL_LANES)
+    sc.tx.idle(60)
+    stopped_core_reset(sc)
+    sc.tx.idle(STOPPED_RESET_SLOTS)
+    sc.tx.set_background(ALL_LANES, "idle")
+    sc.tx.idle(8)
     sc.link_up(4)
+    sc.cmd("resume", len(sc.analyzer.records))
+    sc.mixed(20, traffic)
+    sc.read(FLITS_DROPPED, 0)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
     sc.write(match_value_lo(3), 0x12345678)
     sc.mixed(60, traffic)
 
@@ -836,12 +920,66 @@ def core_reset():
     sc.mixed(60, traffic)
     sc.analyzer.records[first].after_reset = True
 
+    # The same after a short link-up and a narrowing to x8, with lanes 8 to 15 stopped and lanes 0
+    # to 7 in traffic, and then an x16 link-up that wakes them.
+    sc.flush()
+    sc.tx.training(ALL_LANES, 4, ts1=2, ts2=2, rate=STOPPED_RESET_RATE)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(6, traffic)
+    sc.l0p_enter(3)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(3, 0x00FF, l0p=True, rate=STOPPED_RESET_RATE))
+    stopped_core_reset(sc, traffic)
+    sc.mixed(20, traffic, fate="unseen")
+    sc.flush("unseen")
+    sc.retrain(4, traffic, fate="unseen")
+    sc.cmd("resume", len(sc.analyzer.records))
+    sc.mixed(40, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
     sc.finish()
     sc.read(FLITS_DROPPED, 0)
     sc.read(LANE_OVERFLOW, 0)
     sc.expected_counters()
     sc.close()
     return sc
+
+
+# Rate identifier of the link-up before the stopped core reset, and the slots the lanes stay
+# stopped after it.
+STOPPED_RESET_RATE = 0x03
+STOPPED_RESET_SLOTS = 300
+
+
+def stop_lanes(sc, lanes, edges=6):
+    for lane in lanes:
+        sc.tx.queue[lane].extend([("raw", (link.IDLE, 0, 0, 0))] * edges)
+    sc.tx.set_background(lanes, "stop")
+
+
+def stopped_core_reset(sc, traffic=None):
+    """A core reset of 24 cycles, then RECORDS, FLITS_DROPPED and LINK_STATUS read 0 while no lane
+    has sent a realign. The flits that the running lanes carry meanwhile are not seen."""
+    sc.cmd("core_reset", 24, match_value_lo(1), match_value_lo(0), 0x5EED0001)
+    sc.ahb_free = max(sc.ahb_free, sc.now) + 3 * 30
+    sc.analyzer.core_reset()
+    sc.compress = True
+    sc.armed = False
+    fill = sc.now + 3 * 30
+    while sc.now < fill:
+        if sc.tx.link_lanes and sc.tx.background[0] != "stop":
+            sc.flit(traffic, "unseen")
+        else:
+            sc.tx.idle(1)
+    sc.cmd("read_records", RECORDS)
+    sc.read(FLITS_DROPPED, 0)
+    sc.read(LINK_STATUS, 0)
+    sc.read(match_value_lo(0), 0x5EED0001)
+    while sc.now < sc.ahb_free:
+        if sc.tx.link_lanes and sc.tx.background[0] != "stop":
+            sc.flit(traffic, "unseen")
+        else:
+            sc.tx.idle(1)
 
 
 def hclk_reset():
@@ -975,7 +1113,7 @@ def overflow():
     sc.flits(8, traffic, fate="maybe")
     sc.tx.hold_reset([5])
     sc.flits(6, traffic, fate="maybe")
-    sc.tx.release_reset([5])
+    sc.tx.release_reset([5], early=2)
     sc.tx.training(ALL_LANES, 4)
     sc.sds(ALL_LANES, 4)
     sc.mixed(30, traffic)
@@ -1372,7 +1510,7 @@ def outside_sds():
     first = sc.now
     sc.sds(ALL_LANES, 4)
     exact_flits(sc, 6, traffic, "maybe")
-    sc.tx.release_reset([OUTSIDE_LANE])
+    sc.tx.release_reset([OUTSIDE_LANE], early=2)
     sc.tx.training(ALL_LANES, 4)
     if sc.now - first != SDS_SPACING:
         raise ValueError("%s: second SDS %d slots after the first" % (sc.name, sc.now - first))
@@ -1384,8 +1522,8 @@ def outside_sds():
     sc.flits(7, traffic, fate="maybe")
     sc.tx.hold_reset([LATE_RESET_LANE])
     sc.flits(6, traffic, fate="maybe")
-    sc.tx.release_reset([LATE_RESET_LANE])
     sc.flush("maybe")
+    sc.tx.release_reset([LATE_RESET_LANE], early=2)
     sc.tx.training(ALL_LANES, 4)
     sc.sds(ALL_LANES, 4)
     sc.mixed(30, traffic)

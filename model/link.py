@@ -129,8 +129,13 @@ class Transmitter:
     def hold_reset(self, lanes):
         self.in_reset.update(lanes)
 
-    def release_reset(self, lanes):
+    def release_reset(self, lanes, early=0):
+        """With early, the reset already ends that many slots back, so the lane's first word taken
+        is the next one sent."""
         self.in_reset.difference_update(lanes)
+        for lane in lanes:
+            for slot in range(self.now - early, self.now):
+                self.slots[lane][slot] = self.slots[lane][slot][:3] + (0,)
 
     def reset_between(self, lane, first, end):
         """Lane reset asserted in slots first to end - 1, set after the slots were built."""
@@ -205,7 +210,16 @@ class Transmitter:
     def data_words(self, lane):
         """Data words that the lane has taken so far: each passes its deskew FIFO, so this count
         modulo 8 is the FIFO entry that the next one goes to, while no word has been lost."""
-        return sum(1 for kind, btype, _, reset in self.slots[lane] if kind == WORD and btype == BTYPE_DATA and not reset)
+        count = 0
+        waking = 0
+        for kind, btype, _, reset in self.slots[lane]:
+            if reset:
+                waking = 2
+            elif kind != STOP and waking:
+                waking -= 1
+            elif kind == WORD and btype == BTYPE_DATA:
+                count += 1
+        return count
 
     def apply_skew(self, skews, at_slot):
         """Delay lane L by skews[L] slots from at_slot on, then even out the lengths."""
@@ -218,6 +232,57 @@ class Transmitter:
             tail = self.slots[lane][-1]
             filler = tail if tail[0] != WORD else (IDLE, 0, 0, tail[3])
             self.slots[lane].extend([filler] * (longest - len(self.slots[lane])))
+
+    def lane_events(self, lane):
+        """Reset ends, EIEOS reloads and SDS that the lane takes, as (slot, event). The first word
+        taken after a reset is the one at the third edge after it ends."""
+        events = []
+        waking = 0
+        pending = None
+        for slot, (kind, btype, data, reset) in enumerate(self.slots[lane]):
+            if reset:
+                if not events or events[-1][1] != "reset":
+                    events.append((slot, "reset"))
+                waking = 2
+                pending = None
+                continue
+            if kind == STOP:
+                continue
+            if waking:
+                waking -= 1
+                continue
+            if kind != WORD or btype == BTYPE_RESERVED:
+                continue
+            if btype == BTYPE_OS_FIRST:
+                pending = data & 0xFF
+                if pending == SDS:
+                    events.append((slot, "sds"))
+            elif btype == BTYPE_OS_SECOND:
+                if pending == EIEOS:
+                    events.append((slot, "reload"))
+                pending = None
+        return events
+
+    def check_joins(self, flits):
+        """A lane contributes words only from the first realign after an EIEOS that follows its
+        reset, so a flit expected whole needs such an SDS on every lane of its width."""
+        history = [self.lane_events(lane) for lane in range(LANES)]
+        for info in flits:
+            width = 1 << info.width_code
+            for lane in range(width):
+                state = "reset"
+                for slot, event in history[lane]:
+                    if slot >= info.first_slot:
+                        break
+                    if event == "reset":
+                        state = "reset"
+                    elif event == "reload":
+                        state = "reloaded"
+                    elif event == "sds" and state != "reset":
+                        state = "joined"
+                if state != "joined":
+                    return info.serial, lane
+        return None
 
     def check_stops(self, exempt=()):
         """The PHY rule: four clock edges after a lane's last valid word before its clock stops."""

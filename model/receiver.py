@@ -14,12 +14,14 @@ def lane_words(slots, lane):
     pending = None
     mark_next = False
     waking = 0
+    reloaded = False
     for slot, (kind, btype, data, reset) in enumerate(slots):
         if reset:
             lfsr.reseed()
             pending = None
             mark_next = False
             waking = 2
+            reloaded = False
             if not words or words[-1][1] != "reset":
                 words.append((None, "reset", slot))
             continue
@@ -44,13 +46,15 @@ def lane_words(slots, lane):
             elif pending in (link.SDS, link.EIOS):
                 lfsr.key_symbols(8)
                 events.append((pending, symbols[1], None))
-                if pending == link.SDS:
+                # a lane counts no SDS until an EIEOS has reloaded its LFSR since its reset
+                if pending == link.SDS and reloaded:
                     mark_next = ("sds", symbols[1])
         elif btype == link.BTYPE_OS_SECOND:
             if pending in (link.TS1, link.TS2, link.SDS, link.EIOS):
                 lfsr.key_symbols(8)
             elif pending == link.EIEOS:
                 lfsr.reseed()
+                reloaded = True
             pending = None
     return events, words
 

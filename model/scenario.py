@@ -284,6 +284,7 @@ class Scenario:
                 data[byte] ^= value
             data = bytes(data)
         info = self.tx.flit(data, self.width_code, self.serial, self.reserved.pop(self.serial, None))
+        info.fate = fate or "deliver"
         self.sent.append(info)
         self.serial += 1
         self.analyzer.guard = info.first_slot <= self.guard_until
@@ -340,17 +341,17 @@ class Scenario:
         self.tx.link_lanes = new
         self.tx.since_skp = 0
 
-    def retrain(self, width_code, traffic=None):
+    def retrain(self, width_code, traffic=None, fate=None):
         """EIEOS, TS1 and TS2 on every lane, then SDS; lanes above a narrower width send EIOS and stop,
-        lanes below a wider one wake first."""
+        lanes below a wider one wake first. fate applies to the flits before the training."""
         old = self.tx.link_lanes
         new = list(range(1 << width_code))
-        self.flush()
+        self.flush(fate)
         joining = [lane for lane in new if lane not in old]
         if joining:
             self.tx.set_background(joining, "idle")
-            self.flits(2, traffic)
-            self.flush()
+            self.flits(2, traffic, fate)
+            self.flush(fate)
         lanes = sorted(set(old) | set(new))
         self.tx.training(lanes, width_code)
         if len(new) < len(old):
@@ -362,7 +363,7 @@ class Scenario:
         self.flush()
         self._narrow(width_code)
 
-    def l0p_exit(self, width_code, traffic, busy=0.5):
+    def l0p_exit(self, width_code, traffic, busy=0.5, fate=None):
         """The returning lanes train while the others carry flits, then SDS on all of them."""
         new = list(range(1 << width_code))
         joining = [lane for lane in new if lane not in self.tx.link_lanes]
@@ -371,8 +372,8 @@ class Scenario:
             self.tx.queue[lane].extend([("raw", (link.IDLE, 0, 0, 0))] * 4)
         self.tx.queue_os(joining, [link.EIEOS] + [link.TS1] * 8 + [link.TS2] * 8, width_code)
         while self.tx.queue_pending(joining):
-            self.mixed(1, traffic, busy)
-        self.flush()
+            self.mixed(1, traffic, busy, fate)
+        self.flush(fate)
         self.sds(new, width_code)
 
     def flush(self, fate=None):
@@ -420,6 +421,11 @@ class Scenario:
         self.tx.set_background(ALL_LANES, "idle")
         self.tx.idle(8)
         self.cmd("drain")
+
+    def read_dropped(self):
+        """FLITS_DROPPED: the flits dropped for sure, and those that may be lost which the export
+        did not show."""
+        self.cmd("read_dropped", FLITS_DROPPED, 0, self.analyzer.counters["dropped"])
 
     def expected_counters(self, lanes=ALL_LANES):
         counters = self.analyzer.counters
@@ -492,4 +498,8 @@ class Scenario:
         problem = self.tx.check_stops(self.exempt_stops)
         if problem:
             raise ValueError("%s: lane %d stops its clock too soon at slot %d" % ((self.name,) + problem))
+        problem = self.tx.check_joins([info for info in self.sent if info.fate == "deliver"])
+        if problem:
+            raise ValueError("%s: flit %d expected whole, but lane %d has had no EIEOS and SDS since its reset"
+                             % ((self.name,) + problem))
         self.tx.apply_skew(self.skews, self.skew_at)
