@@ -1542,6 +1542,81 @@ def outside_sds():
     return sc
 
 
+# The lane whose clock stops in mid-flit at x16, the slots it stays stopped, and the slot of the
+# LINK_STATUS and LANE_OVERFLOW reads into the stop.
+STOPPED_CLOCK_LANE = 5
+STOPPED_CLOCK_SLOTS = 250
+STOPPED_CLOCK_READ = 150
+
+# The lane of the x4 link whose reset ends at the edge that drives its SDS, and the flits from that
+# SDS to the L0p entry to x2 (56 words on every lane) and after it.
+MISSED_SDS_LANE = 2
+MISSED_SDS_FLITS = 7
+NARROW_X2_FLITS = 12
+
+
+def stall_out():
+    sc = Scenario("stall_out", 17, 1717, "a lane clock stops in mid-flit at x16 and a lane misses its SDS at x4, and only that lane leaves")
+    aligned_clocks(sc)
+    sc.flags.update(dropped=0)
+    sc.exempt_stops = (STOPPED_CLOCK_LANE,)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+    sc.link_up(4)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    # Lane 5's clock stops between the two words of a flit, and its reset is asserted before the
+    # restart. The other lanes must keep their place while it stalls out.
+    sc.flush()
+    sc.tx.skp()
+    sc.flits(3, traffic, fate="maybe")
+    stop = sc.now + 1
+    while sc.now < stop + STOPPED_CLOCK_READ:
+        sc.flit(traffic, "maybe")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << STOPPED_CLOCK_LANE)))
+    sc.read(LANE_OVERFLOW, 0)
+    while sc.now < stop + STOPPED_CLOCK_SLOTS + 20:
+        sc.flit(traffic, "maybe")
+    stop_clock(sc, STOPPED_CLOCK_LANE, range(stop, stop + STOPPED_CLOCK_SLOTS))
+    sc.tx.reset_between(STOPPED_CLOCK_LANE, stop + STOPPED_CLOCK_SLOTS - 1, stop + STOPPED_CLOCK_SLOTS + 12)
+    sc.flush("maybe")
+    sc.retrain(4, traffic)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+    sc.read(LANE_OVERFLOW, 0)
+    sc.read_dropped()
+    sc.clear_counters()
+
+    # At x4, lane 2 leaves reset at the edge that drives its SDS, so it never shows a mark. Seven
+    # flits later an L0p entry to x2 leaves it out, and every x2 flit must arrive.
+    sc.retrain(2, traffic)
+    sc.mixed(20, traffic)
+    sc.read(LINK_STATUS, link_status(2, 0x000F))
+    lanes = list(range(4))
+    sc.flits(4, traffic, fate="maybe")
+    reset_from = sc.now
+    sc.flits(4, traffic, fate="maybe")
+    sc.flush("maybe")
+    sc.tx.training(lanes, 2)
+    marked = sc.now
+    sc.sds(lanes, 2)
+    sc.tx.reset_between(MISSED_SDS_LANE, reset_from, marked)
+    exact_flits(sc, MISSED_SDS_FLITS, traffic, "dropped")
+    sc.l0p_enter(1)
+    sc.flits(NARROW_X2_FLITS, traffic)
+    sc.read(LINK_STATUS, link_status(1, 0x0003, l0p=True))
+    sc.read(LANE_OVERFLOW, 0)
+    sc.mixed(10, traffic)
+
+    sc.finish()
+    sc.read_dropped()
+    sc.read(LANE_OVERFLOW, 0)
+    sc.expected_counters()
+    sc.close()
+    return sc
+
+
 # Wrong cases that the bench must fail, each written by 'generate --fault NAME' into a folder of
 # its own and run there with +cases.
 
@@ -1584,4 +1659,4 @@ FAULTS = {
 
 
 RUNS = [workload, width, l0p, clocks, fec_run, tlp, mark, lane_reset, core_reset, hclk_reset, ring, overflow,
-        core_reset_early, reserved_word, sds_spacing, outside_sds]
+        core_reset_early, reserved_word, sds_spacing, outside_sds, stall_out]
