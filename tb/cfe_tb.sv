@@ -1026,6 +1026,7 @@ module cfe_tb;
       "clear_counters": begin
         expect_access(1'b1, 12'h004, a | 32'h4, 3'b010, 1'b0, rdata);
         u_export.received_since_reset = 0;
+        u_export.skipped_since_clear = 0;
       end
       "read_records": begin
         expect_access(1'b0, a[11:0], 32'h0, 3'b010, 1'b0, rdata);
@@ -1036,9 +1037,9 @@ module cfe_tb;
       end
       "read_dropped": begin
         expect_access(1'b0, a[11:0], 32'h0, 3'b010, 1'b0, rdata);
-        if (b == 0 && rdata !== 32'(u_export.skipped) + c) begin
+        if (b == 0 && rdata !== 32'(u_export.skipped_since_clear) + c) begin
           fail($sformatf("FLITS_DROPPED reads %0d, expected %0d dropped and %0d flits missing from the export", rdata,
-                         c, u_export.skipped));
+                         c, u_export.skipped_since_clear));
         end
         if (b != 0 && rdata == 0) begin
           fail("FLITS_DROPPED reads 0 after flits were lost");

@@ -34,6 +34,7 @@ module cfe_tb_export #(
   int received = 0;
   int received_since_reset = 0;
   int skipped = 0;
+  int skipped_since_clear = 0;
   int spare_kept = 0;
   int spare_left = 0;
   int spare_run = 0;
@@ -123,6 +124,7 @@ module cfe_tb_export #(
     held = 1'b0;
     have_stamp = 1'b0;
     received_since_reset = 0;
+    skipped_since_clear = 0;
     checking = 1'b0;
   endtask
 
@@ -217,6 +219,7 @@ module cfe_tb_export #(
         spare_left++;
       end else begin
         skipped++;
+        skipped_since_clear++;
         spare_run = 0;
       end
       next++;
