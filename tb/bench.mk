@@ -3,7 +3,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload width l0p clocks fec tlp mark lane_reset core_reset hclk_reset ring overflow \
-  core_reset_early reserved_word sds_spacing outside_sds
+  core_reset_early reserved_word sds_spacing outside_sds stall_out
 RTL_DIR ?= rtl
 BENCH_PKGS = $(RTL_DIR)/cfe_pkg.sv $(filter-out $(RTL_DIR)/cfe_pkg.sv,$(wildcard $(RTL_DIR)/*_pkg.sv))
 BENCH_RTL = $(BENCH_PKGS) $(filter-out $(BENCH_PKGS),$(wildcard $(RTL_DIR)/*.sv)) $(RTL_DIR)/macros/fakeregfile_128x64.sv
@@ -12,7 +12,7 @@ BENCH_BIN = $(BENCH_DIR)/obj/cfe_tb
 COVERAGE_DIR ?= build/coverage
 
 .PHONY: cases cases-check model-selftest model-selftest-bad bench bench-bad bench-sim cover coverage coverage-bad coverage-return-arm \
-  assertions assertions-bad
+  assertions assertions-bad depth8
 
 cases:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m model generate --out tests/cases
@@ -98,6 +98,22 @@ bench-sim: $(BENCH_DIR)/files.f
 	  printf '%-17s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# The bench on a copy of rtl/ with the elastic buffers at 8 entries, the least depth allowed. Every
+# run takes a few seconds, so all of them run.
+DEPTH8_DIR ?= build/depth8
+DEPTH8_RUNS ?= $(BENCH_RUNS)
+
+$(DEPTH8_DIR)/rtl/cfe_pkg.sv: $(wildcard rtl/*.sv rtl/macros/*.sv)
+	rm -rf $(DEPTH8_DIR)/rtl
+	mkdir -p $(DEPTH8_DIR)
+	cp -rp rtl $(DEPTH8_DIR)/rtl
+	sed -i 's/^\(  localparam int EB_DEPTH = \)24;/\18;/' $@
+	grep -q '^  localparam int EB_DEPTH = 8;' $@ || (echo "EB_DEPTH not found in $@"; false)
+
+depth8: $(DEPTH8_DIR)/rtl/cfe_pkg.sv
+	@$(MAKE) --no-print-directory -f tb/bench.mk RTL_DIR=$(DEPTH8_DIR)/rtl BENCH_DIR=$(DEPTH8_DIR) \
+	  BENCH_RUNS="$(DEPTH8_RUNS)" bench
 
 # The bench with the alignment case counters bound into the datapath. Only our own runs use it, since
 # the sign-off bench must not reach inside the design.
