@@ -71,6 +71,7 @@ nothing. The striping follows the example of the specification, and a hand-built
 pair of flits parses to known header positions. Finally, the lane streams of six
 runs are decoded back by a separate receiver into the expected records. The
 receiver takes a lane's first word at the third edge after its reset rises,
+counts no SDS on a lane until an EIEOS has reloaded its LFSR since its reset,
 and a segment in which a lane of the width shows no mark gives no flit, as a
 realign with a lane that stalls out drops them.
 ``--fault`` feeds one of these checks a deliberately wrong input (a flipped FEC
@@ -125,10 +126,10 @@ Each run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of its
 length in slots plus 12 us.
 
 The sign-off command runs the bench with at most 12 runs, so the design
-files list the first twelve. The four directed runs (``core_reset_early``,
-``reserved_word``, ``sds_spacing`` and ``outside_sds``) run only in our own
-bench and coverage targets, and the sign-off mutation check does not use
-them.
+files list the first twelve. The five directed runs (``core_reset_early``,
+``reserved_word``, ``sds_spacing``, ``outside_sds`` and ``stall_out``) run
+only in our own bench and coverage targets, and the sign-off mutation check
+does not use them.
 
 Figures
 -------
@@ -356,7 +357,7 @@ it at the ports or the case counters show that the run reaches it.
    * - ``lane_reset``
      - Lanes 1, 3, 5, 6, 9, 10, 12 and 15 (a lane of every partition, both
        local lanes among them) held in reset for 100 cycles at x16, released
-       two edges before the first TS1 of a retrain, which must be their first
+       two edges before the EIEOS of a retrain, which must be their first
        word taken. Flits are lost until the realign, ``FLITS_DROPPED``
        matches the records lost, the lanes are out of ``LINK_STATUS``
        meanwhile, and only the header after the next start flag may trigger.
@@ -364,8 +365,8 @@ it at the ports or the case counters show that the run reaches it.
        stops for four edges in mid-flit and restarts with its reset held for
        twelve edges. Both must be out of ``LINK_STATUS`` 30 to 40 cycles
        later and rejoin at the retrain. Then lane 0 is held in reset while an
-       SDS realigns the other lanes, and released two edges before the first
-       TS1 of a retrain whose SDS comes inside lane 0's quarantine. Lane 0
+       SDS realigns the other lanes, and released two edges before the EIEOS
+       of a retrain whose SDS comes inside lane 0's quarantine. Lane 0
        stays out of ``LINK_STATUS``, its stale mark is drained, and it joins
        at the SDS after with an unmarked word still to discard. Lane 2 is
        then reset for one lane clock twelve words after an SDS, while its
@@ -374,7 +375,13 @@ it at the ports or the case counters show that the run reaches it.
        reset one edge before its SDS and stalls out while the others hold
        at their marks with full deskew FIFOs. Lane 0's marked word waits at
        FIFO entry 0, 2, 4 and 6 in turn, and ``LINK_STATUS`` must show every
-       lane but 5 each time. Last, the
+       lane but 5 each time. Four lanes are then reset in traffic for 12
+       edges before a realign that brings them no EIEOS: lane 1 at x8 before
+       an L0p entry to x4, lane 2 at x4 before an L0p exit to x8, lane 6 at
+       x16 before an L0p entry to x8, and lane 9 inside a retrain's TS1, two
+       edges after its EIEOS. Each lane must stay out of the new set
+       (``read_link`` fails naming it), every flit of the width is dropped
+       and counted, and the lane joins at the retrain after. Last, the
        link retrains to x1 and lane 0, its only lane, is reset at a flit
        boundary for 100 cycles. ``LINK_STATUS`` shows no active lane,
        ``FLITS_DROPPED`` must not change, and the first record after lane 0
@@ -387,13 +394,22 @@ it at the ports or the case counters show that the run reaches it.
      - latency
      - R4, R13, R16, M1, M2, M3, M4, M7, M13
    * - ``core_reset``
-     - ``core_rst_n`` in traffic with a write pending, and with ``exp_ready``
+     - First a link-up at rate 3 with two TS1 and two TS2, six flits, EIOS
+       on every lane and every lane clock stopped six edges later, then a
+       24-cycle ``core_rst_n`` with the clocks stopped for 300 cycles more.
+       No beat may be offered, and ``RECORDS``, ``FLITS_DROPPED`` and
+       ``LINK_STATUS`` must read 0. The x16 link-up after must be as clean as
+       after power-up, status bit 9 included. Then ``core_rst_n`` in traffic
+       with a write pending, and with ``exp_ready``
        low for the last 20 flits before it, so the reset finds a backlog and
        both entries of the export slice held. The pending write is
        answered and never carried out after the reset, the write in the first
        ``hclk`` cycle after release is answered ERROR and changes nothing,
        accesses from the sixth edge on complete. Capture resumes at the next
-       retrain.
+       retrain. Last, the link-up at rate 3 again, a narrowing to x8 whose
+       lanes 8 to 15 stop after EIOS, flits at x8 and a core reset, with the
+       same reads as 0, and an x16 retrain that wakes lanes 8 to 15 and must
+       drop nothing.
      - latency
      - R6, R7, M1
    * - ``hclk_reset``
@@ -484,6 +500,17 @@ it at the ports or the case counters show that the run reaches it.
        after that SDS must arrive.
      - none
      - M15
+   * - ``stall_out``
+     - Lane 5's clock stops between the two words of an x16 flit for 250
+       slots, with its reset asserted before the restart. 150 slots into the
+       stop ``LINK_STATUS`` must show every lane but 5 and ``LANE_OVERFLOW``
+       must read 0. Then, at x4, lane 2 leaves reset at the edge that drives
+       its SDS, seven flits later an L0p entry to x2 (SDS on lanes 0 and 1,
+       EIOS on 2 and 3) follows, and all 12 flits at x2 must arrive with
+       ``LANE_OVERFLOW`` still 0 and the seven x4 flits counted in
+       ``FLITS_DROPPED``. It runs at both elastic buffer depths.
+     - none
+     - R9, M5, M10
 
 ``outside_sds`` failed on the RTL before the last change to the link
 follower. It counted lane 6's SDS as outside the set being realigned
@@ -517,9 +544,12 @@ the write, which was answered after 15, still triggered``). The patched bench
 of release 1.2 fails that case (``disarm_left_armed``) with the same line, and
 ``make eco-bench`` runs it there.
 
-R9 asks for a build at a second ``EB_DEPTH``; the bench cannot set it, because
-it is a package constant and the bench overrides no parameter. R10 to R12 are
-covered by flow runs.
+R9 asks for a build at a second ``EB_DEPTH``. It is a package constant, so
+``make -f tb/bench.mk depth8`` copies ``rtl/`` to ``build/depth8/rtl``, sets
+``EB_DEPTH`` to 8 there, the least depth that the specification allows, and
+builds and runs the bench on the copy. It runs ``overflow``, ``stall_out``
+and the other runs of ``DEPTH8_RUNS``, each in a few seconds, and is a CI
+step. R10 to R12 are covered by flow runs.
 
 Disarm sweep
 ------------
@@ -640,6 +670,22 @@ Choices where the specification is open
   next realign. The clock stops in ``overflow`` and ``lane_reset`` keep to
   the interface, because the lane's reset is asserted before its clock
   restarts.
+* A lane whose LFSR has not been reloaded by an EIEOS since its reset stays
+  out of every new set and joins at the first realign after such an EIEOS.
+  The model refuses to build a run that expects a flit whole on such a lane.
+  Lanes that leave reset before a retrain are therefore released two edges
+  before its EIEOS. A lane that takes its first word one edge early then
+  goes unseen, because the EIEOS reloads it anyway, so ``lane_reset`` now
+  catches only a late first word.
+* Lane 5 of ``lane_reset``'s four stalled retrains, lane 0 of ``overflow``
+  and lane 5 of ``sds_spacing`` are reset after their EIEOS and released
+  just before their SDS. Under the rule above they stay out of the new set,
+  so a design that keeps the rule never holds the other lanes at their
+  marks with full deskew FIFOs there. The ports read the same either way,
+  but mutant 103 and the case counter ``joined_stalled_out`` are then
+  reached only while a design lets such a lane join, and a run that reaches
+  them another way (a lane that is in step, in the new set and never shows
+  its mark) is still to be written.
 * The one-edge reset of lane 11 in ``lane_reset`` is shorter than the eight
   edges of the port table. The Resets section gives the outcome, and the run
   checks only that the lane leaves the active set and rejoins at the next
@@ -1028,7 +1074,7 @@ or the Clocks, resets and modes section of the specification:
 
 The first window and handshake reset after power-up are left out, since
 their state settles only during that reset. ``make -f tb/bench.mk
-assertions`` runs all sixteen runs with the checks, which must all pass.
+assertions`` runs every run with the checks, which must all pass.
 ``make -f tb/bench.mk assertions-bad`` applies mutants 6, 19, 104 and 106
 to scratch copies of ``rtl/`` with ``tb/mutants.py``, which gives each the
 change that sign-off made and in the same instances, and passes only when

@@ -78,9 +78,9 @@ changes, and starts from the previous stage's saved database.
 | `make timing` | flat timing across the hierarchy, the per-lane capture report and `core_clk` insertion and skew, at SS and FF |
 | `make layout-checks` | utilization, SLVT share and the IR split of both levels; `make layout-buffers-LEVEL` counts the inserted cells by step and the hold cells by the paths they pad |
 | `make gate` | a scan shift through every chain and a four-state reset check on the final netlists of both levels |
-| `make coverage` | line and branch coverage over the sixteen bench runs, against the 90% bar |
-| `make -f tb/bench.mk bench` | the sixteen testbench runs in Verilator |
-| `make -f tb/bench.mk assertions`, `make mutant-equivalence` | the sixteen runs with the unit checks of `tb/cfe_tb_assert.sv` bound in, and the proof of the equivalent mutant 8 |
+| `make coverage` | line and branch coverage over the seventeen bench runs, against the 90% bar |
+| `make -f tb/bench.mk bench` | the seventeen testbench runs in Verilator; `make -f tb/bench.mk depth8` runs them on a copy of the RTL with `EB_DEPTH` at 8 |
+| `make -f tb/bench.mk assertions`, `make mutant-equivalence` | the seventeen runs with the unit checks of `tb/cfe_tb_assert.sv` bound in, and the proof of the equivalent mutant 8 |
 | `make -f tb/bench.mk cases`, `make pin-order` | regenerate `tests/cases` from the reference model, and the pin order table from its generator |
 | `make model` | the Murphi models of the lane alignment protocol (not in CI) |
 
