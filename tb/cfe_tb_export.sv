@@ -34,12 +34,15 @@ module cfe_tb_export #(
   int received = 0;
   int received_since_reset = 0;
   int skipped = 0;
+  int skipped_since_clear = 0;
   int spare_kept = 0;
   int spare_left = 0;
   int spare_run = 0;
   bit gap = 1'b0;
   bit after_reset = 1'b0;
   bit checking = 1'b0;
+  // reported once per core reset, since the beat stays offered
+  bit early_valid = 1'b0;
 
   // timestamps and bursts
   bit have_stamp = 1'b0;
@@ -116,10 +119,12 @@ module cfe_tb_export #(
 
   // Records in the ring are lost; the next record checked is the one named by resume.
   task automatic core_reset();
+    early_valid = 1'b0;
     beat = 0;
     held = 1'b0;
     have_stamp = 1'b0;
     received_since_reset = 0;
+    skipped_since_clear = 0;
     checking = 1'b0;
   endtask
 
@@ -214,6 +219,7 @@ module cfe_tb_export #(
         spare_left++;
       end else begin
         skipped++;
+        skipped_since_clear++;
         spare_run = 0;
       end
       next++;
@@ -332,8 +338,9 @@ module cfe_tb_export #(
     end
 
     // Nothing is written after a core reset before the run resumes checking.
-    if (core_rst_n === 1'b1 && !checking && exp_valid !== 1'b0) begin
+    if (core_rst_n === 1'b1 && !checking && exp_valid !== 1'b0 && !early_valid) begin
       fail("exp_valid high after a core reset before a record was written");
+      early_valid = 1'b1;
     end
 
     if (core_rst_n === 1'b1 && checking) begin
