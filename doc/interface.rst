@@ -317,9 +317,10 @@ window.
      - 1
      - ``core_clk``
      - output delay 750 ps
-     - The lane side's reset window or synchronized reset as seen in
-       ``core_clk``, two to three cycles late and high for at least about ten
-       cycles per lane reset. It is 1 while ``core_rst_n`` is low.
+     - The lane side's reset window, synchronized reset or wait for its
+       first EIEOS after the reset (Scrambler), as seen in ``core_clk``, two to
+       three cycles late and high for at least about ten cycles per lane reset.
+       It is 1 while ``core_rst_n`` is low.
    * - ``rx_laneL_overflow``
      - out
      - 1
@@ -538,7 +539,8 @@ the clock restarts and hold it low for at least eight edges of the running
 clock. The front end cannot tell missing clock edges from a slow lane, so
 without the reset the words lost during the stop would leave the lane out of
 step with the others until the next realign. With it, the lane leaves the
-active set like any lane in reset and rejoins at the next realign.
+active set like any lane in reset and rejoins at the first realign after its
+next EIEOS.
 
 Scrambler
 ---------
@@ -553,8 +555,11 @@ at a time in time order, is::
     s        = {s[21:0], 1'b0} ^ (out ? 23'h210125 : 23'h0)
 
 A word that advances the LFSR advances it by 64 bits. The LFSR starts at the
-lane's seed after the lane's reset. The seed depends on the chip lane number n
-(0 to 15) modulo 8.
+lane's seed after the lane's reset, and it is in step with the transmitter's
+only once the first EIEOS after the reset has reloaded it. Until then the
+lane's words other than EIEOS are discarded, ``rx_laneL_in_reset`` stays high
+and the lane is left out of every new set. The seed depends on the chip lane
+number n (0 to 15) modulo 8.
 
 .. list-table:: Seeds
    :header-rows: 1
@@ -679,21 +684,22 @@ sets carry the narrower width is therefore not L0p.
 Consecutive SDS must reach each lane at least 48 words (48 ns) apart, so that
 a realign has completed before the SDS of the next one arrives. A realign
 completes within about 30 cycles of its first SDS, even when a lane of its set
-never shows its mark and has to stall out (five words of skew, 16 blocked
-cycles and the latency of the reports). Colliding requests gives the outcome
+never shows its mark and has to stall out (five words of skew, the eight
+entries of a deskew FIFO, two blocked cycles and the latency of the reports). Colliding requests gives the outcome
 of closer SDS, which lie outside this interface.
 
 A lane that is inside the width in use but not in the active set (in reset,
 disabled, overflowed, stalled or idle after EIOS) makes every flit until the
 next realign incomplete. A lane is blocked in a cycle when it has no credit
 and has not sent EIOS while the link pops normally, or when it has no marked
-word next while a mark holds the link. A lane that has been blocked for 16
+word next while a mark holds the link. A lane that has been blocked for two
 consecutive cycles while any lane of the active or pending set has 8 entries
-in its deskew FIFO stalls, and it leaves the active set one cycle later. A
-stalled lane of a pending realign leaves the pending set as well, and the
-realign completes with the other lanes. This ends a realign in which one lane
-never shows its mark, for example because its SDS passed while it was still in
-reset. If every lane of the pending set leaves, the realign stays pending
+in its deskew FIFO stalls. It is left out of the pops from the next cycle and
+leaves the active set one cycle later. A lane that is only late never meets a
+full FIFO, because the FIFO holds the five words of skew. A stalled lane of a
+pending realign leaves the pending set as well, and the realign completes with
+the other lanes. This ends a realign in which one lane never shows its mark,
+for example because its SDS was corrupted. If every lane of the pending set leaves, the realign stays pending
 until the next SDS.
 
 A flit is dropped when a lane of its width was not popped with it, a popped
@@ -1149,7 +1155,8 @@ Each domain's reset can be asserted alone at any time, also in mid-traffic.
        returns to the seed, and its elastic buffer is emptied on both sides.
      - ``rx_laneL_in_reset`` rises, and the lane leaves the active set. If the
        width in use includes it, every flit is dropped and counted until the
-       next realign after its reset ends, where it joins. Its deskew FIFO
+       first realign after the lane's first EIEOS since the reset, where it
+       joins. Its deskew FIFO
        is not reset, and the top pops it empty while the lane is in reset.
        Other lanes, the registers and the trace are not touched.
    * - ``core_rst_n``
@@ -1157,8 +1164,10 @@ Each domain's reset can be asserted alone at any time, also in mid-traffic.
        sides, link follower, datapath, back end, ring pointers, counters,
        configuration (to the reset values in the register map), sequencer
        (disarmed) and the timestamp. The elastic buffers are emptied on both
-       sides, and the lanes discard their words while their writers see the
-       core side's reset window.
+       sides. Each read side reads nothing until its writer has answered a
+       clear request, and the lane discards its words while the writer sees
+       the core side's reset window or that request. A writer whose lane
+       clock is stopped answers once the clock runs again.
      - ``exp_valid`` and ``xtrig_out`` are low from the second ``core_clk``
        edge after ``core_rst_n`` falls, so a beat on offer is withdrawn, and
        records in the ring are lost. The reset clears the loss state, so
@@ -1182,14 +1191,16 @@ Each domain's reset can be asserted alone at any time, also in mid-traffic.
      - First transfer
    * - ``laneN_rst_n``
      - ``laneN_*``
-     - The word at the third ``laneN_clk`` edge after ``laneN_rst_n`` rises,
-       after a reset of at least eight edges. The lane's words are used from
-       its first mark after it joins.
+     - The first EIEOS that starts at or after the third ``laneN_clk`` edge
+       after ``laneN_rst_n`` rises, after a reset of at least eight edges. The
+       lane's words are used from its first mark after it joins.
    * - ``core_rst_n``
      - ``laneN_*``
      - Words are taken again once the writer no longer sees the core side's
-       reset window, within about 8 ns after ``core_rst_n`` rises, and used
-       from the next realign, since the active set starts empty.
+       reset window and clear request, within about 8 ns after ``core_rst_n``
+       rises, or within about ten edges of a lane clock that was stopped
+       after it restarts. They are used from the next realign, since the
+       active set starts empty.
    * - ``core_rst_n``
      - AHB-Lite
      - An address phase at the first or second ``hclk`` edge after

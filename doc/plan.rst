@@ -165,8 +165,13 @@ transfer.
   sees it through a synchronizer. While a side sees either window it neither
   writes nor reads. Each side zeroes its own pointer four edges into its own
   window and whenever it sees the far window, so both pointers end at zero and
-  the buffer is empty whichever side was reset. Words that arrive while the
-  writer sees the core side's window are dropped without an overflow report.
+  the buffer is empty whichever side was reset. The core side also keeps a
+  clear request from its window until it has seen the writer's acknowledge
+  for two edges, and reads nothing meanwhile. The writer zeroes its pointer
+  while it sees the request, so a writer whose lane clock stopped after EIOS
+  is zeroed once its clock runs again, before any of its entries is read.
+  Words that arrive while the writer sees the core side's window or request
+  are dropped without an overflow report.
   A lane reset shorter than eight edges drops the lane's words until ten edges
   after the reset was first seen, but never creates or replays a word.
 * *Register handshake.* Each direction carries a toggle. The slave holds
@@ -226,7 +231,11 @@ forwarded clock up to the elastic buffer and on ``core_clk`` after it.
    an unknown identifier advances it and is not descrambled, and a second
    word with no first word since the lane reset counts as such a set. A word
    of the reserved block type is ignored and leaves the LFSR as it is. The
-   lane number that picks the seed is 2P + L, from ``cfg_part_id``.
+   lane number that picks the seed is 2P + L, from ``cfg_part_id``. After a
+   lane reset the LFSR is out of step with the transmitter's until the first
+   EIEOS reloads it. Until then only EIEOS words pass, and the out-of-step
+   flag holds the elastic buffer's read side as in the writer's reset window,
+   so ``rx_laneL_in_reset`` stays high and the lane joins no set.
 #. **Ordered-set finder.** Writes data words and the first word of EIEOS,
    TS1, TS2, SDS and EIOS into the elastic buffer, each ordered set with its
    event code, which the descrambler takes from symbol 0. SKP, second words
@@ -433,26 +442,29 @@ A lane leaves the active set when it is in reset or disabled, when its elastic
 buffer dropped a word, when it stalls, or when it sent EIOS and its credit has
 reached zero. A lane is blocked in a cycle when it has no credit (and has not
 sent EIOS) while the link pops normally, or when it has no marked word next
-while a mark holds the link. A lane that has been blocked for 16 consecutive
-cycles while any active or pending lane has a full deskew FIFO (fill 8) stalls
-and leaves one cycle later, so the other lanes keep popping. While the width in
-use still includes a lane that left, the other lanes keep popping and every
-flit is dropped and counted. A lane rejoins at the next realign. Lanes that
+while a mark holds the link. A lane that has been blocked for two consecutive
+cycles while any active or pending lane has a full deskew FIFO (fill 8) stalls.
+It is left out of the pops from the next cycle, so the other lanes resume at
+once, and it leaves the active set one cycle later. While the width in use
+still includes a lane that left, the other lanes keep popping and every flit is
+dropped and counted. A lane rejoins at the next realign. Lanes that
 dropped words must rejoin this way, because the words they lost would
 otherwise leave them out of step with the rest for good.
 
 A stalled lane of a pending realign also leaves the pending set, and the
 realign completes with the other lanes. The stall therefore stands in for a
 realign time-out when a lane of the new set never shows its mark, for example
-because its reset ended just after its SDS passed. The limit of 16 cycles lies
-between two bounds. A lane that is only late is blocked for at most five words
-of skew and about three cycles of reports, so it is never taken out. Lanes that
-hold their words gain one elastic buffer entry a cycle from the moment their
-deskew FIFO is full until the pops resume, at most the 16 cycles and four
-more, on top of the one to three entries that the crossing holds at minimum
-fill. The earliest lane at five words of skew fills its FIFO almost at once,
-and in the ``overflow`` run's clock stop its buffer reached 20 of its 24
-entries.
+because its SDS was corrupted. The rule lies between two bounds, and the full
+FIFO is what tells them apart. A lane that is only late is blocked for at most
+five words of skew and about three cycles of reports, and the other lanes'
+FIFOs hold those five words above their working fill of two or three, so no
+FIFO is full while it waits and it is never taken out, however long that
+takes. Lanes that hold their words gain one elastic buffer entry a cycle from
+the moment their deskew FIFO is full until the pops resume, that is the two
+blocked cycles and four more, on top of the one to four entries that the
+crossing holds at minimum fill. That fits the smallest depth: with a lane clock
+stopped at x16 and the earliest lane five words ahead, the fullest buffer held
+6 of its 8 entries at ``EB_DEPTH`` 8.
 
 Every lane outside the active set (in reset, disabled or left) is popped
 whenever its credit is at least one, marks or not, so that its buffers keep
@@ -1212,13 +1224,12 @@ Known limitations
 
 The design as built has these weaknesses.
 
-* The stall limit of 16 cycles leaves about four entries of the other lanes'
-  elastic buffers free at five words of skew (20 of 24 used in the
-  ``overflow`` run's clock stop), both when a lane's clock stops (M10) and
-  when a lane of a pending realign never shows its mark (M5). The
-  ``overflow`` run checks both cases, but at one skew only.
+* The stall leaves about two entries of the other lanes' elastic buffers free
+  at ``EB_DEPTH`` 8 and five words of skew, both when a lane's clock stops
+  (M10) and when a lane of a pending realign never shows its mark (M5).
 * A lane that loses words without an overflow or a reset, for example because
-  its clock stops for fewer than 16 cycles in mid-flit, stays out of step with
+  its clock stops in mid-flit for less time than another lane's deskew FIFO
+  takes to fill, stays out of step with
   the others until the next realign. The tap PHY lane interface therefore
   requires a lane reset across such a restart (M2).
 * A backlog in the deskew FIFOs, such as a realign can leave, drains only at
