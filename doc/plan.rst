@@ -462,9 +462,9 @@ FIFO is full while it waits and it is never taken out, however long that
 takes. Lanes that hold their words gain one elastic buffer entry a cycle from
 the moment their deskew FIFO is full until the pops resume, that is the two
 blocked cycles and four more, on top of the one to four entries that the
-crossing holds at minimum fill. That fits the smallest depth: with a lane clock
-stopped at x16 and the earliest lane five words ahead, the fullest buffer held
-6 of its 8 entries at ``EB_DEPTH`` 8.
+crossing holds at minimum fill. That fits the smallest depth, and the
+``stall_out`` run checks it at ``EB_DEPTH`` 8 (``make -f tb/bench.mk depth8``)
+with a lane clock stopped at x16.
 
 Every lane outside the active set (in reset, disabled or left) is popped
 whenever its credit is at least one, marks or not, so that its buffers keep
@@ -1224,8 +1224,8 @@ Known limitations
 
 The design as built has these weaknesses.
 
-* The stall leaves about two entries of the other lanes' elastic buffers free
-  at ``EB_DEPTH`` 8 and five words of skew, both when a lane's clock stops
+* At ``EB_DEPTH`` 8 the stall leaves only a few entries of the other lanes'
+  elastic buffers free at five words of skew, both when a lane's clock stops
   (M10) and when a lane of a pending realign never shows its mark (M5).
 * A lane that loses words without an overflow or a reset, for example because
   its clock stops in mid-flit for less time than another lane's deskew FIFO
