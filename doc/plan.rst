@@ -1214,10 +1214,16 @@ the ``fire_q`` and ``mark`` updates of ``cfe_trigger_seq``, so the disarm
 wins (Sequencer, in the interface specification). The change is made as a
 functional ECO on release 1.1's routed top, one OR2 of ``armed`` and
 ``ctrl_arm`` on the ``armed`` side of the gate that feeds ``fire_q`` and
-``mark``. The RTL and bench changes are held as patches beside the ECO, which
-make applies to a copy, so ``rtl/`` and ``tb/`` stay those of release 1.1.
-The ECO's own sign-off runs the bench, coverage, mutants and the RTL check on
-the patched copy.
+``mark``. Release 1.3 carries the change in ``rtl/`` and ``tb/`` and lays out
+the top from them.
+
+Release 1.3 makes three more, each after a fault that showed at the ports
+(Port faults of release 1.2, in the design review). ``cfe_descrambler`` keeps
+a lane out of every new set from its reset until its first EIEOS, the
+elastic buffer's read side waits after a core reset until the writer has
+zeroed its pointer, and ``cfe_deskew_control`` stalls a lane after two
+blocked cycles against a full deskew FIFO. Both levels are laid out again and
+signed off, with the bench, coverage, mutants, equivalence and the RTL check.
 
 Known limitations
 =================
