@@ -314,10 +314,12 @@ where it reaches the case.
      - A lane whose reset ends just after its SDS passed enters the new set,
        never shows a mark, and the other lanes hold until they overflow.
      - high
-     - Prevented. A lane in reset while a realign is pending is quarantined
-       (``cfe_link_follower`` ``quiet``). Where the reset ends before the
-       first SDS is registered, the lane stalls out of the pending set after
-       16 blocked cycles (``stall_exit``, ``leave``), with the margin of M10.
+     - Prevented. A reset lane is reported in reset until its first EIEOS
+       and joins no set (P1), and a lane in reset while a realign is pending
+       is quarantined (``cfe_link_follower`` ``quiet``). A lane of the new
+       set that never shows its mark for another reason stalls out of the
+       pending set after two blocked cycles against a full deskew FIFO
+       (``stall_exit``, ``leave``), with the margin of M10.
      - ``overflow``: lane 0 leaves reset one edge before its SDS, gets a join,
        shows no mark and is left out of the marked pop after the stall.
        ``LANE_OVERFLOW`` must still read 0, and lane 0 joins at the next
@@ -364,9 +366,10 @@ where it reaches the case.
        only late, and one longer than the free buffer lets the others
        overflow.
      - medium
-     - Prevented by sizing. The stall limit stands in for the time-out: 16
-       cycles exceed five words of skew and the report latency, and end with
-       about four elastic buffer entries to spare.
+     - Prevented. The stall stands in for the time-out, and a full deskew
+       FIFO tells the two cases apart: the FIFO holds the five words of skew,
+       so a lane that is only late never meets a full FIFO, and a lane that
+       never shows its mark stalls two cycles after one has filled.
      - ``clocks`` and ``overflow``: realigns at five words of skew lose no
        lane that is only late. Upper bound as for M10, and in ``overflow``
        while the other lanes hold for a lane that never shows its mark (M5)
@@ -374,11 +377,14 @@ where it reaches the case.
      - While a stopped lane waits out the stall time-out, the other lanes'
        elastic buffers overflow.
      - high
-     - Prevented by sizing. ``STALL_LIMIT`` 16 in ``cfe_deskew_control``
-       against ``EB_DEPTH`` 24: the fullest buffer reaches 20 entries at five
-       words of skew.
+     - Prevented. With ``STALL_LIMIT`` 2 in ``cfe_deskew_control`` a lane
+       blocked for two cycles stalls once a lane of the active or pending set
+       has a full deskew FIFO, and it is left out of the pops at once, so
+       the other lanes' elastic buffers take about six more words, which
+       fits ``EB_DEPTH`` 8 (P3).
      - ``overflow``: lane 15's clock stops for 80 cycles at x16, lane 15
-       stalls out, and ``LANE_OVERFLOW`` must read 0 after it
+       stalls out, and ``LANE_OVERFLOW`` must read 0 after it. ``stall_out``
+       the same for lane 5 in mid-flit, at ``EB_DEPTH`` 24 and 8
    * - M11
      - A fill report that does not yet show the pop in flight lets the top
        pop an empty FIFO.
@@ -734,3 +740,73 @@ until the run that covers them has passed.
      - the proposal (Sequencer disarm ECO, Cases for review and Other
        observations)
      - closed in the proposal (commit 608fca7)
+
+Port faults of release 1.2
+--------------------------
+
+Three faults of release 1.2 (commit 678e58a) show at its ports with input
+that the interface specification allows. Each row gives the input, the cause
+in the RTL, the mend and the runs that cover it. Every mend is in the RTL of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 27 20 10
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passed
+   * - P1
+     - A lane reset in traffic, and a realign after it with no EIEOS on the
+       lane (an L0p entry, an L0p exit, or a reset inside a retrain's
+       training sets after the lane's EIEOS). The lane joins with its LFSR
+       at the seed while the transmitter's has run on, so every record
+       after the realign carries wrong bytes in the lane's positions, and
+       some read as corrected or good.
+     - high
+     - ``cfe_descrambler`` keeps an out-of-step flag from the lane's reset
+       until the first EIEOS reloads the LFSR, and passes only EIEOS words
+       meanwhile. The flag holds the elastic buffer's read side as in the
+       writer's reset window, so ``rx_laneL_in_reset`` stays high and the
+       lane is left out of every new set, like any lane in reset.
+     - ``lane_reset``: lanes 1, 2, 6 and 9 reset in traffic at x8, in L0p
+       at x4, at x16 and inside a retrain's TS1s, each with ``LINK_STATUS``
+       and the exact ``FLITS_DROPPED`` read before the retrain that lets
+       the lane in
+     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8)
+   * - P2
+     - A core reset while the lane clocks are stopped after EIOS. The write
+       side zeroes its pointer only at ``laneN_clk`` edges, so it keeps its
+       old position, and after its window the read side reads the entries
+       written before the reset: a replayed record, and ``LINK_STATUS`` and
+       ``FLITS_DROPPED`` taken from old entries.
+     - high
+     - After its reset window the read side keeps a clear request until it
+       has seen the writer's acknowledge for two edges, and reads nothing
+       meanwhile. The writer zeroes its pointer while it sees the request,
+       so a writer whose clock stopped answers once the clock runs again.
+       The partition's crossing list names the request and acknowledge.
+     - ``core_reset``: every lane clock stopped six edges after EIOS and a
+       core reset of 24 cycles, and a narrowing to x8 with lanes 8 to 15
+       stopped before the reset and woken by a later x16 link-up; no
+       record, ``RECORDS``, ``FLITS_DROPPED`` and ``LINK_STATUS`` read 0
+     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8)
+   * - P3
+     - At ``EB_DEPTH`` 8, a lane whose clock stops in traffic, or a lane of
+       a pending realign that never shows its mark. The other lanes gain an
+       elastic buffer entry a cycle from their deskew FIFOs filling until
+       the 16-cycle stall limit and four more cycles have passed, and every
+       one of them overflows.
+     - high
+     - A lane stalls once it has been blocked for two cycles while a lane
+       of the active or pending set has a full deskew FIFO, and it is left
+       out of the pops from the next cycle. The FIFO holds the five words of
+       skew, so a lane that is only late never meets a full FIFO.
+     - ``stall_out`` in ``make -f tb/bench.mk depth8`` and in the bench at
+       ``EB_DEPTH`` 24: lane 5's clock stopped in mid-flit at x16, and the
+       x4 case whose L0p entry must then deliver every x2 flit; every run
+       at both depths
+     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8)
