@@ -753,18 +753,16 @@ def lane_reset():
     sc.flits(20, traffic)
     sc.read(LINK_STATUS, link_status(4, 0xFFFF))
 
-    # Four retrains in which lane 5 leaves reset one edge before its SDS, so it never shows its
-    # mark and stalls out while the others hold at their marks with full deskew FIFOs. Lane 0's
-    # marked word waits at FIFO entry 0, 2, 4 and 6 in turn, and every other lane's at four
-    # entries two apart as well, so each even entry holds a mark while its FIFO is full.
+    # Four retrains in which lane 5 gets a set of an unknown identifier in place of its SDS, so it
+    # stays in step but never shows its mark and stalls out while the others hold at their marks
+    # with full deskew FIFOs. It stalls out of the first as an active lane and joins the other
+    # three. Lane 0's marked word waits at FIFO entry 0, 2, 4 and 6 in turn, and every other lane's
+    # at four entries two apart as well, so each even entry holds a mark while its FIFO is full.
     for entry in (0, 2, 4, 6):
         while sc.tx.data_words(0) % 8 != entry:
             sc.flit(traffic, fate="maybe")
-        train = sc.now
         sc.tx.training(ALL_LANES, 4)
-        marked = sc.now
-        sc.sds(ALL_LANES, 4)
-        sc.tx.reset_between(STALLING_LANE, train + 4, marked - 1)
+        sc.sds(ALL_LANES, 4, unmarked=[STALLING_LANE])
         sc.flits(15, traffic, fate="maybe")
         sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << STALLING_LANE)))
         sc.flits(15, traffic, fate="maybe")
@@ -859,7 +857,7 @@ def lane_reset():
     sc.read_dropped()
     sc.read(LANE_OVERFLOW, 0)
     sc.expected_counters()
-    sc.cover.update(empty_at_boundary=1, joiner_unmarked=1, stale_mark_drained=1)
+    sc.cover.update(empty_at_boundary=1, joiner_unmarked=1, stale_mark_drained=1, joined_stalled_out=3)
     sc.close()
     return sc
 
@@ -1124,22 +1122,26 @@ def overflow():
     sc.read(LANE_OVERFLOW, 0)
     sc.mixed(20, traffic)
 
-    # Lane 0 is held in reset through a retrain and released one edge before its SDS, which it never
-    # takes. It is counted in the new set, shows no mark and stalls out, while the others hold at
-    # their marks without overflowing. Lane 2 is reset after its marked word has reached the top and
-    # before the marked pop, so it leaves the pending set and its stale mark is drained. Both join
-    # at the next retrain, which comes well after lane 2's quarantine.
+    # Lane 0 gets a set of an unknown identifier in place of its SDS at a bare SDS and then at a
+    # retrain. It stays in step but never shows a mark, so it stalls out of the first realign as an
+    # active lane, and joins the second and stalls out again, while the others hold at their marks
+    # without overflowing. Every flit after the first SDS is dropped. Lane 2 is reset after its
+    # marked word of the second realign has reached the top and before the marked pop, so it
+    # leaves the pending set and its stale mark is drained. Both join at the next retrain, which
+    # comes well after lane 2's quarantine.
     sc.flush()
-    train = sc.now
+    sc.sds(ALL_LANES, 4, unmarked=[0])
+    sc.flits(20, traffic, fate="dropped")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFE))
+    sc.flush("dropped")
     sc.tx.training(ALL_LANES, 4)
     marked = sc.now
-    sc.sds(ALL_LANES, 4)
-    sc.tx.reset_between(0, train + 4, marked - 1)
-    sc.flits(15, traffic, fate="maybe")
+    sc.sds(ALL_LANES, 4, unmarked=[0])
+    sc.flits(15, traffic, fate="dropped")
     sc.tx.reset_between(2, marked + 10, marked + 22)
     sc.read(LINK_STATUS, link_status(4, 0xFFFA))
-    sc.flits(15, traffic, fate="maybe")
-    sc.flush("maybe")
+    sc.flits(15, traffic, fate="dropped")
+    sc.flush("dropped")
     sc.tx.training(ALL_LANES, 4)
     sc.sds(ALL_LANES, 4)
     sc.mixed(30, traffic)
@@ -1378,7 +1380,8 @@ def reserved_word():
 # that the interface allows.
 SDS_SPACING = 48
 
-# The lane that is in reset up to its own SDS and stalls out of the first realign.
+# The lane that shows no mark at the first SDS of a pair and stalls out of that realign, and in
+# lane_reset of four retrains.
 STALLING_LANE = 5
 
 
@@ -1402,11 +1405,12 @@ def exact_flits(sc, count, traffic, fate=None):
         raise ValueError("%s: %d flits where %d fit" % (sc.name, sent, count))
 
 
-def narrow_twice(sc, traffic, fate=None):
+def narrow_twice(sc, traffic, fate=None, unmarked=()):
     """L0p entry to x8, then exactly SDS_SPACING slots later a second entry to x4. Between them
-    eleven x8 flits and an SKP, so every slot of the spacing carries a word."""
+    eleven x8 flits and an SKP, so every slot of the spacing carries a word. The lanes in unmarked
+    show no mark at the first entry."""
     sc.flush(fate)
-    sc.l0p_enter(3)
+    sc.l0p_enter(3, unmarked)
     exact_flits(sc, 11, traffic, fate)
     sc.tx.skp()
     sc.l0p_enter(2)
@@ -1436,9 +1440,11 @@ def sds_spacing():
     sc.mixed(10, traffic)
     sc.read(FLITS_DROPPED, 0)
 
-    # Again from x16, but the first realign lasts as long as the interface allows: lane 5 leaves
-    # reset one edge before its SDS, counts in the new set, never shows a mark and stalls out.
-    # Every x8 flit is then dropped for lane 5, and the x4 flits after the second SDS are whole.
+    # Again from x16, but the first realign lasts as long as the interface allows. Lane 5 gets a
+    # set of an unknown identifier in place of its SDS at a bare SDS, stalls out and leaves the
+    # active set. At the first SDS of the pair it gets one again, so it joins, never shows a mark
+    # and stalls out. Every flit at x16 and x8 is then dropped, and the x4 flits after the second
+    # SDS are whole.
     sc.retrain(4, traffic)
     trigger_on(sc, 0xF1, measure=False)
     sc.mixed(30, traffic)
@@ -1446,12 +1452,13 @@ def sds_spacing():
     sc.read(LANE_OVERFLOW, 0)
     sc.mixed(30, traffic)
     sc.flush()
-    reset_from = sc.now + 4
-    sc.flits(10, traffic, fate="maybe")
-    sc.flush("maybe")
+    sc.sds(ALL_LANES, 4, unmarked=[STALLING_LANE])
+    sc.flits(24, traffic, fate="dropped")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << STALLING_LANE)))
+    sc.flits(10, traffic, fate="dropped")
+    sc.flush("dropped")
     second_pair = sc.now
-    narrow_twice(sc, traffic, fate="maybe")
-    sc.tx.reset_between(STALLING_LANE, reset_from, second_pair - 1)
+    narrow_twice(sc, traffic, fate="dropped", unmarked=[STALLING_LANE])
     sc.mixed(20, traffic)
     sc.read(LINK_STATUS, link_status(2, 0x000F, l0p=True))
     sc.read(LANE_OVERFLOW, 0)

@@ -22,6 +22,11 @@ TS2 = 0x2D
 SDS = 0xE1
 EIOS = 0x66
 
+# An identifier that names no ordered set. The receiver advances the LFSR through such a set, as
+# through an SDS, and reports no event, so a lane sent one in place of its SDS stays in step but
+# shows no mark.
+UNKNOWN_OS = 0xB4
+
 RATE_ID = 0x7E
 
 # Longest SKP interval, in words per lane from one SKP to the next. It is the 375-block bound
@@ -47,6 +52,8 @@ def os_symbols(kind, lane, width_code, rate=RATE_ID):
         return [SDS, width_code] + [0x55] * 14
     if kind == EIOS:
         return [EIOS] * 16
+    if kind == UNKNOWN_OS:
+        return [UNKNOWN_OS, width_code] + [0x55] * 14
     raise ValueError(kind)
 
 
@@ -92,7 +99,7 @@ class Transmitter:
             key = lfsr.key_symbols(8)
             flags = [(1 <= 8 * half + s <= 13) for s in range(8)]
             part = apply(part, key, flags)
-        elif kind in (SDS, EIOS):
+        elif kind in (SDS, EIOS, UNKNOWN_OS):
             lfsr.key_symbols(8)
         elif kind == EIEOS and half == 1:
             lfsr.reseed()
@@ -263,24 +270,42 @@ class Transmitter:
                 pending = None
         return events
 
+    def realigns(self):
+        """Slots at which an SDS starts on some lane, one per realign. The lanes are not skewed
+        yet, so every lane of a realign sends its SDS in the same slot."""
+        starts = set()
+        for lane in range(LANES):
+            for slot, (kind, btype, data, _) in enumerate(self.slots[lane]):
+                if kind == WORD and btype == BTYPE_OS_FIRST and data & 0xFF == SDS:
+                    starts.add(slot)
+        return sorted(starts)
+
     def check_joins(self, flits):
-        """A lane contributes words only from the first realign after an EIEOS that follows its
-        reset, so a flit expected whole needs such an SDS on every lane of its width."""
+        """A lane contributes words only from a realign at which it shows its own SDS after an
+        EIEOS that follows its reset. A lane of the width that shows no SDS at the latest realign
+        (in reset, or sent another set in its place) never has its mark next, stalls out and leaves
+        every flit of that width incomplete, so a flit expected whole needs that SDS on every lane
+        of its width."""
         history = [self.lane_events(lane) for lane in range(LANES)]
+        realigns = self.realigns()
         for info in flits:
             width = 1 << info.width_code
+            before = [slot for slot in realigns if slot < info.first_slot]
+            latest = before[-1] if before else None
             for lane in range(width):
-                state = "reset"
+                reloaded = False
+                joined = None
                 for slot, event in history[lane]:
                     if slot >= info.first_slot:
                         break
                     if event == "reset":
-                        state = "reset"
+                        reloaded = False
+                        joined = None
                     elif event == "reload":
-                        state = "reloaded"
-                    elif event == "sds" and state != "reset":
-                        state = "joined"
-                if state != "joined":
+                        reloaded = True
+                    elif event == "sds" and reloaded:
+                        joined = slot
+                if joined is None or joined != latest:
                     return info.serial, lane
         return None
 

@@ -49,12 +49,15 @@ def lane_words(slots, lane):
                 # a lane counts no SDS until an EIEOS has reloaded its LFSR since its reset
                 if pending == link.SDS and reloaded:
                     mark_next = ("sds", symbols[1])
-        elif btype == link.BTYPE_OS_SECOND:
-            if pending in (link.TS1, link.TS2, link.SDS, link.EIOS):
+            elif pending not in (link.SKP, link.EIEOS):
+                # unknown identifier: advances like a data word, no event
                 lfsr.key_symbols(8)
-            elif pending == link.EIEOS:
+        elif btype == link.BTYPE_OS_SECOND:
+            if pending == link.EIEOS:
                 lfsr.reseed()
                 reloaded = True
+            elif pending != link.SKP:
+                lfsr.key_symbols(8)
             pending = None
     return events, words
 

@@ -257,8 +257,10 @@ class Scenario:
         self.tx.training(lanes, width_code)
         self.sds(lanes, width_code)
 
-    def sds(self, lanes, width_code):
-        self.tx.ordered_set(lanes, link.SDS, width_code)
+    def sds(self, lanes, width_code, unmarked=()):
+        """SDS on lanes; those in unmarked get a set of an unknown identifier in its place, so they
+        stay in step but never show their mark and stall out of the realign."""
+        self.tx.ordered_sets({lane: (link.UNKNOWN_OS if lane in unmarked else link.SDS, width_code) for lane in lanes})
         self.width_code = width_code
         self.tx.link_lanes = list(range(1 << width_code))
         self.tx.since_skp = 0
@@ -326,11 +328,11 @@ class Scenario:
 
     # width changes
 
-    def _narrow(self, width_code):
+    def _narrow(self, width_code, unmarked=()):
         """SDS with the new width on the lanes that stay and EIOS on the others, which then stop."""
         old = self.tx.link_lanes
         new = list(range(1 << width_code))
-        sets = {lane: (link.SDS, width_code) for lane in new}
+        sets = {lane: (link.UNKNOWN_OS if lane in unmarked else link.SDS, width_code) for lane in new}
         sets.update({lane: (link.EIOS, 0) for lane in old if lane not in new})
         self.tx.ordered_sets(sets)
         leaving = [lane for lane in old if lane not in new]
@@ -341,7 +343,7 @@ class Scenario:
         self.tx.link_lanes = new
         self.tx.since_skp = 0
 
-    def retrain(self, width_code, traffic=None, fate=None):
+    def retrain(self, width_code, traffic=None, fate=None, unmarked=()):
         """EIEOS, TS1 and TS2 on every lane, then SDS; lanes above a narrower width send EIOS and stop,
         lanes below a wider one wake first. fate applies to the flits before the training."""
         old = self.tx.link_lanes
@@ -355,13 +357,13 @@ class Scenario:
         lanes = sorted(set(old) | set(new))
         self.tx.training(lanes, width_code)
         if len(new) < len(old):
-            self._narrow(width_code)
+            self._narrow(width_code, unmarked)
         else:
-            self.sds(new, width_code)
+            self.sds(new, width_code, unmarked)
 
-    def l0p_enter(self, width_code):
+    def l0p_enter(self, width_code, unmarked=()):
         self.flush()
-        self._narrow(width_code)
+        self._narrow(width_code, unmarked)
 
     def l0p_exit(self, width_code, traffic, busy=0.5, fate=None):
         """The returning lanes train while the others carry flits, then SDS on all of them."""
