@@ -371,10 +371,12 @@ it at the ports or the case counters show that the run reaches it.
        at the SDS after with an unmarked word still to discard. Lane 2 is
        then reset for one lane clock twelve words after an SDS, while its
        elastic buffer still holds that SDS and the marked word, and must
-       join at the next SDS. Four retrains follow in which lane 5 leaves
-       reset one edge before its SDS and stalls out while the others hold
-       at their marks with full deskew FIFOs. Lane 0's marked word waits at
-       FIFO entry 0, 2, 4 and 6 in turn, and ``LINK_STATUS`` must show every
+       join at the next SDS. Four retrains follow in which lane 5 is sent a set
+       of an unknown identifier in place of its SDS. It stays in step but
+       never shows its mark, so it stalls out while the others hold at their
+       marks with full deskew FIFOs, as an active lane in the first retrain
+       and as a joining lane in the other three. Lane 0's marked word waits at
+       FIFO entry 6, 0, 2 and 4 in turn, and ``LINK_STATUS`` must show every
        lane but 5 each time. Four lanes are then reset in traffic for 12
        edges before a realign that brings them no EIEOS: lane 1 at x8 before
        an L0p entry to x4, lane 2 at x4 before an L0p exit to x8, lane 6 at
@@ -441,10 +443,11 @@ it at the ports or the case counters show that the run reaches it.
        lanes come out of the overflow with a backlog, so lane 1's SDS event
        meets the marked pop of that retrain. Lane 5 is then reset outside any
        realign and must join at the next SDS, about 40 cycles after its
-       reset ends. Next, lane 0 is held in reset through a retrain and released
-       one edge before its SDS, so it joins the new set, never shows a mark
-       and stalls out, and lane 2 is reset between its mark and the marked
-       pop. ``LANE_OVERFLOW`` must stay 0, and both lanes join in step at the
+       reset ends. Next, lane 0 is sent a set of an unknown identifier in place of
+       its SDS at a bare SDS and at the retrain after, so it stalls out of the
+       first as an active lane and joins the second and stalls out again.
+       Lane 2 is reset between its mark and the marked pop of the second.
+       Every flit after the first of these SDS is dropped. ``LANE_OVERFLOW`` must stay 0, and both lanes join in step at the
        retrain after. Lane 1 is disabled and enabled again in traffic and
        joins at an SDS four cycles behind lane 0 with unmarked words still to
        discard. Lane 0 then falls 36 words behind twice, with
@@ -482,10 +485,11 @@ it at the ports or the case counters show that the run reaches it.
    * - ``sds_spacing``
      - An L0p entry from x16 to x8 and, exactly 48 words later on every lane,
        a second entry to x4, at skews of 0 to 3 words. No flit may be lost.
-       The same after a retrain, but with lane 5 leaving reset one edge
-       before its first SDS, so it joins, never shows a mark and stalls
-       out, and the first realign lasts as long as the interface allows.
-       The x8 flits are dropped, ``LANE_OVERFLOW`` must stay 0, and every
+       The same after a retrain, but lane 5 is sent a set of an unknown
+       identifier in place of its SDS at a bare SDS before the pair and at
+       the first SDS of the pair. It joins the first realign of the pair,
+       never shows a mark and stalls out, so that realign lasts as long as
+       the interface allows. The x16 and x8 flits are dropped, ``LANE_OVERFLOW`` must stay 0, and every
        x4 flit after the second SDS must arrive.
      - none
      - M5, M8
@@ -549,7 +553,21 @@ R9 asks for a build at a second ``EB_DEPTH``. It is a package constant, so
 ``EB_DEPTH`` to 8 there, the least depth that the specification allows, and
 builds and runs the bench on the copy. It runs ``overflow``, ``stall_out``
 and the other runs of ``DEPTH8_RUNS``, each in a few seconds, and is a CI
-step. R10 to R12 are covered by flow runs.
+step. On the current RTL it fails three runs, each in a realign that waits
+for a lane that never shows its mark. In ``lane_reset`` (lane 5) and
+``overflow`` (lane 0) the lane that stalls out as an active lane overflows
+about seven cycles after it leaves the active set, and in ``sds_spacing``
+lanes 0, 4 and 7 overflow while lane 5 stalls out of the x8 realign at three
+words of skew:
+
+.. code-block:: text
+
+   lane_reset   [3625370] ERROR 020 reads 00000020, expected 00000000 under mask ffffffff
+   overflow     [1015370] ERROR 020 reads 00000001, expected 00000000 under mask ffffffff
+   sds_spacing  [955370] ERROR 00c reads 0000e7ea, expected 0000f7ea under mask ffffffff
+
+The specification has the stall fit the smallest depth, so at
+``EB_DEPTH`` 8 the RTL does not keep it for a lane that misses its SDS. R10 to R12 are covered by flow runs.
 
 Disarm sweep
 ------------
@@ -677,15 +695,13 @@ Choices where the specification is open
   before its EIEOS. A lane that takes its first word one edge early then
   goes unseen, because the EIEOS reloads it anyway, so ``lane_reset`` now
   catches only a late first word.
-* Lane 5 of ``lane_reset``'s four stalled retrains, lane 0 of ``overflow``
-  and lane 5 of ``sds_spacing`` are reset after their EIEOS and released
-  just before their SDS. Under the rule above they stay out of the new set,
-  so a design that keeps the rule never holds the other lanes at their
-  marks with full deskew FIFOs there. The ports read the same either way,
-  but mutant 103 and the case counter ``joined_stalled_out`` are then
-  reached only while a design lets such a lane join, and a run that reaches
-  them another way (a lane that is in step, in the new set and never shows
-  its mark) is still to be written.
+* A lane that never shows its mark is made by sending it a set of an
+  unknown identifier in place of its SDS (lane 5 of ``lane_reset``'s four
+  stalled retrains, lane 0 of ``overflow`` and lane 5 of ``sds_spacing``).
+  The set advances its LFSR and gives no event, so the lane stays in step,
+  is counted in the new set and stalls out. A lane reset between its EIEOS
+  and its SDS would instead be left out of the set, because it is still in
+  reset for the link follower.
 * The one-edge reset of lane 11 in ``lane_reset`` is shorter than the eight
   edges of the port table. The Resets section gives the outcome, and the run
   checks only that the lane leaves the active set and rejoins at the next
@@ -821,12 +837,12 @@ Partition
    * - 98
      - ``cfe_sync`` line 14
      - lane 0's reader never sees the writer's reset window
-     - fails ``lane_reset``
+     - sign-off: fails ``lane_reset``. Our version passes it
    * - 103
      - ``cfe_deskew_fifo`` line 61
      - lane 0's deskew entry 4 written in every cycle that the write
        pointer is at it, push or not
-     - fails ``lane_reset``
+     - survives our bench
 
 Since every instance holds the mutant, a lane 0 mutant acts on every even
 lane and a lane 1 mutant on every odd lane. The failing lines below are the
@@ -841,7 +857,7 @@ its reset meanwhile:
 
 .. code-block:: text
 
-   [1880370] ERROR 00c reads 000017e0, expected 00000000 under mask 0ffff000
+   [3275370] ERROR 00c reads 000017e0, expected 00000000 under mask 0ffff000
 
 Mutant 14 clears bit 7 of symbol 4, the rate identifier, which
 ``LINK_STATUS`` shows from the lowest lane that reports. Our rate
@@ -850,7 +866,7 @@ clock stop, the speed change bit of the PCI Express rate identifier set:
 
 .. code-block:: text
 
-   [2110370] ERROR 00c reads 000017e0, expected 00001fe0 under mask ffffffff
+   [3500370] ERROR 00c reads 000017e0, expected 00001fe0 under mask ffffffff
 
 Mutant 30 changes a weight that only x2 uses, and no sign-off run went
 below x8 except to x1. ``fec`` now retrains to x2 and x4 with a correction
@@ -859,6 +875,10 @@ in every codeword, and lane 1's share at x2 is wrong:
 .. code-block:: text
 
    [1845500] ERROR export: record 319 (flit serial 678): byte 191 is bf, expected dd; status 0032, expected 0023; lanes 0002 differ at x2
+
+``tb/mutants.py`` does not hold sign-off's exact bit. Its version of mutant 30
+sets bit 0 of lane 1's class 0 weight at x2, and ``fec`` passes with it, so
+that bit may already be 1 in the table. The line above is sign-off's.
 
 Mutant 96 needs a word of the reserved block type, which only
 ``reserved_word`` sent, and it needs the last ordered set on the lane to
@@ -881,20 +901,27 @@ twelve words after an SDS, and lane 2 must join at the next SDS:
 
    [825370] ERROR 00c reads 0fffb7e4, expected 0ffff7e4 under mask ffffffff
 
+That line is sign-off's. ``tb/mutants.py``'s version of mutant 98 (the first
+stage of lane 0's ``u_writer_window_sync`` held at 0) passes ``lane_reset``
+on the current RTL, and it is not known whether the run or the
+reconstruction has lost it.
+
 Mutant 103 overwrites entry 4 while the FIFO is full and its head is entry
 4. That happens in the hold before a marked pop, where the head is the
 marked word. A FIFO fills to eight there only while a realign waits for a
-lane that never shows its mark, and the entry of the marked word is the
-count of data words the lane took, modulo 8. ``lane_reset`` now has four
-realigns in which lane 5 stalls out, with lane 0's marked word at entry 0,
-2, 4 and 6 in turn. In the third the even lanes lose their marks and stall
-out too:
+lane that never shows its mark. ``lane_reset`` has four such realigns, with
+lane 0's marked word at entry 6, 0, 2 and 4 in turn, and in the fourth the
+mutant does overwrite the marked word of every even lane one cycle after
+its FIFO fills. The link follower decides the marked pop from the marks
+reported one cycle earlier, so it still pops the even lanes with the others,
+and the wrong word lands in word 0 of a flit at x16, which is dropped
+anyway because lane 5 stalled out. ``lane_reset`` therefore passes with the
+mutant on the current RTL, and so does every other run: mutant 103 is not
+caught by the bench. A flit that is kept after such a hold would need a full
+FIFO with its marked word at the head on a lane that waits for lanes outside
+the width, which the current rules do not give.
 
-.. code-block:: text
-
-   [1095370] ERROR 00c reads 0aa8f7e4, expected 0ffdf7e4 under mask ffffffff
-
-Two partition mutants still survive.
+Mutants 6 and 93 survive sign-off as well.
 
 * Mutant 6 zeroes lane 1's write pointer at the first edge of the write
   window instead of the fourth. The window opens only on the writer's own
