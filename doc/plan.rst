@@ -462,9 +462,11 @@ FIFO is full while it waits and it is never taken out, however long that
 takes. Lanes that hold their words gain one elastic buffer entry a cycle from
 the moment their deskew FIFO is full until the pops resume, that is the two
 blocked cycles and four more, on top of the one to four entries that the
-crossing holds at minimum fill. That fits the smallest depth, and the
-``stall_out`` run checks it at ``EB_DEPTH`` 8 (``make -f tb/bench.mk depth8``)
-with a lane clock stopped at x16.
+crossing holds at minimum fill. From the working fill that fits the smallest
+depth, and the ``stall_out`` run checks it at ``EB_DEPTH`` 8 (``make -f
+tb/bench.mk depth8``) with a lane clock stopped at x16. The words gained in a
+hold stay in the buffers afterwards, because they drain only at the SKP rate,
+so a second hold soon after starts from a fuller buffer (Known limitations).
 
 Every lane outside the active set (in reset, disabled or left) is popped
 whenever its credit is at least one, marks or not, so that its buffers keep
@@ -1230,9 +1232,13 @@ Known limitations
 
 The design as built has these weaknesses.
 
-* At ``EB_DEPTH`` 8 the stall leaves only a few entries of the other lanes'
-  elastic buffers free at five words of skew, both when a lane's clock stops
-  (M10) and when a lane of a pending realign never shows its mark (M5).
+* At ``EB_DEPTH`` 8 a hold that ends in a stall leaves its backlog in the
+  other lanes' deskew FIFOs and elastic buffers, and it drains only at the
+  SKP rate. A second hold while it is still there overflows lanes that keep
+  their place, and a lane that stalled out with a full buffer can overflow
+  while it is drained. The ``depth8`` build shows both in ``lane_reset``,
+  ``overflow`` and ``sds_spacing``, which stay in as listed misses; at
+  ``EB_DEPTH`` 24 the same runs pass.
 * A lane that loses words without an overflow or a reset, for example because
   its clock stops in mid-flit for less time than another lane's deskew FIFO
   takes to fill, stays out of step with
