@@ -383,9 +383,13 @@ it at the ports or the case counters show that the run reaches it.
        x16 before an L0p entry to x8, and lane 9 inside a retrain's TS1, two
        edges after its EIEOS. Each lane must stay out of the new set
        (``read_link`` fails naming it), every flit of the width is dropped
-       and counted, and the lane joins at the retrain after. Last, the
-       link retrains to x1 and lane 0, its only lane, is reset at a flit
-       boundary for 100 cycles. ``LINK_STATUS`` shows no active lane,
+       and counted, and the lane joins at the retrain after. Then lane 0
+       is reset in traffic and released one edge before a retrain's EIEOS,
+       so the EIEOS starts at the second edge after the release. The lane
+       takes only the EIEOS's second word, which reloads nothing, and it must
+       stay out of that realign in the same way until the retrain after.
+       Last, the link retrains to x1 and lane 0, its only lane, is reset
+       at a flit boundary for 100 cycles. ``LINK_STATUS`` shows no active lane,
        ``FLITS_DROPPED`` must not change, and the first record after lane 0
        rejoins must have status bit 9. Then lane 0's clock stops between
        flits for 60 slots, and its reset falls five slots into the stop and
@@ -692,9 +696,12 @@ Choices where the specification is open
   out of every new set and joins at the first realign after such an EIEOS.
   The model refuses to build a run that expects a flit whole on such a lane.
   Lanes that leave reset before a retrain are therefore released two edges
-  before its EIEOS. A lane that takes its first word one edge early then
-  goes unseen, because the EIEOS reloads it anyway, so ``lane_reset`` now
-  catches only a late first word.
+  before its EIEOS, so a late first word misses the reload. A first word
+  taken one edge early shows only when the EIEOS starts at the second edge
+  after the release, as it does for lane 0 near the end of ``lane_reset``.
+  There a lane that keeps the rule misses the reload, and one that takes
+  the word at the second edge joins at once and exports flits that must be
+  dropped.
 * A lane that never shows its mark is made by sending it a set of an
   unknown identifier in place of its SDS (lane 5 of ``lane_reset``'s four
   stalled retrains, lane 0 of ``overflow`` and lane 5 of ``sds_spacing``).

@@ -670,16 +670,23 @@ SPEED_CHANGE_RATE = 0xFE
 UNLOADED_LANES = (1, 2, 6, 9)
 TRAINING_RESET_DELAY = 2
 
+# A lane released from reset one edge before a retrain's EIEOS
+EARLY_EIEOS_LANE = 0
 
-def reset_in_traffic(sc, traffic, lane, edges=12):
+
+def reset_in_traffic(sc, traffic, lane, edges=12, hold=False):
     """A lane reset for some edges in traffic. The flits around the reset may be lost, and every flit
-    after it up to the next realign is dropped."""
+    after it up to the next realign is dropped. With hold, the reset lasts until the caller releases
+    it."""
     sc.flits(4, traffic, fate="maybe")
     start = sc.now
+    if hold:
+        sc.tx.hold_reset([lane])
     sc.flits(2, traffic, fate="maybe")
     sc.flits(6, traffic, fate="dropped")
     sc.flush("dropped")
-    sc.tx.reset_between(lane, start, start + edges)
+    if not hold:
+        sc.tx.reset_between(lane, start, start + edges)
 
 
 def lane_mask(lanes):
@@ -814,6 +821,21 @@ def lane_reset():
     sc.flits(12, traffic, fate="dropped")
     sc.cmd("read_link", LINK_STATUS, link_status(4, 0xFFFF & ~(1 << UNLOADED_LANES[3])), 0xFFFFFFFF,
            1 << UNLOADED_LANES[3])
+    sc.flits(12, traffic, fate="dropped")
+    sc.retrain(4, traffic, fate="dropped")
+    sc.flits(20, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    # Lane 0 leaves a reset in traffic one edge late for a retrain's EIEOS, which starts at the second
+    # edge after the release. The lane takes only the EIEOS's second word, which reloads nothing, so
+    # it stays out of that realign and joins at the retrain after. A lane that took the word at the
+    # second edge would join at once.
+    reset_in_traffic(sc, traffic, EARLY_EIEOS_LANE, hold=True)
+    sc.tx.release_reset([EARLY_EIEOS_LANE], early=1)
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(12, traffic, fate="dropped")
+    sc.cmd("read_link", LINK_STATUS, link_status(4, 0xFFFE), 0xFFFFFFFF, 1 << EARLY_EIEOS_LANE)
     sc.flits(12, traffic, fate="dropped")
     sc.retrain(4, traffic, fate="dropped")
     sc.flits(20, traffic)

@@ -30,6 +30,10 @@ MUTANTS = {
           picked("u_lane1.u_elastic_buffer.u_write_window")
           + "assign clear_pointer = active && (age_q[CLEAR_AGE-2] || picked);")],
         "age_q[2] stuck at 1 in clear_pointer of lane 1's write window, in every partition"),
+    7: ("cfe_lane_capture.sv",
+        [(33, "assign word_valid = valid_q & enabled_q;",
+          picked("u_lane0.u_capture") + "assign word_valid = valid_q & (enabled_q || picked);")],
+        "enabled_q stuck at 1 in lane 0's capture, in every partition"),
     8: ("cfe_deskew_control.sv", [(98, "(flit_broken & (word_index != '0))", "(flit_broken & 1'b1)")],
         "word_index != '0 stuck at 1 in broken_now"),
     10: ("cfe_reset_sync.sv",
@@ -42,6 +46,11 @@ MUTANTS = {
          "lane 0's rx_os_info[15] stuck at 0"),
     19: ("cfe_fec_combine.sv", [(93, "|(parts_q & ~share_valid_q)", "|(parts_q & ~(share_valid_q | PARTS'(8'h80)))")],
          "partition 7's share counted as present in shares_missing"),
+    22: ("cfe_lane_capture.sv",
+         [(33, "assign word_valid = valid_q & enabled_q;",
+           'bit picked; initial picked = $sformatf("%m") == "cfe_tb.dut.u_part0.u_lane0.u_capture"; '
+           + "assign word_valid = valid_q & (enabled_q || picked);")],
+         "enabled_q stuck at 1 in valid_q & enabled_q of lane 0's capture in partition 0"),
     30: ("cfe_fec_share.sv",
          [(276, "first_choices[s][code] = FIRST_WEIGHTS[lane_number][code][s];",
            "first_choices[s][code] = FIRST_WEIGHTS[lane_number][code][s] | ((lane == 1 && code == 1 && s == 0) ? 8'h01 : 8'h00);")],
