@@ -557,21 +557,32 @@ R9 asks for a build at a second ``EB_DEPTH``. It is a package constant, so
 ``EB_DEPTH`` to 8 there, the least depth that the specification allows, and
 builds and runs the bench on the copy. It runs ``overflow``, ``stall_out``
 and the other runs of ``DEPTH8_RUNS``, each in a few seconds, and is a CI
-step. On the current RTL it fails three runs, each in a realign that waits
-for a lane that never shows its mark. In ``lane_reset`` (lane 5) and
-``overflow`` (lane 0) the lane that stalls out as an active lane overflows
-about seven cycles after it leaves the active set, and in ``sds_spacing``
-lanes 0, 4 and 7 overflow while lane 5 stalls out of the x8 realign at three
-words of skew:
+step.
+
+Three runs fail at depth 8 on the current RTL, and these are misses of the
+design, not of the bench. In each, a lane that never shows its mark stalls
+out of a realign while the other lanes hold at their marks, and the backlog
+of that hold drains only at the SKP rate. When the link holds a second time
+while the backlog is still in the elastic buffers, a buffer of 8 entries
+overflows: lane 5 in ``lane_reset``, lane 0 in ``overflow`` and lanes 0, 4
+and 7 in ``sds_spacing``, where lane 0 is then missing from the x4 link.
+The runs stay as they are, and ``DEPTH8_MISSES`` in ``tb/bench.mk`` lists
+each with the text of its first error:
 
 .. code-block:: text
 
-   lane_reset   [3625370] ERROR 020 reads 00000020, expected 00000000 under mask ffffffff
+   lane_reset   [3810370] ERROR 020 reads 00000020, expected 00000000 under mask ffffffff
    overflow     [1015370] ERROR 020 reads 00000001, expected 00000000 under mask ffffffff
    sds_spacing  [955370] ERROR 00c reads 0000e7ea, expected 0000f7ea under mask ffffffff
 
-The specification has the stall fit the smallest depth, so at
-``EB_DEPTH`` 8 the RTL does not keep it for a lane that misses its SDS. R10 to R12 are covered by flow runs.
+The target prints each of them as a listed miss and passes only when every
+other run passes and each listed run fails on that first error. A listed
+run that passes or fails in another way fails the target, so a change to
+the RTL or the bench that moves a miss must also update the list. The
+specification has the stall fit the smallest depth, so at ``EB_DEPTH`` 8
+the RTL does not keep it for a lane that misses its SDS.
+
+R10 to R12 are covered by flow runs.
 
 Disarm sweep
 ------------

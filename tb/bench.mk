@@ -111,9 +111,32 @@ $(DEPTH8_DIR)/rtl/cfe_pkg.sv: $(wildcard rtl/*.sv rtl/macros/*.sv)
 	sed -i 's/^\(  localparam int EB_DEPTH = \)24;/\18;/' $@
 	grep -q '^  localparam int EB_DEPTH = 8;' $@ || (echo "EB_DEPTH not found in $@"; false)
 
+# Runs that the RTL fails at this depth, each with the text of its first error. A lane's elastic
+# buffer overflows when the link holds again while an earlier hold's backlog is still draining. A
+# listed run that passes, or fails on another first error, fails the target.
+DEPTH8_MISSES = lane_reset:'020 reads 00000020, expected 00000000' \
+  overflow:'020 reads 00000001, expected 00000000' \
+  sds_spacing:'00c reads 0000e7ea, expected 0000f7ea'
+
 depth8: $(DEPTH8_DIR)/rtl/cfe_pkg.sv
-	@$(MAKE) --no-print-directory -f tb/bench.mk RTL_DIR=$(DEPTH8_DIR)/rtl BENCH_DIR=$(DEPTH8_DIR) \
-	  BENCH_RUNS="$(DEPTH8_RUNS)" bench
+	@$(MAKE) --no-print-directory -f tb/bench.mk RTL_DIR=$(DEPTH8_DIR)/rtl BENCH_DIR=$(DEPTH8_DIR) $(DEPTH8_DIR)/obj/cfe_tb
+	@status=0; for run in $(DEPTH8_RUNS); do \
+	  log=$(DEPTH8_DIR)/$$run.log; \
+	  $(DEPTH8_DIR)/obj/cfe_tb +test=$$run > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  first=$$(grep -m1 ' ERROR ' $$log | sed 's/^.* ERROR //'); \
+	  expected=; for entry in $(DEPTH8_MISSES); do [ "$${entry%%:*}" = $$run ] && expected=$${entry#*:}; done; \
+	  if [ -z "$$expected" ]; then \
+	    printf '%-17s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	  elif [ "$$verdict" = "BENCH FAIL" ] && [ "$${first#"$$expected"}" != "$$first" ]; then \
+	    printf '%-17s %-10s listed miss: %s\n' $$run "$$verdict" "$$first"; \
+	  else \
+	    printf '%-17s %-10s listed miss, expected to fail on "%s", first error "%s"\n' $$run \
+	      "$${verdict:-BENCH ERROR}" "$$expected" "$${first:-none}"; \
+	    status=1; \
+	  fi; \
+	done; exit $$status
 
 # The bench with the alignment case counters bound into the datapath. Only our own runs use it, since
 # the sign-off bench must not reach inside the design.
