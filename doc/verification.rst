@@ -785,36 +785,40 @@ show at the top's ports too. The bench may not look inside the design, so
 a unit check of ours can catch a mutant in our own build only, and
 sign-off's figures do not count it.
 
+The RTL changes of commit e7d2464 gave new draws, with new numbers. The
+figures below are sign-off's mutation check of commit e7d2464, whose RTL and
+bench the draws came from. Mutants set aside or shown equivalent by
+sign-off are not counted.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 30 24 30
 
    * - Level
-     - Bench of commit 96fe8cb
-     - Bench of commit d21d1b4
-     - Survivors after
+     - Caught by sign-off's check of commit e7d2464
+     - Survivors
+     - Caught by our own checks since
    * - ``cfe_part``
-     - 26 of 30, 16 of 20
-     - 29 of 30, 19 of 20
-     - 6, 93
+     - 28 of 30, 17 of 20
+     - 6, 7, 93, 102, 103
+     - 6 (window check), 7 (``lane_reset``)
    * - ``cfe_top``
-     - 28 of 30, 18 of 20
-     - 28 of 30, 18 of 20
-     - 8, 19, 104, 106
+     - 27 of 30, 18 of 20
+     - 8, 19, 22, 107, 108
+     - 19 (share check), 22 (``lane_reset``), 107 (handshake check), 108
+       (window check), 8 proved equivalent
 
 Each figure comes from ``signoff run signoff/LEVEL.toml --only mutants -j
-4`` on a clean checkout of the commit named (4 minutes for the partition
-and 13 for the top on four jobs). The RTL is the same in both. Release 1.1's
-sign-off (run 018) gave the same figures and survivors.
-
-Release 1.2's top is the patched copy of the sequencer disarm ECO, and its
-sign-off (``cfe_top_eco``, run 019) draws its mutants from that copy with
-the patched bench. It catches 28 of 30 and 18 of 20 with the same four
-survivors (8, 19, 104 and 106), which the sections below cover. Two of its
-mutants lie in the sequencer, and ``tlp`` catches both: 13 (line 97, a
-level's position map stuck at 0) and 91 (line 170, ``ctrl_arm`` stuck at 1
-as the condition of the disarm), the case that the design review's row E8
-names.
+4`` on a clean checkout. ``lane_reset`` is among the first twelve runs, so
+sign-off's check of a later commit should catch 7 and 22. Before commit
+e7d2464 the draws had other numbers. Release 1.1's sign-off (run 018) caught
+29 of 30 and 19 of 20 in the partition and 28 of 30 and 18 of 20 in the top,
+and release 1.2's ECO top (``cfe_top_eco``, run 019) 28 of 30 and 18 of 20.
+Both left the survivors 6 and 93 of the partition and 8, 19, 104 and 106 of
+the top, which are 8, 19, 107 and 108 of the new draw. Two of run 019's mutants lay in the sequencer, and
+``tlp`` caught both: 13 (line 97, a level's position map stuck at 0) and 91
+(line 170, ``ctrl_arm`` stuck at 1 as the condition of the disarm), the case
+that the design review's row E8 names.
 
 Partition
 ---------
@@ -832,39 +836,210 @@ Partition
      - ``age_q[2]`` stuck at 1 in ``clear_pointer`` of lane 1's write
        window
      - survives sign-off, fails our window check in ``lane_reset``
-   * - 10
-     - ``cfe_reset_sync`` line 14
-     - lane 0's ``stage2_q`` never reset
-     - fails ``lane_reset``
-   * - 14
-     - ``cfe_lane`` line 136
-     - lane 0's ``rx_os_info[15]`` stuck at 0
-     - fails ``lane_reset``
-   * - 30
-     - ``cfe_fec_share`` line 276
-     - a bit of lane 1's first-word weights stuck at 1
-     - fails ``fec``
+   * - 7
+     - ``cfe_lane_capture`` line 25
+     - lane 0's ``enabled_q`` stuck at 1
+     - survives sign-off, fails ``lane_reset`` since
    * - 93
      - ``cfe_fec_share`` line 336
      - ``|adding`` stuck at 1, so the sums load in every cycle
      - survives
-   * - 96
-     - ``cfe_descrambler`` line 128
-     - lane 1 takes a word of the reserved block type for an ordered set
-     - fails ``l0p``
-   * - 98
+   * - 102
      - ``cfe_sync`` line 14
-     - lane 0's reader never sees the writer's reset window
-     - sign-off: fails ``lane_reset``. Our version passes it
+     - ``stage2_q`` of lane 0's ``u_writer_window_sync`` stuck at 0, so
+       the reader never sees the writer's reset window
+     - survives
    * - 103
      - ``cfe_deskew_fifo`` line 61
      - lane 0's deskew entry 4 written in every cycle that the write
        pointer is at it, push or not
-     - survives our bench
+     - survives
 
 Since every instance holds the mutant, a lane 0 mutant acts on every even
-lane and a lane 1 mutant on every odd lane. The failing lines below are the
-first error of each mutant's run in sign-off's own log.
+lane and a lane 1 mutant on every odd lane.
+
+Mutant 7 lets lane 0's capture pass a word before the third edge after the
+lane's reset rises. Every lane that the draw's runs release before a
+retrain was released two edges before its EIEOS, so the mutant took the
+same whole EIEOS and nothing showed. ``lane_reset`` now also releases lane 0
+one edge before a retrain's EIEOS (see Runs). The RTL takes only the
+EIEOS's second word and keeps the lane out of that realign, while the
+mutant takes the first word at the second edge, is reloaded and joins at
+once. The flits that must be dropped are then exported, and ``LINK_STATUS``
+shows the lane active a few cycles later:
+
+.. code-block:: text
+
+   [2772500] ERROR export: record 594 (flit serial 760): byte 2 is 02, expected 00; status 0280, expected 0280; lanes ffff differ at x16
+   [2785370] ERROR LINK_STATUS shows lanes ffff active, expected fffe; lanes 0001 had no EIEOS since their reset
+
+Mutant 6 zeroes lane 1's write pointer at the first edge of the write
+window instead of the fourth. The window opens only on the writer's own
+reset, which the reader sees through its own synchronizer, and that reset
+falls before the edge that moves the pointer. So the reader is blocked no
+later than the zeroed pointer reaches it, and both pointers are zero when
+the window closes. Our window check (``make -f tb/bench.mk
+assertions-bad``) catches it in ``lane_reset``:
+
+.. code-block:: text
+
+   [164000] %Error: cfe_tb_assert.sv:83: Assertion failed in cfe_tb.dut.u_part2.u_lane1.u_elastic_buffer.u_write_window.u_check.pointer_cleared_four_edges_into_window: pointer cleared after edge 1 of the reset window
+
+A proof of the elastic buffer with the mutant, on two clocks, had no answer
+after five minutes and was stopped.
+
+Mutant 93 zeroes the partition's sums in a cycle that adds no word, when the
+index that came with it is 0. The top sends index 0 with no pop only between
+flits, and the next pop there is a word 0, which starts the sums afresh
+anyway. At the partition's ports the index is free in a cycle without a pop,
+so there the mutant shows, and no proof of the unit can hold. Only a top
+that sends index 0 without a pop inside a flit would show it.
+
+Mutant 102 leaves the reader with the writer's reset and the writer's hold
+(``write_hold``, the descrambler's ``out_of_step``) and takes away the
+writer's window. We show by reasoning that no input inside the port table
+can tell, and by simulation that no run does. The hold rises with the lane
+reset and falls only after the second word of an EIEOS, which the lane can
+take no sooner than the fourth edge after the release. After a reset of at
+least eight edges the window is at least eight edges old at the release and
+closes by the second edge after it, so the synchronized reset and then the
+hold cover the window on the read side. While the window is open the writer
+writes nothing and zeroes its pointer from its fourth edge, so the read side,
+which zeroes its own pointer while it sees the hold, finds both pointers at
+zero once the hold falls. The zeroed write pointer and the hold cross on
+synchronizers of the same depth, and the pointer is zeroed no later than the
+hold falls, so the reader never sees the old pointer. ``rx_laneL_in_reset`` follows the same
+signals and can fall earlier only after a reset shorter than about six
+edges, and then by at most a few cycles in which the lane has written no
+word and reports no event. The bench with the mutant (``python3
+tb/mutants.py 102``) passes all seventeen runs, the one-edge resets of
+lanes 2 and 11 in ``lane_reset`` included. An earlier draw's mutant 98,
+the first stage of the same synchronizer held at 0, was caught by sign-off
+in ``lane_reset`` before the RTL added the hold. It is the same change as
+102 now, and ``tb/mutants.py`` keeps it as 102.
+
+Mutant 103 overwrites entry 4 while the FIFO is full and its head is entry
+4. That happens in the hold before a marked pop, where the head is the
+marked word. A FIFO fills to eight there only while a realign waits for a
+lane that never shows its mark. ``lane_reset`` has four such realigns, with
+lane 0's marked word at entry 6, 0, 2 and 4 in turn, and in the fourth the
+mutant does overwrite the marked word of every even lane one cycle after its
+FIFO fills. The link follower decides the marked pop from the marks reported
+one cycle earlier, so it still pops the even lanes with the others, and the
+wrong word lands in word 0 of a flit at x16, which is dropped anyway because
+lane 5 stalled out. This we have shown by simulation, and every other run
+passes with the mutant too. A flit that is kept after such a hold would need
+a full FIFO with its marked word at the head on a lane that waits for lanes
+outside the width, which the current rules do not give, so by reasoning no
+legal input shows mutant 103 at the ports.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 40 28
+
+   * - Mutant
+     - Place
+     - Change
+     - Result
+   * - 8
+     - ``cfe_deskew_control`` line 111
+     - ``word_index != '0`` stuck at 1 in ``broken_now``
+     - proved equivalent
+   * - 19
+     - ``cfe_fec_combine`` line 93
+     - ``share_valid_q[7]`` stuck at 1 in ``shares_missing``
+     - survives sign-off, fails our share check in ``overflow``
+   * - 22
+     - ``cfe_lane_capture`` line 33
+     - ``enabled_q`` stuck at 1 in ``valid_q & enabled_q`` of partition
+       0's lane 0
+     - survives sign-off, fails ``lane_reset`` since
+   * - 107
+     - ``cfe_reg_block`` line 98
+     - ``core_in_reset`` inverted in ``clear_answer``
+     - survives sign-off, fails our handshake check in ``core_reset``
+   * - 108
+     - ``cfe_reset_window`` line 27
+     - ``in_reset_q`` stuck at 1 in the read window of lane 11's elastic
+       buffer
+     - survives sign-off, fails our window check in ``core_reset``
+
+Mutant 22 is mutant 7 of the partition in partition 0 alone, and
+``lane_reset`` fails on it with the same two lines.
+
+Mutants 8, 19, 107 and 108 change nothing that a legal stimulus can show at
+the ports.
+
+* Mutant 8 carries the broken flag of a flit into word 0 of the next one. A
+  flit is broken only while a lane of its width is outside the active set.
+  The active set grows only at a marked pop, because a lane that stops being
+  usable leaves it at the same edge, and the marked pop sets the flag afresh.
+  Every flit between the two is broken anyway. This holds for any input
+  from reset, and ``make mutant-equivalence`` proves ``cfe_deskew_control``
+  with the mutant equal to the design's from its reset, with registers
+  matched by what they hold rather than by name, in 7 seconds. The same
+  proof reports a difference when
+  ``normal_uncovered`` is dropped from that line instead.
+* Mutant 19 ignores a missing share of partition 7. The partition withholds
+  its share only when lane 14 or 15 of the flit's width brought no word at
+  the flit's last word, and the crossbar has then marked the flit bad
+  already, so the share check never decides a drop on its own. At the unit
+  it is not equivalent, since its inputs are free there. Our share check
+  asks that ``shares_missing`` be set exactly when a partition holding a
+  lane below the flit's width gave no share. In ``overflow`` lane 15 stalls
+  out at x16 alone, and the mutant counts such a flit complete:
+
+  .. code-block:: text
+
+     [2171000] %Error: cfe_tb_assert.sv:25: Assertion failed in cfe_tb.dut.u_datapath.u_fec_combine.u_check.share_of_every_partition_below_width: flit of width code 4 with shares 7f counted as complete
+
+* Mutant 107 clears the answer toggle in the first cycle after the
+  handshake reset instead of in its tenth cycle. The slave sees the end of
+  the reset and the cleared toggle through its synchronizers at most one
+  ``hclk`` edge apart. At worst an access launched at that edge waits one
+  edge longer, which falls at the third or fourth ``hclk`` edge after
+  ``core_rst_n`` rises, where the Resets section lets either answer come.
+  From the fifth edge on both are settled. In ``core_reset`` and
+  ``core_reset_early`` the first read after each release is taken at the
+  fifth edge with 4 or 5 wait states, with and without the mutant. The
+  Clocks, resets and modes section of the specification has the toggle
+  cleared after the tenth cycle of the handshake reset, and our handshake
+  check looks for it from the twelfth. It fails only when the toggle is 1
+  at the reset, as it is at the reset in ``core_reset``:
+
+  .. code-block:: text
+
+     [861000] %Error: cfe_tb_assert.sv:56: Assertion failed in cfe_tb.dut.u_reg_block.u_check.answer_cleared_in_handshake_reset: answer toggle still 1 in cycle 13 of the handshake reset
+
+* Mutant 108 stops lane 11's read-side reset window from starting its age
+  afresh. With a core reset of at least 16 cycles, as the port table
+  requires, the age is full long before the release either way, so the
+  window still lasts exactly as long as the reset. What changes is that the
+  read pointer is zeroed at the window's first edges instead of its fourth.
+  The writer sees the open window and the zeroed pointer through
+  synchronizers of the same depth, so it is blocked from the cycle in which
+  it could first misread the pointer, and the reader takes nothing while its
+  window is open. A shorter core reset would show it, which the port table
+  rules out, so no unit proof can hold. Our window check asks for the
+  pointer to be zeroed four edges into each window, as the Clocks, resets
+  and modes section of the specification has it:
+
+  .. code-block:: text
+
+     [124000] %Error: cfe_tb_assert.sv:83: Assertion failed in cfe_tb.dut.u_part5.u_lane1.u_elastic_buffer.u_read_window.u_check.pointer_cleared_four_edges_into_window: pointer cleared after edge 1 of the reset window
+
+Mutants of earlier draws
+------------------------
+
+Some runs were extended for mutants of earlier draws (10, 14, 30 and 96 of
+the partition, 27 and 91 of the top), and ``tb/mutants.py`` keeps those of
+the partition under their old numbers. The draw of commit e7d2464 holds similar
+changes (11, 14, 31 and 96 of the partition, 27 and 91 of the top), and
+sign-off catches each of them. The failing lines below are the first error
+of each mutant's run in sign-off's own log of its draw.
 
 Mutant 10 delays a lane reset to the next edge of the lane clock. With the
 clock running, one more word reaches the descrambler, which is then reset.
@@ -908,98 +1083,6 @@ SKP:
 
    [104500] ERROR export: record 2 (flit serial 2): byte 129 is c2, expected 36; status 009c, expected 0080; lanes aaaa differ at x16
 
-Mutant 98 makes the reader follow only the writer's reset, not its window.
-After a long reset the two end together. After a reset of one lane clock
-the window lasts ten edges, while the reader sees the reset end after about
-four and reads the old write pointer against its own zeroed one, replaying
-what the buffer still holds. ``lane_reset`` now resets lane 2 for one clock
-twelve words after an SDS, and lane 2 must join at the next SDS:
-
-.. code-block:: text
-
-   [825370] ERROR 00c reads 0fffb7e4, expected 0ffff7e4 under mask ffffffff
-
-That line is sign-off's. ``tb/mutants.py``'s version of mutant 98 (the first
-stage of lane 0's ``u_writer_window_sync`` held at 0) passes ``lane_reset``
-on the current RTL, and it is not known whether the run or the
-reconstruction has lost it.
-
-Mutant 103 overwrites entry 4 while the FIFO is full and its head is entry
-4. That happens in the hold before a marked pop, where the head is the
-marked word. A FIFO fills to eight there only while a realign waits for a
-lane that never shows its mark. ``lane_reset`` has four such realigns, with
-lane 0's marked word at entry 6, 0, 2 and 4 in turn, and in the fourth the
-mutant does overwrite the marked word of every even lane one cycle after
-its FIFO fills. The link follower decides the marked pop from the marks
-reported one cycle earlier, so it still pops the even lanes with the others,
-and the wrong word lands in word 0 of a flit at x16, which is dropped
-anyway because lane 5 stalled out. ``lane_reset`` therefore passes with the
-mutant on the current RTL, and so does every other run: mutant 103 is not
-caught by the bench. A flit that is kept after such a hold would need a full
-FIFO with its marked word at the head on a lane that waits for lanes outside
-the width, which the current rules do not give.
-
-Mutants 6 and 93 survive sign-off as well.
-
-* Mutant 6 zeroes lane 1's write pointer at the first edge of the write
-  window instead of the fourth. The window opens only on the writer's own
-  reset, which the reader sees through its own synchronizer, and that
-  reset falls before the edge that moves the pointer. So the reader is
-  blocked no later than the zeroed pointer reaches it, and both pointers
-  are zero when the window closes. Our window check (``make -f tb/bench.mk
-  assertions-bad``) catches it in ``lane_reset``:
-
-  .. code-block:: text
-
-     [164000] %Error: cfe_tb_assert.sv:83: Assertion failed in cfe_tb.dut.u_part2.u_lane1.u_elastic_buffer.u_write_window.u_check.pointer_cleared_four_edges_into_window: pointer cleared after edge 1 of the reset window
-
-  A proof of the elastic buffer with the mutant, on two clocks, had no
-  answer after five minutes and was stopped.
-* Mutant 93 zeroes the partition's sums in a cycle that adds no word,
-  when the index that came with it is 0. The top sends index 0 with no pop
-  only between flits, and the next pop there is a word 0, which starts the
-  sums afresh anyway. At the partition's ports the index is free in a
-  cycle without a pop, so there the mutant shows, and no proof of the unit
-  can hold. Only a top that sends index 0 without a pop inside a flit
-  would show it.
-
-Top
----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 24 40 28
-
-   * - Mutant
-     - Place
-     - Change
-     - Result
-   * - 8
-     - ``cfe_deskew_control`` line 98
-     - ``word_index != '0`` stuck at 1 in ``broken_now``
-     - proved equivalent
-   * - 19
-     - ``cfe_fec_combine`` line 93
-     - ``share_valid_q[7]`` stuck at 1 in ``shares_missing``
-     - survives sign-off, fails our share check in ``overflow``
-   * - 27
-     - ``cfe_clock_tap`` line 10
-     - partition 6's ``scan_clk`` tap stuck at 0
-     - fails ``width``
-   * - 91
-     - ``cfe_trigger_seq`` line 169
-     - the level ignores ``arm`` = 0
-     - fails ``tlp``
-   * - 104
-     - ``cfe_reg_block`` line 98
-     - ``core_in_reset`` inverted in ``clear_answer``
-     - survives sign-off, fails our handshake check in ``core_reset``
-   * - 106
-     - ``cfe_reset_window`` line 27
-     - ``in_reset_q`` stuck at 1 in the read window of lane 11's elastic
-       buffer
-     - survives sign-off, fails our window check in ``core_reset``
-
 Mutant 27 needs test mode. The RTL ties ``scan_out`` low, so a shift sequence
 shows nothing of the taps, but the interface specification says that
 ``test_mode`` selects ``scan_clk`` at every clock root, and an EIOS takes its
@@ -1021,66 +1104,6 @@ meets that cycle. There the mutant leaves level 3 without a trigger:
 .. code-block:: text
 
    [4625370] ERROR disarm sweep, offset 8: TRIG_STATUS reads 3 after the disarm, expected 0 or 7
-
-The other four change nothing that a legal stimulus can show at the ports.
-
-* Mutant 8 carries the broken flag of a flit into word 0 of the next one. A
-  flit is broken only while a lane of its width is outside the active set.
-  The active set grows only at a marked pop, because a lane that stops being
-  usable leaves it at the same edge, and the marked pop sets the flag afresh.
-  Every flit between the two is broken anyway. This holds for any input
-  from reset, and ``make mutant-equivalence`` proves ``cfe_deskew_control``
-  with the mutant equal to the design's from its reset, with registers
-  matched by what they hold rather than by name, in 7 seconds. The same
-  proof reports a difference when
-  ``normal_uncovered`` is dropped from that line instead.
-* Mutant 19 ignores a missing share of partition 7. The partition withholds
-  its share only when lane 14 or 15 of the flit's width brought no word at
-  the flit's last word, and the crossbar has then marked the flit bad
-  already, so the share check never decides a drop on its own. At the unit
-  it is not equivalent, since its inputs are free there. Our share check
-  asks that ``shares_missing`` be set exactly when a partition holding a
-  lane below the flit's width gave no share. In ``overflow`` lane 15 stalls
-  out at x16 alone, and the mutant counts such a flit complete:
-
-  .. code-block:: text
-
-     [2137000] %Error: cfe_tb_assert.sv:25: Assertion failed in cfe_tb.dut.u_datapath.u_fec_combine.u_check.share_of_every_partition_below_width: flit of width code 4 with shares 7f counted as complete
-
-* Mutant 104 clears the answer toggle in the first cycle after the
-  handshake reset instead of in its tenth cycle. The slave sees the end of
-  the reset and the cleared toggle through its synchronizers at most one
-  ``hclk`` edge apart. At worst an access launched at that edge waits one
-  edge longer, which falls at the third or fourth ``hclk`` edge after
-  ``core_rst_n`` rises, where the Resets section lets either answer come.
-  From the fifth edge on both are settled. In ``core_reset`` and
-  ``core_reset_early`` the first read after each release is taken at the
-  fifth edge with 4 or 5 wait states, with and without the mutant. The
-  Clocks, resets and modes section of the specification has the toggle
-  cleared after the tenth cycle of the handshake reset, and our handshake
-  check looks for it from the twelfth. It fails only when the toggle is 1
-  at the reset, as it is at the reset in ``core_reset``:
-
-  .. code-block:: text
-
-     [246000] %Error: cfe_tb_assert.sv:56: Assertion failed in cfe_tb.dut.u_reg_block.u_check.answer_cleared_in_handshake_reset: answer toggle still 1 in cycle 13 of the handshake reset
-
-* Mutant 106 stops lane 11's read-side reset window from starting its age
-  afresh. With a core reset of at least 16 cycles, as the port table
-  requires, the age is full long before the release either way, so the
-  window still lasts exactly as long as the reset. What changes is that the
-  read pointer is zeroed at the window's first edges instead of its fourth.
-  The writer sees the open window and the zeroed pointer through
-  synchronizers of the same depth, so it is blocked from the cycle in which
-  it could first misread the pointer, and the reader takes nothing while its
-  window is open. A shorter core reset would show it, which the port table
-  rules out, so no unit proof can hold. Our window check asks for the
-  pointer to be zeroed four edges into each window, as the Clocks, resets
-  and modes section of the specification has it:
-
-  .. code-block:: text
-
-     [234000] %Error: cfe_tb_assert.sv:83: Assertion failed in cfe_tb.dut.u_part5.u_lane1.u_elastic_buffer.u_read_window.u_check.pointer_cleared_four_edges_into_window: pointer cleared after edge 1 of the reset window
 
 An earlier draw left one more survivor that the bench still cannot catch. In
 lane 13's elastic buffer a word dropped while an earlier loss is still being
@@ -1120,7 +1143,7 @@ or the Clocks, resets and modes section of the specification:
 The first window and handshake reset after power-up are left out, since
 their state settles only during that reset. ``make -f tb/bench.mk
 assertions`` runs every run with the checks, which must all pass.
-``make -f tb/bench.mk assertions-bad`` applies mutants 6, 19, 104 and 106
+``make -f tb/bench.mk assertions-bad`` applies mutants 6, 19, 107 and 108
 to scratch copies of ``rtl/`` with ``tb/mutants.py``, which gives each the
 change that sign-off made and in the same instances, and passes only when
 each fails its run on its check. ``make mutant-equivalence`` runs the proof
@@ -1382,7 +1405,7 @@ From the repository root:
    make -f tb/bench.mk bench-sim           # all runs in the four-state simulator
    make -f tb/bench.mk bench-bad           # the bench fails four runs with planted faults
    make -f tb/bench.mk assertions          # all runs with the unit checks bound in
-   make -f tb/bench.mk assertions-bad      # mutants 6, 19, 104 and 106 fail their unit checks
+   make -f tb/bench.mk assertions-bad      # mutants 6, 19, 107 and 108 fail their unit checks
    make mutant-equivalence                 # the proof of mutant 8
 
 One run alone: ``build/bench/obj/cfe_tb +test=fec``. ``+cases=DIR`` takes

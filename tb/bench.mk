@@ -182,12 +182,12 @@ assertions: $(ASSERT_BIN)
 	done; exit $$status
 
 # Sign-off's surviving mutants that no port shows, each applied to a scratch copy of rtl/ by
-# tb/mutants.py: 6 of the partition and 19, 104 and 106 of the top. The run named must fail on the
+# tb/mutants.py: 6 of the partition and 19, 107 and 108 of the top. The run named must fail on the
 # check named.
 ASSERT_MUTANTS = 6:lane_reset:pointer_cleared_four_edges_into_window \
   19:overflow:share_of_every_partition_below_width \
-  104:core_reset:answer_cleared_in_handshake_reset \
-  106:core_reset:pointer_cleared_four_edges_into_window
+  107:core_reset:answer_cleared_in_handshake_reset \
+  108:core_reset:pointer_cleared_four_edges_into_window
 
 assertions-bad:
 	@status=0; for entry in $(ASSERT_MUTANTS); do \
