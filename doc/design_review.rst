@@ -564,6 +564,9 @@ patched one finds exactly ``fire_q`` and ``mark`` different, so the cone is
 as listed. The rows below are the faults found. A row whose fix is a change
 to the proposal's text is closed by that change, and the others stay open
 until the run that covers them has passed.
+Release 1.3 carries the change in the RTL and lays the top out from it, so
+the ECO's own targets, patches and configuration are gone. The rows keep what
+the ECO was reviewed and measured against in release 1.2.
 
 .. list-table::
    :header-rows: 1

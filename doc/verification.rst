@@ -548,9 +548,7 @@ to have been carried out (``070 reads 00000000, expected dead0070``),
 ``width`` with the test-mode EIOS left off lanes 14 and 15 (``LINK_STATUS
 shows lanes c000 active``), and ``tlp`` with every disarming write of the
 sweep keeping ``arm`` set (``disarm sweep: xtrig_in raised 15 cycles after
-the write, which was answered after 15, still triggered``). The patched bench
-of release 1.2 fails that case (``disarm_left_armed``) with the same line, and
-``make eco-bench`` runs it there.
+the write, which was answered after 15, still triggered``).
 
 R9 asks for a build at a second ``EB_DEPTH``. It is a package constant, so
 ``make -f tb/bench.mk depth8`` copies ``rtl/`` to ``build/depth8/rtl``, sets
@@ -579,19 +577,17 @@ The target prints each of them as a listed miss and passes only when every
 other run passes and each listed run fails on that first error. A listed
 run that passes or fails in another way fails the target, so a change to
 the RTL or the bench that moves a miss must also update the list. The
-specification has the stall fit the smallest depth, so at ``EB_DEPTH`` 8
-the RTL does not keep it for a lane that misses its SDS.
+specification gives the limit under Known limitations: a single hold fits
+the smallest depth, a second one on the backlog of the first does not.
 
 R10 to R12 are covered by flow runs.
 
 Disarm sweep
 ------------
 
-This is the sweep of release 1.2's bench, the copy of ``tb/`` and ``model/``
-that the patch of the Sequencer disarm ECO makes under ``build/eco``, with its
-cases written by the patched model. The frozen ``tb/`` of release 1.1 and the
-committed cases still run the old sweep, in which twenty trials on an idle
-link count ``xtrig_out`` pulses and no record is looked at.
+The ``tlp`` run ends with a sweep of disarming writes against a final pass
+of the sequencer, which looks at both the ``xtrig_out`` pulses and the
+trigger marks of the records.
 
 Level 0 waits for ``xtrig_in`` and the other levels are disabled, so the
 sequencer passes its final level in the cycle after it samples ``xtrig_in``
@@ -652,13 +648,13 @@ to not, both sides must be reached, and nothing may pass once the write is
 answered. The pulses are checked as each trial ends, and the records after
 the drain.
 
-Two faults show that the sweep sees the pulse and the mark apart. The first
-takes the RTL change out again, which gives release 1.1's sequencer, and the
-second takes ``ctrl_arm`` out of the ``mark`` update alone. Each must make
+Two faults showed that the sweep sees the pulse and the mark apart, when
+release 1.2 made the change as an ECO (run 019): the sequencer of release
+1.1, and ``ctrl_arm`` taken out of the ``mark`` update alone. Each made
 ``tlp`` fail at offset 7, the first with a pulse and the second with a marked
-record and no pulse, while ``TRIG_STATUS`` reads 0. The patches are in
-``eco/faults``, and the errors are listed under Choices where the
-specification is open.
+record and no pulse, while ``TRIG_STATUS`` read 0. Both were patches of the
+ECO and are not applied any more; sign-off's mutation check and the
+``disarm_left_armed`` case of ``bench-bad`` cover the sweep now.
 
 
 Choices where the specification is open
@@ -763,15 +759,11 @@ Choices where the specification is open
   ``mark`` still load a final pass of that cycle. Release 1.2 decides the
   point. The disarm wins, as the Sequencer and Colliding requests sections
   of the interface specification now give it, and ``ctrl_arm`` joins the
-  ``fire_q`` and ``mark`` updates of ``cfe_trigger_seq`` (Sequencer disarm
-  ECO). ``make eco-bench`` covers it. Every run passes on
-  the patched RTL, and ``tlp`` fails on the release's RTL with ``disarm
-  sweep, offset 7: TRIG_STATUS 0 with 1 xtrig_out pulse(s)`` and on the
-  mark-ungated fault with ``disarm sweep, offset 7: TRIG_STATUS 0 with 1
-  marked record(s), the last at cycle 5332 (pass cycle 5340)``. The
-  ``[[fault]]`` entries of the ECO's sign-off configuration
-  (``signoff/cfe_top_eco.toml``) plant the same two faults, and each must
-  make sign-off's bench fail.
+  ``fire_q`` and ``mark`` updates of ``cfe_trigger_seq``. On release 1.1's
+  RTL ``tlp`` failed with ``disarm sweep, offset 7: TRIG_STATUS 0 with 1
+  xtrig_out pulse(s)``, and with ``ctrl_arm`` out of the ``mark`` update
+  alone with ``disarm sweep, offset 7: TRIG_STATUS 0 with 1 marked
+  record(s), the last at cycle 5332 (pass cycle 5340)`` (run 019).
 
 
 Mutation check
