@@ -22,5 +22,7 @@ set core_insertion_max 600
 set core_skew_max 100
 
 # core_clk inside one partition, from its core_clk pin
-set core_partition_insertion_max 250
+# The four root delay cells behind the pin, which line the core registers up
+# with the lane trees in shift, take about 80 ps of it.
+set core_partition_insertion_max 280
 set core_partition_skew_max 50

@@ -885,8 +885,9 @@ limited to 600 ps and its skew to 100 ps, measured flat across the partitions.
      - Value
      - Reason
    * - Partition, ``core_clk`` pin to its flops
-     - 250 ps, skew 50 ps
-     - 1,684 core flops in the north part of the partition
+     - 280 ps, skew 50 ps
+     - 1,744 core flops in the north part of the partition, behind four
+       root delay cells (AHB and scan clocks, below)
    * - Top, root to partition pins and to its own flops and banks
      - 300 ps, skew 40 ps
      - up to 260 um of wire from the north centre to P7 and to the banks
@@ -941,9 +942,11 @@ Inside the partition the lane trees stand behind the root mux and the
 capture strip and came out about 90 ps later than the core tree at SS in run
 006. The shift port budgets count from the mean arrival over all of them, so
 the core registers that drive ``rx_*`` were early against it, and every
-core-to-lane path needed hold buffers. Three buffers at the root of the
-partition's core tree close most of that gap. They add about 60 ps to the
-flat core insertion, which stays under its 600 ps limit.
+core-to-lane path needed hold buffers. Four buffers at the root of the
+partition's core tree close most of that gap, and keep the ``rx_*`` outputs
+inside their shift hold budget also when a lane tree comes out a level
+deeper. They add about 80 ps to the flat core insertion, which stays under
+its 600 ps limit.
 
 The tester times every port at the pins, against the edge of ``scan_clk`` at
 its own pin, and changes the inputs half a period away from the edge that

@@ -27,11 +27,12 @@ end
 task automatic send_burst(int lane);
   logic [1:0] btype;
   logic [63:0] data;
-  for (int word = 0; word < DATA_WORDS + 2; word++) begin
-    if (word == 0) begin
+  // an EIEOS to bring the descrambler into step after the reset, then an SDS and data
+  for (int word = 0; word < DATA_WORDS + 4; word++) begin
+    if (word == 0 || word == 2) begin
       btype = 2'b01;
-      data = {48'h0, 8'h04, 8'hE1};
-    end else if (word == 1) begin
+      data = (word == 0) ? 64'h0 : {48'h0, 8'h04, 8'hE1};
+    end else if (word == 1 || word == 3) begin
       btype = 2'b11;
       data = '0;
     end else begin

@@ -41,17 +41,20 @@ end
 
 `define LANE_RESET(n) begin repeat (12) @(posedge lane``n``_clk); @(negedge lane``n``_clk) lane``n``_rst_n = 1'b1; end
 
-// An SDS to x16, its second word, then data words. The data is random, so most flits carry
-// uncorrectable codewords, which are kept and written.
+// An EIEOS, which brings the lane's descrambler into step after its reset, an SDS to x16, then
+// data words. The data is random, so most flits carry uncorrectable codewords, which are kept
+// and written.
 function automatic logic [66:0] burst_word(int word);
-  if (word == 0) return {1'b1, 2'b01, 48'h0, 8'h04, 8'hE1};
+  if (word == 0) return {1'b1, 2'b01, 64'h0};
   if (word == 1) return {1'b1, 2'b11, 64'h0};
+  if (word == 2) return {1'b1, 2'b01, 48'h0, 8'h04, 8'hE1};
+  if (word == 3) return {1'b1, 2'b11, 64'h0};
   return {1'b1, 2'b10, $urandom, $urandom};
 endfunction
 
 `define LANE_BURST(n) \
   begin \
-    for (int word = 0; word < DATA_WORDS + 2; word++) begin \
+    for (int word = 0; word < DATA_WORDS + 4; word++) begin \
       @(negedge lane``n``_clk); \
       {lane``n``_valid, lane``n``_btype, lane``n``_data} = burst_word(word); \
     end \
