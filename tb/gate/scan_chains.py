@@ -8,7 +8,7 @@ import sys
 import netlist
 
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 AND_GATE = re.compile(r"^AND2")
 SCAN_FLOP = re.compile(r"^SDF")
 
