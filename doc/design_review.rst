@@ -471,9 +471,13 @@ reason for none, and the run that covers it.
      - Three buffers, not four, after the ``scan_clk`` line inside the
        partition took most of the lane offset. The partition's core
        insertion is 242 to 250 ps at SS against its 250 ps target, and the
-       flat insertion is measured against 600 ps.
+       flat insertion is measured against 600 ps. Release 1.3 takes a
+       fourth, for the shift hold of the ``rx_*`` outputs, and moves the
+       partition's target to 280 ps; the top's tree has since shrunk, so the
+       flat insertion stays well under 600 ps.
      - ``core_clk`` insertion and skew, flat, at SS (``make timing``)
-     - passed (run 015: 486.5 ps, skew 41.3 ps)
+     - passed (run 015: 486.5 ps, skew 41.3 ps; run 021, with four buffers:
+       524.0 ps, skew 52.8 ps)
    * - S2
      - The partition's shift port budgets count from the mean over all its
        registers, lane and core, while every ``rx_*`` output leaves a core
@@ -779,7 +783,8 @@ release 1.3.
        at x4, at x16 and inside a retrain's TS1s, each with ``LINK_STATUS``
        and the exact ``FLITS_DROPPED`` read before the retrain that lets
        the lane in
-     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8)
+     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8; run
+       021 signs off both levels with the mend)
    * - P2
      - A core reset while the lane clocks are stopped after EIOS. The write
        side zeroes its pointer only at ``laneN_clk`` edges, so it keeps its
@@ -796,7 +801,8 @@ release 1.3.
        core reset of 24 cycles, and a narrowing to x8 with lanes 8 to 15
        stopped before the reset and woken by a later x16 link-up; no
        record, ``RECORDS``, ``FLITS_DROPPED`` and ``LINK_STATUS`` read 0
-     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8)
+     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8; run
+       021 signs off both levels with the mend)
    * - P3
      - At ``EB_DEPTH`` 8, a lane whose clock stops in traffic, or a lane of
        a pending realign that never shows its mark. The other lanes gain an
@@ -812,4 +818,5 @@ release 1.3.
        ``EB_DEPTH`` 24: lane 5's clock stopped in mid-flit at x16, and the
        x4 case whose L0p entry must then deliver every x2 flit; every run
        at both depths
-     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8)
+     - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8; run
+       021 signs off both levels with the mend)

@@ -777,32 +777,32 @@ show at the top's ports too. The bench may not look inside the design, so
 a unit check of ours can catch a mutant in our own build only, and
 sign-off's figures do not count it.
 
-The RTL changes of commit e7d2464 gave new draws, with new numbers. The
-figures below are sign-off's mutation check of commit e7d2464, whose RTL and
-bench the draws came from. Mutants set aside or shown equivalent by
-sign-off are not counted.
+The RTL changes of release 1.3 gave new draws, with new numbers. The
+figures below are sign-off's mutation check in run 020 (commit e7d2464) and
+run 021 (commit 973e4bd, release 1.3). The draws are the same in both,
+since the RTL is, and run 021's bench has the ``lane_reset`` step that
+catches 7 and 22. Mutants set aside or shown equivalent by sign-off are not
+counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 24 30
+   :widths: 16 24 24 36
 
    * - Level
-     - Caught by sign-off's check of commit e7d2464
-     - Survivors
-     - Caught by our own checks since
+     - Caught, run 020
+     - Caught, run 021
+     - Survivors of run 021, and what catches them in our own checks
    * - ``cfe_part``
      - 28 of 30, 17 of 20
-     - 6, 7, 93, 102, 103
-     - 6 (window check), 7 (``lane_reset``)
+     - 29 of 30 and 17 of 20
+     - 6 (window check), 93, 102, 103
    * - ``cfe_top``
      - 27 of 30, 18 of 20
-     - 8, 19, 22, 107, 108
-     - 19 (share check), 22 (``lane_reset``), 107 (handshake check), 108
-       (window check), 8 proved equivalent
+     - 28 of 30 and 18 of 20
+     - 8 (proved equivalent), 19 (share check), 107 (handshake check), 108
+       (window check)
 
-Each figure comes from ``signoff run signoff/LEVEL.toml --only mutants -j
-4`` on a clean checkout. ``lane_reset`` is among the first twelve runs, so
-sign-off's check of a later commit should catch 7 and 22. Before commit
+Before commit
 e7d2464 the draws had other numbers. Release 1.1's sign-off (run 018) caught
 29 of 30 and 19 of 20 in the partition and 28 of 30 and 18 of 20 in the top,
 and release 1.2's ECO top (``cfe_top_eco``, run 019) 28 of 30 and 18 of 20.

@@ -27,3 +27,7 @@ run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,dr
 018,cfe_top,signoff,87222,12509.0,29.5,50.9,0.0,9.1,0,0,018-release-1.1.rst
 019,cfe_part,signoff,15137,3145.3,62.3,35.9,0.0,9.8,0,0,019-release-1.2.rst
 019,cfe_top_eco,signoff,87223,12509.1,29.5,51.7,0.0,9.1,0,0,019-release-1.2.rst
+020,cfe_part,signoff,15708,3194.6,63.3,42.0,0.0,8.5,0,0,020-release-1.3-first-try.rst
+020,cfe_top,signoff,84453,12304.1,29.1,46.6,0.0,12.3,0,0,020-release-1.3-first-try.rst
+021,cfe_part,signoff,15708,3194.6,63.3,42.0,0.0,8.5,0,0,021-release-1.3.rst
+021,cfe_top,signoff,84453,12304.1,29.1,46.6,0.0,12.3,0,0,021-release-1.3.rst
