@@ -10,27 +10,27 @@ FEC, matches TLP headers for a four-level trigger sequencer, and writes the
 non-idle flits as timestamped records into 16 two-port trace banks, which
 drain over a 512-bit valid/ready stream.
 
-![cfe_top routed in run 018 (release 1.1, the base of release 1.2's ECO), with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
+![cfe_top routed in run 021 (release 1.3), with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
 
-Both levels are **signed off** in release 1.2 (commit 678e58a), which is
-release 1.1 with the sequencer disarm ECO made on its routed top (`eco/`).
-In run 019, the `make signoff` of a clean checkout of that commit with the
-locked limits beside it, the partition and the ECO's top (`cfe_top_eco`)
-each passed their whole sign-off run (SIGNOFF PASS) with an empty
-`signoff/pending`, and every check of our own passed beside them. The
-thinnest margin is the top's hold at the trace banks' write data pins,
-+9.1 ps at FF (see Known weaknesses). The RTL is frozen from commit 1c0994c, with
-the changes since named in the RTL freeze section of the specification;
-release 1.2's change is held as a patch that make applies to a copy.
+Both levels are **signed off** in release 1.3 (commit 973e4bd). In run
+021, the `make signoff` of a clean checkout of that commit with the locked
+limits beside it, the partition and the top each passed their whole
+sign-off run (SIGNOFF PASS) with an empty `signoff/pending`. Of our own
+checks beside them, the scan check failed on its chain trace, which did
+not yet pass the clock inverter cells that repair put on four top chains;
+commit 8a18226 mends the trace, and `make signoff-own signoff-summary` at
+that commit on run 021's layouts reads PASS for every check (see Release
+1.3). The thinnest margins are the top's hold at the trace banks' write
+data pins, +12.3 ps at FF, and the flat functional setup at SS, +14.7 ps
+(see Known weaknesses). The RTL is frozen from commit 1c0994c, with the
+changes since named in the RTL freeze section of the specification.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast one
-(FF) for hold, on extracted wires. Every layout figure comes from run 019,
-the `make signoff` of a clean checkout of commit 678e58a (`runs/`), and the
-bench figures from sign-off's bench of the ECO's patched copy in the same
-run. Run 018 (release 1.1) gave the same figures except where its record
-says otherwise.
+(FF) for hold, on extracted wires. Every layout figure comes from run 021,
+the `make signoff` of a clean checkout of commit 973e4bd (`runs/`), and the
+bench figures from sign-off's bench in the same run.
 
 | item | target | measured | from |
 |---|---|---|---|
@@ -38,22 +38,22 @@ says otherwise.
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped through a width change and an L0p entry and exit | 0 | 0 | bench runs `width`, `l0p` |
 | cross-trigger latency | at most 24 core cycles | 19 in `width` and `l0p`, 20 at worst | bench, all runs |
-| mutants caught | 85% of all, 70% in control logic | partition 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 (release 1.2's patched copy) | sign-off, run 019 |
-| line and branch coverage | 90% each | top 99.6% of lines and 99.1% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 019 |
-| partition size | about 23,000 cells, at most 26,000 | 12,770 at synthesis, 15,137 routed | run 019 |
-| top size, own cells | about 19,000, at most 118,000 | 61,393 at synthesis of the patched copy (sign-off's count), 87,223 routed | run 019 |
-| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 019 |
-| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 019 |
-| partition timing, both modes | met at SS and FF | setup +35.9 ps, hold +9.8 ps | sign-off, run 019 |
-| top timing, both modes | met at SS and FF | setup +51.7 ps, hold +9.1 ps (FF, both modes, at the write data pins of the trace banks) | sign-off, run 019 |
-| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +197.9 ps, hold +59.0 ps at SS, spread 6.3 ps, insertion 154.8 ps to the capture flops and 300.7 ps to the rest | lane report, run 019 |
-| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 527.0 ps, skew 51.9 ps | `make timing`, run 019 |
-| static drop | partition 1%, top 2% | partition 0.20%; top 1.05% | sign-off, run 019 |
-| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 019 |
-| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 019 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for the partition and the ECO's top, pending list empty, lock compared | run 019 |
+| mutants caught | 85% of all, 70% in control logic | partition 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off, run 021 |
+| line and branch coverage | 90% each | top 99.6% of lines and 99.1% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 021 |
+| partition size | about 23,000 cells, at most 26,000 | 12,787 at synthesis, 15,708 routed | run 021 |
+| top size, own cells | about 19,000, at most 118,000 | 61,283 at synthesis (sign-off's count), 84,453 routed | run 021 |
+| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 021 |
+| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 021 |
+| partition timing, both modes | met at SS and FF | setup +42.0 ps, hold +8.5 ps | sign-off, run 021 |
+| top timing, both modes | met at SS and FF | setup +46.6 ps, hold +12.3 ps | sign-off, run 021 |
+| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +199.1 ps, hold +34.1 ps at SS, spread 34.5 ps, insertion 154.5 ps to the capture flops and 308.2 ps to the rest | lane report, run 021 |
+| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 524.0 ps, skew 52.8 ps | `make timing`, run 021 |
+| static drop | partition 1%, top 2% | partition 0.30%; top 1.05% | sign-off, run 021 |
+| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 021 |
+| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 021 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for the partition and the top, pending list empty, lock compared | run 021 |
 
-The per-lane figures of run 019's database are in `runs/excerpts/019_lanes.txt`,
+The per-lane figures of run 021's database are in `runs/excerpts/021_lanes.txt`,
 and the sign-off lines of both levels beside it.
 
 ## Building
@@ -69,12 +69,11 @@ changes, and starts from the previous stage's saved database.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the disarm ECO's bench runs and sequencer proofs, the sign-off command's lock, design, bench and mutant checks on the top as released (the ECO's patched copy), the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (40 minutes alone on commit 140763a, 45 on commit 19d7ec5 beside two sign-off runs) |
-| `make signoff` | both levels rebuilt to GDS, release 1.1's top as the ECO's base and the ECO's layout on it, the whole sign-off run of the partition and then of the ECO's top (`-j 4`, recording `runs/signoff.csv`), our own checks on the ECO's top, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (run 019 took 3 hours 55 minutes beside another release run; run 017, without the ECO, 137 minutes alone) |
+| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the bench at `EB_DEPTH` 8, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (37 steps in 26 minutes on commit 8a18226, beside a sign-off run) |
+| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (run 021 took 115 minutes beside CI and the end of run 020; run 017 took 137 minutes alone) |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
 | `make cfe_part-views`, `make cfe_top-final` | each level through synthesis, floorplan, placement, clock trees, routing and GDS, the top with an ECO stage on the routed database before its final stage, the partition with its views for the top (about 2 and 8 minutes on eight threads) |
-| `make eco-bench`, `make eco-equivalence`, `make eco-final` | the disarm ECO of release 1.2 (`eco/`): the sixteen bench runs on the patched copy with release 1.1's RTL and the mark-ungated fault made to fail `tlp`, the patched sequencer proved against both RTLs, and everything that the ECO's sign-off reads (the patched copies, the patched top's synthesis and the ECO's layout on the routed top) |
 | `make timing` | flat timing across the hierarchy, the per-lane capture report and `core_clk` insertion and skew, at SS and FF |
 | `make layout-checks` | utilization, SLVT share and the IR split of both levels; `make layout-buffers-LEVEL` counts the inserted cells by step and the hold cells by the paths they pad |
 | `make gate` | a scan shift through every chain and a four-state reset check on the final netlists of both levels |
@@ -89,7 +88,7 @@ Each of our own checks has a target ending in `-bad` (`gate-bad`,
 `bench-bad`, `assertions-bad`, `model-selftest-bad`, `check-floorplan-bad`,
 `handoff-bad`, `phy-view-bad`, `pin-order-bad`, `signoff-summary-bad`) that
 passes only when the check fails on a planted fault and names it.
-`handoff-top-bad`, `eco-bad` (the top ECO's routing stop) and
+`handoff-top-bad`, `eco-bad` (the top's ECO stage's routing stop) and
 `timing-capture-bad` need the top's layout, which CI does not build. The
 sign-off command's own checks are not repeated here.
 
@@ -100,19 +99,18 @@ their timing views, so the clock targets and the timing across the boundary
 are ours to check. The results of run 019 are in `runs/excerpts/`; a miss
 would stand in `signoff/pending` under a key without a colon.
 
-| check | limit | result, run 019 |
+| check | limit | result, run 021 |
 |---|---|---|
-| flat timing, func | met at SS and FF | setup +43.9 ps and hold +17.4 ps at SS; setup +200.6 ps and hold +10.3 ps at FF |
-| flat timing, shift | met at SS and FF | hold +17.4 ps at SS and +10.3 ps at FF; lane inputs into the partitions +4,041.7 ps and +4,201.5 ps |
-| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,339.9 ps at SS and +4,368.0 ps at FF, setup +3,648.2 ps; test enables hold +4,463.7 ps at FF; functional inputs between domains hold +17.6 ps at FF (`hclk` to `core_clk`) |
+| flat timing, func | met at SS and FF | setup +14.7 ps and hold +30.7 ps at SS; setup +201.3 ps and hold +9.5 ps at FF |
+| flat timing, shift | met at SS and FF | hold +30.7 ps at SS and +9.5 ps at FF; lane inputs into the partitions +4,056.5 ps and +4,221.2 ps |
+| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,327.2 ps at SS and +4,363.8 ps at FF, setup +3,642.3 ps; test enables hold +4,456.0 ps at FF; functional inputs between domains hold +13.4 ps at FF (`hclk` to `core_clk`) |
 | per-lane capture slack, spread, insertion, SS and FF | slack met, 60 ps spread, 350 ps insertion | passed on every lane |
-| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 527.0 ps, 51.9 ps |
-| utilization per level | partition 54 to 70%, top at most 38% | 62.3%, 29.5% |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 524.0 ps, 52.8 ps |
+| utilization per level | partition 54 to 70%, top at most 38% | 63.3%, 29.1% |
 | SLVT share | 28% | 0% |
-| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.41% / 0.38%, top 1.24% / 1.09%, added 1.65% / 1.47% (VDD / VSS) |
-| scan shift, every chain | length and polarity as traced | 6 partition chains (923, 924 and 866 flops) and 64 top chains shift |
-| control outputs after reset, four-state | none unknown | 17 partition and 230 top signals known |
-| disarm sweep (`make eco-bench`) | every run passes on release 1.2, `tlp` fails on release 1.1 and on the mark-ungated fault | as required, each failing with its named error |
+| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.48% / 0.57%, top 1.24% / 0.99%, added 1.72% / 1.57% (VDD / VSS) |
+| scan shift, every chain | length and polarity as traced | 6 partition chains (925, 926 and 872 flops) and 64 top chains shift (commit 8a18226's trace) |
+| control outputs after reset, four-state | none unknown | 17 partition and 230 top signals known (commit 973e4bd's burst) |
 
 ## Known weaknesses
 
@@ -143,17 +141,25 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 * The sign-off bench takes at most twelve runs, so the four directed runs
   (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`) are not
   in the sign-off mutation check.
-* Two mutants survive the partition's mutation check with the bench of
-  commit d21d1b4 (29 of 30 and 19 of 20 caught, 26 and 16 before): 6
-  (`cfe_reset_window` line 33) and 93 (`cfe_fec_share` line 336). Four
-  mutants survive the top's (28 of 30 and 18 of 20): 8
-  (`cfe_deskew_control` line 98), 19 (`cfe_fec_combine` line 93), 104
-  (`cfe_reg_block` line 98) and 106 (`cfe_reset_window` line 27). No legal
-  stimulus shows them at the ports, for the reasons in the Mutation check
-  section of the verification plan. Mutant 8 is proved equivalent, and 6,
-  19, 104 and 106 fail checks that `make -f tb/bench.mk assertions` binds
-  into the units, which sign-off's bench may not do, so its figures do not
-  count them. Mutant 93 shows only at the partition's own ports.
+* Four mutants survive the partition's mutation check in run 021 (29 of 30 and 17 of 20):
+  6 (`cfe_reset_window` line 33), 93 (`cfe_fec_share` line 336), 102
+  (`cfe_sync` line 14, lane 0's writer window flag never seen by the read
+  side) and 103 (`cfe_deskew_fifo` line 61). Four survive the top's (28 of 30 and 18 of 20):
+  8 (`cfe_deskew_control` line 111), 19 (`cfe_fec_combine` line 93), 107
+  (`cfe_reg_block` line 98) and 108 (`cfe_reset_window` line 27). Mutant 8
+  is proved equivalent, and 6, 19, 107 and 108 fail checks that `make -f
+  tb/bench.mk assertions` binds into the units, which sign-off's bench may
+  not do, so its figures do not count them. Mutant 93 shows only at the
+  partition's own ports. No legal input shows 102, because the out-of-step
+  hold covers the writer's window after every reset of at least eight edges
+  (reasoning, with the bench passing on it), nor 103, which corrupts only a
+  marked word that a stalled realign drops anyway (simulation); the
+  Mutation check section of the verification plan gives both.
+* At `EB_DEPTH` 8, a hold that ends in a stall leaves its backlog in the
+  other lanes' buffers, which drains only at the SKP rate, and a second hold
+  on it overflows lanes that keep their place. `make -f tb/bench.mk depth8`
+  runs `lane_reset`, `overflow` and `sds_spacing` as listed misses for it
+  (Known limitations in the specification); at `EB_DEPTH` 24 they pass.
 * The bench bounds the drain's read-ahead only from above, as the interface
   specification does: a drain that reads six or seven beats ahead cannot be
   told from the ports.
@@ -162,25 +168,26 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   select alone does not stop.
 * The placer crowds the top logic into the east half of the strip, next to
   the bank array, and leaves the west half almost empty (runs 009 to 015).
-* The top's thinnest hold is at the trace banks' write data pins, +9.1 ps
-  at FF in both modes in runs 018 and 019. The register file has only a typical
-  view, derated by 10%, and sign-off reads these pins about 6 ps below the
-  ECO stage's own extraction, which pads them to 16 ps. The ECO's second
-  slew round upsizes a driver once and does not check again after that.
+* The top's thinnest hold is at the trace banks' write data pins, +12.3 ps
+  at FF in run 021. The register file has only a typical view, derated by
+  10%. The top's flat functional setup is +14.7 ps at SS (from
+  `u_fec_correct` into `u_header_match.raw_q`), though sign-off reads the
+  top's setup at +46.6 ps; the ECO stage's own report gives the same +14.7
+  ps. The ECO's second slew round upsizes a driver once and does not check
+  again after that.
+* The top's synthesis draws its cells anew on any change of its text or of
+  the partition's views. A build of commit 5e52716 (release 1.3's RTL with
+  the partition's three root delay cells) mapped the header matchers'
+  compare network into a form that left 3,586 tracks of global-route
+  overflow and 1,299 routing faults; the draw of the release routes clean. Nothing in the flow bounds that wiring demand.
 * The top's layout and sign-off time the partitions by views written in both
   modes at once, in which the lane roots' muxes count both inputs (lane
   clock arcs up to 16 ps longer at SS). The hand-off gives one view for each
   mode instead.
-* Release 1.2's RTL and bench are the ECO's patches applied to copies of
-  `rtl/`, `tb/` and `model/` under `build/eco`, and the committed
-  `tests/cases` are release 1.1's. `make -f tb/bench.mk bench`, coverage
-  and the unit checks still run release 1.1's copies; the ECO's bench runs
-  in `make eco-bench` and in sign-off.
-* The ECO's routed netlist before the edit is proved against the patched
-  RTL only in two parts (release 1.1's RTL check and the sequencer's own
-  proof), since the proof of the whole top ran out of its budget. The ECO
-  holds every other net's wires fixed while it routes, so a base where a
-  new wire cannot avoid its neighbours would stop the stage.
+* The partition's `core_clk` insertion is 273.2 ps at SS against its 280 ps
+  target (`make timing-core-clock-part` on run 021's layout), which the
+  fourth root delay cell moved up from 250 ps; the flat insertion stays
+  under its 600 ps limit.
 
 ## Layout of the repository
 
@@ -192,9 +199,40 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 | `flow/`, `tools/` | layout scripts per level, and everything that names the tools |
 | `signoff/`, `designs/` | sign-off configurations, limits and pending items; design descriptions |
 | `doc/` | specification (`plan.rst`), interface, design review, verification plan |
-| `eco/` | the sequencer disarm ECO of release 1.2: its document, the RTL and bench patches, the faults that its sign-off plants, and its make targets |
 | `doc/integration.rst` | integration notes for the hand-over: clocks, test pins, pins, floorplan, grid, views and open items |
 | `runs/` | the run table and a record of each run that decided something |
+
+## Release 1.3
+
+Release 1.3 is commit 973e4bd. It mends three faults that release 1.2
+showed at its ports (Port faults of release 1.2, in the design review): a
+reset lane now stays out of every new set until an EIEOS has brought its
+descrambler back into step, a core reset no longer replays elastic buffer
+entries that a writer with a stopped lane clock left behind, and a lane that
+stops or misses its mark stalls out before the other lanes' buffers
+overflow at `EB_DEPTH` 8. The interface specification and the
+specification state the rules, the bench has a failing case of release 1.2
+for each (`lane_reset`, `core_reset`, `stall_out`, the last at `EB_DEPTH`
+8), and the release carries the sequencer disarm change of release 1.2 in
+its RTL, so both levels are laid out and signed off from `rtl/` again. The
+partition takes a fourth root delay cell for the shift hold budget of its
+`rx_*` outputs.
+
+Run 021, the `make signoff` of a clean checkout of commit 973e4bd with the
+locked limits beside it (115 minutes on eight threads and four sign-off jobs,
+beside a CI run), gave SIGNOFF PASS for both levels with an empty pending
+list. Its summary failed only on `scan_shift`: the chain trace stopped at
+clock inverter cells that the top's repair put on four chains, whose shift
+passed. Commit 8a18226 lets the trace pass them, and `make signoff-own
+signoff-summary` at that commit on run 021's reports and layouts reads PASS
+for both levels and all eleven own checks (`runs/excerpts/021_summary.txt`).
+Run 020, the same of commit e7d2464, had signed off both levels too, and its
+summary failed on `scan_shift` and on `x_checks`, whose burst sent no EIEOS
+and so reached no output under the new lane rule; commit 973e4bd mends the
+burst. `make handoff` on run 021's layouts passed all 26 readback sessions, and
+`make phy-check` agreed with the lane report within 0.8 ps of setup and 0.4 ps of hold.
+The run records (`runs/020-release-1.3-first-try.rst`,
+`runs/021-release-1.3.rst`) give the causes and the figures.
 
 ## Release 1.2
 
@@ -211,8 +249,8 @@ empty pending list, with every own check passing
 clock tree, pins and outline of release 1.1's top (its frozen check), and
 its bench fails on release 1.1's RTL and passes on release 1.2's.
 `make handoff` on its layouts passed all 26 readback sessions. The run
-record (`runs/019-release-1.2.rst`), the ECO's document (`eco/README.rst`)
-and the integration notes give the figures and what changed for the chip.
+record (`runs/019-release-1.2.rst`) gives the figures; the ECO's document
+and targets went with release 1.3, which carries the change in the RTL.
 
 ## Release 1.1
 
