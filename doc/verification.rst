@@ -1219,9 +1219,12 @@ text it expects and the reason. There are 37 points in three groups.
 Results
 -------
 
-These figures come from ``make -f tb/bench.mk coverage`` over all sixteen
-runs, on the RTL of commit 3704472 with the bench of commit 8d2df9c (the
-test-mode EIOS in ``width``), with Verilator 5.046. All sixteen runs passed.
+On release 1.3's RTL and bench (commit 2fa341e), ``make coverage`` over
+all seventeen runs reads 1,151 of 1,151 lines and 446 of 447 branches (100.0%
+and 99.8%), with 37 points excluded as listed above. The tables below come
+from ``make -f tb/bench.mk coverage`` over all sixteen runs of that time, on
+the RTL of commit 3704472 with the bench of commit 8d2df9c (the test-mode
+EIOS in ``width``), with Verilator 5.046. All sixteen runs passed.
 The ``test_mode`` arms of ``cfe_clock_mux`` and ``cfe_reset_sync``, excluded
 before, now count and are reached.
 
