@@ -6,24 +6,21 @@ Chip integration takes Draa-CFE as one hardened block, ``cfe_top``, which
 holds the eight placed copies of the partition ``cfe_part`` and the sixteen
 trace banks. Both levels are handed off with the same set of views, so that
 the partition can be placed and timed on its own as well. ``make handoff``
-writes them from the final databases of the current build into
-``build/handoff/LEVEL/`` and reads each one back with the tool that takes it
-in. The partition's come from ``build/cfe_part/results/6_final.*``. The
-top's come from the layout of the sequencer disarm ECO
-(``build/eco/layout/results/6_final.*``), which is made on release 1.1's
-routed top. The views are build outputs and are never committed.
+writes them from each level's final database in the current build
+(``build/LEVEL/results/6_final.*``) into ``build/handoff/LEVEL/`` and reads
+each one back with the tool that takes it in. The views are build outputs
+and are never committed.
 
-The views of the last build are those of release 1.2, from run 019. Release
-1.2 is release 1.1 (commit 3bb595a, signed off in run 018) with the disarm
-ECO, which adds one cell inside the top and changes no pin. The partition is
-that of release 1.1. Run 019 made both levels and the ECO with
-``make signoff``. The partition and the ECO's top, signed off under the name
-``cfe_top_eco``, passed their whole sign-off runs with nothing pending, so
-the block is signed off. ``make signoff`` sums up both sign-off runs and our
-own checks in ``build/signoff/summary.txt``. On run 019's layouts
-``make handoff`` wrote every view, and all 26 readback sessions passed. The
-Draa-CFE integration notes say what the ECO changes for the chip (section
-Sequencer disarm ECO).
+The views of the last build are those of release 1.3 (commit 973e4bd), from
+run 021. Release 1.3 carries release 1.2's sequencer disarm change in the
+RTL instead of as an ECO on the routed top, adds three mends to the RTL, and
+changes no pin. Both levels are laid out from their own RTL. Run 021 made
+both with ``make signoff``, and both passed their whole sign-off runs with
+nothing pending. ``make signoff`` sums up both sign-off runs and our own
+checks in ``build/signoff/summary.txt``, and the Draa-CFE integration notes
+say how that summary stands for run 021 and what the release changes for
+the chip (section Release 1.3). On run 021's layouts ``make handoff`` wrote
+every view, and all 26 readback sessions passed.
 
 
 Views
@@ -192,7 +189,7 @@ gds_cut        ``cfe_part.gds``           cut to half its length             gds
 
 ``make handoff-top-bad`` does the same for the top's functional models,
 with ``xtrig_out`` as the planted untimed output. It needs the top's
-views, which CI does not build, and takes about 5 seconds on a finished
+views, which CI does not build, and takes a few seconds on a finished
 hand-off.
 
 =============  =========================  =================================  =====================
@@ -205,7 +202,8 @@ top_swapped    ``cfe_top_func_ff.lib``    timing groups of ``xtrig_out``     vie
                                           64 untimed outputs
 =============  =========================  =================================  =====================
 
-On run 017's views both fail with this line (``ss`` or ``ff``)::
+On run 020's views, whose layouts run 021 repeats bit for bit, both fail
+with this line (``ss`` or ``ff``)::
 
   FAIL Liberty cfe_top_func_ss.lib: outputs with a timing arc, the 64 scan_out pins aside: 548 of 549, none for xtrig_out
 
@@ -218,7 +216,7 @@ The readback of run 017, which took the tool's warning when it named a
 ``top_untimed`` on the count, but its line named ``scan_out[63]``, the pin
 that the warning happened to name.
 
-The partition's ``lib_untimed`` fails with::
+On the same views the partition's ``lib_untimed`` fails with::
 
   FAIL Liberty cfe_part_func_tt.lib: outputs with a timing arc: 242 of 243, none for rx_lane0_overflow
 
@@ -229,12 +227,29 @@ Limits
 * The models leave out path exceptions that use ``-through`` or ``-to``,
   which the layout tool warns of. On the crossings' bounds and the lane
   reset bounds they may be tighter than the constraints.
-* The reference registers of the SDC were chosen by the layout tool's
-  timer, and another timer can put their clock arrival elsewhere. In run
-  006 the partition's shift output hold at FF reads -75.6 ps in the
-  readback against -18.8 ps in sign-off. The layout tool has the reference
-  register's ``scan_clk`` at 215 ps where sign-off has 158 ps, most of the
-  difference in the lane clock's root mux (103 ps against 65 ps).
+* Each port budget of the SDC counts from one reference register, the one
+  nearest the mean clock arrival over the three corners, where sign-off
+  counts from the mean arrival of the corner itself. Another timer can
+  also put the reference register's arrival elsewhere. In run 021 the
+  partition's shift output hold at FF reads -24.8 ps in the readback, at
+  ``rx_lane0_valid``, where sign-off reads +13.8 ps at the same pin. The
+  readback's reference register, ``entry_q[27]`` of entry 22 in lane 0's
+  elastic buffer, has ``scan_clk`` at 210.5 ps at FF, and sign-off's mean
+  ``scan_clk`` arrival at FF is 177.4 ps. The readback leaves the slack to
+  sign-off and passes. These pins face the top, and flat timing across both
+  levels passes them (``rx_*`` hold at least +24.9 ps at FF in ``shift``).
+  In run 006 the layout tool had the reference register's ``scan_clk`` at
+  215 ps where sign-off had 158 ps, most of the difference in the lane
+  clock's root mux.
+* The top's functional setup at SS is thinner in the layout tool than in
+  sign-off. The readback of run 021 reads +14.7 ps on the path from
+  ``u_datapath.u_fec_correct.g_group[6].output_q[55]`` to
+  ``u_header_match.raw_q[45]``, as do our flat timing and the ECO stage,
+  where sign-off reads +46.6 ps on the same path. The layout tool puts the
+  launch clock 81 ps after the capture clock (sign-off 75 ps) and reads the
+  data path 28.7 ps slower. An integrator who times the views will see the
+  thinner figure. The Draa-CFE integration notes give the path in both
+  timers (section Release 1.3).
 * In ``shift`` the partition's constraints put ``scan_clk`` on both its
   ``scan_clk`` and ``core_clk`` pins, and its shift model refers every arc
   to ``core_clk``. A top that brings ``scan_clk`` to the two pins at

@@ -10,20 +10,31 @@ The analyzer chip carries two blocks, one for each direction of the link.
 Every signal pin is on M5 along the north and south edges, and the supply
 enters from bumps on M9.
 
-The block is signed off as release 1.2. Release 1.2 is release 1.1 (commit
-3bb595a, signed off in run 018) with the sequencer disarm ECO, which is made
-on release 1.1's routed top as its base. The top that is handed off is the
-ECO's layout, and the partition is that of release 1.1 unchanged. Run 019
-built both with ``make signoff`` and signed off the partition and the ECO's
-layout, the latter under the name ``cfe_top_eco``. Both whole sign-off runs
-passed with an empty pending list, as did every check of our own. The log
-of ``cfe_top_eco`` ends with this line::
+The block is signed off as release 1.3, commit 973e4bd. Release 1.3 is
+release 1.2's design with the sequencer disarm change carried in the RTL,
+where release 1.2 made it as an ECO on release 1.1's routed top, and with
+three mends to the RTL for faults that release 1.2 showed at its ports.
+Both levels are laid out and signed off from their own RTL, so the top that
+is handed off is ``cfe_top`` as the flow builds it. Run 021 built both with
+``make signoff`` from a clean checkout of that commit and signed off the
+partition and the top. Both whole sign-off runs passed with an empty
+pending list. The log of ``cfe_top`` ends with this line::
 
-  SIGNOFF PASS cfe_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+  SIGNOFF PASS cfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The section Sequencer disarm ECO below says what the ECO changes for the
-chip. Each measured figure names the run that made it, and the end of the
-notes says how run 015's open items were closed.
+Our own checks ran after sign-off at the same commit. Their summary
+(``build/signoff/summary.txt``) failed on ``scan_shift`` alone, because the
+gate-level scan trace of commit 973e4bd stopped at the CKINVDC clock
+inverters that timing repair put on four of the top's chains (51, 52, 57
+and 61). Commit 8a18226 lets the trace pass these cells as inverters and
+changes nothing else. ``make signoff-own signoff-summary`` at that commit,
+on run 021's reports and layouts, reads PASS in every row, and the scan
+figures below come from it.
+
+The section Release 1.3 below says what the release changes for the chip.
+Each measured figure names the run that made it, and a figure that run 021
+did not measure again says so. The end of the notes gives what is still
+open and how run 015's open items were closed.
 
 
 Clocks, resets and modes
@@ -53,14 +64,18 @@ be held low in ``func``.
 Each reset is asserted asynchronously and released through a synchronizer
 inside the block. Every flop other than those of the synchronizers takes its
 reset synchronously, so a domain whose clock is stopped is not reset until
-its clock runs again.
+its clock runs again. After a core reset each lane's elastic buffer reads
+nothing until the lane side has answered a clear request, so a lane whose
+clock was stopped through the reset delivers no word from before it
+(interface specification, section Resets).
 
 ===============  ==============  =================================  ==========================================
 Reset pin        Edge, row       Low for at least                   After the rise
 ===============  ==============  =================================  ==========================================
 ``core_rst_n``   north, control  16 ``core_clk`` cycles             core logic of both levels runs from the
                                                                     fourth ``core_clk`` edge
-``laneN_rst_n``  south, lanes    8 ``laneN_clk`` edges, clock runs  words are taken from the third edge
+``laneN_rst_n``  south, lanes    8 ``laneN_clk`` edges, clock runs  words are taken from the lane's first
+                                                                    EIEOS at or after the third edge
 ``hresetn``      north, host     3 ``hclk`` cycles                  the master releases it synchronously to
                                                                     ``hclk``
 ===============  ==============  =================================  ==========================================
@@ -107,12 +122,12 @@ SS on extracted wires.
 ==============================================  =================  =======  =======
 Figure at SS                                    Value              Limit    Run
 ==============================================  =================  =======  =======
-``core_clk`` insertion, pin to every register   at most 527.0 ps   600 ps   019
-``core_clk`` skew over both levels              51.9 ps            100 ps   019
-Lane strip, lane port to partition pin          26.1 to 27.7 ps    30 ps    017
-Lane insertion, chip pin to every lane flop     at most 300.7 ps   350 ps   019
-Lane data minus clock spread, worst lane        6.3 ps             60 ps    019
-``hclk`` insertion                              297.7 to 299.6 ps  none     017
+``core_clk`` insertion, pin to every register   at most 524.0 ps   600 ps   021
+``core_clk`` skew over both levels              52.8 ps            100 ps   021
+Lane strip, lane port to partition pin          26.3 to 27.8 ps    30 ps    021
+Lane insertion, chip pin to every lane flop     at most 308.2 ps   350 ps   021
+Lane data minus clock spread, worst lane        34.5 ps            60 ps    021
+``hclk`` insertion                              300.5 to 304.5 ps  none     021
 ==============================================  =================  =======  =======
 
 Lane capture
@@ -120,34 +135,36 @@ Lane capture
 
 Each lane's 67 capture flops stand on a short clock branch of their own, and
 the rest of the lane domain on the lane tree. The table gives every lane's
-figures in our flat lane report of run 019, with the slacks derated and the
+figures in our flat lane report of run 021, with the slacks derated and the
 clock figures nominal from the lane clock pin. Spread is that of data minus
 clock over the capture flops, and insertion is the latest clock arrival over
-the lane domain's 1,782 registers. The capture branch alone takes 132.2 to
-154.8 ps at SS and 73.2 to 86.4 ps at FF. The limits are those of the table
-above, and both slacks must stay positive.
+the lane domain's 1,786 registers. The capture branch alone takes 133.1 to
+154.5 ps at SS and 73.4 to 86.2 ps at FF. The limits are those of the table
+above, and both slacks must stay positive. In the odd lanes, bits 42 and 43
+of the word set the hold and the spread (``lane7_data[42]`` has the worst
+hold, +34.1 ps at SS).
 
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 \     SS, ps                             FF, ps
 ----  ---------------------------------  ---------------------------------
 Lane  Setup   Hold    Spread  Insertion  Setup   Hold    Spread  Insertion
 ====  ======  ======  ======  =========  ======  ======  ======  =========
-0     +198.6  +62.3   5.9     276.5      +200.9  +93.9   4.9     153.7
-1     +201.5  +59.7   4.9     299.6      +202.8  +91.8   4.0     170.7
-2     +199.1  +61.8   5.9     277.1      +201.1  +93.7   4.8     153.9
-3     +201.4  +60.6   4.4     299.5      +202.6  +92.0   3.9     170.6
-4     +198.7  +62.1   6.0     276.7      +200.9  +93.8   4.8     153.7
-5     +201.3  +59.9   4.7     299.8      +202.9  +91.7   3.8     170.8
-6     +199.4  +61.3   6.0     277.7      +201.2  +93.5   4.8     154.2
-7     +202.5  +59.0   4.7     300.7      +203.2  +91.2   3.8     171.1
-8     +197.9  +62.6   6.3     276.2      +200.6  +94.0   4.9     153.6
-9     +202.3  +59.3   4.4     300.4      +203.1  +91.6   3.8     171.0
-10    +198.5  +62.5   5.9     276.3      +200.8  +94.0   4.9     153.6
-11    +202.3  +59.0   4.9     300.3      +203.1  +91.5   4.0     171.0
-12    +198.4  +62.7   5.9     276.2      +200.8  +94.0   4.9     153.6
-13    +202.1  +59.8   4.5     300.2      +202.9  +91.7   3.9     171.0
-14    +198.6  +62.2   6.0     276.5      +200.9  +93.8   4.9     153.7
-15    +201.3  +59.9   4.7     299.8      +202.9  +91.7   3.8     170.8
+0     +200.0  +60.4   6.5     295.9      +201.4  +92.2   5.2     170.1
+1     +199.1  +35.2   34.5    307.2      +202.1  +82.1   16.2    169.9
+2     +200.5  +59.6   6.5     296.4      +201.8  +92.0   5.2     170.3
+3     +199.1  +35.5   34.1    307.0      +202.2  +82.3   15.9    169.8
+4     +200.1  +60.3   6.4     296.0      +201.3  +92.2   5.4     170.1
+5     +199.6  +35.3   33.9    307.4      +202.4  +82.2   15.8    169.9
+6     +201.2  +59.1   6.2     297.1      +202.0  +91.7   5.2     170.6
+7     +200.4  +34.1   34.2    308.2      +202.7  +81.7   16.0    170.3
+8     +199.8  +60.6   6.2     295.7      +201.4  +92.5   5.2     170.0
+9     +200.4  +34.6   33.9    307.8      +202.6  +81.9   15.9    170.1
+10    +199.9  +60.6   6.6     295.7      +201.3  +92.3   5.2     170.0
+11    +199.7  +34.5   34.5    307.9      +202.4  +81.9   16.2    170.2
+12    +199.7  +60.5   6.5     295.6      +201.5  +92.4   5.2     170.0
+13    +199.8  +34.7   34.1    307.8      +202.5  +81.9   16.0    170.1
+14    +199.9  +60.4   6.4     295.8      +201.3  +92.2   5.4     170.1
+15    +199.6  +35.4   33.9    307.3      +202.3  +82.2   15.8    169.9
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 
 
@@ -161,37 +178,37 @@ test enable of every clock gate. A chain holds the registers of one
 functional clock domain, and in ``shift`` every register runs on
 ``scan_clk``.
 
-The chains have the lengths of run 015, and the ECO moved no register on
-them. The lengths and polarities below are those that the gate-level scan
-check traced on run 019's routed netlists, the ECO's top and the
-partition. Its trace, since commit 129651e, passes the ``test_mode`` gates
-at the scan ports like buffers. It found 58,903 scan flops, none off a
-chain, and shifted all 64 chains of the top and the six of the partition.
-P is the partition, 0 to 7.
+The lengths and polarities below are those that the gate-level scan check
+traced on run 021's routed netlists of both levels, at commit 8a18226. Its
+trace passes the ``test_mode`` gates at the scan ports like buffers (since
+commit 129651e), and the CKINVDC clock inverters that timing repair puts on
+scan paths as inverters (since commit 8a18226). It found 59,015 scan flops,
+none off a chain, and shifted all 64 chains of the top and the six of the
+partition. P is the partition, 0 to 7.
 
-=============  ==========================================  ======================  =========================
-Chains         Domain                                      Flops                   Polarity
-=============  ==========================================  ======================  =========================
-6P, 6P+1       lane 2P (the partition's ``lane0_clk``)     923, 924                inverting, non-inverting
-6P+2, 6P+3     lane 2P+1 (the partition's ``lane1_clk``)   923, 924                inverting, non-inverting
-6P+4, 6P+5     ``core_clk``                                866 each                non-inverting
-48 to 62       ``core_clk``                                1,026, or 1,027 in 52,  inverting in 52, 57 and
-                                                           57 and 62               62, the rest non-inverting
-63             ``hclk``                                    102                     non-inverting
-=============  ==========================================  ======================  =========================
+=============  =========================================  ==========  ========================
+Chains         Domain                                     Flops       Polarity
+=============  =========================================  ==========  ========================
+6P, 6P+1       lane 2P (the partition's ``lane0_clk``)    925, 926    inverting, non-inverting
+6P+2, 6P+3     lane 2P+1 (the partition's ``lane1_clk``)  925, 926    inverting, non-inverting
+6P+4, 6P+5     ``core_clk``                               872 each    non-inverting
+48 to 62       ``core_clk``                               1,023 each  inverting
+63             ``hclk``                                   102         non-inverting
+=============  =========================================  ==========  ========================
 
-The longest chain has 1,027 flops, so one load takes 1,027 ``scan_clk``
-cycles, 10.27 us at the 10 ns period.
+The longest chain has 1,023 flops, so one load takes 1,023 ``scan_clk``
+cycles, 10.23 us at the 10 ns period.
 
 In ``shift``, ``scan_clk`` passes the core root mux and then the core tree to
 the top's core registers and the partitions' ``core_clk`` pins. Each
 partition's ``scan_clk`` pin, which feeds its lane roots, is tapped from the
 core tree beside its ``core_clk`` pin through an AND gate with ``test_mode``
-(``cfe_clock_tap``, in the RTL since commit b1ddb70), and in run 015 it
-arrives 28.4 ps after that pin at SS on placement estimates. The ``hclk``
-root takes ``scan_clk`` through a delay line of 12 LVT buffers, which brings
-the mean ``hclk`` register arrival within 8.4 ps of the core registers' mean
-(run 015). In ``func`` the taps and the line carry nothing.
+(``cfe_clock_tap``, in the RTL since commit b1ddb70). In run 015 it arrived
+28.4 ps after that pin at SS on placement estimates, and no later run has
+measured it. The ``hclk`` root takes ``scan_clk`` through a delay line of 12
+LVT buffers, which in run 015 brought the mean ``hclk`` register arrival
+within 8.4 ps of the core registers' mean, also not measured since. In
+``func`` the taps and the line carry nothing.
 
 In ``shift`` every port is timed against ``scan_clk`` at its own pin, as the
 tester drives and strobes it (interface specification, section Test mode),
@@ -233,7 +250,7 @@ scan port. The 500 ps delays that the functional constraints give these ports
 only keep them constrained, and ``scan_out`` reads 0 while ``test_mode`` is
 low. The RTL has no such gates, so sign-off's equivalence check holds
 ``test_mode`` and the scan inputs at 0 and does not compare the 64
-``scan_out`` ports (run 015).
+``scan_out`` ports (run 021).
 
 
 Pins
@@ -267,7 +284,7 @@ and the host row 20 um west of the bank array.
 Floorplan
 =========
 
-The outlines are fixed at RTL freeze, and the routed layouts of run 019 have
+The outlines are fixed at RTL freeze, and the routed layouts of run 021 have
 exactly these. The figures come from the specification's Floorplan
 and RTL freeze sections, with coordinates from the die's south-west corner.
 
@@ -342,11 +359,15 @@ Top drop, VDD / VSS                         1.05% / 0.95%                       
 Partition drop, VDD / VSS                   0.20% / 0.20%                                        1%     019
 Top power in the drop analysis              224.9 mW                                                    019
 Partition power                             4.861 mW                                                    019
+Top drop, VDD / VSS                         1.05% / 0.90%                                        2%     021
+Partition drop, VDD / VSS                   0.26% / 0.30%                                        1%     021
+Top power in the drop analysis              225.3 mW                                                    021
+Partition power                             4.914 mW                                                    021
 ==========================================  ===================================================  =====  =====
 
 In runs 014 and 015 the worst VDD drop stood at the east bank column
 (``u_bank0``) and the worst VSS drop in the row below the bank array's
-south-west corner. Our own check of run 019 puts the worst VDD drop at the
+south-west corner. Our own check of run 021 puts the worst VDD drop at the
 register file of ``u_bank8``, also in the east bank column, and the worst VSS
 drop at a clock buffer below the bank array. Sign-off charges each partition
 at the top with the power of its own run.
@@ -360,7 +381,8 @@ figures above, and 1.65% and 1.48% with the partition's added. In run 017 it
 read 1.24% and 0.92% at the top, 0.19 points above sign-off on each rail,
 and 1.65% and 1.30% added. In run 019 it read 1.237% on VDD and 1.091% on
 VSS at the top, 0.407% and 0.378% in the partition, and 1.645% and 1.469%
-added.
+added. In run 021 it read 1.237% and 0.993% at the top, 0.478% and 0.574%
+in the partition, and 1.715% and 1.567% added.
 
 
 ECO of the routed top
@@ -377,11 +399,13 @@ routing slower than its global route said, so the slews are read again on
 the new extraction, and the driver of any pin still within the margin is
 upsized once and its nets routed again. In run 017 the stage added 15
 cells, six of them delay cells, resized 4 and rerouted 33 nets. On release
-1.1's top, as run 019 builds it for the disarm ECO, it added 34 cells, 12 of
-them delay cells, resized 10, moved 19 and rerouted 127 nets. On its own
-extraction, hold at FF went from +8.5 to +15.7 ps in ``func`` and from +7.7
-to +15.7 ps in ``shift``. The worst slew at SS stayed at 302.0 ps, and one
-driver was upsized after routing, where the new wires gave 314.8 ps.
+1.3's top in run 021 it added 91 cells, 49 of them delay cells, resized 1,
+moved 44 and rerouted 236 nets. On its own extraction, hold at FF went from
++7.1 to +15.9 ps in ``func`` and from +5.0 to +13.4 ps in ``shift``. The
+worst slew at SS came down from 320.4 ps, on one pin over its limit, to
+300.8 ps. No pin was left within the slew margin after routing, so no
+driver was upsized. The stage leaves the setup slack at SS in ``func`` at
++14.7 ps, which the section Release 1.3 compares with sign-off.
 
 The stage stops when its routing leaves a net that does not reach all of
 its pins, or any DRC violation. The stop runs on the database as it will be
@@ -392,20 +416,20 @@ script, where it must stop and name every planted net. It takes about 20
 seconds on a built top. CI does not lay out the top, so it is not in CI.
 
 ==========  ===================================================  ===================================
-Case        Planted fault (on run 017's top)                     Stop
+Case        Planted fault (on run 021's top)                     Stop
 ==========  ===================================================  ===================================
-eco_open    the first two-pin signal net by name with a via      open net ``_000111_``
+eco_open    the first two-pin signal net by name with a via      open net ``_000057_``
             between two of its segments loses that via
-            (``_000111_``, VIA23 at 281.061, 229.815 um)
+            (``_000057_``, VIA23 at 280.773, 239.805 um)
 eco_short   the next such net gets a copy of a segment of the    5 DRC violations (1 short, 4
-            first, on the same layer (``_000112_`` over          end-of-line) on ``_000111_`` and
-            ``_000111_`` on M3)                                  ``_000112_``
+            first, on the same layer (``_000107_`` over          end-of-line) on ``_000057_`` and
+            ``_000057_`` on M3)                                  ``_000107_``
 ==========  ===================================================  ===================================
 
 The two copies stop with these lines (paths shortened)::
 
-  ECO: routing left open nets _000111_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
-  ECO: routing left 5 DRC violations (Lef58EolKeepOut 4, Short 1) on nets _000111_, _000112_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
+  ECO: routing left open nets _000057_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
+  ECO: routing left 5 DRC violations (Lef58EolKeepOut 4, Short 1) on nets _000057_, _000107_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
 
 The faults are planted after routing because the stop cannot be reached
 otherwise. With the same faults in the stage's input, the stage stopped at
@@ -418,81 +442,134 @@ some wire on each net. The layout tool follows each wire to its pins, and
 that is what stops ``eco_open``.
 
 
-Sequencer disarm ECO
-====================
+Release 1.3
+===========
 
-Release 1.2 changes one behaviour of the block. A disarm (a ``CTRL`` write
-of ``arm`` = 0) that meets a pass of the final level in the same cycle now
-wins, so ``xtrig_out`` does not pulse, no record gets the trigger mark, and
-``TRIG_STATUS`` keeps the level and ``triggered`` that it had (interface
-specification, section Sequencer). In release 1.1 such a write still gave
-the pulse and the mark while ``TRIG_STATUS`` read no trigger. The Sequencer
-disarm ECO document gives the cause, the cycle rules and how the change was
-proved.
+Release 1.3 keeps every pin, port budget, outline and power strap of
+release 1.2, so the chip's floorplan, constraints and tester setup stay as
+they were. What changes is how the block behaves around lane resets, core
+resets and a lane that stops in traffic, and the layout of both levels,
+which is built afresh from the new RTL. The interface specification states
+the rules (sections Scrambler, Resets, and Alignment mark and link changes),
+and the specification lists the changes under RTL freeze.
 
-The change is made as a functional ECO on release 1.1's routed top (run
-018), after the hold and slew ECO stage and before the final stage. It adds
-one OR2 inside the top and routes three nets again, and no other logic cell
-moves or changes size.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Case
+     - Release 1.3
+     - Release 1.2
+   * - Lane reset
+     - The lane discards its words other than EIEOS until its first EIEOS
+       has reloaded the descrambler's LFSR. Until then
+       ``rx_laneL_in_reset`` stays high and the lane joins no new set, so
+       it rejoins at the first realign after that EIEOS.
+     - The lane joined the next realign after its reset, with its LFSR at
+       the seed. Without an EIEOS on the lane in between, its bytes in
+       every later record were wrong.
+   * - Core reset
+     - Each elastic buffer's read side reads nothing until the writer has
+       answered a clear request. A writer whose lane clock is stopped
+       answers once its clock runs again.
+     - A writer whose clock was stopped after EIOS kept its pointer, and
+       the entries written before the reset were read again.
+   * - Lane stopped in traffic
+     - A lane blocked for two cycles while a lane of the active or pending
+       set has a full deskew FIFO stalls and is left out of the pops at
+       once. A single hold then fits the other lanes' elastic buffers down
+       to ``EB_DEPTH`` 8 (the block is built with 24).
+     - The limit was 16 blocked cycles, and at ``EB_DEPTH`` 8 the other
+       lanes' buffers overflowed.
+   * - Disarm meeting a final pass
+     - The disarm wins, as in release 1.2, now in the RTL of
+       ``cfe_trigger_seq``.
+     - The same rule, made as an ECO cell (``eco1_disarm_gate``) on
+       release 1.1's routed top.
+
+The chip sees the first change at the link. A lane that the PHY resets, for
+example across a relock, stays out of the link until the first realign
+after its next EIEOS, and while the width in use includes it, every flit is
+dropped and counted. A retrain sends EIEOS on every lane before its SDS, so
+a retrain that starts after the reset brings the lane back. The other
+changes show only in the records, ``LINK_STATUS`` and ``FLITS_DROPPED``.
 
 ================================  ==========================================================
-Item                              Release 1.2 against release 1.1
+Item                              Release 1.3 against release 1.2
 ================================  ==========================================================
 Pins                              none changed, in name, direction, layer or place
 Outline, power grid               unchanged
-Clock trees, scan chains          unchanged
-Partition ``cfe_part``            unchanged, with the same layout and views
-New cell                          ``eco1_disarm_gate`` (``OR2x2_ASAP7_75t_R``) at
-                                  (336.636, 238.14) um in the top strip
-Cells moved or resized            none. The 27 fill cells around the new cell were
-                                  removed and 26 were placed again.
-Nets routed again                 ``_015385_`` (``armed``'s QN), ``_015386_``
-                                  (``ctrl_arm``'s QN) and ``eco1_disarm_n``, the new
-                                  cell's output. Every other net keeps its wires.
+Constraints, port budgets         unchanged
+Top                               laid out from its own RTL, with the disarm logic as
+                                  synthesized cells. ``eco1_disarm_gate`` and the level
+                                  name ``cfe_top_eco`` are gone.
+Partition ``cfe_part``            laid out again, with a fourth core root delay cell
+                                  behind its ``core_clk`` port
+Scan chains                       new lengths (section Test pins and scan chains), and
+                                  chains 48 to 62 are all inverting
+Hand-off views                    the same files, names and pins, with new values
 ================================  ==========================================================
 
-The new cell takes ``armed``'s QN and ``ctrl_arm``'s QN and drives pin B of
-``remap83541``, the OR2 through which ``armed`` reaches ``fire_q``, ``mark``
-and ``triggered``. The ECO's cone therefore lies inside the top and runs from
-registers to registers, from ``armed`` and ``ctrl_arm`` to ``fire_q``,
-``mark`` and ``triggered``. No port is in it, and none of its paths starts
-or ends at a pin. The readback of run 019 finds all 1,842 pins in the LEF
-and in every Liberty view, with the same directions, and a timing arc on
-every output of each model, the 64 ``scan_out`` pins of the functional
-models aside (549 outputs timed in ``func`` and 613 in ``shift``). Compared
-with release 1.1's models at every mode and corner, the top's hand-off
-Liberty views give this result. Every view has the same pins and the same
-timing arcs (6,829 tables in each ``func`` view and 7,225 in each ``shift``
-view). Their values moved by at most 2.2 ps, at the setup of
-``scan_in[53]`` in ``shift`` at SS, and by at most 1.4 ps for a clock to
-output, ``hrdata[26]`` from ``hclk`` at SS. No port lies in the ECO's cone,
-so these small moves come from the rest of the final stage, run again on
-the changed database (fill and extraction). We have not traced them
-further.
+The fourth delay cell (``CORE_ROOT_DELAY_CELLS`` in
+``flow/cfe_part/config.mk``) serves the partition's own ``shift``
+constraints. The output hold budget at its ``rx_*`` pins counts from the
+mean ``scan_clk`` arrival, and the rebuilt lane trees moved that mean later,
+so the cell moves the core registers that drive ``rx_*`` later too. These
+pins face the top, not the chip, and flat timing across both levels covers
+them. The cell adds about 20 ps to the partition's ``core_clk`` insertion,
+so its target at SS is 280 ps instead of 250 ps. In run 021 the partition
+measures 265.2 to 273.2 ps, and the flat insertion at most 524.0 ps against
+the 600 ps limit.
 
-The edit's own timing in run 019, on the extracted wires of the top in
-``func`` before and after the new cell, moves only the hold slack of
-``fire_q``. The ``end_state[FIRED]`` paths, which set the setup slack of
-``fire_q`` and ``mark``, do not pass the new cell.
+The readback of run 021 finds all 1,842 pins in the top's LEF and in every
+Liberty view, with the same directions, and a timing arc on every output of
+each model, the 64 ``scan_out`` pins of the functional models aside (549
+outputs timed in ``func`` and 613 in ``shift``), as in release 1.2. Release
+1.2's views were not kept, so the new models have not been compared with
+them arc by arc. The table compares the figures that sign-off and our own
+checks give for both releases.
 
-=============================  ==================  ==================
-Figure, ps                     Release 1.1         Release 1.2
-=============================  ==================  ==================
-Setup WNS, SS / FF             +50.8 / +192.0      +50.8 / +192.0
-Hold WNS, SS / FF              +17.4 / +15.7       +17.4 / +15.7
-``fire_q`` setup, SS / FF      +91.3 / +498.2      +91.3 / +498.2
-``fire_q`` hold, SS / FF       +169.9 / +72.1      +195.3 / +87.6
-``mark`` setup, SS / FF        +72.3 / +489.3      +72.3 / +489.3
-``mark`` hold, SS / FF         +77.2 / +31.6       +77.2 / +31.6
-=============================  ==================  ==================
+======================================  ====================  ====================
+Figure, ps unless given                 Release 1.2, run 019  Release 1.3, run 021
+======================================  ====================  ====================
+Top sign-off, worst setup / hold        +51.7 / +9.1          +46.6 / +12.3
+Partition sign-off, worst setup / hold  +35.9 / +9.8          +42.0 / +8.5
+Flat timing, setup at SS in ``func``    +43.9                 +14.7
+Flat timing, hold at FF                 +10.3                 +9.5
+``core_clk`` insertion / skew at SS     527.0 / 51.9          524.0 / 52.8
+Lanes at SS, worst setup / hold         +197.9 / +59.0        +199.1 / +34.1
+Lanes at SS, worst spread               6.3                   34.5
+Top / partition power at TT             224.9 / 4.861 mW      225.3 / 4.914 mW
+======================================  ====================  ====================
 
-Sign-off of ``cfe_top_eco`` in run 019 reads a worst setup slack of
-+51.7 ps and a worst hold slack of +9.1 ps over
-both modes and all three corners. Our flat timing of the ECO's top with its
-partitions passes in both modes in the same run. Its worst setup is +43.9 ps
-at SS in ``func``, and its worst hold +10.3 ps at FF in both modes, inside
-every partition. The new figures of the clocks, the lanes, the scan chains
-and the drop are those of run 019 in the sections above.
+The top's functional setup at SS is the figure that fell the most, and it
+reads differently in sign-off and in our own timing. Both put the worst path
+from ``u_datapath.u_fec_correct.g_group[6].output_q[55]``, a register behind
+a clock gate, to ``u_header_match.raw_q[45]``, and both clock the launch
+register well after the capture register. Sign-off reads +46.6 ps. Our flat
+timing, the ECO stage and the readback of the hand-off views all time with
+the layout tool and read +14.7 ps. The path reads as follows in the two
+timers on run 021's layout:
+
+===============================  ==========  ===========
+Term at SS, ps                   Sign-off    Layout tool
+===============================  ==========  ===========
+Launch clock                     532.0       536.0
+Data path, ten cells             832.5       861.2
+Capture clock                    456.9       455.1
+Uncertainty                      -30.0       -30.0
+Clock reconvergence pessimism    +32.8       +36.0
+Setup time of ``raw_q[45]``      -48.5       -49.2
+Slack                            +46.6       +14.7
+===============================  ==========  ===========
+
+The layout tool reads every cell of the data path 0.7 to 6.4 ps slower than
+sign-off, 28.7 ps in all, and puts the launch clock 81 ps after the capture
+clock where sign-off has 75 ps. We have not traced why the two timers
+differ on these cells. The path passes, but an integrator who times the
+hand-off views will see the +14.7 ps and not sign-off's figure. The lanes'
+hold and spread moved at bits 42 and 43 of the odd lanes (section Lane
+capture) and stay well inside their limits.
 
 
 Timing views and hand-off
@@ -502,13 +579,12 @@ The hand-off views are build outputs and are never committed. The Draa-CFE
 hand-off views document describes each of them and its readback. An
 integrator needs these steps.
 
-#. Build the partition, release 1.1's top and the ECO's layout on it
-   (``make cfe_part-views``, ``make cfe_top-final``, then
-   ``make eco-layout``), and run ``make handoff``. It writes the views into
-   ``build/handoff/cfe_top/`` and ``build/handoff/cfe_part/``, the top's
-   from the ECO's layout in ``build/eco/layout/results/``. It passes only
-   when all 26 readback reports in ``build/handoff/readback/`` pass, as they
-   do on run 019's layouts.
+#. Build both levels (``make cfe_part-views``, then ``make cfe_top-final``)
+   and run ``make handoff``. It writes the views into
+   ``build/handoff/cfe_top/`` and ``build/handoff/cfe_part/`` from each
+   level's ``build/LEVEL/results/6_final.*``. It passes only when all 26
+   readback reports in ``build/handoff/readback/`` pass, as they do on run
+   021's layouts.
 #. Take ``cfe_top.gds``, ``cfe_top.lef`` and ``cfe_top.v`` for the block.
    The GDS holds the partitions but has no layout for the register file,
    whose own layout must be merged at the chip.
@@ -539,7 +615,7 @@ take no input delay, and the PHY instance takes no OCV derate, because the
 window is the PHY's own bound. The Tap PHY view and pin table document gives
 the pins and arcs and a harness with this setup (section View).
 ``make phy-check`` times that harness against the lane report and passes when
-every lane's slacks agree within 1.0 ps. On run 019 the largest difference
+every lane's slacks agree within 1.0 ps. On run 021 the largest difference
 was 0.8 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and 0.2 ps at FF.
 
 
@@ -552,7 +628,7 @@ captures a flit's last word at the pins to the ``core_clk`` edge at which
 minimum fill. The specification's count through the registers gives at most
 19 (section Latency budget), and each extra word of fill on the latest lane
 adds one cycle. The testbench measures 18 to 20 cycles, the worst in the
-bench run ``tlp``.
+bench run ``tlp`` (run 021).
 
 The export stream follows AXI4-Stream valid and ready, one 512-bit beat a
 cycle and four beats a record. When the stream is idle, the first beat of a
@@ -565,10 +641,10 @@ than that (interface specification, section Export stream). The ring holds
 =====================================  ======================  =====================================
 Figure in sign-off's bench             Value                   Run
 =====================================  ======================  =====================================
-Flits written into the banks at x16    500 per 1,000 cycles    015, bench run ``workload``
-Export drain with ``exp_ready`` high   1,000 beats per 1,000   015, bench run ``workload``
-Cross-trigger latency                  19 cycles               015, 18 to 20 over the bench runs
-Flits dropped                          0                       015, every bench run
+Flits written into the banks at x16    500 per 1,000 cycles    021, bench run ``workload``
+Export drain with ``exp_ready`` high   1,000 beats per 1,000   021, bench run ``workload``
+Cross-trigger latency                  19 cycles               021, 18 to 20 over the bench runs
+Flits dropped                          0                       021, the eight runs that count drops
 =====================================  ======================  =====================================
 
 
@@ -579,10 +655,10 @@ What sign-off leaves out or estimates
   the constraints derate by 10% at every corner, so every timing figure
   through the banks is an estimate. Its power, and with it the drop, is only
   what its library and the sign-off configuration state. DRC and LVS take
-  the banks as their abstract's pins (run 015).
-* *DRC windows.* In run 015 the DRC deck ran on 36 of the partition's 60
+  the banks as their abstract's pins (run 021).
+* *DRC windows.* In run 021 the DRC deck ran on 36 of the partition's 60
   windows and on 230 of the top's 1,150. The markers in the rules that stock
-  blocks break too (17,944 in the partition, 260,765 at the top) are not
+  blocks break too (18,180 in the partition, 256,865 at the top) are not
   judged. The kit has no device deck and no antenna rules, so LVS traced the
   metal and vias to the cells' pins and no antenna check ran.
 * *Partitions at the top.* Sign-off times the top in both modes with each
@@ -596,12 +672,13 @@ What sign-off leaves out or estimates
   ``shift``, so that mode times the capture cycle too (design review,
   section Scan shift clock structure, S5). Our capture-cycle report
   (``make timing-capture``) gives the paths that only this adds, flat. In
-  run 019 the scan enables and the clock gates' test enables have at least
-  3,587.9 ps of setup slack and 4,339.9 ps of hold slack, and the thinnest
+  run 021 the scan enables and the clock gates' test enables have at least
+  3,595.8 ps of setup slack and 4,327.2 ps of hold slack, and the thinnest
   class is the functional inputs from ``hclk`` to ``core_clk``, with a hold
-  slack of +17.6 ps at FF. The capture cycle is timed but not simulated. The gate-level scan check only shifts, and
-  sign-off's bench toggles ``scan_clk`` only in the ``width`` run's
-  test-mode check, with ``scan_en`` low.
+  slack of +13.4 ps at FF. The capture cycle is timed but not simulated.
+  The gate-level scan check only shifts, and sign-off's bench toggles
+  ``scan_clk`` only in the ``width`` run's test-mode check, with ``scan_en``
+  low.
 * *Noise.* Sign-off has no noise or crosstalk check, and since run 011 the
   router's crosstalk repair is off at the top.
 * *Drop.* Sign-off's drop is static, with ideal supplies at the bumps.
@@ -610,8 +687,21 @@ What sign-off leaves out or estimates
 Open items
 ==========
 
-Nothing is pending. In run 019 the partition and ``cfe_top_eco`` read
-SIGNOFF PASS with an empty pending list, and every check of our own passed.
+Nothing is pending in sign-off. In run 021 the partition and the top read
+SIGNOFF PASS with an empty pending list, and the state of our own checks is
+given at the start of these notes. Two figures read worse in the layout
+tool's timing than in sign-off, and they will show when the hand-off views
+are timed:
+
+* The top's functional setup at SS reads +14.7 ps in our flat timing, the
+  ECO stage and the hand-off readback, against +46.6 ps in sign-off, on the
+  path from ``u_datapath.u_fec_correct.g_group[6].output_q[55]`` to
+  ``u_header_match.raw_q[45]`` (section Release 1.3).
+* The partition's own shift output hold at FF reads -24.8 ps at
+  ``rx_lane0_valid`` in the readback of its hand-off views, where sign-off
+  reads +13.8 ps. These pins face the top, and flat timing passes them.
+  The Draa-CFE hand-off views document gives the cause (section Limits).
+
 Run 015's five items were closed in run 017 as follows.
 
 ===========================  ====================================================
@@ -632,6 +722,4 @@ Item of run 015              Closed by
 
 Since release 1.1 the lane inputs take the tester's window in ``shift`` at
 both levels instead of that 40 ps, and their flat shift hold reads
-+4,041.7 ps at SS and +4,201.5 ps at FF (run 019). The thinnest margin left
-is the top's worst hold, which the section Sequencer disarm ECO gives for
-sign-off and for our flat timing.
++4,056.5 ps at SS and +4,221.2 ps at FF (run 021).
