@@ -175,6 +175,11 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   top's setup at +46.6 ps; the ECO stage's own report gives the same +14.7
   ps. The ECO's second slew round upsizes a driver once and does not check
   again after that.
+* The readback of the partition's hand-off views times its shift output
+  hold at FF at -24.8 ps (`rx_lane0_valid`), where sign-off reads +13.8 ps,
+  because the views' SDC takes another reference register for the mean
+  `scan_clk` arrival (hand-off document, Limits). Those pins face the top,
+  and flat timing passes them.
 * The top's synthesis draws its cells anew on any change of its text or of
   the partition's views. A build of commit 5e52716 (release 1.3's RTL with
   the partition's three root delay cells) mapped the header matchers'
