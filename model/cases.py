@@ -1646,6 +1646,62 @@ def stall_out():
     return sc
 
 
+
+# Rate identifier of the training in reset_pending, the idle slots between an SDS and the flits
+# whose first eight words the lanes spend in reset, and the slots from the end of that reset to
+# the next EIEOS.
+PENDING_RATE = 0x04
+PENDING_GAP = 8
+PENDING_RESET_EDGES = 8
+PENDING_REST = 500
+
+
+def reset_after_sds(sc, lanes, width_code, traffic, fate):
+    """Training and SDS on lanes, then three flits whose first eight words find the lanes in reset,
+    so every lane of the realign leaves before it shows its mark. The lanes train again about
+    500 ns after the reset and must join at that SDS."""
+    sc.tx.training(lanes, width_code, ts1=2, ts2=2, rate=PENDING_RATE)
+    sc.sds(lanes, width_code)
+    sc.tx.idle(PENDING_GAP)
+    reset = sc.now
+    exact_flits(sc, 3, traffic, fate)
+    for lane in lanes:
+        sc.tx.reset_between(lane, reset, reset + PENDING_RESET_EDGES)
+    sc.tx.idle(reset + PENDING_RESET_EDGES + PENDING_REST - sc.now)
+    sc.tx.training(lanes, width_code, ts1=2, ts2=2, rate=PENDING_RATE)
+    sc.sds(lanes, width_code)
+
+
+def reset_pending():
+    sc = Scenario("reset_pending", 18, 1818, "every lane of a pending realign reset before its mark, joining at the next SDS, at x1 and x2")
+    aligned_clocks(sc)
+    sc.flags.update(dropped=0)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+
+    # x1 link-up whose only lane is reset before its mark. No lane was ever active, so nothing is
+    # counted and the first record has no loss flag.
+    reset_after_sds(sc, [0], 0, traffic, "unseen")
+    sc.flits(2, traffic)
+    sc.read(LINK_STATUS, link_status(0, 0x0001, rate=PENDING_RATE))
+    sc.flits(4, traffic)
+
+    # The same at a retrain to x2. Lane 0 leaves the active set through its reset, so the first
+    # record after the join has the loss flag.
+    sc.flush()
+    reset_after_sds(sc, [0, 1], 1, traffic, "lost")
+    sc.flits(4, traffic)
+    sc.read(LINK_STATUS, link_status(1, 0x0003, rate=PENDING_RATE))
+    sc.flits(6, traffic)
+
+    sc.finish()
+    sc.read_dropped()
+    sc.read(LANE_OVERFLOW, 0)
+    sc.expected_counters()
+    sc.close()
+    return sc
+
+
 # Wrong cases that the bench must fail, each written by 'generate --fault NAME' into a folder of
 # its own and run there with +cases.
 
@@ -1688,4 +1744,4 @@ FAULTS = {
 
 
 RUNS = [workload, width, l0p, clocks, fec_run, tlp, mark, lane_reset, core_reset, hclk_reset, ring, overflow,
-        core_reset_early, reserved_word, sds_spacing, outside_sds, stall_out]
+        core_reset_early, reserved_word, sds_spacing, outside_sds, stall_out, reset_pending]
