@@ -1702,6 +1702,112 @@ def reset_pending():
     return sc
 
 
+# Runs of a second hold on the backlog of a stall: rate identifier, skews of up to four words, the
+# two lanes whose clocks stop in mid-flit at x16 and the slots between the stops (143 ns with lane
+# 15 one word later than lane 12), the slots from each stop to its reads, and the slots the first
+# lane stays stopped.
+HOLD_RATE = 0x01
+HOLD_SKEWS = [0, 4, 1, 3, 2, 0, 4, 1, 3, 2, 1, 0, 2, 4, 1, 3]
+FIRST_STOP_LANE = 12
+SECOND_STOP_LANE = 15
+SECOND_STOP_AFTER = 142
+HOLD_READ = 70
+HOLD_STOP_SLOTS = 320
+
+# The lane that shows no mark at an x16 retrain and again at the L0p entry to x8 after it, and the
+# flits around them.
+UNMARKED_LANE = 4
+HOLD_FLITS = 30
+HOLD_X4_FLITS = 12
+
+
+def hold_link_up(sc, traffic):
+    sc.tx.training(ALL_LANES, 4, rate=HOLD_RATE)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(HOLD_FLITS, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF, rate=HOLD_RATE))
+
+
+def second_hold():
+    sc = Scenario("second_hold", 19, 1919, "two lane clocks stop in mid-flit at x16 143 ns apart, and only those lanes leave")
+    sc.skews = list(HOLD_SKEWS)
+    skewed_phases(sc)
+    sc.flags.update(dropped=0)
+    sc.exempt_stops = (FIRST_STOP_LANE, SECOND_STOP_LANE)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+    hold_link_up(sc, traffic)
+
+    # Lane 12 stops, and lane 15 stops while the backlog of lane 12's stall is still in the other
+    # lanes' buffers, since no SKP comes meanwhile. Both resets are asserted before the restart.
+    sc.flush()
+    sc.tx.skp()
+    sc.flits(3, traffic, fate="maybe")
+    stop = sc.now + 1
+    while sc.now < stop + HOLD_READ:
+        sc.flit(traffic, "maybe")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << FIRST_STOP_LANE), rate=HOLD_RATE))
+    sc.read(LANE_OVERFLOW, 0)
+    while sc.now < stop + SECOND_STOP_AFTER + HOLD_READ:
+        sc.flit(traffic, "maybe")
+    stopped = lane_mask([FIRST_STOP_LANE, SECOND_STOP_LANE])
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~stopped, rate=HOLD_RATE))
+    sc.read(LANE_OVERFLOW, 0)
+    while sc.now < stop + HOLD_STOP_SLOTS + 20:
+        sc.flit(traffic, "maybe")
+    stop_clock(sc, FIRST_STOP_LANE, range(stop, stop + HOLD_STOP_SLOTS))
+    stop_clock(sc, SECOND_STOP_LANE, range(stop + SECOND_STOP_AFTER, stop + HOLD_STOP_SLOTS))
+    for lane in (FIRST_STOP_LANE, SECOND_STOP_LANE):
+        sc.tx.reset_between(lane, stop + HOLD_STOP_SLOTS - 1, stop + HOLD_STOP_SLOTS + 12)
+    sc.flush("maybe")
+
+    sc.tx.training(ALL_LANES, 4, rate=HOLD_RATE)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(HOLD_FLITS, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF, rate=HOLD_RATE))
+    sc.read(LANE_OVERFLOW, 0)
+
+    sc.finish()
+    sc.read_dropped()
+    sc.expected_counters()
+    sc.cover.update(active_stalled_out=2)
+    sc.close()
+    return sc
+
+
+def second_hold_l0p():
+    sc = Scenario("second_hold_l0p", 20, 2020, "a lane misses its mark at an x16 retrain and at the L0p entry to x8 after it, and lanes 0 to 3 keep their place at x4")
+    sc.skews = list(HOLD_SKEWS)
+    skewed_phases(sc)
+    sc.flags.update(dropped=0)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+    hold_link_up(sc, traffic)
+
+    # Lane 4 stalls out of an x16 retrain as an active lane, and the flits after it are dropped.
+    sc.flush()
+    sc.tx.training(ALL_LANES, 4, rate=HOLD_RATE)
+    sc.sds(ALL_LANES, 4, unmarked=[UNMARKED_LANE])
+    sc.flits(15, traffic, fate="dropped")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << UNMARKED_LANE), rate=HOLD_RATE))
+    sc.flits(HOLD_FLITS - 15, traffic, fate="dropped")
+
+    # At the L0p entry to x8 it joins, shows no mark and stalls out again while the backlog of the
+    # first stall is still there. The entry to x4 follows 48 words later, and every x4 flit must
+    # arrive.
+    narrow_twice(sc, traffic, fate="dropped", unmarked=[UNMARKED_LANE])
+    sc.flits(HOLD_X4_FLITS, traffic)
+    sc.read(LINK_STATUS, link_status(2, 0x000F, l0p=True, rate=HOLD_RATE))
+    sc.read(LANE_OVERFLOW, 0, 0x000F)
+
+    sc.finish()
+    sc.read_dropped()
+    sc.expected_counters()
+    sc.cover.update(joined_stalled_out=1)
+    sc.close()
+    return sc
+
+
 # Wrong cases that the bench must fail, each written by 'generate --fault NAME' into a folder of
 # its own and run there with +cases.
 
@@ -1744,4 +1850,5 @@ FAULTS = {
 
 
 RUNS = [workload, width, l0p, clocks, fec_run, tlp, mark, lane_reset, core_reset, hclk_reset, ring, overflow,
-        core_reset_early, reserved_word, sds_spacing, outside_sds, stall_out, reset_pending]
+        core_reset_early, reserved_word, sds_spacing, outside_sds, stall_out, reset_pending, second_hold,
+        second_hold_l0p]

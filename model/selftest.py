@@ -167,7 +167,8 @@ def check_layout(fault):
 # round trip through the lane streams
 
 def check_round_trip(fault):
-    for run in (cases.l0p, cases.width, cases.mark, cases.lane_reset, cases.clocks, cases.reserved_word, cases.reset_pending):
+    for run in (cases.l0p, cases.width, cases.mark, cases.lane_reset, cases.clocks, cases.reserved_word, cases.reset_pending,
+                cases.second_hold_l0p):
         sc = run()
         if fault == "reserved" and run is cases.reserved_word:
             cases.reserved_as_data(sc)
