@@ -3,7 +3,16 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload width l0p clocks fec tlp mark lane_reset core_reset hclk_reset ring overflow \
-  core_reset_early reserved_word sds_spacing outside_sds stall_out
+  core_reset_early reserved_word sds_spacing outside_sds stall_out reset_pending second_hold second_hold_l0p
+
+# Runs that the RTL fails, each with the text of its first error. The bench prints them as listed misses
+# and fails on a listed run that passes or fails on another first error. Coverage, the case counters
+# and the unit checks leave them out, since a failed run gives no figure.
+BENCH_MISSES = reset_pending:'00c reads 00000040, expected 00001040'
+
+# Make splits the quoted texts at their spaces, so a run's name is the word before :' in such a list.
+miss_runs = $(foreach word,$(1),$(if $(findstring :',$(word)),$(firstword $(subst :, ,$(word)))))
+PASSING_RUNS = $(filter-out $(call miss_runs,$(BENCH_MISSES)),$(BENCH_RUNS))
 RTL_DIR ?= rtl
 BENCH_PKGS = $(RTL_DIR)/cfe_pkg.sv $(filter-out $(RTL_DIR)/cfe_pkg.sv,$(wildcard $(RTL_DIR)/*_pkg.sv))
 BENCH_RTL = $(BENCH_PKGS) $(filter-out $(BENCH_PKGS),$(wildcard $(RTL_DIR)/*.sv)) $(RTL_DIR)/macros/fakeregfile_128x64.sv
@@ -61,9 +70,18 @@ bench: $(BENCH_BIN)
 	  $(BENCH_BIN) +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	  first=$$(grep -m1 ' ERROR ' $(BENCH_DIR)/$$run.log | sed 's/^.* ERROR //'); \
+	  expected=; for entry in $(BENCH_MISSES); do [ "$${entry%%:*}" = $$run ] && expected=$${entry#*:}; done; \
 	  printf '%-17s %-10s %6.1f s  %s\n' $$run "$${verdict:-BENCH ERROR}" $$(echo "$$end - $$start" | bc) \
 	    "$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | grep -v 'FIGURE cycles' | sed 's/FIGURE //' | tr '\n' ' ')"; \
-	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	  if [ -z "$$expected" ]; then \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	  elif [ "$$verdict" = "BENCH FAIL" ] && [ "$${first#"$$expected"}" != "$$first" ]; then \
+	    printf '%-17s listed miss: %s\n' '' "$$first"; \
+	  else \
+	    printf '%-17s listed miss, expected to fail on "%s", first error "%s"\n' '' "$$expected" "$${first:-none}"; \
+	    status=1; \
+	  fi; \
 	done; exit $$status
 
 # Cases with a planted fault, each written by the model into a folder of its own. The bench must fail
@@ -112,11 +130,15 @@ $(DEPTH8_DIR)/rtl/cfe_pkg.sv: $(wildcard rtl/*.sv rtl/macros/*.sv)
 	grep -q '^  localparam int EB_DEPTH = 8;' $@ || (echo "EB_DEPTH not found in $@"; false)
 
 # Runs that the RTL fails at this depth, each with the text of its first error. A lane's elastic
-# buffer overflows when the link holds again while an earlier hold's backlog is still draining. A
-# listed run that passes, or fails on another first error, fails the target.
+# buffer overflows when the link holds again while an earlier hold's backlog is still draining, and
+# reset_pending fails as at the full depth. A listed run that passes, or fails on another first
+# error, fails the target.
 DEPTH8_MISSES = lane_reset:'020 reads 00000020, expected 00000000' \
   overflow:'020 reads 00000001, expected 00000000' \
-  sds_spacing:'00c reads 0000e7ea, expected 0000f7ea'
+  sds_spacing:'00c reads 0000e7ea, expected 0000f7ea' \
+  reset_pending:'00c reads 00000040, expected 00001040' \
+  second_hold:'00c reads 02142014, expected 06fff014' \
+  second_hold_l0p:'00c reads 0000a01a, expected 0000f01a'
 
 depth8: $(DEPTH8_DIR)/rtl/cfe_pkg.sv
 	@$(MAKE) --no-print-directory -f tb/bench.mk RTL_DIR=$(DEPTH8_DIR)/rtl BENCH_DIR=$(DEPTH8_DIR) $(DEPTH8_DIR)/obj/cfe_tb
@@ -151,7 +173,7 @@ $(COVER_BIN): $(BENCH_DIR)/cover.f
 	  -f $< -Mdir $(BENCH_DIR)/cover -o cfe_tb > $(BENCH_DIR)/verilate_cover.log 2>&1 || (tail -30 $(BENCH_DIR)/verilate_cover.log; false)
 
 cover: $(COVER_BIN)
-	@status=0; for run in $(BENCH_RUNS); do \
+	@status=0; for run in $(PASSING_RUNS); do \
 	  $(COVER_BIN) +test=$$run > $(BENCH_DIR)/cover_$$run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/cover_$$run.log | tail -1); \
 	  covered=$$(grep -E '^COVER (PASS|FAIL)' $(BENCH_DIR)/cover_$$run.log | tail -1); \
@@ -173,7 +195,7 @@ $(ASSERT_BIN): $(BENCH_DIR)/assert.f
 	  -f $< -Mdir $(BENCH_DIR)/assert -o cfe_tb > $(BENCH_DIR)/verilate_assert.log 2>&1 || (tail -30 $(BENCH_DIR)/verilate_assert.log; false)
 
 assertions: $(ASSERT_BIN)
-	@status=0; for run in $(BENCH_RUNS); do \
+	@status=0; for run in $(PASSING_RUNS); do \
 	  $(ASSERT_BIN) +test=$$run > $(BENCH_DIR)/assert_$$run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/assert_$$run.log | tail -1); \
 	  failed=$$(grep -c 'Assertion failed' $(BENCH_DIR)/assert_$$run.log); \
@@ -206,7 +228,7 @@ assertions-bad:
 
 # Line and branch coverage of rtl/ over every run, merged, against the bar. The report and the missed
 # points go to $(COVERAGE_DIR)/coverage.txt and missed.txt, the annotated sources to annotated/.
-COVERAGE_RUNS ?= $(BENCH_RUNS)
+COVERAGE_RUNS ?= $(PASSING_RUNS)
 COVERAGE_BAR ?= 90
 COVERAGE_BAD_RUN ?= ring
 COVERAGE_BIN = $(COVERAGE_DIR)/obj/cfe_tb
