@@ -68,7 +68,7 @@ compared with shift-and-add products. A single error in every one of the 256
 bytes is corrected and charged to the right lane at every width, and agrees
 with a trial decoder. Each uncorrectable pattern gives its syndromes and changes
 nothing. The striping follows the example of the specification, and a hand-built
-pair of flits parses to known header positions. Finally, the lane streams of six
+pair of flits parses to known header positions. Finally, the lane streams of eight
 runs are decoded back by a separate receiver into the expected records. The
 receiver takes a lane's first word at the third edge after its reset rises,
 counts no SDS on a lane until an EIEOS has reloaded its LFSR since its reset,
@@ -126,10 +126,11 @@ Each run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of its
 length in slots plus 12 us.
 
 The sign-off command runs the bench with at most 12 runs, so the design
-files list the first twelve. The five directed runs (``core_reset_early``,
-``reserved_word``, ``sds_spacing``, ``outside_sds`` and ``stall_out``) run
-only in our own bench and coverage targets, and the sign-off mutation check
-does not use them.
+files list the first twelve. The eight directed runs (``core_reset_early``,
+``reserved_word``, ``sds_spacing``, ``outside_sds``, ``stall_out``,
+``reset_pending``, ``second_hold`` and ``second_hold_l0p``) run only in our
+own bench and coverage targets, and the sign-off mutation check does not use
+them.
 
 Figures
 -------
@@ -158,7 +159,8 @@ Figures
    * - ``dropped_flits``
      - Expected records never exported. Not printed by ``lane_reset``,
        ``core_reset``, ``ring``, ``overflow``, ``core_reset_early``,
-       ``sds_spacing`` and ``outside_sds``, which lose flits on purpose.
+       ``sds_spacing``, ``outside_sds``, ``stall_out``, ``reset_pending``,
+       ``second_hold`` and ``second_hold_l0p``, which lose flits on purpose.
    * - ``cycles``
      - ``core_clk`` cycles of the run.
 
@@ -519,6 +521,42 @@ it at the ports or the case counters show that the run reaches it.
        ``FLITS_DROPPED``. It runs at both elastic buffer depths.
      - none
      - R9, M5, M10
+   * - ``reset_pending``
+     - A link-up at x1 with two TS1 and two TS2 at rate 4. Lane 0 leaves
+       ``valid`` low for eight edges after its SDS and is then reset for
+       eight edges from the first word of the flits, so its SDS reaches the
+       top and its marked word never does. The realign loses its only lane
+       and stays pending. About 500 ns later lane 0 trains again, and it must join at
+       that SDS, which reaches the link follower ten cycles after its EIEOS
+       event. ``LINK_STATUS`` must read 0x0000_1040 and every flit after the
+       SDS must arrive, the first without the loss flag, since no lane was
+       active before. Then the same at a retrain to x2 with lanes 0 and 1
+       both reset, where ``LINK_STATUS`` must read 0x0000_3041 and the first
+       record after the join has the loss flag, because lane 0 left the
+       active set through its reset.
+     - none
+     - M7
+   * - ``second_hold``
+     - x16 at rate 1 with skews of up to four words. Lane 12's clock stops
+       in mid-flit, and 70 ns later ``LINK_STATUS`` must show lanes 0xEFFF
+       active and ``LANE_OVERFLOW`` must read 0. Lane 15's clock stops in
+       mid-flit 143 ns after lane 12's, with no SKP in between, so the other
+       lanes still hold the backlog of the first stall. 70 ns later
+       ``LINK_STATUS`` must show 0x6FFF and ``LANE_OVERFLOW`` still 0. Both
+       resets are asserted before the clocks restart, and both lanes join at
+       the retrain after.
+     - none
+     - R9, M10
+   * - ``second_hold_l0p``
+     - x16 at rate 1 with the skews of ``second_hold``. Lane 4 is sent a set
+       of an unknown identifier in place of its SDS at a retrain, stalls out
+       as an active lane, and the x16 flits after it are dropped. At the L0p
+       entry to x8 after it, lane 4 again gets such a set, joins, and stalls
+       out on the backlog of the first stall. 48 words later an L0p entry to
+       x4 follows, and lanes 0 to 3 must stay active with their
+       ``LANE_OVERFLOW`` bits clear and every x4 flit recorded.
+     - none
+     - R9, M5
 
 ``outside_sds`` failed on the RTL before the last change to the link
 follower. It counted lane 6's SDS as outside the set being realigned
@@ -557,21 +595,35 @@ builds and runs the bench on the copy. It runs ``overflow``, ``stall_out``
 and the other runs of ``DEPTH8_RUNS``, each in a few seconds, and is a CI
 step.
 
-Three runs fail at depth 8 on the current RTL, and these are misses of the
-design, not of the bench. In each, a lane that never shows its mark stalls
-out of a realign while the other lanes hold at their marks, and the backlog
-of that hold drains only at the SKP rate. When the link holds a second time
-while the backlog is still in the elastic buffers, a buffer of 8 entries
-overflows: lane 5 in ``lane_reset``, lane 0 in ``overflow`` and lanes 0, 4
-and 7 in ``sds_spacing``, where lane 0 is then missing from the x4 link.
+Five runs fail at depth 8 on the current RTL on a second hold, and these are
+misses of the design, not of the bench. In ``lane_reset``, ``overflow`` and
+``sds_spacing``, a lane that never shows its mark stalls out of a realign
+while the other lanes hold at their marks, and the backlog of that hold
+drains only at the SKP rate. When the link holds a second time while the
+backlog is still in the elastic buffers, a buffer of 8 entries overflows:
+lane 5 in ``lane_reset``, lane 0 in ``overflow`` and lanes 0, 4 and 7 in
+``sds_spacing``, where lane 0 is then missing from the x4 link.
+``second_hold`` and ``second_hold_l0p`` give the case runs of their own, at
+x16 with two lane clocks stopped 143 ns apart and at an L0p entry after a
+missed mark. Both pass at ``EB_DEPTH`` 24. At depth 8 the lanes that keep
+their place overflow on the second hold and leave, and ``LANE_OVERFLOW``
+reads 0x4EBD in ``second_hold`` and 0xA5 in ``second_hold_l0p``, where every
+x4 flit is lost. Without lane 4's missed mark at the retrain,
+``second_hold_l0p`` keeps lanes 0 to 3 active at depth 8 and records every
+x4 flit, so the single hold of the L0p entry does fit the smallest depth.
+
 The runs stay as they are, and ``DEPTH8_MISSES`` in ``tb/bench.mk`` lists
-each with the text of its first error:
+each with the text of its first error, together with ``reset_pending``,
+which fails at both depths (see below):
 
 .. code-block:: text
 
-   lane_reset   [3810370] ERROR 020 reads 00000020, expected 00000000 under mask ffffffff
-   overflow     [1015370] ERROR 020 reads 00000001, expected 00000000 under mask ffffffff
-   sds_spacing  [955370] ERROR 00c reads 0000e7ea, expected 0000f7ea under mask ffffffff
+   lane_reset       [3810370] ERROR 020 reads 00000020, expected 00000000 under mask ffffffff
+   overflow         [1015370] ERROR 020 reads 00000001, expected 00000000 under mask ffffffff
+   sds_spacing      [955370] ERROR 00c reads 0000e7ea, expected 0000f7ea under mask ffffffff
+   reset_pending    [650370] ERROR 00c reads 00000040, expected 00001040 under mask ffffffff
+   second_hold      [370370] ERROR 00c reads 02142014, expected 06fff014 under mask ffffffff
+   second_hold_l0p  [390370] ERROR 00c reads 0000a01a, expected 0000f01a under mask ffffffff
 
 The target prints each of them as a listed miss and passes only when every
 other run passes and each listed run fails on that first error. A listed
@@ -579,6 +631,27 @@ run that passes or fails in another way fails the target, so a change to
 the RTL or the bench that moves a miss must also update the list. The
 specification gives the limit under Known limitations: a single hold fits
 the smallest depth, a second one on the backlog of the first does not.
+
+``reset_pending`` fails on the current RTL at both depths. The link
+follower restarts a lane's quarantine in every cycle in which it sees the
+lane in reset while a realign is pending. A realign that has lost all its
+lanes stays pending, and a lane counts as in reset until its first EIEOS,
+so the quarantine runs from that EIEOS and still covers the SDS ten cycles
+later. No lane joins, at x1 or at x2, and no flit after it is recorded:
+
+.. code-block:: text
+
+   [650370] ERROR 00c reads 00000040, expected 00001040 under mask ffffffff
+   [1415370] ERROR 00c reads 00000040, expected 00003041 under mask ffffffff
+   [4886500] ERROR 18 of 18 expected records never came
+
+The x2 step fails on its own as well. Built with an x1 link-up that keeps
+lane 0 out of reset, so that lane 0 is active at x1, the read after the x2
+join gives ``00c reads 00000048, expected 00003041``. ``BENCH_MISSES`` in
+``tb/bench.mk`` lists ``reset_pending`` with its first error. The ``bench``
+target treats a listed run as ``depth8`` does, and coverage, the case
+counters and the unit checks leave the listed runs out, since a run that
+fails gives no figure. Both lists are edited again once the RTL is mended.
 
 R10 to R12 are covered by flow runs.
 
@@ -683,7 +756,11 @@ Choices where the specification is open
   cycles before the next SDS reaches the link follower, beyond the
   quarantine however it is counted. Lane 5, reset outside any realign, leaves
   reset about 40 cycles before the next SDS, well inside the 63 cycles that
-  a realign left open would impose.
+  a realign left open would impose. In ``reset_pending`` the SDS comes about
+  500 cycles after the reset but only ten after the lane's first EIEOS, while
+  the realign stays pending throughout. We count the quarantine from the
+  reset, because the Resets section of the interface specification has the
+  lane join at the first realign after its first EIEOS since the reset.
 * An SDS that a lane in quarantine reports in the cycle of the marked pop
   is taken as part of the realign just completed (``outside_sds``), as the
   Alignment mark and link changes section of the interface specification
