@@ -1646,6 +1646,168 @@ def stall_out():
     return sc
 
 
+
+# Rate identifier of the training in reset_pending, the idle slots between an SDS and the flits
+# whose first eight words the lanes spend in reset, and the slots from the end of that reset to
+# the next EIEOS.
+PENDING_RATE = 0x04
+PENDING_GAP = 8
+PENDING_RESET_EDGES = 8
+PENDING_REST = 500
+
+
+def reset_after_sds(sc, lanes, width_code, traffic, fate):
+    """Training and SDS on lanes, then three flits whose first eight words find the lanes in reset,
+    so every lane of the realign leaves before it shows its mark. The lanes train again about
+    500 ns after the reset and must join at that SDS."""
+    sc.tx.training(lanes, width_code, ts1=2, ts2=2, rate=PENDING_RATE)
+    sc.sds(lanes, width_code)
+    sc.tx.idle(PENDING_GAP)
+    reset = sc.now
+    exact_flits(sc, 3, traffic, fate)
+    for lane in lanes:
+        sc.tx.reset_between(lane, reset, reset + PENDING_RESET_EDGES)
+    sc.tx.idle(reset + PENDING_RESET_EDGES + PENDING_REST - sc.now)
+    sc.tx.training(lanes, width_code, ts1=2, ts2=2, rate=PENDING_RATE)
+    sc.sds(lanes, width_code)
+
+
+def reset_pending():
+    sc = Scenario("reset_pending", 18, 1818, "every lane of a pending realign reset before its mark, joining at the next SDS, at x1 and x2")
+    aligned_clocks(sc)
+    sc.flags.update(dropped=0)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+
+    # x1 link-up whose only lane is reset before its mark. No lane was ever active, so nothing is
+    # counted and the first record has no loss flag.
+    reset_after_sds(sc, [0], 0, traffic, "unseen")
+    sc.flits(2, traffic)
+    sc.read(LINK_STATUS, link_status(0, 0x0001, rate=PENDING_RATE))
+    sc.flits(4, traffic)
+
+    # The same at a retrain to x2. Lane 0 leaves the active set through its reset, so the first
+    # record after the join has the loss flag.
+    sc.flush()
+    reset_after_sds(sc, [0, 1], 1, traffic, "lost")
+    sc.flits(4, traffic)
+    sc.read(LINK_STATUS, link_status(1, 0x0003, rate=PENDING_RATE))
+    sc.flits(6, traffic)
+
+    sc.finish()
+    sc.read_dropped()
+    sc.read(LANE_OVERFLOW, 0)
+    sc.expected_counters()
+    sc.close()
+    return sc
+
+
+# Runs of a second hold on the backlog of a stall: rate identifier, skews of up to four words, the
+# two lanes whose clocks stop in mid-flit at x16 and the slots between the stops (143 ns with lane
+# 15 one word later than lane 12), the slots from each stop to its reads, and the slots the first
+# lane stays stopped.
+HOLD_RATE = 0x01
+HOLD_SKEWS = [0, 4, 1, 3, 2, 0, 4, 1, 3, 2, 1, 0, 2, 4, 1, 3]
+FIRST_STOP_LANE = 12
+SECOND_STOP_LANE = 15
+SECOND_STOP_AFTER = 142
+HOLD_READ = 70
+HOLD_STOP_SLOTS = 320
+
+# The lane that shows no mark at an x16 retrain and again at the L0p entry to x8 after it, and the
+# flits around them.
+UNMARKED_LANE = 4
+HOLD_FLITS = 30
+HOLD_X4_FLITS = 12
+
+
+def hold_link_up(sc, traffic):
+    sc.tx.training(ALL_LANES, 4, rate=HOLD_RATE)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(HOLD_FLITS, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF, rate=HOLD_RATE))
+
+
+def second_hold():
+    sc = Scenario("second_hold", 19, 1919, "two lane clocks stop in mid-flit at x16 143 ns apart, and only those lanes leave")
+    sc.skews = list(HOLD_SKEWS)
+    skewed_phases(sc)
+    sc.flags.update(dropped=0)
+    sc.exempt_stops = (FIRST_STOP_LANE, SECOND_STOP_LANE)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+    hold_link_up(sc, traffic)
+
+    # Lane 12 stops, and lane 15 stops while the backlog of lane 12's stall is still in the other
+    # lanes' buffers, since no SKP comes meanwhile. Both resets are asserted before the restart.
+    sc.flush()
+    sc.tx.skp()
+    sc.flits(3, traffic, fate="maybe")
+    stop = sc.now + 1
+    while sc.now < stop + HOLD_READ:
+        sc.flit(traffic, "maybe")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << FIRST_STOP_LANE), rate=HOLD_RATE))
+    sc.read(LANE_OVERFLOW, 0)
+    while sc.now < stop + SECOND_STOP_AFTER + HOLD_READ:
+        sc.flit(traffic, "maybe")
+    stopped = lane_mask([FIRST_STOP_LANE, SECOND_STOP_LANE])
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~stopped, rate=HOLD_RATE))
+    sc.read(LANE_OVERFLOW, 0)
+    while sc.now < stop + HOLD_STOP_SLOTS + 20:
+        sc.flit(traffic, "maybe")
+    stop_clock(sc, FIRST_STOP_LANE, range(stop, stop + HOLD_STOP_SLOTS))
+    stop_clock(sc, SECOND_STOP_LANE, range(stop + SECOND_STOP_AFTER, stop + HOLD_STOP_SLOTS))
+    for lane in (FIRST_STOP_LANE, SECOND_STOP_LANE):
+        sc.tx.reset_between(lane, stop + HOLD_STOP_SLOTS - 1, stop + HOLD_STOP_SLOTS + 12)
+    sc.flush("maybe")
+
+    sc.tx.training(ALL_LANES, 4, rate=HOLD_RATE)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(HOLD_FLITS, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF, rate=HOLD_RATE))
+    sc.read(LANE_OVERFLOW, 0)
+
+    sc.finish()
+    sc.read_dropped()
+    sc.expected_counters()
+    sc.cover.update(active_stalled_out=2)
+    sc.close()
+    return sc
+
+
+def second_hold_l0p():
+    sc = Scenario("second_hold_l0p", 20, 2020, "a lane misses its mark at an x16 retrain and at the L0p entry to x8 after it, and lanes 0 to 3 keep their place at x4")
+    sc.skews = list(HOLD_SKEWS)
+    skewed_phases(sc)
+    sc.flags.update(dropped=0)
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+    hold_link_up(sc, traffic)
+
+    # Lane 4 stalls out of an x16 retrain as an active lane, and the flits after it are dropped.
+    sc.flush()
+    sc.tx.training(ALL_LANES, 4, rate=HOLD_RATE)
+    sc.sds(ALL_LANES, 4, unmarked=[UNMARKED_LANE])
+    sc.flits(15, traffic, fate="dropped")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << UNMARKED_LANE), rate=HOLD_RATE))
+    sc.flits(HOLD_FLITS - 15, traffic, fate="dropped")
+
+    # At the L0p entry to x8 it joins, shows no mark and stalls out again while the backlog of the
+    # first stall is still there. The entry to x4 follows 48 words later, and every x4 flit must
+    # arrive.
+    narrow_twice(sc, traffic, fate="dropped", unmarked=[UNMARKED_LANE])
+    sc.flits(HOLD_X4_FLITS, traffic)
+    sc.read(LINK_STATUS, link_status(2, 0x000F, l0p=True, rate=HOLD_RATE))
+    sc.read(LANE_OVERFLOW, 0, 0x000F)
+
+    sc.finish()
+    sc.read_dropped()
+    sc.expected_counters()
+    sc.cover.update(joined_stalled_out=1)
+    sc.close()
+    return sc
+
+
 # Wrong cases that the bench must fail, each written by 'generate --fault NAME' into a folder of
 # its own and run there with +cases.
 
@@ -1688,4 +1850,5 @@ FAULTS = {
 
 
 RUNS = [workload, width, l0p, clocks, fec_run, tlp, mark, lane_reset, core_reset, hclk_reset, ring, overflow,
-        core_reset_early, reserved_word, sds_spacing, outside_sds, stall_out]
+        core_reset_early, reserved_word, sds_spacing, outside_sds, stall_out, reset_pending, second_hold,
+        second_hold_l0p]
