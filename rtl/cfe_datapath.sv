@@ -86,6 +86,7 @@ module cfe_datapath
   logic             pop_broken;
   logic             pop_abandon;
   logic             lane_lost;
+  logic [LANES-1:0] trim_lanes;
 
   cfe_link_follower u_link_follower (
     .clk          (core_clk),
@@ -99,6 +100,7 @@ module cfe_datapath
     .active       (link_active),
     .leave        (leave),
     .realign_done (realign_done),
+    .trim_lanes   (trim_lanes),
     .sds_seen     (sds_seen),
     .pending_valid(pending_valid),
     .pending_width(pending_width),
@@ -135,7 +137,8 @@ module cfe_datapath
     .pop_lanes      (pop_lanes),
     .pop_broken     (pop_broken),
     .pop_abandon    (pop_abandon),
-    .lane_lost      (lane_lost)
+    .lane_lost      (lane_lost),
+    .trim_lanes     (trim_lanes)
   );
 
   // crossbar

@@ -5,8 +5,10 @@
 // set as word 0 of a flit at the new width. Lanes in reset, overflowed,
 // stalled or emptied after EIOS leave the active set, and while the width
 // still covers them the flits are popped and marked broken. A lane stalls
-// when it holds up the others beyond what their deskew FIFOs are sized for,
-// so that their elastic buffers never overflow, at any depth.
+// when it holds up the others beyond what their deskew FIFOs are sized for.
+// Their FIFOs take the words of that hold, so no elastic buffer backs up, and
+// while the width covers a lane that left, every pop also trims a word until
+// the lanes are back near their working fill.
 
 module cfe_deskew_control
   import cfe_pkg::*;
@@ -41,30 +43,43 @@ module cfe_deskew_control
   output logic [LANES-1:0]      pop_lanes,
   output logic                  pop_broken,
   output logic                  pop_abandon,
-  output logic                  lane_lost
+  output logic                  lane_lost,
+  output logic [LANES-1:0]      trim_lanes
 );
 
   // A lane that is only late never meets a full deskew FIFO on another lane,
   // because the FIFO holds five words of skew above its working fill. A full
   // FIFO while a lane is blocked therefore means that the lane has stopped or
   // missed its mark, and the two cycles only ride out a pop in flight. From
-  // here the full lanes' elastic buffers must take the words that arrive until
-  // their pops resume, four cycles later, which fits the smallest depth.
+  // here the full lanes' FIFOs take the words that arrive until their pops
+  // resume, four cycles later, in the entries above DESKEW_FULL.
   localparam int STALL_LIMIT = 2;
   localparam int STALL_BITS = $clog2(STALL_LIMIT);
 
-  // per-lane view of the FIFO
+  // A trim keeps at least this many words behind the pop in flight, which is
+  // about the working fill of the latest lane.
+  localparam int TRIM_KEEP = 3;
+
+  // per-lane view of the FIFO, with two words in flight after a trim
   logic [LANES-1:0] usable;
   logic [LANES-1:0] credit_ok;
   logic [LANES-1:0] mark_next;
   logic [LANES-1:0] full;
+  logic [LANES-1:0] roomy;
+  logic [LANES-1:0] unmarked;
+  logic [LANES-1:0] trim_flight;
+  logic [1:0]       in_flight [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       usable[lane] = lane_enable[lane] & ~in_reset[lane];
-      credit_ok[lane] = fill[4*lane +: 4] > {3'b000, core_pop[lane]};
-      mark_next[lane] = core_pop[lane] ? marks[3*lane + 1] : marks[3*lane];
-      full[lane] = fill[4*lane +: 4] == 4'(DESKEW_DEPTH);
+      in_flight[lane] = {trim_flight[lane], core_pop[lane] & ~trim_flight[lane]};
+      credit_ok[lane] = fill[4*lane +: 4] > {2'b00, in_flight[lane]};
+      mark_next[lane] = trim_flight[lane] ? marks[3*lane + 2]
+                                          : (core_pop[lane] ? marks[3*lane + 1] : marks[3*lane]);
+      full[lane] = fill[4*lane +: 4] >= 4'(DESKEW_FULL);
+      roomy[lane] = fill[4*lane +: 4] >= 4'(in_flight[lane]) + 4'(2 + TRIM_KEEP);
+      unmarked[lane] = marks[3*lane +: 3] == 3'b000;
     end
   end
 
@@ -90,8 +105,29 @@ module cfe_deskew_control
   assign normal_pop = link_any & ~marked_pop
                     & (&(~link_lanes | (credit_ok & ~mark_next)));
 
+  // A backlog that a stall left in the other lanes is trimmed while the width
+  // covers a lane that left, so every flit is dropped anyway. Every link lane
+  // loses the same word, so the lanes stay in step for the next realign. No
+  // mark can be near, because trims stop at the first SDS event and while a
+  // realign is pending, and each lane's mark follows its SDS.
+  logic trim_now;
+
+  assign trim_now = normal_pop & normal_uncovered & ~pending_valid & ~sds_seen
+                  & (&(~link_lanes | (roomy & unmarked)));
+  assign trim_lanes = link_lanes & {LANES{trim_now}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trim_flight <= '0;
+    end else begin
+      trim_flight <= trim_lanes;
+    end
+  end
+
   // flit position and drop tracking
   logic [4:0]       word_index;
+  logic [5:0]       word_next;
+  logic [5:0]       flit_words;
   logic             flit_last;
   logic             flit_broken;
   logic [2:0]       send_width;
@@ -102,6 +138,8 @@ module cfe_deskew_control
   logic             broken_now;
 
   assign flit_last = word_index == 5'((32 >> width) - 1);
+  assign flit_words = 6'(32 >> width);
+  assign word_next = {1'b0, word_index} + 6'd1 + 6'(trim_now);
   assign send_width = marked_pop ? pending_width : width;
   assign send_index = marked_pop ? 5'd0 : word_index;
   assign send_lanes = marked_pop ? target_lanes : link_lanes;
@@ -120,7 +158,7 @@ module cfe_deskew_control
       word_index <= 5'd1;
       flit_broken <= broken_now;
     end else if (normal_pop) begin
-      word_index <= flit_last ? 5'd0 : word_index + 5'd1;
+      word_index <= 5'((word_next >= flit_words) ? word_next - flit_words : word_next);
       flit_broken <= broken_now;
     end
   end

@@ -1,8 +1,9 @@
 // Deskew FIFO of one lane, popped by the top
 //
-// Eight entries of data and mark, each behind its own clock gate. The fill and the marks of the first
-// three entries are reported from flops after every edge, for the top's pop credits. A join request
-// makes the lane discard entries, one per cycle, until a marked entry is at the head.
+// Sixteen entries of data and mark, each behind its own clock gate. The fill and the marks of the
+// first three entries are reported from flops after every edge, for the top's pop credits. A join
+// request alone drops every word ahead of the next mark at once, and the unmarked words that arrive
+// before it. A join request with a pop removes two words, which the top uses to trim a backlog.
 
 module cfe_deskew_fifo
   import cfe_pkg::*;
@@ -32,19 +33,27 @@ module cfe_deskew_fifo
   index_t      read_index_q;
   logic [3:0]  fill_kept;
   logic [3:0]  fill_removed;
+  logic [3:0]  fill_trimmed;
+  logic [3:0]  fill_jumped;
   logic [2:0]  marks_kept;
   logic [2:0]  marks_removed;
-  logic        joining_q;
+  logic [2:0]  marks_trimmed;
+  logic [2:0]  marks_jumped;
+  logic        seeking_q;
   logic        not_empty;
-  logic        head_mark;
-  logic        discard;
+  logic        store;
+  logic        mark_found;
+  index_t      mark_offset;
+  logic        jump;
+  logic        flush;
   logic        remove;
+  logic        trim;
 
   // mark of the entry at position after this edge's push
   function automatic logic entry_mark_after(input index_t position, input logic present);
     if (!present) begin
       return 1'b0;
-    end else if (push && (position == write_index_q)) begin
+    end else if (store && (position == write_index_q)) begin
       return push_mark;
     end else begin
       return entry_mark[position];
@@ -58,7 +67,7 @@ module cfe_deskew_fifo
 
     cfe_clock_gate u_gate (
       .clk      (clk),
-      .enable   (push && (write_index_q == index_t'(i))),
+      .enable   (store && (write_index_q == index_t'(i))),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
@@ -72,21 +81,44 @@ module cfe_deskew_fifo
     assign entry_mark[i] = mark_q;
   end
 
+  // first marked entry held
+  always_comb begin
+    mark_found = 1'b0;
+    mark_offset = '0;
+    for (int i = DESKEW_DEPTH - 2; i >= 0; i--) begin
+      if ((4'(i) < fill) && entry_mark[read_index_q + index_t'(i)]) begin
+        mark_found = 1'b1;
+        mark_offset = index_t'(i);
+      end
+    end
+  end
+
+  // A seeking lane keeps only a marked word until it holds one.
+  assign store = push && (push_mark || !(seeking_q && !mark_found));
+
   // head and removal
   assign not_empty = (fill != 4'd0);
   assign head_data = entry_data[read_index_q];
-  assign head_mark = entry_mark[read_index_q];
-  assign discard = joining_q && !head_mark;
-  assign remove = not_empty && (pop || discard);
+  assign remove = not_empty && pop;
+  assign trim = remove && join_request;
 
-  // Fill and marks are formed for both outcomes, so the late pop only selects.
-  assign fill_kept = fill + 4'(push);
+  // The top pops a seeking lane only once its mark is at the head, so the
+  // jump and the flush need no pop term.
+  assign jump = seeking_q && mark_found && (mark_offset != '0);
+  assign flush = seeking_q && !mark_found;
+
+  // Fill and marks are formed for every outcome, so the late pop only selects.
+  assign fill_kept = fill + 4'(store);
   assign fill_removed = fill_kept - 4'd1;
+  assign fill_trimmed = fill_kept - 4'd2;
+  assign fill_jumped = fill_kept - 4'(mark_offset);
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       marks_kept[i] = entry_mark_after(read_index_q + index_t'(i), 4'(i) < fill_kept);
       marks_removed[i] = entry_mark_after(read_index_q + index_t'(i + 1), 4'(i) < fill_removed);
+      marks_trimmed[i] = entry_mark_after(read_index_q + index_t'(i + 2), 4'(i) < fill_trimmed);
+      marks_jumped[i] = entry_mark_after(read_index_q + mark_offset + index_t'(i), 4'(i) < fill_jumped);
     end
   end
 
@@ -96,13 +128,25 @@ module cfe_deskew_fifo
       read_index_q <= '0;
       fill <= 4'd0;
       marks <= 3'b000;
-      joining_q <= 1'b0;
+      seeking_q <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      if (push) begin
+      if (store) begin
         write_index_q <= write_index_q + 1'b1;
       end
-      if (remove) begin
+      if (flush) begin
+        read_index_q <= write_index_q;
+        fill <= 4'(store);
+        marks <= {2'b00, store};
+      end else if (jump) begin
+        read_index_q <= read_index_q + mark_offset;
+        fill <= fill_jumped;
+        marks <= marks_jumped;
+      end else if (trim) begin
+        read_index_q <= read_index_q + index_t'(2);
+        fill <= fill_trimmed;
+        marks <= marks_trimmed;
+      end else if (remove) begin
         read_index_q <= read_index_q + 1'b1;
         fill <= fill_removed;
         marks <= marks_removed;
@@ -110,7 +154,7 @@ module cfe_deskew_fifo
         fill <= fill_kept;
         marks <= marks_kept;
       end
-      joining_q <= join_request || (joining_q && !(not_empty && head_mark));
+      seeking_q <= (join_request && !pop) || flush;
       out_valid <= pop && not_empty;
     end
   end

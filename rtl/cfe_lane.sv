@@ -133,7 +133,7 @@ module cfe_lane
   // core side: ordered sets leave at once, data waits for deskew room
   assign buffer_event = buffer_entry[67:65];
   assign buffer_is_os = (buffer_event != OS_EV_NONE);
-  assign buffer_take = buffer_available && (buffer_is_os || (rx_fill < 4'(DESKEW_DEPTH)));
+  assign buffer_take = buffer_available && (buffer_is_os || (rx_fill < 4'(DESKEW_DEPTH - 1)));
   assign deskew_push = buffer_take && !buffer_is_os;
 
   always_ff @(posedge core_clk) begin

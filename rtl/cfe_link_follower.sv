@@ -20,6 +20,7 @@ module cfe_link_follower
   input  logic [LANES-1:0]      active,
   input  logic [LANES-1:0]      leave,
   input  logic                  realign_done,
+  input  logic [LANES-1:0]      trim_lanes,
 
   output logic                  sds_seen,
   output logic                  pending_valid,
@@ -91,22 +92,33 @@ module cfe_link_follower
 
   assign sds_seen = (|sds_hit) | sds_event;
 
-  // A lane that lost a word, or was in reset during a realign, sits out every
-  // SDS for QUIET_CYCLES cycles. The lost words may lie behind an SDS or a mark
-  // that is still buffered, and that SDS cannot realign the lane. 63 cycles
-  // cover a full elastic buffer of the largest depth, the deskew FIFO and the
-  // crossing. A reset outside a realign needs no wait, because the lane's
-  // deskew FIFO is drained while the lane is in reset.
+  // A lane that lost a word, or whose reset began during a realign, sits out
+  // every SDS for QUIET_CYCLES cycles. The lost words may lie behind an SDS or
+  // a mark that is still buffered, and that SDS cannot realign the lane. 63
+  // cycles cover a full elastic buffer of the largest depth, the deskew FIFO
+  // and the crossing. The count starts with the reset, not after it, because
+  // the lane reports its reset on until its first EIEOS, and a retrain's SDS
+  // may follow that closely. A reset outside a realign needs no wait, because
+  // the lane's deskew FIFO is drained while the lane is in reset.
   localparam int QUIET_CYCLES = 63;
 
   logic [5:0]       quiet_count [LANES];
   logic [LANES-1:0] quiet;
+  logic [LANES-1:0] in_reset_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_reset_q <= '1;
+    end else begin
+      in_reset_q <= in_reset;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n) begin
         quiet_count[lane] <= 6'(QUIET_CYCLES);
-      end else if (overflow[lane] || (in_reset[lane] && pending_valid)) begin
+      end else if (overflow[lane] || (in_reset[lane] && !in_reset_q[lane] && pending_valid)) begin
         quiet_count[lane] <= '0;
       end else if (!quiet[lane]) begin
         quiet_count[lane] <= quiet_count[lane] + 6'd1;
@@ -166,7 +178,7 @@ module cfe_link_follower
       pending_lanes <= '0;
       join_lanes <= '0;
     end else begin
-      join_lanes <= joining & {LANES{sds_event}};
+      join_lanes <= (joining & {LANES{sds_event}}) | trim_lanes;
       if (sds_event) begin
         pending_width <= sds_width;
       end

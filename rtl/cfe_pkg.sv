@@ -13,7 +13,11 @@ package cfe_pkg;
 
   // Elastic buffer depth per lane, even, 8 to 24
   localparam int EB_DEPTH = 24;
-  localparam int DESKEW_DEPTH = 8;
+
+  // Deskew FIFO entries, and the fill that counts as full for the stall rule.
+  // The entries above it take the words of a hold that ends in a stall.
+  localparam int DESKEW_DEPTH = 16;
+  localparam int DESKEW_FULL = 8;
 
   // scan chains
   localparam int PART_SCAN_CHAINS = 6;
