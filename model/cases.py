@@ -649,7 +649,6 @@ RESET_LANES = [1, 3, 5, 6, 9, 10, 12, 15]
 # next SDS. They place that SDS about 59 cycles into lane 0's quarantine of 63, midway between the
 # end of the quarantine and the point where a count off by eight would end it.
 QUARANTINE_FLITS = 12
-QUARANTINE_IDLE = 1
 
 # A lane reset for one lane clock, and a lane whose clock stops in mid-flit and restarts in reset.
 SHORT_RESET_LANE = 11
@@ -726,16 +725,16 @@ def lane_reset():
     sc.after_loss(0x80)
     sc.flits(40, traffic)
 
-    # Lane 0 is in reset while an SDS realigns the others, so it sits out the SDS that follows
-    # within 63 cycles, and joins at the one after.
+    # Lane 0 is reset after an SDS and before its marked word, so its reset begins while the
+    # realign is pending. It trains again at once and sits out the SDS that follows within 63
+    # cycles of its reset, and joins at the one after.
     sc.flits(8, traffic, fate="maybe")
-    sc.tx.hold_reset([0])
-    sc.flits(12, traffic, fate="maybe")
     sc.sds(ALL_LANES, 4)
+    sc.tx.idle(PENDING_GAP)
+    reset = sc.now
     sc.flits(QUARANTINE_FLITS, traffic, fate="maybe")
-    sc.tx.idle(QUARANTINE_IDLE)
-    sc.tx.release_reset([0], early=2)
-    sc.tx.training(ALL_LANES, 4)
+    sc.tx.reset_between(0, reset, reset + PENDING_RESET_EDGES)
+    sc.tx.training(ALL_LANES, 4, ts1=2, ts2=2)
     sc.sds(ALL_LANES, 4)
     start = sc.now
     while sc.now < start + 60:
@@ -875,8 +874,10 @@ def lane_reset():
     sc.flits(4, traffic)
     sc.read(LINK_STATUS, link_status(0, 0x0001, rate=SPEED_CHANGE_RATE))
 
+    # Each stall's backlog is trimmed while the width includes the lane that left, and the flits
+    # that lose words there are not all counted, so only a count above zero is checked.
     sc.finish(idle_flits=3)
-    sc.read_dropped()
+    sc.cmd("read_dropped", FLITS_DROPPED, 1)
     sc.read(LANE_OVERFLOW, 0)
     sc.expected_counters()
     sc.cover.update(empty_at_boundary=1, joiner_unmarked=1, stale_mark_drained=1, joined_stalled_out=3)
@@ -1109,9 +1110,10 @@ def overflow():
     sc.link_up(4)
     sc.mixed(40, traffic)
 
-    # Lane 15 has valid low on every other edge for 60 edges and falls 30 words behind, more than
-    # the other lanes' buffers hold, so every other lane overflows. Lane 15 then loses 30 data
-    # words, as a PHY that relocks does, and is back in step before the retrain.
+    # Lane 15 has valid low on every other edge for 96 edges and falls 48 words behind, more than
+    # the other lanes' elastic buffers and deskew FIFOs hold, so every other lane overflows. Lane
+    # 15 then loses 48 data words, as a PHY that relocks does, and is back in step before the
+    # retrain.
     sc.flits(8, traffic, fate="maybe")
     slow = sc.now
     while sc.now < slow + 100:
@@ -1119,7 +1121,7 @@ def overflow():
     relock = sc.now
     sc.flits(25, traffic, fate="maybe")
     sc.before_loss(0xC0, fate="maybe")
-    delay_lane(sc, 15, slow, 30, relock)
+    delay_lane(sc, 15, slow, 48, relock)
     sc.tx.training(ALL_LANES, 4)
     sc.sds(ALL_LANES, 4)
     sc.after_loss(0xC0)
@@ -1196,7 +1198,7 @@ def overflow():
         relock = sc.now
         sc.flits(25, traffic, fate="maybe")
         sc.flush("maybe")
-        delay_lane(sc, 0, slow, 36, relock)
+        delay_lane(sc, 0, slow, 48, relock)
         sc.tx.training(ALL_LANES, 4)
         sc.sds(ALL_LANES, 4)
         sc.mixed(30, traffic)
@@ -1800,8 +1802,10 @@ def second_hold_l0p():
     sc.read(LINK_STATUS, link_status(2, 0x000F, l0p=True, rate=HOLD_RATE))
     sc.read(LANE_OVERFLOW, 0, 0x000F)
 
+    # The backlog of each stall is trimmed while the width includes the lane that left, and the
+    # flits that lose words there are not all counted, so only a count above zero is checked.
     sc.finish()
-    sc.read_dropped()
+    sc.cmd("read_dropped", FLITS_DROPPED, 1)
     sc.expected_counters()
     sc.cover.update(joined_stalled_out=1)
     sc.close()

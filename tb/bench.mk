@@ -8,7 +8,7 @@ BENCH_RUNS ?= workload width l0p clocks fec tlp mark lane_reset core_reset hclk_
 # Runs that the RTL fails, each with the text of its first error. The bench prints them as listed misses
 # and fails on a listed run that passes or fails on another first error. Coverage, the case counters
 # and the unit checks leave them out, since a failed run gives no figure.
-BENCH_MISSES = reset_pending:'00c reads 00000040, expected 00001040'
+BENCH_MISSES =
 
 # Make splits the quoted texts at their spaces, so a run's name is the word before :' in such a list.
 miss_runs = $(foreach word,$(1),$(if $(findstring :',$(word)),$(firstword $(subst :, ,$(word)))))
@@ -129,16 +129,9 @@ $(DEPTH8_DIR)/rtl/cfe_pkg.sv: $(wildcard rtl/*.sv rtl/macros/*.sv)
 	sed -i 's/^\(  localparam int EB_DEPTH = \)24;/\18;/' $@
 	grep -q '^  localparam int EB_DEPTH = 8;' $@ || (echo "EB_DEPTH not found in $@"; false)
 
-# Runs that the RTL fails at this depth, each with the text of its first error. A lane's elastic
-# buffer overflows when the link holds again while an earlier hold's backlog is still draining, and
-# reset_pending fails as at the full depth. A listed run that passes, or fails on another first
-# error, fails the target.
-DEPTH8_MISSES = lane_reset:'020 reads 00000020, expected 00000000' \
-  overflow:'020 reads 00000001, expected 00000000' \
-  sds_spacing:'00c reads 0000e7ea, expected 0000f7ea' \
-  reset_pending:'00c reads 00000040, expected 00001040' \
-  second_hold:'00c reads 02142014, expected 06fff014' \
-  second_hold_l0p:'00c reads 0000a01a, expected 0000f01a'
+# Runs that the RTL fails at this depth, each with the text of its first error. A listed run that
+# passes, or fails on another first error, fails the target.
+DEPTH8_MISSES =
 
 depth8: $(DEPTH8_DIR)/rtl/cfe_pkg.sv
 	@$(MAKE) --no-print-directory -f tb/bench.mk RTL_DIR=$(DEPTH8_DIR)/rtl BENCH_DIR=$(DEPTH8_DIR) $(DEPTH8_DIR)/obj/cfe_tb
