@@ -46,8 +46,6 @@ module cfe_deskew_fifo
   index_t      mark_offset;
   logic        jump;
   logic        flush;
-  logic        remove;
-  logic        trim;
 
   // mark of the entry at position after this edge's push
   function automatic logic entry_mark_after(input index_t position, input logic present);
@@ -99,8 +97,6 @@ module cfe_deskew_fifo
   // head and removal
   assign not_empty = (fill != 4'd0);
   assign head_data = entry_data[read_index_q];
-  assign remove = not_empty && pop;
-  assign trim = remove && join_request;
 
   // The top pops a seeking lane only once its mark is at the head, so the
   // jump and the flush need no pop term.
@@ -122,6 +118,44 @@ module cfe_deskew_fifo
     end
   end
 
+  // next state without and with a pop, the pop selecting last
+  index_t     read_index_idle;
+  index_t     read_index_popped;
+  logic [3:0] fill_idle;
+  logic [3:0] fill_popped;
+  logic [2:0] marks_idle;
+  logic [2:0] marks_popped;
+
+  always_comb begin
+    if (flush) begin
+      read_index_idle = write_index_q;
+      fill_idle = 4'(store);
+      marks_idle = {2'b00, store};
+    end else if (jump) begin
+      read_index_idle = read_index_q + mark_offset;
+      fill_idle = fill_jumped;
+      marks_idle = marks_jumped;
+    end else begin
+      read_index_idle = read_index_q;
+      fill_idle = fill_kept;
+      marks_idle = marks_kept;
+    end
+
+    if (flush || jump || !not_empty) begin
+      read_index_popped = read_index_idle;
+      fill_popped = fill_idle;
+      marks_popped = marks_idle;
+    end else if (join_request) begin
+      read_index_popped = read_index_q + index_t'(2);
+      fill_popped = fill_trimmed;
+      marks_popped = marks_trimmed;
+    end else begin
+      read_index_popped = read_index_q + index_t'(1);
+      fill_popped = fill_removed;
+      marks_popped = marks_removed;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index_q <= '0;
@@ -134,26 +168,9 @@ module cfe_deskew_fifo
       if (store) begin
         write_index_q <= write_index_q + 1'b1;
       end
-      if (flush) begin
-        read_index_q <= write_index_q;
-        fill <= 4'(store);
-        marks <= {2'b00, store};
-      end else if (jump) begin
-        read_index_q <= read_index_q + mark_offset;
-        fill <= fill_jumped;
-        marks <= marks_jumped;
-      end else if (trim) begin
-        read_index_q <= read_index_q + index_t'(2);
-        fill <= fill_trimmed;
-        marks <= marks_trimmed;
-      end else if (remove) begin
-        read_index_q <= read_index_q + 1'b1;
-        fill <= fill_removed;
-        marks <= marks_removed;
-      end else begin
-        fill <= fill_kept;
-        marks <= marks_kept;
-      end
+      read_index_q <= pop ? read_index_popped : read_index_idle;
+      fill <= pop ? fill_popped : fill_idle;
+      marks <= pop ? marks_popped : marks_idle;
       seeking_q <= (join_request && !pop) || flush;
       out_valid <= pop && not_empty;
     end
