@@ -820,3 +820,57 @@ release 1.3.
        at both depths
      - passed (bench on commit e7d2464, at ``EB_DEPTH`` 24 and 8; run
        021 signs off both levels with the mend)
+
+Port faults of release 1.3
+--------------------------
+
+Two faults of release 1.3 (commit 973e4bd) show at its ports with input that
+the interface specification allows. Both mends are in the RTL of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 27 20 10
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passed
+   * - P4
+     - A lane reset after its SDS and before its marked word, so that the
+       realign loses its only lanes and stays pending, and a retrain about
+       500 cycles later whose SDS follows the EIEOS by fewer than 63
+       cycles. The quarantine restarted in every cycle of
+       ``rx_laneL_in_reset`` while the realign was pending, and that flag
+       stays high until the EIEOS, so the lane sat out the retrain's SDS and
+       the link stayed down.
+     - high
+     - ``cfe_link_follower`` starts the quarantine once, in the first cycle
+       that reports the reset while a realign is pending. The elastic buffer
+       is emptied by the reset and the lane discards every word until its
+       EIEOS, so no old SDS or mark can follow.
+     - ``reset_pending``: lane 0 at x1 and lanes 0 and 1 at x2, each reset
+       for 8 edges after its SDS, ``LINK_STATUS`` and every later flit;
+       ``lane_reset``: a lane reset after an SDS and trained again within
+       63 cycles sits out that SDS and joins at the next
+     - passed (bench on commit d049db9, at ``EB_DEPTH`` 24 and 8)
+   * - P5
+     - At ``EB_DEPTH`` 8, a second hold before the backlog of a first stall
+       has drained: two lane clocks stopped 143 ns apart at x16, or a lane
+       that misses its mark at an x16 retrain and again at the L0p entry to
+       x8 after it. The lanes that keep their place gained elastic buffer
+       words in the first hold, which drain only at the SKP rate, and the
+       second hold overflowed them.
+     - high
+     - The deskew FIFOs have sixteen entries and count as full at eight, so
+       the words of a hold stay in entries 9 to 15 and no elastic buffer
+       gains one. While the width covers a lane that left, every pop of the
+       link trims one more word from each link lane until each keeps three
+       behind the pops in flight, with no mark near, so the lanes are back
+       near their working fill and in step. A join drops the words ahead of
+       the mark at once.
+     - ``second_hold`` and ``second_hold_l0p`` in ``make -f tb/bench.mk
+       depth8`` and in the bench at ``EB_DEPTH`` 24; ``lane_reset``,
+       ``overflow`` and ``sds_spacing`` now pass at ``EB_DEPTH`` 8 as well
+     - passed (bench on commit d049db9, at ``EB_DEPTH`` 24 and 8)

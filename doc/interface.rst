@@ -249,7 +249,8 @@ window.
      - ``core_clk``
      - input delay 600 ps
      - Pop the head word of lane L's deskew FIFO at this edge. A pop of an
-       empty FIFO is ignored.
+       empty FIFO is ignored. With ``core_join`` of the same lane the pop
+       is a trim, and the word behind the head is dropped as well.
    * - ``core_word_index[4:0]``
      - in
      - 5
@@ -268,8 +269,11 @@ window.
      - 2
      - ``core_clk``
      - input delay 600 ps
-     - Pulse. From the next edge lane L discards one deskew entry per cycle
-       until its head entry is marked, then holds.
+     - Pulse, without ``core_pop`` of the same lane. Lane L then seeks its
+       mark: at the edge after the next one, every deskew entry ahead of the
+       first marked entry is dropped (every entry if none is marked), and
+       unmarked words that arrive later are dropped until a marked word has
+       been kept. The lane then holds its marked word at the head.
    * - ``rx_laneL_valid``, ``rx_laneL_data[63:0]``
      - out
      - 1, 64
@@ -282,7 +286,8 @@ window.
      - 4
      - ``core_clk``
      - output delay 750 ps
-     - Deskew FIFO occupancy (0 to 8) after this edge's push and pop.
+     - Deskew FIFO occupancy (0 to 15) after this edge's push and pop. A
+       data word waits in the elastic buffer while the FIFO holds 15.
    * - ``rx_laneL_marks[2:0]``
      - out
      - 3
@@ -328,7 +333,8 @@ window.
      - output delay 750 ps
      - Pulse within about eight cycles of a word dropped by the elastic
        buffer, repeated every six to eight cycles while words are still being
-       dropped. The deskew FIFO never drops a word.
+       dropped. The deskew FIFO drops words only for a seek or a trim
+       (``core_join``).
    * - ``scan_clk``, ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -644,9 +650,11 @@ lowest-numbered lane's fields are taken.
 * An EIOS takes its lane out of the active set once that lane has no word
   left to pop. Any other ordered set that gives an event on the lane cancels
   the EIOS. SKP and sets with an unknown identifier do not.
-* A lane whose elastic buffer dropped a word, or that was reset while a
-  realign was pending, is in quarantine for 63 cycles and joins no new set
-  meanwhile.
+* A lane whose elastic buffer dropped a word is in quarantine for 63 cycles
+  after the last ``rx_laneL_overflow`` pulse. A lane whose reset begins while
+  a realign is pending is in quarantine for the 63 cycles that follow the
+  first cycle of ``rx_laneL_in_reset``, even though that flag stays high
+  until its first EIEOS. A lane in quarantine joins no new set.
 * The words of a lane that is neither active nor in the pending set are
   discarded as they arrive, marks included. Such a lane cannot overflow while
   it waits, and its join at a later SDS never stops at an old mark.
@@ -685,29 +693,44 @@ Consecutive SDS must reach each lane at least 48 words (48 ns) apart, so that
 a realign has completed before the SDS of the next one arrives. A realign
 completes within about 30 cycles of its first SDS, even when a lane of its set
 never shows its mark and has to stall out (five words of skew, the eight
-entries of a deskew FIFO, two blocked cycles and the latency of the reports). Colliding requests gives the outcome
-of closer SDS, which lie outside this interface.
+entries at which a deskew FIFO counts as full, two blocked cycles and the
+latency of the reports). Colliding requests give the outcome of closer SDS,
+which lie outside this interface.
 
 A lane that is inside the width in use but not in the active set (in reset,
 disabled, overflowed, stalled or idle after EIOS) makes every flit until the
 next realign incomplete. A lane is blocked in a cycle when it has no credit
 and has not sent EIOS while the link pops normally, or when it has no marked
 word next while a mark holds the link. A lane that has been blocked for two
-consecutive cycles while any lane of the active or pending set has 8 entries
-in its deskew FIFO stalls. It is left out of the pops from the next cycle and
-leaves the active set one cycle later. A lane that is only late never meets a
-full FIFO, because the FIFO holds the five words of skew. A stalled lane of a
-pending realign leaves the pending set as well, and the realign completes with
-the other lanes. This ends a realign in which one lane never shows its mark,
-for example because its SDS was corrupted. If every lane of the pending set leaves, the realign stays pending
-until the next SDS.
+consecutive cycles while any lane of the active or pending set has 8 or more
+entries in its deskew FIFO stalls. It is left out of the pops from the next
+cycle and leaves the active set one cycle later. A lane that is only late
+never meets a full FIFO, because the FIFO holds the five words of skew. A
+stalled lane of a pending realign leaves the pending set as well, and the
+realign completes with the other lanes. This ends a realign in which one lane
+never shows its mark, for example because its SDS was corrupted. If every
+lane of the pending set leaves, the realign stays pending until the next SDS.
+
+The other lanes keep their words through such a hold. From the moment one
+of them is full until their pops resume they gain at most six more, which
+entries 9 to 15 of the deskew FIFO take, so no elastic buffer gains a word in
+a hold. While the width in use includes a lane that left, every pop of the
+link is a trim on every lane of the link, as long as each of them keeps at
+least three words behind the pops in flight, none reports a mark, no realign
+is pending and no SDS event arrives. The trims take the lanes back to about
+their working fill, all by the same number of words, so they stay in step for
+the next realign and a second hold starts from room for the same six words.
+For example, at x16 with lane 12 stopped and skews of up to four words, the
+other lanes' FIFOs reach at most 11 entries, and one trim takes the latest
+of them back to one word above its fill before the hold.
 
 A flit is dropped when a lane of its width was not popped with it, a popped
 FIFO was empty, a share is missing, or a marked pop cut it short, which counts
 as one dropped flit. Each dropped flit is counted in ``FLITS_DROPPED`` and
 flagged in the status of the next record. Words that an elastic buffer drops
-are not counted in ``FLITS_DROPPED``, and no flit is counted while no lane is
-active, because nothing is popped then. A lane that leaves the active set
+are not counted in ``FLITS_DROPPED``, no flit is counted while no lane is
+active, because nothing is popped then, and a flit whose last word a trim
+dropped is not counted either. A lane that leaves the active set
 other than at a marked pop, through a reset, a cleared ``LANE_ENABLE`` bit,
 an overflow or a stall but not after EIOS, sets status bit 9 in the next
 record, so flits that passed while no lane was active are flagged although
@@ -1276,8 +1299,9 @@ Where two requests meet on one address or resource, the outcome is as below.
      - The lane leaves the new set at once, and a join already sent only makes
        it discard words. The realign completes for the other lanes at their
        mark. If the new width includes the lane, flits are dropped and counted
-       until the next realign. The lane is in quarantine for 63 cycles after
-       its reset and joins no new set meanwhile.
+       until the next realign. The lane is in quarantine for 63 cycles from
+       the first cycle that reports its reset and joins no new set meanwhile.
+       It joins at the first realign after its EIEOS that comes later.
    * - SDS while a realign is pending
      - The SDS of the other lanes of the same realign, within the skew, set
        the width and the lane set of the pending realign again. Only lanes

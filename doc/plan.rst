@@ -76,7 +76,7 @@ SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
      - 23,000 cells
      - 14,444 cells at ``EB_DEPTH`` = 24 (12,257 cells at 16)
      - Each lane's elastic buffer is 24 entries of 68 bits and its deskew
-       FIFO 8 entries of 65 bits.
+       FIFO 16 entries of 65 bits (8 at this synthesis).
    * - top, own cells
      - 19,000 cells
      - about 52,800 cells, 11,400 registers (trial synthesis)
@@ -250,26 +250,31 @@ forwarded clock up to the elastic buffer and on ``core_clk`` after it.
    The loss crosses by a request and acknowledge pair and leaves as a pulse on
    ``rx_laneL_overflow`` within about eight core cycles, repeated every six to
    eight cycles while words are still being dropped. The read side takes an
-   ordered-set entry whenever it has one, and a data word only while the
-   deskew FIFO's registered fill is below eight. It therefore runs at minimum
-   fill, inserts bubbles when the lane is slower than the core, and never
-   loses a word on the way to the FIFO, so only the elastic buffer can drop a
-   word. The read pushes into the FIFO at the same edge and does not count
-   that edge's pop, so behind a full FIFO one word waits a cycle longer in the
-   elastic buffer, which its depth absorbs. An ordered-set entry becomes an
+   ordered-set entry whenever it has one, and a data word while the deskew
+   FIFO's registered fill is below 15. It therefore runs at minimum fill,
+   inserts bubbles when the lane is slower than the core, and never loses a
+   word on the way to the FIFO. The read pushes into the FIFO at the same edge
+   and does not count that edge's pop. An ordered-set entry becomes an
    event on ``rx_laneL_os_*`` at once.
    Events do not pass the deskew FIFO, so an event can reach the top ahead of
    data words that still wait in it.
-#. **Deskew FIFO.** Eight entries of data and mark, one clock gate each:
-   five words (5 ns) of lane-to-lane skew plus three for the pop loop. The
-   buffer read pushes into it in the same cycle. The top pops it with
-   ``core_pop``, and the popped word leaves on ``rx_laneL_data`` one cycle
-   later. A pop of an empty FIFO is ignored, and the outputs hold their last
-   value between valid words. The fill and the marks of the first three
-   entries, after each edge's push and pop, leave from flops. A ``core_join``
-   pulse makes the lane discard one entry per cycle from the next edge until
-   its head is marked, and then hold. A lane reset leaves the FIFO alone, and
-   the top pops it empty while the lane is in reset.
+#. **Deskew FIFO.** Sixteen entries of data and mark, one clock gate each.
+   The first eight are the working range, five words (5 ns) of lane-to-lane
+   skew plus three for the pop loop, and a fill of eight counts as full for
+   the stall rule. Entries 9 to 15 take the words that arrive in a hold until
+   the stalled lane is left out, so that the elastic buffer never gains a word
+   then. The buffer read pushes into the FIFO in the same cycle. The top pops
+   it with ``core_pop``, and the popped word leaves on ``rx_laneL_data`` one
+   cycle later. A pop of an empty FIFO is ignored, and the outputs hold their
+   last value between valid words. The fill (0 to 15) and the marks of the
+   first three entries, after each edge's push and pop, leave from flops. A
+   ``core_join`` pulse alone makes the lane seek its mark: at the edge after
+   the next, the FIFO drops every entry ahead of its first marked entry (all
+   of them if none is marked), and it then drops unmarked words as they
+   arrive until it has kept a marked one. With ``core_pop`` in the same cycle,
+   ``core_join`` makes the pop a trim, which drops the entry behind the head
+   as well. A lane reset leaves the FIFO alone, and the top pops it empty
+   while the lane is in reset.
 #. **FEC share.** The partition keeps one share for both lanes. For each of
    the three codewords it accumulates S0 and S1 over the bytes of those of its
    lanes whose number is below W, and a lane at or above W adds nothing. A
@@ -433,10 +438,17 @@ is a link-up, and an empty active set means the link is down. Before the first
 link-up the width in use is x1.
 
 A lane is quarantined for 63 cycles after its elastic buffer dropped a word,
-or after a reset while a realign was pending, and is left out of every new set
-meanwhile. The lost words may lie behind an SDS or a mark that is still
-buffered, and that SDS cannot realign the lane. 63 cycles cover a full elastic
-buffer, the deskew FIFO and the crossing.
+and is left out of every new set meanwhile. The lost words may lie behind an
+SDS or a mark that is still buffered, and that SDS cannot realign the lane.
+63 cycles cover a full elastic buffer, the deskew FIFO and the crossing. A
+lane whose reset begins while a realign is pending is quarantined for the 63
+cycles from the first cycle that reports the reset, so that a mark or SDS of
+that realign still on its way from before the reset cannot realign it. The
+count does not restart while the lane waits for its first EIEOS, because the
+elastic buffer was emptied by the reset and the lane has discarded every
+word since, and a retrain's SDS can follow its EIEOS closely. A reset that
+begins outside a realign needs no quarantine, because the deskew FIFO is
+popped empty while the lane is in reset.
 
 A lane leaves the active set when it is in reset or disabled, when its elastic
 buffer dropped a word, when it stalls, or when it sent EIOS and its credit has
@@ -446,8 +458,9 @@ while a mark holds the link. A lane that has been blocked for two consecutive
 cycles while any active or pending lane has a full deskew FIFO (fill 8) stalls.
 It is left out of the pops from the next cycle, so the other lanes resume at
 once, and it leaves the active set one cycle later. While the width in use
-still includes a lane that left, the other lanes keep popping and every flit is
-dropped and counted. A lane rejoins at the next realign. Lanes that
+still includes a lane that left, the other lanes keep popping, every flit is
+dropped and counted, and the pops trim the backlog described below. A lane
+rejoins at the next realign. Lanes that
 dropped words must rejoin this way, because the words they lost would
 otherwise leave them out of step with the rest for good.
 
@@ -459,14 +472,24 @@ FIFO is what tells them apart. A lane that is only late is blocked for at most
 five words of skew and about three cycles of reports, and the other lanes'
 FIFOs hold those five words above their working fill of two or three, so no
 FIFO is full while it waits and it is never taken out, however long that
-takes. Lanes that hold their words gain one elastic buffer entry a cycle from
-the moment their deskew FIFO is full until the pops resume, that is the two
-blocked cycles and four more, on top of the one to four entries that the
-crossing holds at minimum fill. From the working fill that fits the smallest
-depth, and the ``stall_out`` run checks it at ``EB_DEPTH`` 8 (``make -f
-tb/bench.mk depth8``) with a lane clock stopped at x16. The words gained in a
-hold stay in the buffers afterwards, because they drain only at the SKP rate,
-so a second hold soon after starts from a fuller buffer (Known limitations).
+takes. Lanes that hold their words gain one deskew entry a cycle from the
+moment their deskew FIFO is full until the pops resume, that is the two
+blocked cycles and four more, so they reach at most 14 of the 15 entries and
+their elastic buffers stay at minimum fill, whatever their depth.
+
+Those words would otherwise stay, because each lane delivers one word a cycle
+and the pops take one, and a second hold would start from a full FIFO. So
+while the width in use includes a lane that left, every pop of the link is a
+trim on all of its lanes, which removes one more word from each. Trims need
+every link lane to keep at least three words behind the words in flight, no
+link lane to report a mark, no realign pending and no SDS event, since each
+lane's mark follows its SDS. All lanes lose the same words, so they stay in
+step for the next realign, and the latest lane ends near its working fill.
+After a trim two words are in flight, and the next pop reads the fill against
+two and the mark of entry 2. The ``stall_out``, ``second_hold`` and
+``second_hold_l0p`` runs check it at ``EB_DEPTH`` 8 (``make -f tb/bench.mk
+depth8``) and 24, with two lane clocks stopped 143 ns apart at x16, and a lane
+that misses its mark at an x16 retrain and again at the L0p entry after it.
 
 Every lane outside the active set (in reset, disabled or left) is popped
 whenever its credit is at least one, marks or not, so that its buffers keep
@@ -1156,8 +1179,8 @@ Known hazards
 * The deskew credit loop runs from a partition's fill flop through the top's
   pop decision over all sixteen lanes back to ``core_pop`` in one cycle, and
   across the whole row. Adding a register anywhere in it puts a second pop in
-  flight, and then the mark check must move to entry 2 (which the partitions
-  already report) and the deskew depth must be checked again.
+  flight, and then the mark check must move to entry 2, as it already does
+  after a trim, and the deskew depth must be checked again.
 * The export stream would cross the partition row if its pins were anywhere
   but under the bank column. Keeping the drain and the export registers there
   removes that risk.
@@ -1230,34 +1253,43 @@ zeroed its pointer, and ``cfe_deskew_control`` stalls a lane after two
 blocked cycles against a full deskew FIFO. Both levels are laid out again and
 signed off, with the bench, coverage, mutants, equivalence and the RTL check.
 
+Release 1.4 mends two faults that release 1.3 showed at its ports (Port
+faults of release 1.3, in the design review). ``cfe_link_follower`` starts
+the quarantine of a lane reset during a realign once, when the reset is first
+reported, and the deskew FIFOs grow to sixteen entries, take the words of a
+hold in the entries above eight and are trimmed back while the width covers a
+lane that left. Both levels are laid out again and signed off.
+
 Known limitations
 =================
 
 The design as built has these weaknesses.
 
-* At ``EB_DEPTH`` 8 a hold that ends in a stall leaves its backlog in the
-  other lanes' deskew FIFOs and elastic buffers, and it drains only at the
-  SKP rate. A second hold while it is still there overflows lanes that keep
-  their place, and a lane that stalled out with a full buffer can overflow
-  while it is drained. The ``depth8`` build shows both in ``lane_reset``,
-  ``overflow`` and ``sds_spacing``, which stay in as listed misses; at
-  ``EB_DEPTH`` 24 the same runs pass.
+* A second stall that comes before the trims after the first have ended,
+  about ten cycles after the pops resume, starts from fuller deskew FIFOs.
+  The lanes that keep their place can then gain a few elastic buffer words in
+  it, which only SKP drains. No testbench run stalls two lanes that closely.
 * A lane that loses words without an overflow or a reset, for example because
   its clock stops in mid-flit for less time than another lane's deskew FIFO
   takes to fill, stays out of step with
   the others until the next realign. The tap PHY lane interface therefore
   requires a lane reset across such a restart (M2).
 * A backlog in the deskew FIFOs, such as a realign can leave, drains only at
-  the offset between the lane clocks and ``core_clk``.
+  the offset between the lane clocks and ``core_clk`` while no lane of the
+  width is missing. Trims stop at an SDS, so a stall just before a realign
+  leaves its backlog in the lanes that stay in the new set.
 * A pending realign has no time-out of its own. The stall rule takes out a
   lane that never shows its mark, but if every lane of the pending set
   leaves, the realign stays open until the next SDS.
 * ``LINK_STATUS`` can show L0p wrongly after every lane has left through
   errors, because the width last applied is kept.
 * Dropped flits are undercounted while no lane is active, since nothing is
-  popped then. Words that an elastic buffer drops, for example during a
-  stall, are never counted in ``FLITS_DROPPED``, which counts only flits
-  dropped at the crossbar.
+  popped then, and a flit whose last word a trim dropped is not counted.
+  Words that an elastic buffer drops are never counted in ``FLITS_DROPPED``,
+  which counts only flits dropped at the crossbar.
+* The alignment models (Realign protocol check) still join a lane by
+  discarding one entry a cycle and have no trim. They were not run again on
+  release 1.4's rules, which rest on the bench.
 * No testbench run sends SDS closer than the 48 words of the interface
   (``sds_spacing`` sends them exactly 48 apart, M8).
 * 93 datapath registers (5,246 bits) have no reset and hold X until the first
