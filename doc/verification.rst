@@ -366,11 +366,12 @@ it at the ports or the case counters show that the run reaches it.
        Meanwhile lane 11 is reset for one lane clock, and lane 13's clock
        stops for four edges in mid-flit and restarts with its reset held for
        twelve edges. Both must be out of ``LINK_STATUS`` 30 to 40 cycles
-       later and rejoin at the retrain. Then lane 0 is held in reset while an
-       SDS realigns the other lanes, and released two edges before the EIEOS
-       of a retrain whose SDS comes inside lane 0's quarantine. Lane 0
-       stays out of ``LINK_STATUS``, its stale mark is drained, and it joins
-       at the SDS after with an unmarked word still to discard. Lane 2 is
+       later and rejoin at the retrain. Then lane 0 is reset for eight edges
+       after an SDS and before its marked word, so its reset begins while
+       the realign is pending, and trains again at once with a retrain whose
+       SDS comes inside the 63 cycles from its reset. Lane 0 stays out of
+       ``LINK_STATUS``, its stale mark is drained, and it joins at the SDS
+       after. Lane 2 is
        then reset for one lane clock twelve words after an SDS, while its
        elastic buffer still holds that SDS and the marked word, and must
        join at the next SDS. Four retrains follow in which lane 5 is sent a set
@@ -442,10 +443,11 @@ it at the ports or the case counters show that the run reaches it.
      - none
      -
    * - ``overflow``
-     - Lane 1 five words behind lane 0, the others two. Lane 15 falls 30
-       words behind (valid low on every other edge), every other lane
-       overflows (``LANE_OVERFLOW`` = 0x7FFF), lane 15 then relocks, losing
-       30 words, and all lanes must be in step after the next retrain. The
+     - Lane 1 five words behind lane 0, the others two. Lane 15 falls 48
+       words behind (valid low on every other edge), more than an elastic
+       buffer and a deskew FIFO hold, every other lane overflows
+       (``LANE_OVERFLOW`` = 0x7FFF), lane 15 then relocks, losing 48 words,
+       and all lanes must be in step after the next retrain. The
        lanes come out of the overflow with a backlog, so lane 1's SDS event
        meets the marked pop of that retrain. Lane 5 is then reset outside any
        realign and must join at the next SDS, about 40 cycles after its
@@ -456,7 +458,7 @@ it at the ports or the case counters show that the run reaches it.
        Every flit after the first of these SDS is dropped. ``LANE_OVERFLOW`` must stay 0, and both lanes join in step at the
        retrain after. Lane 1 is disabled and enabled again in traffic and
        joins at an SDS four cycles behind lane 0 with unmarked words still to
-       discard. Lane 0 then falls 36 words behind twice, with
+       discard. Lane 0 then falls 48 words behind twice, with
        ``clear_counters`` before each time, and both times every other lane
        must show in ``LANE_OVERFLOW`` (0xFFFE). Finally lane 15's clock stops
        for 80 cycles in mid-flit with its reset asserted before the restart.
@@ -595,26 +597,21 @@ builds and runs the bench on the copy. It runs ``overflow``, ``stall_out``
 and the other runs of ``DEPTH8_RUNS``, each in a few seconds, and is a CI
 step.
 
-Five runs fail at depth 8 on the current RTL on a second hold, and these are
-misses of the design, not of the bench. In ``lane_reset``, ``overflow`` and
-``sds_spacing``, a lane that never shows its mark stalls out of a realign
-while the other lanes hold at their marks, and the backlog of that hold
-drains only at the SKP rate. When the link holds a second time while the
-backlog is still in the elastic buffers, a buffer of 8 entries overflows:
-lane 5 in ``lane_reset``, lane 0 in ``overflow`` and lanes 0, 4 and 7 in
-``sds_spacing``, where lane 0 is then missing from the x4 link.
-``second_hold`` and ``second_hold_l0p`` give the case runs of their own, at
-x16 with two lane clocks stopped 143 ns apart and at an L0p entry after a
-missed mark. Both pass at ``EB_DEPTH`` 24. At depth 8 the lanes that keep
-their place overflow on the second hold and leave, and ``LANE_OVERFLOW``
-reads 0x4EBD in ``second_hold`` and 0xA5 in ``second_hold_l0p``, where every
-x4 flit is lost. Without lane 4's missed mark at the retrain,
-``second_hold_l0p`` keeps lanes 0 to 3 active at depth 8 and records every
-x4 flit, so the single hold of the L0p entry does fit the smallest depth.
-
-The runs stay as they are, and ``DEPTH8_MISSES`` in ``tb/bench.mk`` lists
-each with the text of its first error, together with ``reset_pending``,
-which fails at both depths (see below):
+Every run passes at depth 8, and ``DEPTH8_MISSES`` and ``BENCH_MISSES`` in
+``tb/bench.mk`` are empty. A run listed there with the text of its first
+error must fail on exactly that error, and a listed run that passes or fails
+in another way fails the target, so a miss cannot move unseen. Release 1.3
+failed six runs at depth 8. In ``lane_reset``, ``overflow`` and
+``sds_spacing`` a lane that never shows its mark stalls out of a realign
+while the other lanes hold at their marks, and in ``second_hold`` and
+``second_hold_l0p`` two lane clocks stop 143 ns apart at x16, or a lane
+misses its mark at an x16 retrain and again at the L0p entry after it. The
+backlog of the first hold stayed in the elastic buffers, and the second
+overflowed buffers of 8 entries (``LANE_OVERFLOW`` read 0x4EBD in
+``second_hold`` and 0xA5 in ``second_hold_l0p``, where every x4 flit was
+lost). ``reset_pending`` failed at both depths, because the quarantine
+restarted until the lane's first EIEOS and still covered the SDS ten cycles
+later:
 
 .. code-block:: text
 
@@ -625,33 +622,16 @@ which fails at both depths (see below):
    second_hold      [370370] ERROR 00c reads 02142014, expected 06fff014 under mask ffffffff
    second_hold_l0p  [390370] ERROR 00c reads 0000a01a, expected 0000f01a under mask ffffffff
 
-The target prints each of them as a listed miss and passes only when every
-other run passes and each listed run fails on that first error. A listed
-run that passes or fails in another way fails the target, so a change to
-the RTL or the bench that moves a miss must also update the list. The
-specification gives the limit under Known limitations: a single hold fits
-the smallest depth, a second one on the backlog of the first does not.
-
-``reset_pending`` fails on the current RTL at both depths. The link
-follower restarts a lane's quarantine in every cycle in which it sees the
-lane in reset while a realign is pending. A realign that has lost all its
-lanes stays pending, and a lane counts as in reset until its first EIEOS,
-so the quarantine runs from that EIEOS and still covers the SDS ten cycles
-later. No lane joins, at x1 or at x2, and no flit after it is recorded:
-
-.. code-block:: text
-
-   [650370] ERROR 00c reads 00000040, expected 00001040 under mask ffffffff
-   [1415370] ERROR 00c reads 00000040, expected 00003041 under mask ffffffff
-   [4886500] ERROR 18 of 18 expected records never came
-
-The x2 step fails on its own as well. Built with an x1 link-up that keeps
-lane 0 out of reset, so that lane 0 is active at x1, the read after the x2
-join gives ``00c reads 00000048, expected 00003041``. ``BENCH_MISSES`` in
-``tb/bench.mk`` lists ``reset_pending`` with its first error. The ``bench``
-target treats a listed run as ``depth8`` does, and coverage, the case
-counters and the unit checks leave the listed runs out, since a run that
-fails gives no figure. Both lists are edited again once the RTL is mended.
+Release 1.4 passes all six at both depths. Three runs changed with it,
+because the rules they check changed. ``lane_reset`` reset lane 0 before an
+SDS and expected it to sit out the SDS after its EIEOS, which the mended
+quarantine no longer asks, so lane 0 is now reset after the SDS, while the
+realign is pending, and trained again within the 63 cycles. The slow lanes
+of ``overflow`` fell 30 and 36 words behind, which the 16-entry deskew FIFOs
+and the elastic buffers now absorb, so they fall 48 behind to overflow as
+before. ``lane_reset`` and ``second_hold_l0p`` read ``FLITS_DROPPED`` for a
+count above zero instead of the exact count, because a flit whose last word
+a trim dropped is not counted.
 
 R10 to R12 are covered by flow runs.
 
@@ -747,20 +727,15 @@ Choices where the specification is open
   no header that could match is within reach of the change. The model checks
   this, and the bench checks that every access ended by the slot the model
   planned (30 ``core_clk`` cycles per access).
-* The interface specification does not say from which cycle a lane's 63
-  cycles of quarantine count. In ``lane_reset`` lane 0 is still in reset
-  when the realign it misses completes and leaves reset only later, and the
-  next SDS is planned to reach the link follower about 59 cycles after that
-  realign, so it falls inside the quarantine however the count is started.
-  In ``overflow`` lane 2, reset during a realign, leaves reset about 80
-  cycles before the next SDS reaches the link follower, beyond the
-  quarantine however it is counted. Lane 5, reset outside any realign, leaves
-  reset about 40 cycles before the next SDS, well inside the 63 cycles that
-  a realign left open would impose. In ``reset_pending`` the SDS comes about
-  500 cycles after the reset but only ten after the lane's first EIEOS, while
-  the realign stays pending throughout. We count the quarantine from the
-  reset, because the Resets section of the interface specification has the
-  lane join at the first realign after its first EIEOS since the reset.
+* The quarantine of a lane reset during a realign counts from the first
+  cycle that reports the reset (Alignment mark and link changes, in the
+  interface specification). In ``lane_reset`` lane 0's reset begins while a
+  realign is pending, and the retrain's SDS comes within the 63 cycles. In
+  ``overflow`` lane 2, reset during a realign, leaves reset about 80 cycles
+  before the next SDS reaches the link follower, beyond the quarantine. Lane
+  5, reset outside any realign, is not quarantined and joins at the next
+  SDS. In ``reset_pending`` the SDS comes about 500 cycles after the reset
+  and ten after the lane's first EIEOS.
 * An SDS that a lane in quarantine reports in the cycle of the marked pop
   is taken as part of the realign just completed (``outside_sds``), as the
   Alignment mark and link changes section of the interface specification
@@ -770,7 +745,7 @@ Choices where the specification is open
   only the read after a three-cycle ``hresetn`` to that lower bound. The
   upper bound of eight leaves room for an access that must first let the
   answer of one sent before the reset arrive.
-* The PHY fault of the ``overflow`` run in which a lane falls 30 words
+* The PHY fault of the ``overflow`` run in which a lane falls 48 words
   behind and relocks lies outside the tap PHY interface. The checks after it
   use only the rule that a lane which left the active set rejoins at the
   next realign. The clock stops in ``overflow`` and ``lane_reset`` keep to

@@ -2,7 +2,8 @@
 // rate, the L0p state and the realign that the next SDS asks for. An SDS opens
 // a pending realign with its width code and lane set, and the lanes of that set
 // that are not active now get a join pulse. The deskew control applies the
-// realign at the marked pop and reports it back on realign_done.
+// realign at the marked pop and reports it back on realign_done, and its trims
+// leave on the join pulses together with a pop.
 
 module cfe_link_follower
   import cfe_pkg::*;
