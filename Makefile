@@ -25,7 +25,7 @@ results = $(BUILD)/$1/results
 TOP_FINAL ?= $(BUILD)/cfe_top/results
 final_results = $(if $(filter cfe_top,$1),$(TOP_FINAL),$(call results,$1))
 
-.PHONY: all synth floorplan place views images ci ci-bench equivalence mutant-equivalence early check-floorplan check-floorplan-top check-floorplan-bad clean flow FORCE
+.PHONY: all synth floorplan place views images ci ci-pending-bad ci-bench equivalence mutant-equivalence early check-floorplan check-floorplan-top check-floorplan-bad clean flow FORCE
 all: place
 
 include model/murphi/model.mk
@@ -204,15 +204,46 @@ CI_STEPS = tools-present ci-bench cfe_part-global_place equivalence early check-
   timing-lanes-part timing-core-clock-part timing-lanes-part-bad timing-core-clock-part-bad \
   layout-utilization-cfe_part layout-vt-cfe_part layout-ir-measure-cfe_part \
   layout-utilization-bad layout-vt-bad layout-ir-bad layout-unreadable-bad \
-  layout-buffers-cfe_part layout-buffers-bad pin-order-bad handoff-bad
+  layout-buffers-cfe_part layout-buffers-bad pin-order-bad handoff-bad ci-pending-bad
+
+# Steps that fail under a row of the pending list, each as STEP:KEY:TEXT,
+# where TEXT (a + for each space) starts every FAIL line that the row
+# allows. While the row stands, such a step must run its check to the end
+# and fail on those lines alone. Without the row it is an ordinary step.
+CI_PENDING = check-floorplan:floorplan_utilization:utilization+ \
+  layout-utilization-cfe_part:utilization:cfe_part+utilization+
+LISTED_MISS = python3 scripts/ci/listed_miss.py
+
 ci:
+	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  key=; text=; \
+	  for entry in $(CI_PENDING); do \
+	    if [ "$${entry%%:*}" = $$step ]; then rest=$${entry#*:}; key=$${rest%%:*}; text=$$(echo "$${rest#*:}" | tr + ' '); fi; \
+	  done; \
+	  if [ -n "$$key" ] && grep -q "^$$key[[:space:]]" $(SIGNOFF_PENDING); then \
+	    $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; status=$$?; \
+	    cat $(BUILD)/ci/$$step.log; \
+	    if $(LISTED_MISS) --step $$step --key $$key --text "$$text" --status $$status --log $(BUILD)/ci/$$step.log; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	  elif $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The judgement of a pending step, seen to refuse a step that passed, one
+# that failed on another rule too and one that stopped before its count
+LISTED_CASES = tests/cases/listed_miss
+ci-pending-bad:
+	@$(LISTED_MISS) --step good --key row --text "utilization " --status 1 --log $(LISTED_CASES)/listed.log
+	@for case in passed:0:listed other:1:other cut:1:cut; do \
+	  name=$${case%%:*}; rest=$${case#*:}; status=$${rest%%:*}; log=$(LISTED_CASES)/$${rest#*:}.log; \
+	  if $(LISTED_MISS) --step $$name --key row --text "utilization " --status $$status --log $$log; then \
+	    echo "the pending step judgement took the $$name case as listed"; exit 1; fi; \
+	done
+	@echo "the pending step judgement refuses each of its 3 bad cases"
 
 ci-bench:
 	$(SIGNOFF) run signoff/cfe_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-bench

@@ -20,6 +20,7 @@ proc fail { text } {
 }
 
 proc finish { report } {
+  say "$::failures failed"
   set channel [open $report w]
   puts $channel [join $::report_lines \n]
   close $channel
