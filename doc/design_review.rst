@@ -874,3 +874,96 @@ the interface specification allows. Both mends are in the RTL of release 1.4.
        depth8`` and in the bench at ``EB_DEPTH`` 24; ``lane_reset``,
        ``overflow`` and ``sds_spacing`` now pass at ``EB_DEPTH`` 8 as well
      - passed (bench on commit d049db9, at ``EB_DEPTH`` 24 and 8)
+
+Review of release 1.4
+---------------------
+
+The change of release 1.4 (the quarantine counted from a reset's first
+report, and sixteen-entry deskew FIFOs with seeks and trims) was reviewed
+against the requirements, the specification and the interface specification
+alone. The cases worked were fills and credits through the pop loop, trims
+near marks and SDS, one and two holds, L0p entry and exit, skews of up to
+five words, a lane reset at each point of a realign, clock stops with the
+lane reset, the overflow quarantine at ``EB_DEPTH`` 24, the counters and
+``LINK_STATUS``, and the area in the frozen outline. These faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 27 20 10
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passed
+   * - V1
+     - The outline was sized for 2,929 um2 of cells at 58%. The 1,040 flops
+       and 16 clock gates that the larger deskew FIFOs add bring the
+       partition to 3,410 um2 at the start, 67.6% of the same core, against
+       the 58% of the requirements.
+     - high
+     - None in this release. The outline is frozen by the partition's
+       limits, and the specification sets ``EB_DEPTH`` to 24. A development
+       build at ``EB_DEPTH`` 16, the depth that the requirements plan,
+       started at 2,916 um2 (58%). The two utilization checks stand in
+       ``signoff/pending``.
+     - the floorplan check in CI, ``utilization``
+     - open
+   * - V2
+     - At x8 a lane reset just after an SDS, while the realign is pending,
+       then a retrain whose SDS comes 48 words after the last, about 44
+       cycles after the reset's first report. The lane is still in
+       quarantine and sits out the retrain, while the Resets table said
+       that it joins at the first realign after its EIEOS.
+     - medium
+     - The Resets table now states the quarantine as the exception, and the
+       design keeps the fixed 63 cycles, since a retrain within them is the
+       case that the quarantine is for.
+     - ``lane_reset`` (a retrain within the quarantine is sat out)
+     - closed by the text
+   * - V3
+     - The quarantine's 63 cycles had three origins in the documents (the
+       flag's first cycle, the cycle after it, and "from the first cycle that
+       reports"), and "a reset that begins while a realign is pending" was
+       judged at the pin in one place and at the report in another.
+     - low
+     - Every text now counts the 63 cycles that follow the first cycle of
+       ``rx_laneL_in_reset``, with the pending realign judged in that cycle.
+     - ``lane_reset``
+     - closed by the text
+   * - V4
+     - The fill never passes 15, so the sixteenth entry was said to be
+       never written.
+     - low
+     - None. The FIFO is a ring, so every position is written in turn and
+       one of them is free at a fill of 15. The specification now says so.
+     - \-
+     - closed by the text
+   * - V5
+     - With fifteen words in a deskew FIFO and a reset of eight edges, the
+       top's pops during ``rx_laneL_in_reset`` (about ten cycles) leave up
+       to four words, against the rule that the top pops it empty while the
+       lane is in reset.
+     - low
+     - The rule now reads that the top discards the lane's words as they
+       come, which empties the FIFO long before the lane can join.
+     - ``lane_reset``, ``reset_pending``
+     - closed by the text
+   * - V6
+     - Sentences from before the trims: the mark of entry 2 "not used",
+       ``core_join`` "without ``core_pop``", and a late lane's five words
+       "so no FIFO is full", where three plus five is the full level.
+     - low
+     - The texts now describe the trim, and the missing margin at five
+       words of skew is a known limitation.
+     - \-
+     - closed by the text
+   * - V7
+     - The scan figures were those of the first placement: the longest chain
+       under 900 flops and a load in about 9 us. The partition's core chains
+       now have 1,394 flops each.
+     - low
+     - The Test mode section and the chain table give release 1.4's chains.
+     - the floorplan check's chain lengths
+     - closed by the text

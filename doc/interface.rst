@@ -269,11 +269,13 @@ window.
      - 2
      - ``core_clk``
      - input delay 600 ps
-     - Pulse, without ``core_pop`` of the same lane. Lane L then seeks its
-       mark: at the edge after the next one, every deskew entry ahead of the
-       first marked entry is dropped (every entry if none is marked), and
-       unmarked words that arrive later are dropped until a marked word has
-       been kept. The lane then holds its marked word at the head.
+     - Pulse. Alone, it makes lane L seek its mark: at the edge after the
+       next one, every deskew entry ahead of the first marked entry is
+       dropped (every entry if none is marked), and unmarked words that
+       arrive later are dropped until a marked word has been kept. The lane
+       then holds its marked word at the head. With ``core_pop`` of the same
+       lane in the same cycle it makes the pop a trim, which drops the entry
+       behind the head as well.
    * - ``rx_laneL_valid``, ``rx_laneL_data[63:0]``
      - out
      - 1, 64
@@ -376,7 +378,7 @@ between domains comes near a hold or setup limit.
      - Reason
    * - ``scan_clk`` period
      - 10.0 ns
-     - The longest chain has under 900 flops, so a load takes about 9 us.
+     - The longest chain has 1,394 flops, so a load takes about 14 us.
    * - ``scan_clk`` waveform
      - rises at 0, falls at 5.0 ns
      - Even duty. Only the rising edge clocks registers.
@@ -652,9 +654,9 @@ lowest-numbered lane's fields are taken.
   the EIOS. SKP and sets with an unknown identifier do not.
 * A lane whose elastic buffer dropped a word is in quarantine for 63 cycles
   after the last ``rx_laneL_overflow`` pulse. A lane whose reset begins while
-  a realign is pending is in quarantine for the 63 cycles that follow the
-  first cycle of ``rx_laneL_in_reset``, even though that flag stays high
-  until its first EIEOS. A lane in quarantine joins no new set.
+  a realign is pending in the first cycle of ``rx_laneL_in_reset`` is in
+  quarantine for the 63 cycles that follow that cycle, even though the flag
+  stays high until its first EIEOS. A lane in quarantine joins no new set.
 * The words of a lane that is neither active nor in the pending set are
   discarded as they arrive, marks included. Such a lane cannot overflow while
   it waits, and its join at a later SDS never stops at an old mark.
@@ -1179,8 +1181,11 @@ Each domain's reset can be asserted alone at any time, also in mid-traffic.
      - ``rx_laneL_in_reset`` rises, and the lane leaves the active set. If the
        width in use includes it, every flit is dropped and counted until the
        first realign after the lane's first EIEOS since the reset, where it
-       joins. Its deskew FIFO
-       is not reset, and the top pops it empty while the lane is in reset.
+       joins. A lane whose reset begins while a realign is pending joins no
+       realign during its 63-cycle quarantine (Alignment mark and link
+       changes). Its deskew FIFO is not reset. The top discards its words as
+       they come, one a cycle, so none of them is left by the time the lane
+       can join again.
        Other lanes, the registers and the trace are not touched.
    * - ``core_rst_n``
      - Every core register at both levels: deskew FIFOs, elastic buffer read
@@ -1299,8 +1304,9 @@ Where two requests meet on one address or resource, the outcome is as below.
      - The lane leaves the new set at once, and a join already sent only makes
        it discard words. The realign completes for the other lanes at their
        mark. If the new width includes the lane, flits are dropped and counted
-       until the next realign. The lane is in quarantine for 63 cycles from
-       the first cycle that reports its reset and joins no new set meanwhile.
+       until the next realign. The lane is in quarantine for the 63 cycles
+       that follow the first cycle of ``rx_laneL_in_reset`` and joins no new
+       set meanwhile.
        It joins at the first realign after its EIEOS that comes later.
    * - SDS while a realign is pending
      - The SDS of the other lanes of the same realign, within the skew, set

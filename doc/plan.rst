@@ -273,8 +273,10 @@ forwarded clock up to the elastic buffer and on ``core_clk`` after it.
    of them if none is marked), and it then drops unmarked words as they
    arrive until it has kept a marked one. With ``core_pop`` in the same cycle,
    ``core_join`` makes the pop a trim, which drops the entry behind the head
-   as well. A lane reset leaves the FIFO alone, and the top pops it empty
-   while the lane is in reset.
+   as well. A lane reset leaves the FIFO alone, and the top discards its
+   words as they come. The sixteen positions are used in turn, and at most
+   15 hold words, since the lane takes a word only while its fill is below
+   15.
 #. **FEC share.** The partition keeps one share for both lanes. For each of
    the three codewords it accumulates S0 and S1 over the bytes of those of its
    lanes whose number is below W, and a lane at or above W adds nothing. A
@@ -296,7 +298,7 @@ same edge has not yet reached it, so one pop is in flight. The top keeps a
 credit per lane (reported fill less the pop in flight) and pops every active
 lane together when every credit is at least one. Before each pop it checks the
 mark of the entry the pop will take, entry 1 when a pop is in flight and entry
-0 otherwise. The mark of entry 2 is reported but not used. A marked entry is
+0 otherwise, or entry 2 after a trim (below). A marked entry is
 popped only after a pending realign with its new width and lane set has been
 registered, and then as word 0 of a new flit on every lane of the new set
 together. Every one of those lanes must show the mark at the entry it will pop,
@@ -441,14 +443,16 @@ A lane is quarantined for 63 cycles after its elastic buffer dropped a word,
 and is left out of every new set meanwhile. The lost words may lie behind an
 SDS or a mark that is still buffered, and that SDS cannot realign the lane.
 63 cycles cover a full elastic buffer, the deskew FIFO and the crossing. A
-lane whose reset begins while a realign is pending is quarantined for the 63
-cycles from the first cycle that reports the reset, so that a mark or SDS of
-that realign still on its way from before the reset cannot realign it. The
+lane whose reset is first reported (``rx_laneL_in_reset`` rises) while a
+realign is pending is quarantined for the 63 cycles that follow that cycle, so
+that a mark or SDS of that realign still on its way from before the reset
+cannot realign it. The
 count does not restart while the lane waits for its first EIEOS, because the
 elastic buffer was emptied by the reset and the lane has discarded every
 word since, and a retrain's SDS can follow its EIEOS closely. A reset that
-begins outside a realign needs no quarantine, because the deskew FIFO is
-popped empty while the lane is in reset.
+begins outside a realign needs no quarantine, because the top discards the
+lane's deskew words as they come, one a cycle, and none is left by the time
+the lane has sent the EIEOS, training sets and SDS that it needs to join.
 
 A lane leaves the active set when it is in reset or disabled, when its elastic
 buffer dropped a word, when it stalls, or when it sent EIOS and its credit has
@@ -470,9 +474,9 @@ realign time-out when a lane of the new set never shows its mark, for example
 because its SDS was corrupted. The rule lies between two bounds, and the full
 FIFO is what tells them apart. A lane that is only late is blocked for at most
 five words of skew and about three cycles of reports, and the other lanes'
-FIFOs hold those five words above their working fill of two or three, so no
-FIFO is full while it waits and it is never taken out, however long that
-takes. Lanes that hold their words gain one deskew entry a cycle from the
+FIFOs hold those five words above their working fill of two or three, at most
+eight, so it is not taken out however long that takes, though at five words
+with no margin (Known limitations). Lanes that hold their words gain one deskew entry a cycle from the
 moment their deskew FIFO is full until the pops resume, that is the two
 blocked cycles and four more, so they reach at most 14 of the 15 entries and
 their elastic buffers stay at minimum fill, whatever their depth.
@@ -696,7 +700,10 @@ Partition
 The partition is sized from the synthesis at ``EB_DEPTH`` = 24: 2,929 um2 of
 cells once its flops are swapped to scan flops, at a utilization of 58%. Two
 rows at the north and two at the south edge are kept free of cells for the
-pins.
+pins. The outline was frozen at RTL freeze. Release 1.4's sixteen-entry
+deskew FIFOs bring the cells to 3,410 um2 in it, 67.6% of the core at the
+start and 69.3% of the rows after global placement, so the partition no
+longer starts at 58% (Known limitations).
 
 .. list-table::
    :header-rows: 1
@@ -1139,15 +1146,15 @@ placement.
    * - partition 0, 1
      - ``scan_in[1:0]``
      - ``lane0_clk``
-     - 648 and 649 flops (first placement)
+     - 925 and 926 flops
    * - partition 2, 3
      - ``scan_in[3:2]``
      - ``lane1_clk``
-     - 648 and 649
+     - 925 and 926
    * - partition 4, 5
      - ``scan_in[5:4]``
      - ``core_clk``
-     - 842 each
+     - 1,394 each
    * - top 48 to 62
      - ``scan_in[62:48]``
      - ``core_clk``
@@ -1158,7 +1165,7 @@ placement.
      - about 100
 
 Partition P's chains are ``scan_in[6P+5:6P]`` at the top. With the longest
-chain under 900 flops, one load at 100 MHz takes about 9 us. In shift mode
+chain at 1,394 flops (release 1.4), one load at 100 MHz takes about 14 us. In shift mode
 every port is timed against ``scan_clk`` at its pin, with the tester's window
 of the interface specification's Test mode section. At the top each scan port has an AND gate with ``test_mode``, so
 in the functional mode the chains' inputs and outputs are held at 0 and no
@@ -1269,6 +1276,10 @@ The design as built has these weaknesses.
   about ten cycles after the pops resume, starts from fuller deskew FIFOs.
   The lanes that keep their place can then gain a few elastic buffer words in
   it, which only SKP drains. No testbench run stalls two lanes that closely.
+* A lane that is five words late, the largest skew of the interface, brings
+  the earliest lane's deskew FIFO up to the full level of eight just as its
+  own mark is due, so the stall rule has no margin there. The bench's runs use
+  skews of up to four words.
 * A lane that loses words without an overflow or a reset, for example because
   its clock stops in mid-flit for less time than another lane's deskew FIFO
   takes to fill, stays out of step with
@@ -1290,6 +1301,9 @@ The design as built has these weaknesses.
 * The alignment models (Realign protocol check) still join a lane by
   discarding one entry a cycle and have no trim. They were not run again on
   release 1.4's rules, which rest on the bench.
+* The partition starts at 67.6% of its frozen outline, not at the 58% of the
+  requirements, and routes at 73.1%. The same 1:4 outline at 58% would need
+  about 5,900 um2 against the 5,085 um2 that the partition's limits hold.
 * No testbench run sends SDS closer than the 48 words of the interface
   (``sds_spacing`` sends them exactly 48 apart, M8).
 * 93 datapath registers (5,246 bits) have no reset and hold X until the first
