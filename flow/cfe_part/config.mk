@@ -42,10 +42,12 @@ export KEEP_SHIFT_HOLD_BUFFERS = 1
 # hold repair takes it as 12 to 30 ps of source latency.
 export SHIFT_SCAN_PORT_LATENCY = 12 30
 export CORE_ROOT_DELAY_CELL = BUFx4_ASAP7_75t_L
-# Four cells, so that the core registers that drive rx_* meet the shift
-# output hold budget, which counts from the mean scan_clk arrival, also when
-# a lane tree comes out 16 ps later at FF.
-export CORE_ROOT_DELAY_CELLS = 4
+# The cells hold the core registers that drive rx_* to the shift output hold
+# budget, which counts from the mean scan_clk arrival. Three, since the core
+# tree over the larger deskew FIFOs is about 11 ps deeper: four put the
+# insertion at 284.5 ps at SS against the 280 ps target, and three leave
+# +16.7 ps of that hold at FF.
+export CORE_ROOT_DELAY_CELLS = 3
 export SCAN_CLOCK_LINE_CELL = BUFx6f_ASAP7_75t_L
 export SCAN_CLOCK_LINE_PITCH = 40
 
