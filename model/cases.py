@@ -645,10 +645,13 @@ def mark():
 
 RESET_LANES = [1, 3, 5, 6, 9, 10, 12, 15]
 
-# Flits and idle slots between a realign that finds lane 0 in reset and the training before the
-# next SDS. They place that SDS about 59 cycles into lane 0's quarantine of 63, midway between the
-# end of the quarantine and the point where a count off by eight would end it.
-QUARANTINE_FLITS = 12
+# Lanes reset while a realign is pending, one the first local lane of partition 0 and one of
+# partition 5, and the flits between their reset and the training before the next SDS. The flits
+# place that SDS event 59 cycles into the quarantine of 63, midway between its end and the point
+# where a count off by eight would end it. Both lanes hold an old unmarked word ahead of their
+# marked one at the SDS after, so they join by a jump of one entry.
+QUARANTINE_LANES = (0, 10)
+QUARANTINE_FLITS = 24
 
 # A lane reset for one lane clock, and a lane whose clock stops in mid-flit and restarts in reset.
 SHORT_RESET_LANE = 11
@@ -725,21 +728,22 @@ def lane_reset():
     sc.after_loss(0x80)
     sc.flits(40, traffic)
 
-    # Lane 0 is reset after an SDS and before its marked word, so its reset begins while the
-    # realign is pending. It trains again at once and sits out the SDS that follows within 63
-    # cycles of its reset, and joins at the one after.
+    # Lanes 0 and 10 are reset after an SDS and before their marked words, so their resets begin
+    # while the realign is pending. They train again at once and sit out the SDS that follows
+    # within 63 cycles of the reset, and join at the one after.
     sc.flits(8, traffic, fate="maybe")
     sc.sds(ALL_LANES, 4)
     sc.tx.idle(PENDING_GAP)
     reset = sc.now
     sc.flits(QUARANTINE_FLITS, traffic, fate="maybe")
-    sc.tx.reset_between(0, reset, reset + PENDING_RESET_EDGES)
+    for lane in QUARANTINE_LANES:
+        sc.tx.reset_between(lane, reset, reset + PENDING_RESET_EDGES)
     sc.tx.training(ALL_LANES, 4, ts1=2, ts2=2)
     sc.sds(ALL_LANES, 4)
     start = sc.now
     while sc.now < start + 60:
         sc.flit(traffic, fate="maybe")
-    sc.read(LINK_STATUS, link_status(4, 0xFFFE))
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~lane_mask(QUARANTINE_LANES)))
     sc.flush("maybe")
     sc.sds(ALL_LANES, 4)
     sc.flits(40, traffic)
