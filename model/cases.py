@@ -1065,9 +1065,15 @@ def hclk_reset():
     return sc
 
 
+# A lane that rejoins five words behind the others, so that its join comes before its mark
+LATE_JOIN_LANE = 0
+LATE_JOIN_SKEW = 5
+
+
 def ring():
     sc = Scenario("ring", 11, 1111, "ring full with exp_ready low: 64 records kept, or 65 if the drain read ahead, the rest counted as overflow")
-    aligned_clocks(sc)
+    sc.skews[LATE_JOIN_LANE] = LATE_JOIN_SKEW
+    skewed_phases(sc)
     sc.flags.update(dropped=0)
     traffic = Traffic(sc.rng, "mix")
     sc.start()
@@ -1085,8 +1091,25 @@ def ring():
     sc.analyzer.hold_ring(False)
     sc.mixed(150, None)
     sc.flits(30, traffic)
-    sc.finish()
     sc.read(FLITS_DROPPED, 0)
+
+    # Lane 0 is disabled and enabled again in traffic. The SDS of the others gets it its join
+    # while the old words in front of its SDS still arrive, so it must drop those and every
+    # unmarked word up to its mark, and then join that realign.
+    sc.flits(8, traffic, fate="maybe")
+    sc.write(LANE_ENABLE, 0xFFFF & ~(1 << LATE_JOIN_LANE))
+    sc.flits(20, traffic, fate="maybe")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF & ~(1 << LATE_JOIN_LANE)))
+    sc.write(LANE_ENABLE, 0xFFFF)
+    sc.flits(15, traffic, fate="maybe")
+    sc.deadline()
+    sc.flush("maybe")
+    sc.sds(ALL_LANES, 4)
+    sc.flits(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    sc.finish()
+    sc.cmd("read_dropped", FLITS_DROPPED, 1)
     sc.expected_counters()
     sc.close()
     return sc
