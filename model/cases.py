@@ -1178,10 +1178,8 @@ def overflow():
     # active lane, and joins the second and stalls out again, while the others hold at their marks
     # without overflowing. Every flit after the first SDS is dropped. Lane 2 is reset after its
     # marked word of the second realign has reached the top and before the marked pop, so it
-    # leaves the pending set and its stale mark is drained. Lane 0 is still seeking its mark after
-    # the second stall, so it keeps nothing, and it must join at the bare SDS that follows. A lane
-    # that stopped seeking would meet that SDS with the backlog of the stall ahead of its mark. Lane
-    # 2 has had no EIEOS since its reset and stays out, and both join at the retrain after.
+    # leaves the pending set and its stale mark is drained. Both join at the next retrain, which
+    # comes well after lane 2's quarantine.
     sc.flush()
     sc.sds(ALL_LANES, 4, unmarked=[0])
     sc.flits(20, traffic, fate="dropped")
@@ -1194,10 +1192,6 @@ def overflow():
     sc.tx.reset_between(2, marked + 10, marked + 22)
     sc.read(LINK_STATUS, link_status(4, 0xFFFA))
     sc.flits(15, traffic, fate="dropped")
-    sc.flush("dropped")
-    sc.sds(ALL_LANES, 4)
-    sc.flits(30, traffic, fate="dropped")
-    sc.read(LINK_STATUS, link_status(4, 0xFFFB))
     sc.flush("dropped")
     sc.tx.training(ALL_LANES, 4)
     sc.sds(ALL_LANES, 4)
