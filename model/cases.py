@@ -1111,6 +1111,7 @@ def ring():
     sc.finish()
     sc.cmd("read_dropped", FLITS_DROPPED, 1)
     sc.expected_counters()
+    sc.cover.update(joiner_unmarked_lagging=1)
     sc.close()
     return sc
 
