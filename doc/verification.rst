@@ -366,12 +366,15 @@ it at the ports or the case counters show that the run reaches it.
        Meanwhile lane 11 is reset for one lane clock, and lane 13's clock
        stops for four edges in mid-flit and restarts with its reset held for
        twelve edges. Both must be out of ``LINK_STATUS`` 30 to 40 cycles
-       later and rejoin at the retrain. Then lane 0 is reset for eight edges
-       after an SDS and before its marked word, so its reset begins while
-       the realign is pending, and trains again at once with a retrain whose
-       SDS comes inside the 63 cycles from its reset. Lane 0 stays out of
-       ``LINK_STATUS``, its stale mark is drained, and it joins at the SDS
-       after. Lane 2 is
+       later and rejoin at the retrain. Then lanes 0 and 10 are reset for
+       eight edges after an SDS and before their marked words, so their
+       resets begin while the realign is pending, and train again at once.
+       The retrain's SDS reaches the link follower 59 cycles after the
+       resets are first reported, inside the quarantine of 63 cycles but
+       after a quarantine eight cycles short would have ended. Both lanes
+       stay out of ``LINK_STATUS``, their stale marks are drained, and they
+       join at the bare SDS after. Each then holds one old unmarked word
+       ahead of its marked word, so its join jumps one entry. Lane 2 is
        then reset for one lane clock twelve words after an SDS, while its
        elastic buffer still holds that SDS and the marked word, and must
        join at the next SDS. Four retrains follow in which lane 5 is sent a set
@@ -437,11 +440,16 @@ it at the ports or the case counters show that the run reaches it.
      - latency, dropped
      - R6, R7, R18
    * - ``ring``
-     - 80 non-idle flits with ``exp_ready`` low: 64 records kept, or 65 if
-       the drain has read ahead into the first, the rest in
-       ``RING_OVERFLOW``, status bit 9 on the next record written.
+     - Lane 0 five words behind the others. 80 non-idle flits with
+       ``exp_ready`` low: 64 records kept, or 65 if the drain has read ahead
+       into the first, the rest in ``RING_OVERFLOW``, status bit 9 on the
+       next record written, and ``FLITS_DROPPED`` still 0. Then lane 0 is
+       disabled and enabled again in traffic and joins at a bare SDS. Its
+       join comes while the old words in front of its SDS still arrive, so
+       it must drop them and every unmarked word before its mark, and
+       ``LINK_STATUS`` must then show all sixteen lanes.
      - none
-     -
+     - M4
    * - ``overflow``
      - Lane 1 five words behind lane 0, the others two. Lane 15 falls 48
        words behind (valid low on every other edge), more than an elastic
@@ -1074,6 +1082,82 @@ the ports.
   .. code-block:: text
 
      [124000] %Error: cfe_tb_assert.sv:83: Assertion failed in cfe_tb.dut.u_part5.u_lane1.u_elastic_buffer.u_read_window.u_check.pointer_cleared_four_edges_into_window: pointer cleared after edge 1 of the reset window
+
+Release 1.4
+-----------
+
+The deskew FIFO and the link follower changed in release 1.4, so the draws
+changed again. The top's 107 and 108 above are 108 and 109 of the new draw,
+and 8 and 19 keep their numbers. Sign-off's first check of the release left
+the top one mutant short of its bar, and two runs were extended for it (see
+Runs): ``lane_reset`` now resets lane 10 with lane 0 while a realign is
+pending and brings the retrain's SDS 59 cycles into the quarantine, and
+``ring`` makes lane 0 rejoin five words behind the other lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Caught before
+     - Caught now
+     - Survivors now
+   * - ``cfe_part``
+     - 26 of 30, 16 of 20
+     - 26 of 30, 18 of 20
+     - 0, 6, 22, 26, 93, 103
+   * - ``cfe_top``
+     - 25 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+     - 8, 12, 19, 108, 109
+
+The four mutants now caught fail these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - First error
+   * - top 4
+     - the jump of partition 5's lane 0 to a mark at entry 1 goes to entry 9
+     - ``lane_reset``: ``00c reads 0fbff7e4, expected 0ffff7e4``, lane 10
+       does not join at the SDS after its quarantine
+   * - top 7
+     - bit 3 of lane 0's quarantine count stuck at 1, so the quarantine ends
+       after 55 cycles
+     - ``lane_reset``: ``00c reads 0fbff7e4, expected 0fbfe7e4``, lane 0
+       joins at the SDS it must sit out
+   * - partition 95
+     - lane 0 never flushes while it seeks its mark
+     - ``ring``: ``00c reads 0fffe7e4, expected 0ffff7e4``, the old words
+       stay ahead of the mark and lane 0 stalls out
+   * - partition 106
+     - lane 0 reports a mark found whenever entries 3 and later hold none,
+       and none found when only they hold one
+     - ``ring``, with the same line as 95
+
+Partition mutants 0, 22 and 26 lie in the deskew FIFO and show at no port
+in the runs we know of.
+
+* Mutant 0 ignores an entry 14 of lane 1. A seeking lane would have to hold
+  14 old words ahead of its marked word. A lane that left the link keeps at
+  most the backlog of the stall, and the fullest FIFO met at a join in our
+  twenty runs holds nine words.
+* Mutant 22 loses the mark of a word stored at the edge of a trim when that
+  word becomes the head. That needs a FIFO of two words at the trim. The top
+  trims a lane only while it reports five words beyond those in flight, and
+  a join pulse comes with a pop only on a disabled lane, whose marks the top
+  does not read.
+* Mutant 26 takes the third mark after a jump from the entry instead of
+  from the word stored at that edge. The top reads the third mark only
+  with a trim in flight, and a lane that has just jumped is joining a
+  pending realign, which nothing trims.
+
+Top mutant 12 keeps lane 13's ordered-set information through a core reset.
+The link follower reads that information only together with a valid event,
+which the lane gives only after the reset, so no port shows it.
 
 Mutants of earlier draws
 ------------------------
