@@ -201,7 +201,7 @@ module cfe_tb_cover
         if (link_active[lane] && core_pop[lane] && rx_fill[4*lane +: 4] == 4'd1) begin
           count[FILL_ONE_IN_FLIGHT]++;
         end
-        if (core_pop[lane] && rx_fill[4*lane +: 4] == 4'(DESKEW_DEPTH)) begin
+        if (core_pop[lane] && rx_fill[4*lane +: 4] >= 4'(DESKEW_FULL)) begin
           count[FULL_WITH_POP]++;
         end
         if (link_active[lane] && core_pop[lane] && !marks_of(lane)[0] && marks_of(lane)[1]) begin
