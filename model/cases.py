@@ -1540,10 +1540,12 @@ def sds_spacing():
 
 
 # The lane whose SDS reaches the link follower in the cycle of the marked pop from outside the
-# set, and the lane reset after that pop.
+# set, its skew, the x16 flits between the end of its reset and the training that ends it, and the
+# lane reset after that pop.
 OUTSIDE_LANE = 6
-LATE_RESET_LANE = 9
 OUTSIDE_SKEW = 1
+OUTSIDE_FLITS = 14
+LATE_RESET_LANE = 9
 
 
 def outside_sds():
@@ -1559,18 +1561,21 @@ def outside_sds():
     sc.link_up(4)
     sc.mixed(40, traffic)
 
-    # Lane 6 is in reset while the first SDS realigns the others, so the second SDS, 48 words
-    # later, finds it in quarantine. Its SDS comes one word after the others' and reaches the link
-    # follower with their marked pop. The training in between loads every scrambler again.
+    # Lane 6 is reset after the first SDS and before its marked word, so its reset begins while
+    # that realign is pending and the second SDS, 48 words later, finds it in quarantine. A reset
+    # that begins outside a realign would not quarantine it. Lane 6's SDS comes one word after
+    # the others' and reaches the link follower with their marked pop. The short training in
+    # between loads every scrambler again, and its EIEOS comes late enough that lane 6 has left
+    # its reset window and takes it.
     sc.flits(8, traffic, fate="maybe")
-    sc.tx.hold_reset([OUTSIDE_LANE])
-    sc.flits(12, traffic, fate="maybe")
     sc.flush("maybe")
     first = sc.now
     sc.sds(ALL_LANES, 4)
-    exact_flits(sc, 6, traffic, "maybe")
-    sc.tx.release_reset([OUTSIDE_LANE], early=2)
-    sc.tx.training(ALL_LANES, 4)
+    sc.tx.idle(PENDING_GAP)
+    reset = sc.now
+    exact_flits(sc, OUTSIDE_FLITS, traffic, "maybe")
+    sc.tx.reset_between(OUTSIDE_LANE, reset, reset + PENDING_RESET_EDGES)
+    sc.tx.training(ALL_LANES, 4, ts1=2, ts2=2)
     if sc.now - first != SDS_SPACING:
         raise ValueError("%s: second SDS %d slots after the first" % (sc.name, sc.now - first))
     sc.sds(ALL_LANES, 4)
