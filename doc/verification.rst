@@ -224,7 +224,8 @@ ignores, and the cover build fails a run that falls short.
      - An active lane reports a fill of one with a pop in flight.
      - M11
    * - ``full_with_pop``
-     - A lane reports a full deskew FIFO with a pop in flight.
+     - A lane reports a deskew FIFO at or above the full level of eight
+       entries with a pop in flight.
      - M14
    * - ``stale_mark_drained``
      - A marked entry is popped from a lane that stays outside the active
@@ -510,10 +511,11 @@ it at the ports or the case counters show that the run reaches it.
      - none
      - M5, M8
    * - ``outside_sds``
-     - Lane 6 is held in reset through an SDS, so the next SDS, 48 words
-       later, finds it in quarantine. Its SDS comes one word after the
-       others' and reaches the link follower in the cycle of their marked
-       pop. That SDS belongs to the realign just completed, so lane 9,
+     - Lane 6 is reset for eight edges after an SDS and before its marked
+       word, so its reset begins while that realign is pending and the next
+       SDS, 48 words later, finds it in quarantine. Its SDS comes one word
+       after the others' and reaches the link follower in the cycle of their
+       marked pop. That SDS belongs to the realign just completed, so lane 9,
        reset for six flits after it, is reset outside any realign and must
        join at the next SDS about 40 cycles after its reset ends, together
        with lane 6. ``LINK_STATUS`` must then read 0xFFFF, and every flit
@@ -630,7 +632,7 @@ later:
    second_hold      [370370] ERROR 00c reads 02142014, expected 06fff014 under mask ffffffff
    second_hold_l0p  [390370] ERROR 00c reads 0000a01a, expected 0000f01a under mask ffffffff
 
-Release 1.4 passes all six at both depths. Three runs changed with it,
+Release 1.4 passes all six at both depths. Four runs changed with it,
 because the rules they check changed. ``lane_reset`` reset lane 0 before an
 SDS and expected it to sit out the SDS after its EIEOS, which the mended
 quarantine no longer asks, so lane 0 is now reset after the SDS, while the
@@ -639,7 +641,11 @@ of ``overflow`` fell 30 and 36 words behind, which the 16-entry deskew FIFOs
 and the elastic buffers now absorb, so they fall 48 behind to overflow as
 before. ``lane_reset`` and ``second_hold_l0p`` read ``FLITS_DROPPED`` for a
 count above zero instead of the exact count, because a flit whose last word
-a trim dropped is not counted.
+a trim dropped is not counted. ``outside_sds`` held lane 6 in reset from
+before an SDS, which no longer quarantines it, so lane 6 joined the next
+realign and no SDS reached the link follower in the cycle of a marked pop
+(``sds_at_marked_pop`` read 0). Lane 6 is now reset while that realign is
+pending.
 
 R10 to R12 are covered by flow runs.
 
