@@ -916,7 +916,7 @@ limited to 600 ps and its skew to 100 ps, measured flat across the partitions.
      - Reason
    * - Partition, ``core_clk`` pin to its flops
      - 280 ps, skew 50 ps
-     - 1,744 core flops in the north part of the partition, behind four
+     - 2,788 core flops in the north part of the partition, behind three
        root delay cells (AHB and scan clocks, below)
    * - Top, root to partition pins and to its own flops and banks
      - 300 ps, skew 40 ps
