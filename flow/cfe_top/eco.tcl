@@ -16,6 +16,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # +4.1 ps after a margin of 10 ps here. 16 ps leaves sign-off about 9 ps.
 set hold_margin 16.0
 
+# The trace banks' write pins stand behind long wires from the compressor,
+# and their clock comes up to 75 ps after the launching flops'. Run 023's
+# sign-off read u_bank10's wdata_in[50] at -1.0 ps at FF where this
+# extraction, after the reroute, had it at 16 ps or more, so those pins are
+# padded to 26 ps to leave sign-off the same 9 ps.
+set bank_hold_margin 26.0
+set bank_pins {u_bank*/wdata_in* u_bank*/wmask_in* u_bank*/waddr_in* u_bank*/wen_in*}
+
 # Run 015's slew repair kept 10% in hand on the estimate, and the routed
 # wires took 11%. Sign-off read slews 2.9% (build of commit 68feb73) and
 # 3.4% (commit fe54c40) above this extraction, so 5% is kept.
@@ -407,8 +415,17 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 # pin. A shift end counts the func padding that its pin gained, since a
 # cell in front of the pin delays both modes alike.
 set padded [dict create]
-foreach end [hold_ends $fast_corner $hold_margin] {
-  dict set padded [lindex $end 0] [expr {$hold_margin - [lindex $end 1]}]
+foreach end [hold_ends $fast_corner $bank_hold_margin] {
+  lassign $end pin slack
+  set margin $hold_margin
+  foreach pattern $bank_pins {
+    if { [string match $pattern $pin] } {
+      set margin $bank_hold_margin
+    }
+  }
+  if { $slack < $margin } {
+    dict set padded $pin [expr {$margin - $slack}]
+  }
 }
 set delay_count 0
 dict for {pin end} $shift_ends {
