@@ -31,3 +31,6 @@ run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,dr
 020,cfe_top,signoff,84453,12304.1,29.1,46.6,0.0,12.3,0,0,020-release-1.3-first-try.rst
 021,cfe_part,signoff,15708,3194.6,63.3,42.0,0.0,8.5,0,0,021-release-1.3.rst
 021,cfe_top,signoff,84453,12304.1,29.1,46.6,0.0,12.3,0,0,021-release-1.3.rst
+022,cfe_part,final,,,,-3.7,,,,,022-release-1.4-first-layout.rst
+023,cfe_part,signoff,17687,3690.9,73.1,33.2,0.0,9.7,0,0,023-release-1.4-first-signoff.rst
+023,cfe_top,signoff,,,,69.6,0.0,-1.0,0,,023-release-1.4-first-signoff.rst

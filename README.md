@@ -77,9 +77,9 @@ changes, and starts from the previous stage's saved database.
 | `make timing` | flat timing across the hierarchy, the per-lane capture report and `core_clk` insertion and skew, at SS and FF |
 | `make layout-checks` | utilization, SLVT share and the IR split of both levels; `make layout-buffers-LEVEL` counts the inserted cells by step and the hold cells by the paths they pad |
 | `make gate` | a scan shift through every chain and a four-state reset check on the final netlists of both levels |
-| `make coverage` | line and branch coverage over the seventeen bench runs, against the 90% bar |
-| `make -f tb/bench.mk bench` | the seventeen testbench runs in Verilator; `make -f tb/bench.mk depth8` runs them on a copy of the RTL with `EB_DEPTH` at 8 |
-| `make -f tb/bench.mk assertions`, `make mutant-equivalence` | the seventeen runs with the unit checks of `tb/cfe_tb_assert.sv` bound in, and the proof of the equivalent mutant 8 |
+| `make coverage` | line and branch coverage over the twenty bench runs, against the 90% bar |
+| `make -f tb/bench.mk bench` | the twenty testbench runs in Verilator; `make -f tb/bench.mk depth8` runs them on a copy of the RTL with `EB_DEPTH` at 8 |
+| `make -f tb/bench.mk assertions`, `make mutant-equivalence` | the twenty runs with the unit checks of `tb/cfe_tb_assert.sv` bound in, and the proof of the equivalent mutant 8 |
 | `make -f tb/bench.mk cases`, `make pin-order` | regenerate `tests/cases` from the reference model, and the pin order table from its generator |
 | `make model` | the Murphi models of the lane alignment protocol (not in CI) |
 
@@ -155,11 +155,29 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   (reasoning, with the bench passing on it), nor 103, which corrupts only a
   marked word that a stalled realign drops anyway (simulation); the
   Mutation check section of the verification plan gives both.
-* At `EB_DEPTH` 8, a hold that ends in a stall leaves its backlog in the
-  other lanes' buffers, which drains only at the SKP rate, and a second hold
-  on it overflows lanes that keep their place. `make -f tb/bench.mk depth8`
-  runs `lane_reset`, `overflow` and `sds_spacing` as listed misses for it
-  (Known limitations in the specification); at `EB_DEPTH` 24 they pass.
+* The partition starts at 67.6% of its rows and routes at 73.1% (run 023),
+  against the requirements' starting utilization of 58% and our 70% bar for
+  the routed rows. Release 1.4's sixteen-entry deskew FIFOs add 1,040 flops a
+  partition, while the outline stays at the 5,085 um2 that its limits froze
+  and the specification keeps `EB_DEPTH` at 24. The floorplan check and the
+  `utilization` check fail on this alone, and `signoff/pending` lists both
+  (`floorplan_utilization`, `utilization`); CI passes those two steps only
+  while they fail on that rule and nothing else. A development build at
+  `EB_DEPTH` 16, the requirements' planned depth, started at 58% (design
+  review, V1).
+* A second stall that comes within about ten cycles after the pops of a
+  first resume starts from fuller deskew FIFOs, and the lanes that keep their
+  place can then gain elastic buffer words that only SKP drains. No run
+  stalls two lanes that closely (Known limitations in the specification).
+* A flit whose last word a trim dropped is not counted in `FLITS_DROPPED`,
+  and `lane_reset`, `ring` and `second_hold_l0p`, whose lanes leave and join
+  in traffic, check that counter only for being above zero at their end.
+* A lane five words late, the interface's largest skew, brings the earliest
+  lane's deskew FIFO to the full level just as its own mark is due. The
+  runs use skews of up to four words.
+* The Murphi models of the lane alignment still join a lane by discarding
+  one entry a cycle and have no trim. They were not run on release 1.4's
+  rules, which rest on the bench.
 * The bench bounds the drain's read-ahead only from above, as the interface
   specification does: a drain that reads six or seven beats ahead cannot be
   told from the ports.
@@ -206,6 +224,7 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 | `doc/` | specification (`plan.rst`), interface, design review, verification plan |
 | `doc/integration.rst` | integration notes for the hand-over: clocks, test pins, pins, floorplan, grid, views and open items |
 | `runs/` | the run table and a record of each run that decided something |
+| `eco/`, `flow/eco/` | release 1.2's sequencer disarm ECO (patches, sign-off configuration, layout script), kept outside the build and CI; it runs at commit 678e58a, through `make signoff` there (tools/README.rst, Kept release 1.2 disarm ECO) |
 
 ## Release 1.3
 
@@ -254,8 +273,10 @@ empty pending list, with every own check passing
 clock tree, pins and outline of release 1.1's top (its frozen check), and
 its bench fails on release 1.1's RTL and passes on release 1.2's.
 `make handoff` on its layouts passed all 26 readback sessions. The run
-record (`runs/019-release-1.2.rst`) gives the figures; the ECO's document
-and targets went with release 1.3, which carries the change in the RTL.
+record (`runs/019-release-1.2.rst`) gives the figures. Release 1.3 carries
+the change in the RTL, and the ECO's patches, sign-off configuration and
+layout script stay in `eco/` and `flow/eco/`, outside the build and CI; they
+run at commit 678e58a.
 
 ## Release 1.1
 
