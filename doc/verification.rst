@@ -1507,17 +1507,21 @@ quarter-period move of ``hclk`` was replaced by 15 moves from 0 to 0.9 ns.
 With a 2,500 ps ``hclk`` and the three-cycle minimum of ``hresetn``, the
 earlier answer was back each time before the next access was launched.
 
-The bar is easy to reach with statement and arm points. Every run alone
-passes it except ``ring`` (1,088 of 1,140 lines, 95.4%, and 395 of 442
-branches, 89.4%), so the list of missed points in ``missed.txt`` says more
-than the totals. ``make -f tb/bench.mk coverage-bad`` runs the check on
-``ring`` alone and on a coverage file that does not exist, and passes only
-when the check fails on the first and cannot run on the second.
+The bar is easy to reach with statement and arm points. Since release 1.4
+every run alone passes it (``ring`` at 95.7% of lines and 90.8% of branches,
+``workload`` at 97.7% and 95.1%), so the list of missed points in
+``missed.txt`` says more than the totals. ``make -f tb/bench.mk
+coverage-bad`` runs the check on ``workload``'s coverage with every point of
+six units set to zero (``tests/coverage/cut_units.py``: the elastic buffer,
+deskew FIFO, deskew control, link follower, descrambler and FEC correction,
+which leaves 65.4% of lines and 63.4% of branches) and on a coverage file
+that does not exist, and passes only when the check fails on the first and
+cannot run on the second.
 
 .. code-block:: sh
 
    make -f tb/bench.mk coverage             # build, all runs, merge, check; output in build/coverage
-   make -f tb/bench.mk coverage-bad         # the check fails on one short run alone
+   make -f tb/bench.mk coverage-bad         # the check fails on a run with six units cut
    make -f tb/bench.mk coverage-return-arm  # the uncounted return arm
 
 ``build/coverage`` holds each run's coverage file and log, ``merged.dat``,

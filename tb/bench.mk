@@ -223,7 +223,10 @@ assertions-bad:
 # points go to $(COVERAGE_DIR)/coverage.txt and missed.txt, the annotated sources to annotated/.
 COVERAGE_RUNS ?= $(PASSING_RUNS)
 COVERAGE_BAR ?= 90
-COVERAGE_BAD_RUN ?= ring
+COVERAGE_BAD_RUN ?= workload
+# Every run alone reaches the bar since release 1.4's runs grew, so the bad
+# input is that run's coverage with six units never reached.
+COVERAGE_BAD_UNITS = cfe_elastic_buffer cfe_deskew_fifo cfe_deskew_control cfe_link_follower cfe_descrambler cfe_fec_correct
 COVERAGE_BIN = $(COVERAGE_DIR)/obj/cfe_tb
 COVERAGE_CHECK = python3 tb/coverage_check.py --rtl $(RTL_DIR) --exclusions tb/coverage_exclusions.txt --bar $(COVERAGE_BAR)
 
@@ -250,22 +253,23 @@ coverage: $(COVERAGE_BIN)
 	@$(COVERAGE_CHECK) --list $(COVERAGE_DIR)/missed.txt $(COVERAGE_DIR)/merged.dat > $(COVERAGE_DIR)/coverage.txt; \
 	  status=$$?; cat $(COVERAGE_DIR)/coverage.txt; exit $$status
 
-# The check must fail on one short run alone, and on a coverage file that is not there.
+# The check must fail on one run with units that it never reached, and on a coverage file that is not there.
 coverage-bad: $(COVERAGE_BIN)
 	@mkdir -p $(COVERAGE_DIR)/bad
 	@$(COVERAGE_BIN) +test=$(COVERAGE_BAD_RUN) +verilator+coverage+file+$(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).dat \
 	  > $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).log 2>&1
 	@grep -q '^BENCH PASS' $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).log \
 	  || { echo "run $(COVERAGE_BAD_RUN) failed, see $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).log"; exit 1; }
-	@$(COVERAGE_CHECK) $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).dat > $(COVERAGE_DIR)/bad/check.log; \
+	@python3 tests/coverage/cut_units.py $(COVERAGE_DIR)/bad/$(COVERAGE_BAD_RUN).dat $(COVERAGE_DIR)/bad/cut.dat $(COVERAGE_BAD_UNITS)
+	@$(COVERAGE_CHECK) $(COVERAGE_DIR)/bad/cut.dat > $(COVERAGE_DIR)/bad/check.log; \
 	  status=$$?; tail -2 $(COVERAGE_DIR)/bad/check.log; \
 	  [ $$status -eq 1 ] && grep -q '^COVERAGE FAIL' $(COVERAGE_DIR)/bad/check.log \
-	  || { echo "the coverage check did not fail on run $(COVERAGE_BAD_RUN) alone (exit $$status)"; exit 1; }
+	  || { echo "the coverage check did not fail on run $(COVERAGE_BAD_RUN) without its six units (exit $$status)"; exit 1; }
 	@$(COVERAGE_CHECK) $(COVERAGE_DIR)/bad/missing.dat > $(COVERAGE_DIR)/bad/missing.log; \
 	  status=$$?; cat $(COVERAGE_DIR)/bad/missing.log; \
 	  [ $$status -eq 2 ] && grep -q '^COVERAGE ERROR' $(COVERAGE_DIR)/bad/missing.log \
 	  || { echo "the coverage check did not fail on a missing coverage file (exit $$status)"; exit 1; }
-	@echo "the coverage check fails on run $(COVERAGE_BAD_RUN) alone and on a missing coverage file"
+	@echo "the coverage check fails on run $(COVERAGE_BAD_RUN) without six units and on a missing coverage file"
 
 # Shows an arm that ends in return read as never taken, the reason for the return-arm exclusions.
 coverage-return-arm:
