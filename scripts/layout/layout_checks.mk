@@ -11,7 +11,11 @@ CHECKS = $(BUILD)/layout_checks
   $(LEVELS:%=layout-buffers-%) $(LEVELS:%=layout-utilization-%) $(LEVELS:%=layout-vt-%) $(LEVELS:%=layout-ir-%) $(LEVELS:%=layout-ir-measure-%)
 
 layout-checks: layout-utilization layout-vt layout-ir
-layout-utilization: $(LEVELS:%=layout-utilization-%)
+# Every level is measured, also when an earlier one fails.
+layout-utilization:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory layout-utilization-$$level || status=1; \
+	done; exit $$status
 layout-vt: $(LEVELS:%=layout-vt-%)
 
 # Each check runs in the layout flow's make of its level, for the
