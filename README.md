@@ -10,26 +10,29 @@ FEC, matches TLP headers for a four-level trigger sequencer, and writes the
 non-idle flits as timestamped records into 16 two-port trace banks, which
 drain over a 512-bit valid/ready stream.
 
-![cfe_top routed in run 021 (release 1.3), with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
+![cfe_top routed in run 024 (release 1.4), with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
 
-Both levels are **signed off** in release 1.3 (commit 973e4bd). In run
-021, the `make signoff` of a clean checkout of that commit with the locked
+Both levels are **signed off** in release 1.4 (commit 1603e4a). In run
+024, the `make signoff` of a clean checkout of that commit with the locked
 limits beside it, the partition and the top each passed their whole
-sign-off run (SIGNOFF PASS) with an empty `signoff/pending`. Of our own
-checks beside them, the scan check failed on its chain trace, which did
-not yet pass the clock inverter cells that repair put on four top chains;
-commit 8a18226 mends the trace, and `make signoff-own signoff-summary` at
-that commit on run 021's layouts reads PASS for every check (see Release
-1.3). The thinnest margins are the top's hold at the trace banks' write
-data pins, +12.3 ps at FF, and the flat functional setup at SS, +14.7 ps
-(see Known weaknesses). The RTL is frozen from commit 1c0994c, with the
-changes since named in the RTL freeze section of the specification.
+sign-off run (SIGNOFF PASS), with nothing of sign-off's own in
+`signoff/pending`. Of our own checks beside them, every one passes but the
+partition's utilization, 73.1% of its rows against our 70% bar, which
+`signoff/pending` lists together with the floorplan check's 69.3% after
+placement against the requirements' starting 58%: the larger deskew FIFOs
+of release 1.4 fill the outline that the partition's limits froze (see
+Known weaknesses). The summary therefore reads OPEN for that one row. The
+thinnest margins are the top's setup from the partitions' `rx_lane*_marks`
+pins into the deskew control, +15.7 ps in sign-off and +12.8 ps in flat
+timing at SS, and hold, +15.6 ps at FF in the top and +8.8 ps in the
+partition. The RTL is frozen from commit 1c0994c, with the changes since
+named in the RTL freeze section of the specification.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast one
-(FF) for hold, on extracted wires. Every layout figure comes from run 021,
-the `make signoff` of a clean checkout of commit 973e4bd (`runs/`), and the
+(FF) for hold, on extracted wires. Every layout figure comes from run 024,
+the `make signoff` of a clean checkout of commit 1603e4a (`runs/`), and the
 bench figures from sign-off's bench in the same run.
 
 | item | target | measured | from |
@@ -37,23 +40,23 @@ bench figures from sign-off's bench in the same run.
 | flits written into the banks at x16 | 500 per 1,000 cycles | 500 | bench run `workload` |
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped through a width change and an L0p entry and exit | 0 | 0 | bench runs `width`, `l0p` |
-| cross-trigger latency | at most 24 core cycles | 19 in `width` and `l0p`, 20 at worst | bench, all runs |
-| mutants caught | 85% of all, 70% in control logic | partition 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off, run 021 |
-| line and branch coverage | 90% each | top 99.6% of lines and 99.1% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 021 |
-| partition size | about 23,000 cells, at most 26,000 | 12,787 at synthesis, 15,708 routed | run 021 |
-| top size, own cells | about 19,000, at most 118,000 | 61,283 at synthesis (sign-off's count), 84,453 routed | run 021 |
-| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2 | run 021 |
-| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 021 |
-| partition timing, both modes | met at SS and FF | setup +42.0 ps, hold +8.5 ps | sign-off, run 021 |
-| top timing, both modes | met at SS and FF | setup +46.6 ps, hold +12.3 ps | sign-off, run 021 |
-| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +199.1 ps, hold +34.1 ps at SS, spread 34.5 ps, insertion 154.5 ps to the capture flops and 308.2 ps to the rest | lane report, run 021 |
-| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 524.0 ps, skew 52.8 ps | `make timing`, run 021 |
-| static drop | partition 1%, top 2% | partition 0.30%; top 1.05% | sign-off, run 021 |
-| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 021 |
-| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 021 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for the partition and the top, pending list empty, lock compared | run 021 |
+| cross-trigger latency | at most 24 core cycles | 19 (sign-off's figure), 18 to 20 over the runs | sign-off's bench, run 024 |
+| mutants caught | 85% of all, 70% in control logic | partition 26 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | sign-off, run 024 |
+| line and branch coverage | 90% each | top 99.6% of lines and 99.1% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 024; `make coverage` on commit fd3ff68 |
+| partition size | about 23,000 cells, at most 26,000 | 14,970 at synthesis, 17,678 routed | run 024 |
+| top size, own cells | about 19,000, at most 118,000 | 60,925 at synthesis (sign-off's count), 83,113 routed | run 024 |
+| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2; 67.6% at the start and 69.3% after placement, **not met** (pending) | run 024 |
+| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 024 |
+| partition timing, both modes | met at SS and FF | setup +41.2 ps, hold +8.8 ps | sign-off, run 024 |
+| top timing, both modes | met at SS and FF | setup +15.7 ps, hold +15.6 ps | sign-off, run 024 |
+| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +198.7 ps, hold +60.5 ps at SS, spread 5.9 ps, insertion 153.7 ps to the capture flops and 297.6 ps to the rest | lane report, run 024 |
+| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 514.8 ps, skew 60.2 ps | `make timing`, run 024 |
+| static drop | partition 1%, top 2% | partition 0.32%; top 1.05% | sign-off, run 024 |
+| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 024 |
+| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 024 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for the partition and the top, nothing of sign-off's own pending, lock compared | run 024 |
 
-The per-lane figures of run 021's database are in `runs/excerpts/021_lanes.txt`,
+The per-lane figures of run 024's database are in `runs/excerpts/024_lanes.txt`,
 and the sign-off lines of both levels beside it.
 
 ## Building
@@ -96,21 +99,24 @@ sign-off command's own checks are not repeated here.
 
 Sign-off times each level alone, with the partitions at the top replaced by
 their timing views, so the clock targets and the timing across the boundary
-are ours to check. The results of run 019 are in `runs/excerpts/`; a miss
-would stand in `signoff/pending` under a key without a colon.
+are ours to check. The results of run 024 are in `runs/excerpts/`. A miss of
+one of these checks stands in `signoff/pending` under a key without a colon,
+and the summary then reads OPEN for it.
 
-| check | limit | result, run 021 |
+| check | limit | result, run 024 |
 |---|---|---|
-| flat timing, func | met at SS and FF | setup +14.7 ps and hold +30.7 ps at SS; setup +201.3 ps and hold +9.5 ps at FF |
-| flat timing, shift | met at SS and FF | hold +30.7 ps at SS and +9.5 ps at FF; lane inputs into the partitions +4,056.5 ps and +4,221.2 ps |
-| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,327.2 ps at SS and +4,363.8 ps at FF, setup +3,642.3 ps; test enables hold +4,456.0 ps at FF; functional inputs between domains hold +13.4 ps at FF (`hclk` to `core_clk`) |
+| flat timing, func | met at SS and FF | setup +12.8 ps and hold +19.8 ps at SS; setup +201.1 ps and hold +9.5 ps at FF |
+| flat timing, shift | met at SS and FF | hold +19.8 ps at SS and +9.5 ps at FF |
+| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,318.2 ps at SS and +4,351.8 ps at FF, setup +3,704.9 ps; test enables hold +4,444.8 ps at FF; functional inputs between domains hold +20.1 ps at FF (`hclk` to `core_clk`) |
 | per-lane capture slack, spread, insertion, SS and FF | slack met, 60 ps spread, 350 ps insertion | passed on every lane |
-| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 524.0 ps, 52.8 ps |
-| utilization per level | partition 54 to 70%, top at most 38% | 63.3%, 29.1% |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 514.8 ps, 60.2 ps |
+| utilization per level | partition 54 to 70%, top at most 38% | partition 73.1%, **over the bar** (pending row `utilization`); top 28.9% |
 | SLVT share | 28% | 0% |
-| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.48% / 0.57%, top 1.24% / 0.99%, added 1.72% / 1.57% (VDD / VSS) |
-| scan shift, every chain | length and polarity as traced | 6 partition chains (925, 926 and 872 flops) and 64 top chains shift (commit 8a18226's trace) |
-| control outputs after reset, four-state | none unknown | 17 partition and 230 top signals known (commit 973e4bd's burst) |
+| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.48% / 0.49%, top 1.24% / 0.93%, added 1.72% / 1.42% (VDD / VSS) |
+| scan shift, every chain | length and polarity as traced | 6 partition chains (925, 926 and 1,394 flops) and 64 top chains shift |
+| control outputs after reset, four-state | none unknown | 17 partition and 230 top signals known |
+| the ECO stage's routing stop | stops on a cut net and a short | passed |
+| clock gates, gate level | the kit's ICG passes no glitch | passed |
 
 ## Known weaknesses
 
@@ -225,6 +231,40 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 | `doc/integration.rst` | integration notes for the hand-over: clocks, test pins, pins, floorplan, grid, views and open items |
 | `runs/` | the run table and a record of each run that decided something |
 | `eco/`, `flow/eco/` | release 1.2's sequencer disarm ECO (patches, sign-off configuration, layout script), kept outside the build and CI; it runs at commit 678e58a, through `make signoff` there (tools/README.rst, Kept release 1.2 disarm ECO) |
+
+## Release 1.4
+
+Release 1.4 is commit 1603e4a. It mends two faults that release 1.3 showed
+at its ports (Port faults of release 1.3, in the design review). A lane
+reset while a realign is pending now starts the lane's 63-cycle quarantine
+once, from the first cycle that reports the reset, so a retrain whose SDS
+follows its EIEOS closely takes the lane in again. Each deskew FIFO has
+sixteen entries and counts as full at eight, so the words that the other
+lanes gain in a hold stay in the deskew FIFOs instead of the elastic
+buffers, and while the width covers a lane that left, the pops trim that
+backlog, so a second hold finds room at every `EB_DEPTH` from 8 to 24. The
+interface specification and the specification state both rules. The bench
+has a failing case of release 1.3 for each (`reset_pending`, and
+`second_hold` and `second_hold_l0p` at `EB_DEPTH` 8), and the three depth8
+runs that release 1.3 listed as misses now pass. `lane_reset` and `ring`,
+two of sign-off's twelve runs, were extended so that its mutation check
+sees the quarantine's length and a lane that seeks a mark it already holds.
+Both levels are laid out again. The partition takes three core root delay
+cells instead of four, and the top's ECO pads the trace banks' write pins to
+26 ps of hold.
+
+Run 024, the `make signoff` of a clean checkout of commit 1603e4a with the
+locked limits beside it, @@RUN024@@
+
+The larger deskew FIFOs fill the partition's frozen outline to 69.3% after
+placement and 73.1% routed, against the requirements' 58% start, and the two
+utilization checks stand in `signoff/pending` (Known weaknesses). Run 022
+laid out the first RTL of the release and missed the partition's setup by
+3.7 ps on the late pop into the deskew FIFO, which commit e23c438 mends.
+Run 023 signed off the partition of commit ea28535 and failed the top's
+mutation check (25 of 30) and one bank hold (-1.0 ps at FF). The run records
+(`runs/022-release-1.4-first-layout.rst`, `runs/023-release-1.4-first-signoff.rst`,
+`runs/024-release-1.4.rst`) give the causes and the figures.
 
 ## Release 1.3
 
