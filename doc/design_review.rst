@@ -854,7 +854,8 @@ the interface specification allows. Both mends are in the RTL of release 1.4.
        for 8 edges after its SDS, ``LINK_STATUS`` and every later flit;
        ``lane_reset``: a lane reset after an SDS and trained again within
        63 cycles sits out that SDS and joins at the next
-     - passed (bench on commit d049db9, at ``EB_DEPTH`` 24 and 8)
+     - passed (bench on commit d049db9, at ``EB_DEPTH`` 24 and 8; both
+       levels signed off in run 024)
    * - P5
      - At ``EB_DEPTH`` 8, a second hold before the backlog of a first stall
        has drained: two lane clocks stopped 143 ns apart at x16, or a lane
@@ -873,7 +874,8 @@ the interface specification allows. Both mends are in the RTL of release 1.4.
      - ``second_hold`` and ``second_hold_l0p`` in ``make -f tb/bench.mk
        depth8`` and in the bench at ``EB_DEPTH`` 24; ``lane_reset``,
        ``overflow`` and ``sds_spacing`` now pass at ``EB_DEPTH`` 8 as well
-     - passed (bench on commit d049db9, at ``EB_DEPTH`` 24 and 8)
+     - passed (bench on commit d049db9, at ``EB_DEPTH`` 24 and 8; both
+       levels signed off in run 024)
 
 Review of release 1.4
 ---------------------

@@ -73,7 +73,7 @@ changes, and starts from the previous stage's saved database.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the bench at `EB_DEPTH` 8, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (37 steps in 26 minutes on commit 8a18226, beside a sign-off run) |
-| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (run 021 took 115 minutes beside CI and the end of run 020; run 017 took 137 minutes alone) |
+| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (run 024 took 110 minutes beside CI; run 017 took 137 minutes alone) |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
 | `make cfe_part-views`, `make cfe_top-final` | each level through synthesis, floorplan, placement, clock trees, routing and GDS, the top with an ECO stage on the routed database before its final stage, the partition with its views for the top (about 2 and 8 minutes on eight threads) |
@@ -144,23 +144,26 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 * Flat timing holds the lane resets to the partition's 500 ps from the chip
   pin, tighter than the two levels' budgets together, and it does not check
   the lane strip's latency and mismatch (the flow's clock report does).
-* The sign-off bench takes at most twelve runs, so the four directed runs
-  (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`) are not
-  in the sign-off mutation check.
-* Four mutants survive the partition's mutation check in run 021 (29 of 30 and 17 of 20):
-  6 (`cfe_reset_window` line 33), 93 (`cfe_fec_share` line 336), 102
-  (`cfe_sync` line 14, lane 0's writer window flag never seen by the read
-  side) and 103 (`cfe_deskew_fifo` line 61). Four survive the top's (28 of 30 and 18 of 20):
-  8 (`cfe_deskew_control` line 111), 19 (`cfe_fec_combine` line 93), 107
-  (`cfe_reg_block` line 98) and 108 (`cfe_reset_window` line 27). Mutant 8
-  is proved equivalent, and 6, 19, 107 and 108 fail checks that `make -f
-  tb/bench.mk assertions` binds into the units, which sign-off's bench may
-  not do, so its figures do not count them. Mutant 93 shows only at the
-  partition's own ports. No legal input shows 102, because the out-of-step
-  hold covers the writer's window after every reset of at least eight edges
-  (reasoning, with the bench passing on it), nor 103, which corrupts only a
-  marked word that a stalled realign drops anyway (simulation); the
-  Mutation check section of the verification plan gives both.
+* The sign-off bench takes at most twelve runs, so eight of our twenty
+  (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`,
+  `stall_out`, `reset_pending`, `second_hold`, `second_hold_l0p`) are not in
+  the sign-off mutation check.
+* Six mutants survive the partition's mutation check in run 024 (26 of 30
+  and 18 of 20): 0, 22 and 26 (`cfe_deskew_fifo` lines 87, 53 and 54), 6
+  (`cfe_reset_window` line 33), 93 (`cfe_fec_share` line 336) and 103
+  (`cfe_sync` line 14). Five survive the top's (27 of 30 and 18 of 20): 8
+  (`cfe_deskew_control` line 149), 12 (`cfe_lane` line 140), 19
+  (`cfe_fec_combine` line 93), 108 (`cfe_reg_block` line 98) and 109
+  (`cfe_reset_window` line 27). Mutant 8 is proved equivalent, and 6, 19,
+  108 and 109 fail checks that `make -f tb/bench.mk assertions` binds into
+  the units (its own list numbers the last two 107 and 108, as in run 021's
+  draw), which sign-off's bench may not do, so its figures do not count
+  them. Mutant 93 shows only at the partition's own ports. No legal input
+  is known to show 103 (the writer's window flag), 12 (ordered-set
+  information kept through a core reset, read only with a valid event), or
+  0, 22 and 26, which need a seeking lane with 14 old words, a trim of a
+  two-word FIFO, and a trim right after a jump; the Mutation check section
+  of the verification plan gives the reasoning.
 * The partition starts at 67.6% of its rows and routes at 73.1% (run 023),
   against the requirements' starting utilization of 58% and our 70% bar for
   the routed rows. Release 1.4's sixteen-entry deskew FIFOs add 1,040 flops a
@@ -192,13 +195,15 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   select alone does not stop.
 * The placer crowds the top logic into the east half of the strip, next to
   the bank array, and leaves the west half almost empty (runs 009 to 015).
-* The top's thinnest hold is at the trace banks' write data pins, +12.3 ps
-  at FF in run 021. The register file has only a typical view, derated by
-  10%. The top's flat functional setup is +14.7 ps at SS (from
-  `u_fec_correct` into `u_header_match.raw_q`), though sign-off reads the
-  top's setup at +46.6 ps; the ECO stage's own report gives the same +14.7
-  ps. The ECO's second slew round upsizes a driver once and does not check
-  again after that.
+* The top's thinnest hold is +15.6 ps at FF (`u_ahb_slave`), and the trace
+  banks' write pins read +17.2 ps after the ECO stage padded them to its
+  26 ps bank margin (run 024). The register file has only a typical view,
+  derated by 10%, and the gap between the ECO's extraction and sign-off at
+  those pins was at least 17 ps in run 023. The top's setup is +15.7 ps in
+  sign-off and +12.8 ps in flat timing at SS, both on the path from a
+  partition's `rx_lane0_marks[1]` into the deskew control's word index,
+  which release 1.4's trims read. The ECO's second slew round upsizes a
+  driver once and does not check again after that.
 * The readback of the partition's hand-off views times its shift output
   hold at FF at -24.8 ps (`rx_lane0_valid`), where sign-off reads +13.8 ps,
   because the views' SDC takes another reference register for the mean
@@ -213,10 +218,10 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   modes at once, in which the lane roots' muxes count both inputs (lane
   clock arcs up to 16 ps longer at SS). The hand-off gives one view for each
   mode instead.
-* The partition's `core_clk` insertion is 273.2 ps at SS against its 280 ps
-  target (`make timing-core-clock-part` on run 021's layout), which the
-  fourth root delay cell moved up from 250 ps; the flat insertion stays
-  under its 600 ps limit.
+* The partition's `core_clk` insertion is 263.8 ps at SS in the flow
+  against its 280 ps target, with three root delay cells (run 024); with
+  four it was 284.5 ps over the larger deskew FIFOs (run 023). The flat
+  insertion stays under its 600 ps limit (514.8 ps).
 
 ## Layout of the repository
 
@@ -254,7 +259,12 @@ cells instead of four, and the top's ECO pads the trace banks' write pins to
 26 ps of hold.
 
 Run 024, the `make signoff` of a clean checkout of commit 1603e4a with the
-locked limits beside it, @@RUN024@@
+locked limits beside it (110 minutes on eight threads and four sign-off
+jobs), gave SIGNOFF PASS for both levels, with nothing of sign-off's own in
+`signoff/pending`. Its summary reads OPEN on `utilization` alone, the row
+that `signoff/pending` lists, and PASS on the other ten own checks
+(`runs/excerpts/024_summary.txt`). The top's mutation check catches 27 of
+30 and 18 of 20, the partition's 26 of 30 and 18 of 20.
 
 The larger deskew FIFOs fill the partition's frozen outline to 69.3% after
 placement and 73.1% routed, against the requirements' 58% start, and the two
