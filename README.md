@@ -264,7 +264,11 @@ jobs), gave SIGNOFF PASS for both levels, with nothing of sign-off's own in
 `signoff/pending`. Its summary reads OPEN on `utilization` alone, the row
 that `signoff/pending` lists, and PASS on the other ten own checks
 (`runs/excerpts/024_summary.txt`). The top's mutation check catches 27 of
-30 and 18 of 20, the partition's 26 of 30 and 18 of 20.
+30 and 18 of 20, the partition's 26 of 30 and 18 of 20. The commits after
+1603e4a change documents, run records and two of our own checks (the
+coverage check's bad input, and the utilization check, which now measures
+the top also after the partition's listed miss), none of them an input of
+the layout or of sign-off.
 
 The larger deskew FIFOs fill the partition's frozen outline to 69.3% after
 placement and 73.1% routed, against the requirements' 58% start, and the two
