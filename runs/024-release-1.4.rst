@@ -4,7 +4,7 @@
 ``make signoff`` ran on a clean clone of commit 1603e4a with the locked
 limits beside it, eight threads for the layout and four jobs for each
 sign-off run, beside a CI run of the same commit for its first half hour.
-It took 105 minutes, 80 of them in the top's sign-off run. Both levels read
+It took 110 minutes, 79 of them in the top's sign-off run. Both levels read
 SIGNOFF PASS, the partition with 27 checks passed and the top with 29::
 
   SIGNOFF PASS cfe_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
@@ -43,6 +43,12 @@ Our own checks
 70% bar. The summary therefore reads OPEN for that row. Make stopped that
 check after the partition's miss, so the top's figure (28.9%, bar 38%) was
 measured afterwards with commit bec06d8, which measures every level.
+``make signoff-own signoff-summary`` at commit c678948 on this run's reports
+and layouts reads the same summary, with the top's utilization in the log
+(``runs/excerpts/024_summary.txt``)::
+
+  utilization    OPEN  make layout-utilization failed (exit 2), listed in the pending list as utilization
+  summary OPEN: utilization, each in signoff/pending
 
 ================================  ====================  ====================
 Figure                            Release 1.3, run 021  Release 1.4, run 024
