@@ -442,6 +442,64 @@ some wire on each net. The layout tool follows each wire to its pins, and
 that is what stops ``eco_open``.
 
 
+Release 1.4
+===========
+
+Release 1.4 keeps every pin, port budget, outline and power strap of
+release 1.3, so the chip's floorplan, constraints and tester setup stay as
+they were. It mends two faults that release 1.3 showed at its ports (design
+review, Port faults of release 1.3, P4 and P5), both in the way a lane
+leaves the link and joins it again, and both levels are laid out afresh
+from the new RTL. The interface specification states the rules (sections
+Resets, and Alignment mark and link changes), and the specification lists
+the change under RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Case
+     - Release 1.4
+     - Release 1.3
+   * - Lane reset while a realign is pending
+     - The lane is in quarantine for the 63 cycles that follow the first
+       cycle of ``rx_laneL_in_reset`` and joins no new set meanwhile. It
+       joins at the first realign after its EIEOS that comes later.
+     - The quarantine started again in every cycle of
+       ``rx_laneL_in_reset``, which stays high until the lane's first
+       EIEOS. A retrain whose SDS followed that EIEOS by fewer than 63
+       cycles went on without the lane, and the link stayed down.
+   * - Lane stopped in traffic, or a lane that misses its mark
+     - Each deskew FIFO has sixteen entries and counts as full at eight.
+       The words that the other lanes gain before the stalled lane is left
+       out stay in entries 9 to 15, so no elastic buffer gains a word.
+     - The FIFO had eight entries, and those words stayed in the elastic
+       buffers, which drain only at the SKP rate. At ``EB_DEPTH`` 8 a
+       second hold before they had drained overflowed the lanes that kept
+       their place.
+   * - Width in use covers a lane that left
+     - Every pop of the link also trims one word from each link lane
+       (``core_join`` with ``core_pop``) until each keeps three words behind
+       the pops in flight, with no mark near, no realign pending and no SDS
+       event. The lanes come back to about their working fill, in step.
+     - No trim. The backlog of a hold stayed until SKP had drained it.
+   * - Join at a realign
+     - A join pulse alone makes the lane seek its mark. Every word ahead of
+       the mark is dropped at once, and unmarked words that arrive later
+       are dropped until a marked word has been kept.
+     - The lane dropped one deskew entry a cycle until its head entry was
+       marked.
+
+For the chip the first change shows at the link. A lane that the PHY resets
+while a realign is pending, for example across a relock during a retrain,
+now comes back at the first realign after its EIEOS once the 63 cycles have
+passed. A retrain whose SDS comes within them goes on without the lane, and
+while the width in use includes it, every flit is dropped and counted until
+the next realign. The other changes
+show only in the records, ``LINK_STATUS`` and ``FLITS_DROPPED``. Note that a
+flit whose last word a trim dropped is not counted in ``FLITS_DROPPED``
+(specification, Known limitations).
+
 Release 1.3
 ===========
 
