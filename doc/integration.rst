@@ -10,29 +10,30 @@ The analyzer chip carries two blocks, one for each direction of the link.
 Every signal pin is on M5 along the north and south edges, and the supply
 enters from bumps on M9.
 
-The block is signed off as release 1.3, commit 973e4bd. Release 1.3 is
-release 1.2's design with the sequencer disarm change carried in the RTL,
-where release 1.2 made it as an ECO on release 1.1's routed top, and with
-three mends to the RTL for faults that release 1.2 showed at its ports.
-Both levels are laid out and signed off from their own RTL, so the top that
-is handed off is ``cfe_top`` as the flow builds it. Run 021 built both with
-``make signoff`` from a clean checkout of that commit and signed off the
-partition and the top. Both whole sign-off runs passed with an empty
-pending list. The log of ``cfe_top`` ends with this line::
+The block is signed off as release 1.4, commit 1603e4a. Release 1.4 is
+release 1.3 with two mends to the RTL for faults that release 1.3 showed at
+its ports, both in the way a lane leaves the link and joins it again. Both
+levels are laid out again and signed off from their own RTL. Run 024 built
+both with ``make signoff`` from a clean clone of that commit and signed off
+the partition and the top. Their sign-off logs end with these lines::
 
+  SIGNOFF PASS cfe_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS cfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Our own checks ran after sign-off at the same commit. Their summary
-(``build/signoff/summary.txt``) failed on ``scan_shift`` alone, because the
-gate-level scan trace of commit 973e4bd stopped at the CKINVDC clock
-inverters that timing repair put on four of the top's chains (51, 52, 57
-and 61). Commit 8a18226 lets the trace pass these cells as inverters and
-changes nothing else. ``make signoff-own signoff-summary`` at that commit,
-on run 021's reports and layouts, reads PASS in every row, and the scan
-figures below come from it.
+(``build/signoff/summary.txt``) reads PASS for both levels and for ten of
+the eleven checks, and OPEN for the utilization check::
 
-The section Release 1.3 below says what the release changes for the chip.
-Each measured figure names the run that made it, and a figure that run 021
+  utilization    OPEN  make layout-utilization failed (exit 2), listed in the pending list as utilization
+  summary OPEN: utilization, each in signoff/pending
+
+The routed partition fills 73.1% of its rows against the 70% bar, because
+release 1.4's sixteen-entry deskew FIFOs sit in the outline that was frozen
+at RTL freeze. ``signoff/pending`` lists this check and the floorplan check
+of CI (``floorplan_utilization``), which has no row in the summary.
+
+The section Release 1.4 below says what the release changes for the chip.
+Each measured figure names the run that made it, and a figure that run 024
 did not measure again says so. The end of the notes gives what is still
 open and how run 015's open items were closed.
 
@@ -122,12 +123,12 @@ SS on extracted wires.
 ==============================================  =================  =======  =======
 Figure at SS                                    Value              Limit    Run
 ==============================================  =================  =======  =======
-``core_clk`` insertion, pin to every register   at most 524.0 ps   600 ps   021
-``core_clk`` skew over both levels              52.8 ps            100 ps   021
-Lane strip, lane port to partition pin          26.3 to 27.8 ps    30 ps    021
-Lane insertion, chip pin to every lane flop     at most 308.2 ps   350 ps   021
-Lane data minus clock spread, worst lane        34.5 ps            60 ps    021
-``hclk`` insertion                              300.5 to 304.5 ps  none     021
+``core_clk`` insertion, pin to every register   at most 514.8 ps   600 ps   024
+``core_clk`` skew over both levels              60.2 ps            100 ps   024
+Lane strip, lane port to partition pin          25.9 to 27.5 ps    30 ps    024
+Lane insertion, chip pin to every lane flop     at most 297.6 ps   350 ps   024
+Lane data minus clock spread, worst lane        5.9 ps             60 ps    024
+``hclk`` insertion                              293.0 to 295.5 ps  none     024
 ==============================================  =================  =======  =======
 
 Lane capture
@@ -135,36 +136,37 @@ Lane capture
 
 Each lane's 67 capture flops stand on a short clock branch of their own, and
 the rest of the lane domain on the lane tree. The table gives every lane's
-figures in our flat lane report of run 021, with the slacks derated and the
+figures in our flat lane report of run 024, with the slacks derated and the
 clock figures nominal from the lane clock pin. Spread is that of data minus
 clock over the capture flops, and insertion is the latest clock arrival over
-the lane domain's 1,786 registers. The capture branch alone takes 133.1 to
-154.5 ps at SS and 73.4 to 86.2 ps at FF. The limits are those of the table
-above, and both slacks must stay positive. In the odd lanes, bits 42 and 43
-of the word set the hold and the spread (``lane7_data[42]`` has the worst
-hold, +34.1 ps at SS).
+the lane domain's 1,786 registers. The capture branch alone takes 132.5 to
+153.7 ps at SS and 73.7 to 85.9 ps at FF. The limits are those of the table
+above, and both slacks must stay positive. The worst hold is +60.5 ps at SS
+on lane 6, and the odd lanes, which the partition clocks on its
+``lane1_clk``, reach their domain's registers about 33 ps later at SS than
+the even lanes.
 
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 \     SS, ps                             FF, ps
 ----  ---------------------------------  ---------------------------------
 Lane  Setup   Hold    Spread  Insertion  Setup   Hold    Spread  Insertion
 ====  ======  ======  ======  =========  ======  ======  ======  =========
-0     +200.0  +60.4   6.5     295.9      +201.4  +92.2   5.2     170.1
-1     +199.1  +35.2   34.5    307.2      +202.1  +82.1   16.2    169.9
-2     +200.5  +59.6   6.5     296.4      +201.8  +92.0   5.2     170.3
-3     +199.1  +35.5   34.1    307.0      +202.2  +82.3   15.9    169.8
-4     +200.1  +60.3   6.4     296.0      +201.3  +92.2   5.4     170.1
-5     +199.6  +35.3   33.9    307.4      +202.4  +82.2   15.8    169.9
-6     +201.2  +59.1   6.2     297.1      +202.0  +91.7   5.2     170.6
-7     +200.4  +34.1   34.2    308.2      +202.7  +81.7   16.0    170.3
-8     +199.8  +60.6   6.2     295.7      +201.4  +92.5   5.2     170.0
-9     +200.4  +34.6   33.9    307.8      +202.6  +81.9   15.9    170.1
-10    +199.9  +60.6   6.6     295.7      +201.3  +92.3   5.2     170.0
-11    +199.7  +34.5   34.5    307.9      +202.4  +81.9   16.2    170.2
-12    +199.7  +60.5   6.5     295.6      +201.5  +92.4   5.2     170.0
-13    +199.8  +34.7   34.1    307.8      +202.5  +81.9   16.0    170.1
-14    +199.9  +60.4   6.4     295.8      +201.3  +92.2   5.4     170.1
-15    +199.6  +35.4   33.9    307.3      +202.3  +82.2   15.8    169.9
+0     +199.4  +61.4   5.6     264.1      +201.5  +93.4   4.6     145.0
+1     +198.8  +63.1   5.2     296.5      +201.1  +93.1   4.1     170.8
+2     +199.8  +60.8   5.6     264.6      +201.7  +93.2   4.6     145.3
+3     +198.7  +63.3   5.3     296.4      +201.1  +93.3   3.9     170.7
+4     +198.9  +61.3   5.9     264.2      +201.7  +93.4   4.4     145.1
+5     +199.1  +62.7   5.2     296.7      +201.2  +93.2   4.1     170.9
+6     +200.5  +60.5   5.2     265.3      +202.0  +93.1   4.4     145.6
+7     +199.8  +61.9   5.2     297.6      +201.5  +92.8   4.1     171.2
+8     +199.2  +61.6   5.6     263.9      +201.4  +93.5   4.6     144.9
+9     +199.4  +62.3   5.4     297.1      +201.4  +93.0   4.0     171.0
+10    +199.3  +61.6   5.5     263.9      +201.4  +93.5   4.6     144.9
+11    +199.5  +62.3   5.2     297.2      +201.4  +92.8   4.0     171.1
+12    +199.0  +61.7   5.6     263.8      +201.4  +93.6   4.6     144.9
+13    +199.5  +62.5   5.3     297.1      +201.4  +93.0   3.9     171.0
+14    +198.7  +61.5   5.9     264.1      +201.7  +93.4   4.4     145.0
+15    +199.1  +62.8   5.3     296.7      +201.2  +93.2   4.1     170.9
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 
 
