@@ -181,25 +181,27 @@ functional clock domain, and in ``shift`` every register runs on
 ``scan_clk``.
 
 The lengths and polarities below are those that the gate-level scan check
-traced on run 021's routed netlists of both levels, at commit 8a18226. Its
-trace passes the ``test_mode`` gates at the scan ports like buffers (since
-commit 129651e), and the CKINVDC clock inverters that timing repair puts on
-scan paths as inverters (since commit 8a18226). It found 59,015 scan flops,
-none off a chain, and shifted all 64 chains of the top and the six of the
-partition. P is the partition, 0 to 7.
+traced on run 024's routed netlists of both levels. Its trace passes the
+``test_mode`` gates at the scan ports like buffers (since commit 129651e),
+and the CKINVDC clock inverters that timing repair puts on scan paths as
+inverters (since commit 8a18226). It found 67,399 scan flops, none off a
+chain, and shifted all 64 chains of the top and the six of the partition.
+P is the partition, 0 to 7.
 
 =============  =========================================  ==========  ========================
 Chains         Domain                                     Flops       Polarity
 =============  =========================================  ==========  ========================
 6P, 6P+1       lane 2P (the partition's ``lane0_clk``)    925, 926    inverting, non-inverting
 6P+2, 6P+3     lane 2P+1 (the partition's ``lane1_clk``)  925, 926    inverting, non-inverting
-6P+4, 6P+5     ``core_clk``                               872 each    non-inverting
-48 to 62       ``core_clk``                               1,023 each  inverting
+6P+4, 6P+5     ``core_clk``                               1,394 each  non-inverting
+48 to 62       ``core_clk``, except 55 and 62             1,025 each  inverting
+55, 62         ``core_clk``                               1,026 each  non-inverting
 63             ``hclk``                                   102         non-inverting
 =============  =========================================  ==========  ========================
 
-The longest chain has 1,023 flops, so one load takes 1,023 ``scan_clk``
-cycles, 10.23 us at the 10 ns period.
+The longest chains are the partitions' core chains with 1,394 flops each,
+since the deskew FIFOs grew in release 1.4, so one load takes 1,394
+``scan_clk`` cycles, 13.94 us at the 10 ns period.
 
 In ``shift``, ``scan_clk`` passes the core root mux and then the core tree to
 the top's core registers and the partitions' ``core_clk`` pins. Each
@@ -252,7 +254,7 @@ scan port. The 500 ps delays that the functional constraints give these ports
 only keep them constrained, and ``scan_out`` reads 0 while ``test_mode`` is
 low. The RTL has no such gates, so sign-off's equivalence check holds
 ``test_mode`` and the scan inputs at 0 and does not compare the 64
-``scan_out`` ports (run 021).
+``scan_out`` ports (run 024).
 
 
 Pins
@@ -286,7 +288,7 @@ and the host row 20 um west of the bank array.
 Floorplan
 =========
 
-The outlines are fixed at RTL freeze, and the routed layouts of run 021 have
+The outlines are fixed at RTL freeze, and the routed layouts of run 024 have
 exactly these. The figures come from the specification's Floorplan
 and RTL freeze sections, with coordinates from the die's south-west corner.
 
@@ -365,13 +367,18 @@ Top drop, VDD / VSS                         1.05% / 0.90%                       
 Partition drop, VDD / VSS                   0.26% / 0.30%                                        1%     021
 Top power in the drop analysis              225.3 mW                                                    021
 Partition power                             4.914 mW                                                    021
+Top drop, VDD / VSS                         1.047% / 0.795%                                      2%     024
+Partition drop, VDD / VSS                   0.239% / 0.315%                                      1%     024
+Top power in the drop analysis              225.7 mW                                                    024
+Partition power                             5.043 mW                                                    024
 ==========================================  ===================================================  =====  =====
 
 In runs 014 and 015 the worst VDD drop stood at the east bank column
 (``u_bank0``) and the worst VSS drop in the row below the bank array's
-south-west corner. Our own check of run 021 puts the worst VDD drop at the
-register file of ``u_bank8``, also in the east bank column, and the worst VSS
-drop at a clock buffer below the bank array. Sign-off charges each partition
+south-west corner. In run 024 sign-off puts the worst VDD drop at the
+register file of ``u_bank0`` and our own check at that of ``u_bank8``, both
+in the east bank column, and both put the worst VSS drop at a clock buffer
+below the bank array. Sign-off charges each partition
 at the top with the power of its own run.
 
 Our own drop check (``make layout-checks``) runs without a workload, and on
@@ -384,7 +391,9 @@ read 1.24% and 0.92% at the top, 0.19 points above sign-off on each rail,
 and 1.65% and 1.30% added. In run 019 it read 1.237% on VDD and 1.091% on
 VSS at the top, 0.407% and 0.378% in the partition, and 1.645% and 1.469%
 added. In run 021 it read 1.237% and 0.993% at the top, 0.478% and 0.574%
-in the partition, and 1.715% and 1.567% added.
+in the partition, and 1.715% and 1.567% added. In run 024 it read 1.237% and
+0.926% at the top, 0.478% and 0.490% in the partition, and 1.715% and
+1.416% added.
 
 
 ECO of the routed top
@@ -393,21 +402,31 @@ ECO of the routed top
 The top has one stage between routing and its final stage, ``eco``, which
 mends the hold and slew misses that show only on routed wires. It times the
 router's filled database on its own extraction, pads every hold end under
-16 ps and repairs every slew within 5% of its limit, with all other cells
+16 ps, and the trace banks' write data, mask, address and enable pins under
+26 ps, repairs every slew within 5% of its limit, with all other cells
 locked, and routes the touched nets again. The margins cover the gap
 between this extraction and sign-off, which read hold up to 7.0 ps and slew
-up to 4.8% worse. A net that the stage reroutes can come out of detailed
+up to 4.8% worse. The banks' write pins need more, because their clock
+arrives up to 75 ps after that of the compressor's launching flops and
+their data wires are long. In run 023 sign-off read ``u_bank10``'s
+``wdata_in[50]`` at -1.0 ps of hold at FF, where this extraction had 16 ps
+or more, and commit 1603e4a raised the margin for those pins to 26 ps. A net that the stage reroutes can come out of detailed
 routing slower than its global route said, so the slews are read again on
 the new extraction, and the driver of any pin still within the margin is
 upsized once and its nets routed again. In run 017 the stage added 15
-cells, six of them delay cells, resized 4 and rerouted 33 nets. On release
-1.3's top in run 021 it added 91 cells, 49 of them delay cells, resized 1,
-moved 44 and rerouted 236 nets. On its own extraction, hold at FF went from
-+7.1 to +15.9 ps in ``func`` and from +5.0 to +13.4 ps in ``shift``. The
-worst slew at SS came down from 320.4 ps, on one pin over its limit, to
-300.8 ps. No pin was left within the slew margin after routing, so no
-driver was upsized. The stage leaves the setup slack at SS in ``func`` at
-+14.7 ps, which the section Release 1.3 compares with sign-off.
+cells, six of them delay cells, resized 4 and rerouted 33 nets, and on
+release 1.3's top in run 021 it added 91 cells, 49 of them delay cells.
+
+On release 1.4's top in run 024 the stage added 16 cells, resized 5, moved
+3 and rerouted 49 nets. Its six delay cells all stand at bank write pins
+that were under 26 ps (``u_bank6``'s ``wdata_in[22]`` among them). On its
+own extraction, hold at FF went from +14.1 to +16.2 ps in both modes, the
+worst end before being a scan input in the AHB slave. No slew was over its
+limit before (289.8 ps at SS), but after routing one pin read 339.2 ps
+(``eco_hold_2102700/A``), so its driver was upsized once from INVx3 to
+INVx4, and the worst slew at SS came to 300.4 ps. The stage leaves the
+setup slack at SS in ``func`` at +11.9 ps, which the section Release 1.4
+compares with sign-off.
 
 The stage stops when its routing leaves a net that does not reach all of
 its pins, or any DRC violation. The stop runs on the database as it will be
@@ -418,20 +437,21 @@ script, where it must stop and name every planted net. It takes about 20
 seconds on a built top. CI does not lay out the top, so it is not in CI.
 
 ==========  ===================================================  ===================================
-Case        Planted fault (on run 021's top)                     Stop
+Case        Planted fault (on run 024's top)                     Stop
 ==========  ===================================================  ===================================
-eco_open    the first two-pin signal net by name with a via      open net ``_000057_``
+eco_open    the first two-pin signal net by name with a via      open net ``_000033_``
             between two of its segments loses that via
-            (``_000057_``, VIA23 at 280.773, 239.805 um)
-eco_short   the next such net gets a copy of a segment of the    5 DRC violations (1 short, 4
-            first, on the same layer (``_000107_`` over          end-of-line) on ``_000057_`` and
-            ``_000057_`` on M3)                                  ``_000107_``
+            (``_000033_``, VIA23 at 286.497, 239.265 um)
+eco_short   the next such net gets a copy of a segment of the    6 DRC violations (1 short, 4
+            first, on the same layer (``_000111_`` over          end-of-line, 1 corner spacing) on
+            ``_000033_`` on M3)                                  ``_000111_``, ``_000033_`` and
+                                                                 ``_014652_``
 ==========  ===================================================  ===================================
 
 The two copies stop with these lines (paths shortened)::
 
-  ECO: routing left open nets _000057_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
-  ECO: routing left 5 DRC violations (Lef58EolKeepOut 4, Short 1) on nets _000057_, _000107_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
+  ECO: routing left open nets _000033_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
+  ECO: routing left 6 DRC violations (Corner Spacing 1, Lef58EolKeepOut 4, Short 1) on nets _000111_, _014652_, _000033_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
 
 The faults are planted after routing because the stop cannot be reached
 otherwise. With the same faults in the stage's input, the stage stopped at
