@@ -522,6 +522,90 @@ show only in the records, ``LINK_STATUS`` and ``FLITS_DROPPED``. Note that a
 flit whose last word a trim dropped is not counted in ``FLITS_DROPPED``
 (specification, Known limitations).
 
+================================  ==========================================================
+Item                              Release 1.4 against release 1.3
+================================  ==========================================================
+Pins                              none changed, in name, direction, layer or place
+Outline, power grid               unchanged
+Constraints, port budgets         unchanged
+Top                               laid out again on the new partition's views. The ECO
+                                  stage pads the banks' write pins to 26 ps of hold
+                                  (section ECO of the routed top).
+Partition ``cfe_part``            laid out again, with sixteen-entry deskew FIFOs (1,040
+                                  more flops) and three core root delay cells instead of
+                                  four behind its ``core_clk`` port
+Scan chains                       new lengths, the partitions' core chains 1,394 flops
+                                  each (section Test pins and scan chains)
+Hand-off views                    the same files, names and pins, with new values
+================================  ==========================================================
+
+Release 1.3 had put a fourth delay cell behind the partition's ``core_clk``
+port (``CORE_ROOT_DELAY_CELLS`` in ``flow/cfe_part/config.mk``) for the
+shift output hold of its ``rx_*`` pins. Over the larger deskew FIFOs the
+core tree comes out about 11 ps deeper, and with four cells the partition's
+insertion read 284.5 ps at SS in CI on commit ea28535, over its 280 ps
+target. Release 1.4 goes back to three. The flow's clock report of run 024
+gives the partition 251.0 to 263.8 ps at SS over its 2,788 core flops, and
+the flat insertion is at most 514.8 ps against the 600 ps limit. The
+``rx_*`` shift output hold that the fourth cell served reads +16.7 ps at FF
+in the partition's sign-off (``rx_lane0_data[27]``), and at least +30.0 ps
+at FF in our flat timing.
+
+The partition keeps the 5,084.6 um2 outline frozen at RTL freeze, and the
+larger FIFOs fill it well beyond the requirements' 58% start (design
+review, V1). In run 024 its cells took 3,410 um2 at the floorplan, 69.5% of
+the rows after placement and 73.1% routed. The floorplan check of CI and
+our utilization check fail on this alone and stand in ``signoff/pending``.
+It shows nowhere at the block's pins, and the partition met timing in
+sign-off with +41.2 ps of setup and +8.8 ps of hold.
+
+The readback of run 024 finds all 1,842 pins in the top's LEF and in every
+Liberty view, with the same directions, and a timing arc on every output of
+each model, the 64 ``scan_out`` pins of the functional models aside (549
+outputs timed in ``func`` and 613 in ``shift``), as in release 1.3. Release
+1.3's views were not kept, so the new models have not been compared with
+them arc by arc. The table compares the figures that sign-off and our own
+checks give for both releases.
+
+==============================================  ====================  ====================
+Figure, ps unless given                         Release 1.3, run 021  Release 1.4, run 024
+==============================================  ====================  ====================
+Top sign-off, worst setup / hold                +46.6 / +12.3         +15.7 / +15.6
+Partition sign-off, worst setup / hold          +42.0 / +8.5          +41.2 / +8.8
+Flat timing, setup at SS in ``func``            +14.7                 +12.8
+ECO and readback, setup at SS in ``func``       +14.7                 +11.9
+Flat timing, hold at FF                         +9.5                  +9.5
+``core_clk`` insertion / skew at SS             524.0 / 52.8          514.8 / 60.2
+Lanes at SS, worst setup / hold                 +199.1 / +34.1        +198.7 / +60.5
+Lanes at SS, worst spread                       34.5                  5.9
+Top / partition power at TT                     225.3 / 4.914 mW      225.7 / 5.043 mW
+Partition cells, synthesis / routed             12,787 / 15,708       14,970 / 17,678
+Partition utilization, routed rows              63.3%                 73.1%
+Scan flops                                      59,015                67,399
+Mutants caught, partition (all, control)        29/30, 17/20          26/30, 18/20
+Mutants caught, top (all, control)              28/30, 18/20          27/30, 18/20
+==============================================  ====================  ====================
+
+The top's functional setup at SS is now set by a path across the boundary,
+from the mark bits that partition 0's lane 0 reports to
+``u_datapath.u_deskew_control.word_index[4]``, and it reads differently in
+each timer. Sign-off times the partition by its model and reads +15.7 ps
+from ``u_part0/rx_lane0_marks[1]``. Our flat timing times the partition's
+own netlist and wires and reads +12.8 ps from
+``u_part0/u_lane0.u_deskew.marks[1]``. The ECO stage and the readback of
+the hand-off views time the partition by its model in the layout tool and
+read +11.9 ps as their worst, though they do not name the path. The marks
+come from the deskew FIFO, whose pop logic grew with the trims and seeks,
+and whose path from ``core_pop`` to ``marks[2]`` sets the partition's own
+worst setup in sign-off.
+Release 1.3's worst path, from ``u_fec_correct`` into
+``u_header_match.raw_q``, no longer leads in either timer. We have not
+traced the terms of the new path in both timers as we did for that one. The
+top's hold at FF rose to +15.6 ps in sign-off, at a scan input of the AHB
+slave, and the banks' write pins, padded to 26 ps, are no longer the
+thinnest hold. The lower hold and larger spread that the odd lanes showed
+in release 1.3 are gone in the new layout of the partition.
+
 Release 1.3
 ===========
 
@@ -591,23 +675,12 @@ Hand-off views                    the same files, names and pins, with new value
 ================================  ==========================================================
 
 The fourth delay cell (``CORE_ROOT_DELAY_CELLS`` in
-``flow/cfe_part/config.mk``) serves the partition's own ``shift``
-constraints. The output hold budget at its ``rx_*`` pins counts from the
-mean ``scan_clk`` arrival, and the rebuilt lane trees moved that mean later,
-so the cell moves the core registers that drive ``rx_*`` later too. These
-pins face the top, not the chip, and flat timing across both levels covers
-them. The cell adds about 20 ps to the partition's ``core_clk`` insertion,
-so its target at SS is 280 ps instead of 250 ps. In run 021 the partition
-measures 265.2 to 273.2 ps, and the flat insertion at most 524.0 ps against
-the 600 ps limit.
-
-The readback of run 021 finds all 1,842 pins in the top's LEF and in every
-Liberty view, with the same directions, and a timing arc on every output of
-each model, the 64 ``scan_out`` pins of the functional models aside (549
-outputs timed in ``func`` and 613 in ``shift``), as in release 1.2. Release
-1.2's views were not kept, so the new models have not been compared with
-them arc by arc. The table compares the figures that sign-off and our own
-checks give for both releases.
+``flow/cfe_part/config.mk``) served the shift output hold budget of the
+partition's ``rx_*`` pins, and raised its ``core_clk`` target at SS from
+250 ps to 280 ps. In run 021 the partition measured 265.2 to 273.2 ps.
+Release 1.4 goes back to three cells. The readback of run 021 found every
+pin and arc as release 1.2's had, and the table compares the figures that
+sign-off and our own checks gave for both releases.
 
 ======================================  ====================  ====================
 Figure, ps unless given                 Release 1.2, run 019  Release 1.3, run 021
@@ -622,35 +695,16 @@ Lanes at SS, worst spread               6.3                   34.5
 Top / partition power at TT             224.9 / 4.861 mW      225.3 / 4.914 mW
 ======================================  ====================  ====================
 
-The top's functional setup at SS is the figure that fell the most, and it
-reads differently in sign-off and in our own timing. Both put the worst path
-from ``u_datapath.u_fec_correct.g_group[6].output_q[55]``, a register behind
-a clock gate, to ``u_header_match.raw_q[45]``, and both clock the launch
-register well after the capture register. Sign-off reads +46.6 ps. Our flat
-timing, the ECO stage and the readback of the hand-off views all time with
-the layout tool and read +14.7 ps. The path reads as follows in the two
-timers on run 021's layout:
-
-===============================  ==========  ===========
-Term at SS, ps                   Sign-off    Layout tool
-===============================  ==========  ===========
-Launch clock                     532.0       536.0
-Data path, ten cells             832.5       861.2
-Capture clock                    456.9       455.1
-Uncertainty                      -30.0       -30.0
-Clock reconvergence pessimism    +32.8       +36.0
-Setup time of ``raw_q[45]``      -48.5       -49.2
-Slack                            +46.6       +14.7
-===============================  ==========  ===========
-
-The layout tool reads every cell of the data path 0.7 to 6.4 ps slower than
-sign-off, 28.7 ps in all, and puts the launch clock 81 ps after the capture
-clock where sign-off has 75 ps. We have not traced why the two timers
-differ on these cells. The path passes, but an integrator who times the
-hand-off views will see the +14.7 ps and not sign-off's figure. The lanes'
-hold and spread moved at bits 42 and 43 of the odd lanes (section Lane
-capture) and stay well inside their limits.
-
+The top's functional setup at SS fell the most, and read differently in
+the two timers. Both put the worst path from
+``u_datapath.u_fec_correct.g_group[6].output_q[55]`` to
+``u_header_match.raw_q[45]``. Sign-off read +46.6 ps, and our flat timing,
+the ECO stage and the readback, which time with the layout tool, read
++14.7 ps. The layout tool read every cell of the data path 0.7 to 6.4 ps
+slower than sign-off, 28.7 ps in all, and put the launch clock 81 ps after
+the capture clock where sign-off had 75 ps. The lanes' hold and spread
+moved at bits 42 and 43 of the odd lanes and stayed well inside their
+limits.
 
 Timing views and hand-off
 =========================
