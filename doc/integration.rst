@@ -718,7 +718,7 @@ integrator needs these steps.
    ``build/handoff/cfe_top/`` and ``build/handoff/cfe_part/`` from each
    level's ``build/LEVEL/results/6_final.*``. It passes only when all 26
    readback reports in ``build/handoff/readback/`` pass, as they do on run
-   021's layouts.
+   024's layouts.
 #. Take ``cfe_top.gds``, ``cfe_top.lef`` and ``cfe_top.v`` for the block.
    The GDS holds the partitions but has no layout for the register file,
    whose own layout must be merged at the chip.
@@ -749,7 +749,7 @@ take no input delay, and the PHY instance takes no OCV derate, because the
 window is the PHY's own bound. The Tap PHY view and pin table document gives
 the pins and arcs and a harness with this setup (section View).
 ``make phy-check`` times that harness against the lane report and passes when
-every lane's slacks agree within 1.0 ps. On run 021 the largest difference
+every lane's slacks agree within 1.0 ps. On run 024 the largest difference
 was 0.8 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and 0.2 ps at FF.
 
 
@@ -762,7 +762,7 @@ captures a flit's last word at the pins to the ``core_clk`` edge at which
 minimum fill. The specification's count through the registers gives at most
 19 (section Latency budget), and each extra word of fill on the latest lane
 adds one cycle. The testbench measures 18 to 20 cycles, the worst in the
-bench run ``tlp`` (run 021).
+bench run ``tlp`` (run 024).
 
 The export stream follows AXI4-Stream valid and ready, one 512-bit beat a
 cycle and four beats a record. When the stream is idle, the first beat of a
@@ -775,10 +775,10 @@ than that (interface specification, section Export stream). The ring holds
 =====================================  ======================  =====================================
 Figure in sign-off's bench             Value                   Run
 =====================================  ======================  =====================================
-Flits written into the banks at x16    500 per 1,000 cycles    021, bench run ``workload``
-Export drain with ``exp_ready`` high   1,000 beats per 1,000   021, bench run ``workload``
-Cross-trigger latency                  19 cycles               021, 18 to 20 over the bench runs
-Flits dropped                          0                       021, the eight runs that count drops
+Flits written into the banks at x16    500 per 1,000 cycles    024, bench run ``workload``
+Export drain with ``exp_ready`` high   1,000 beats per 1,000   024, bench run ``workload``
+Cross-trigger latency                  19 cycles               024, 18 to 20 over the bench runs
+Flits dropped                          0                       024, the eight runs that count drops
 =====================================  ======================  =====================================
 
 
@@ -789,10 +789,10 @@ What sign-off leaves out or estimates
   the constraints derate by 10% at every corner, so every timing figure
   through the banks is an estimate. Its power, and with it the drop, is only
   what its library and the sign-off configuration state. DRC and LVS take
-  the banks as their abstract's pins (run 021).
-* *DRC windows.* In run 021 the DRC deck ran on 36 of the partition's 60
+  the banks as their abstract's pins (run 024).
+* *DRC windows.* In run 024 the DRC deck ran on 36 of the partition's 60
   windows and on 230 of the top's 1,150. The markers in the rules that stock
-  blocks break too (18,180 in the partition, 256,865 at the top) are not
+  blocks break too (19,942 in the partition, 259,485 at the top) are not
   judged. The kit has no device deck and no antenna rules, so LVS traced the
   metal and vias to the cells' pins and no antenna check ran.
 * *Partitions at the top.* Sign-off times the top in both modes with each
@@ -806,10 +806,10 @@ What sign-off leaves out or estimates
   ``shift``, so that mode times the capture cycle too (design review,
   section Scan shift clock structure, S5). Our capture-cycle report
   (``make timing-capture``) gives the paths that only this adds, flat. In
-  run 021 the scan enables and the clock gates' test enables have at least
-  3,595.8 ps of setup slack and 4,327.2 ps of hold slack, and the thinnest
+  run 024 the scan enables and the clock gates' test enables have at least
+  3,633.2 ps of setup slack and 4,318.2 ps of hold slack, and the thinnest
   class is the functional inputs from ``hclk`` to ``core_clk``, with a hold
-  slack of +13.4 ps at FF. The capture cycle is timed but not simulated.
+  slack of +20.1 ps at FF. The capture cycle is timed but not simulated.
   The gate-level scan check only shifts, and sign-off's bench toggles
   ``scan_clk`` only in the ``width`` run's test-mode check, with ``scan_en``
   low.
@@ -821,20 +821,43 @@ What sign-off leaves out or estimates
 Open items
 ==========
 
-Nothing is pending in sign-off. In run 021 the partition and the top read
-SIGNOFF PASS with an empty pending list, and the state of our own checks is
-given at the start of these notes. Two figures read worse in the layout
-tool's timing than in sign-off, and they will show when the hand-off views
-are timed:
+Nothing of sign-off itself is open. In run 024 the partition and the top
+read SIGNOFF PASS, and no item of either run failed. The two rows of
+``signoff/pending`` are our own and come from the partition's fill of its
+frozen outline (section Release 1.4):
 
-* The top's functional setup at SS reads +14.7 ps in our flat timing, the
-  ECO stage and the hand-off readback, against +46.6 ps in sign-off, on the
-  path from ``u_datapath.u_fec_correct.g_group[6].output_q[55]`` to
-  ``u_header_match.raw_q[45]`` (section Release 1.3).
-* The partition's own shift output hold at FF reads -24.8 ps at
-  ``rx_lane0_valid`` in the readback of its hand-off views, where sign-off
-  reads +13.8 ps. These pins face the top, and flat timing passes them.
-  The Draa-CFE hand-off views document gives the cause (section Limits).
+* ``utilization``, the summary's OPEN row. The routed partition fills
+  73.1% of its rows against the 70% bar (run 024).
+* ``floorplan_utilization``, the floorplan check of CI, which ``make
+  signoff`` does not run. It compares the rows' fill after global placement
+  with the requirements' 58% within 4 points. Run 024's placement filled
+  69.5% of the rows.
+
+Two figures read worse in the layout tool's timing than in sign-off, and
+they will show when the hand-off views are timed:
+
+* The top's functional setup at SS reads +11.9 ps in the ECO stage and the
+  hand-off readback and +12.8 ps in our flat timing, against +15.7 ps in
+  sign-off, on the path from the mark bits of partition 0's lane 0 to
+  ``u_datapath.u_deskew_control.word_index[4]`` (section Release 1.4).
+* The partition's own shift hold at FF reads -20.8 ps in the readback of its
+  hand-off views (-19.6 ps at SS and TT), where sign-off reads +8.8 ps for
+  the partition's worst shift hold and +16.7 ps at its worst ``rx_*``
+  output (``rx_lane0_data[27]``). The readback prints no endpoint, and run
+  024's was not traced. In run 021 the same gap stood at ``rx_lane0_valid``
+  (-24.8 ps against +13.8 ps). The ``rx_*`` pins face the top, and flat
+  timing passes them (hold at least +30.0 ps at FF in ``shift``). The
+  Draa-CFE hand-off views document gives the cause (section Limits).
+
+The link rules of release 1.4 leave a few cases with little margin, which
+the specification lists under Known limitations. A second stall within
+about ten cycles after the pops of a first resume can add elastic buffer
+words that only SKP drains, a lane five words late (the interface's largest
+skew) brings the earliest lane's deskew FIFO to its full level just as its
+own mark is due, and a flit whose last word a trim dropped is not counted in
+``FLITS_DROPPED``. The bench runs skews of up to four words and no two
+stalls that close, and the alignment models were not run again on these
+rules.
 
 Run 015's five items were closed in run 017 as follows.
 
@@ -856,4 +879,4 @@ Item of run 015              Closed by
 
 Since release 1.1 the lane inputs take the tester's window in ``shift`` at
 both levels instead of that 40 ps, and their flat shift hold reads
-+4,056.5 ps at SS and +4,221.2 ps at FF (run 021).
++4,060.0 ps at SS and +4,224.0 ps at FF (run 024).
