@@ -517,10 +517,10 @@ while a realign is pending, for example across a relock during a retrain,
 now comes back at the first realign after its EIEOS once the 63 cycles have
 passed. A retrain whose SDS comes within them goes on without the lane, and
 while the width in use includes it, every flit is dropped and counted until
-the next realign. The other changes
-show only in the records, ``LINK_STATUS`` and ``FLITS_DROPPED``. Note that a
-flit whose last word a trim dropped is not counted in ``FLITS_DROPPED``
-(specification, Known limitations).
+the next realign. The other changes show only in the records,
+``LINK_STATUS`` and ``FLITS_DROPPED``. Note that a flit whose last word a
+trim dropped is not counted in ``FLITS_DROPPED`` (specification, Known
+limitations).
 
 ================================  ==========================================================
 Item                              Release 1.4 against release 1.3
@@ -542,14 +542,14 @@ Hand-off views                    the same files, names and pins, with new value
 Release 1.3 had put a fourth delay cell behind the partition's ``core_clk``
 port (``CORE_ROOT_DELAY_CELLS`` in ``flow/cfe_part/config.mk``) for the
 shift output hold of its ``rx_*`` pins. Over the larger deskew FIFOs the
-core tree comes out about 11 ps deeper, and with four cells the partition's
-insertion read 284.5 ps at SS in CI on commit ea28535, over its 280 ps
-target. Release 1.4 goes back to three. The flow's clock report of run 024
-gives the partition 251.0 to 263.8 ps at SS over its 2,788 core flops, and
-the flat insertion is at most 514.8 ps against the 600 ps limit. The
-``rx_*`` shift output hold that the fourth cell served reads +16.7 ps at FF
-in the partition's sign-off (``rx_lane0_data[27]``), and at least +30.0 ps
-at FF in our flat timing.
+core tree comes out deeper, and with four cells the partition's insertion
+read 284.5 ps at SS in CI on commit ea28535, over its 280 ps target. Release
+1.4 goes back to three. The flow's clock report of run 024 gives the
+partition 251.0 to 263.8 ps at SS over its 2,788 core flops, and the flat
+insertion is at most 514.8 ps against the 600 ps limit. The ``rx_*`` shift
+output hold that the fourth cell served reads +16.7 ps at FF in the
+partition's sign-off (``rx_lane0_data[27]``), and at least +30.0 ps at FF in
+our flat timing.
 
 The partition keeps the 5,084.6 um2 outline frozen at RTL freeze, and the
 larger FIFOs fill it well beyond the requirements' 58% start (design
@@ -592,19 +592,18 @@ from the mark bits that partition 0's lane 0 reports to
 each timer. Sign-off times the partition by its model and reads +15.7 ps
 from ``u_part0/rx_lane0_marks[1]``. Our flat timing times the partition's
 own netlist and wires and reads +12.8 ps from
-``u_part0/u_lane0.u_deskew.marks[1]``. The ECO stage and the readback of
-the hand-off views time the partition by its model in the layout tool and
-read +11.9 ps as their worst, though they do not name the path. The marks
-come from the deskew FIFO, whose pop logic grew with the trims and seeks,
-and whose path from ``core_pop`` to ``marks[2]`` sets the partition's own
-worst setup in sign-off.
-Release 1.3's worst path, from ``u_fec_correct`` into
+``u_part0/u_lane0.u_deskew.marks[1]``. The ECO stage and the readback of the
+hand-off views time the partition by its model in the layout tool and read
++11.9 ps as their worst, though they do not name the path. The marks come
+from the deskew FIFO, whose pop logic grew with the trims and seeks, and
+whose path from ``core_pop`` to ``marks[2]`` sets the partition's own worst
+setup in sign-off. Release 1.3's worst path, from ``u_fec_correct`` into
 ``u_header_match.raw_q``, no longer leads in either timer. We have not
 traced the terms of the new path in both timers as we did for that one. The
 top's hold at FF rose to +15.6 ps in sign-off, at a scan input of the AHB
 slave, and the banks' write pins, padded to 26 ps, are no longer the
-thinnest hold. The lower hold and larger spread that the odd lanes showed
-in release 1.3 are gone in the new layout of the partition.
+thinnest hold. The lower hold and larger spread that the odd lanes showed in
+release 1.3 are gone in the new layout of the partition.
 
 Release 1.3
 ===========
