@@ -426,7 +426,9 @@ limit before (289.8 ps at SS), but after routing one pin read 339.2 ps
 (``eco_hold_2102700/A``), so its driver was upsized once from INVx3 to
 INVx4, and the worst slew at SS came to 300.4 ps. The stage leaves the
 setup slack at SS in ``func`` at +11.9 ps, which the section Release 1.4
-compares with sign-off.
+compares with sign-off. Sign-off of run 024 reads the banks' thinnest write
+pin at +17.2 ps of hold at FF in both modes (``u_bank6``'s
+``wdata_in[49]``), against -1.0 ps in run 023.
 
 The stage stops when its routing leaves a net that does not reach all of
 its pins, or any DRC violation. The stop runs on the database as it will be
@@ -602,8 +604,9 @@ setup in sign-off. Release 1.3's worst path, from ``u_fec_correct`` into
 traced the terms of the new path in both timers as we did for that one. The
 top's hold at FF rose to +15.6 ps in sign-off, at a scan input of the AHB
 slave, and the banks' write pins, padded to 26 ps, are no longer the
-thinnest hold. The lower hold and larger spread that the odd lanes showed in
-release 1.3 are gone in the new layout of the partition.
+thinnest hold (+17.2 ps at the worst of them). The lower hold and larger
+spread that the odd lanes showed in release 1.3 are gone in the new layout
+of the partition.
 
 Release 1.3
 ===========
