@@ -30,7 +30,12 @@ the eleven checks, and OPEN for the utilization check::
 The routed partition fills 73.1% of its rows against the 70% bar, because
 release 1.4's sixteen-entry deskew FIFOs sit in the outline that was frozen
 at RTL freeze. ``signoff/pending`` lists this check and the floorplan check
-of CI (``floorplan_utilization``), which has no row in the summary.
+of CI (``floorplan_utilization``), which has no row in the summary. The
+utilization check of commit 1603e4a stops after the partition's miss, so
+``make signoff-own signoff-summary`` ran again at commit c678948, whose
+check measures every level, on run 024's reports and layouts. It reads the
+same summary and puts the top at 28.9% against its 38% bar, and the own
+checks' figures below come from that second pass.
 
 The section Release 1.4 below says what the release changes for the chip.
 Each measured figure names the run that made it, and a figure that run 024
