@@ -10,29 +10,35 @@ The analyzer chip carries two blocks, one for each direction of the link.
 Every signal pin is on M5 along the north and south edges, and the supply
 enters from bumps on M9.
 
-The block is signed off as release 1.3, commit 973e4bd. Release 1.3 is
-release 1.2's design with the sequencer disarm change carried in the RTL,
-where release 1.2 made it as an ECO on release 1.1's routed top, and with
-three mends to the RTL for faults that release 1.2 showed at its ports.
-Both levels are laid out and signed off from their own RTL, so the top that
-is handed off is ``cfe_top`` as the flow builds it. Run 021 built both with
-``make signoff`` from a clean checkout of that commit and signed off the
-partition and the top. Both whole sign-off runs passed with an empty
-pending list. The log of ``cfe_top`` ends with this line::
+The block is signed off as release 1.4, commit 1603e4a. Release 1.4 is
+release 1.3 with two mends to the RTL for faults that release 1.3 showed at
+its ports, both in the way a lane leaves the link and joins it again. Both
+levels are laid out again and signed off from their own RTL. Run 024 built
+both with ``make signoff`` from a clean clone of that commit and signed off
+the partition and the top. Their sign-off logs end with these lines::
 
+  SIGNOFF PASS cfe_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS cfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Our own checks ran after sign-off at the same commit. Their summary
-(``build/signoff/summary.txt``) failed on ``scan_shift`` alone, because the
-gate-level scan trace of commit 973e4bd stopped at the CKINVDC clock
-inverters that timing repair put on four of the top's chains (51, 52, 57
-and 61). Commit 8a18226 lets the trace pass these cells as inverters and
-changes nothing else. ``make signoff-own signoff-summary`` at that commit,
-on run 021's reports and layouts, reads PASS in every row, and the scan
-figures below come from it.
+(``build/signoff/summary.txt``) reads PASS for both levels and for ten of
+the eleven checks, and OPEN for the utilization check::
 
-The section Release 1.3 below says what the release changes for the chip.
-Each measured figure names the run that made it, and a figure that run 021
+  utilization    OPEN  make layout-utilization failed (exit 2), listed in the pending list as utilization
+  summary OPEN: utilization, each in signoff/pending
+
+The routed partition fills 73.1% of its rows against the 70% bar, because
+release 1.4's sixteen-entry deskew FIFOs sit in the outline that was frozen
+at RTL freeze. ``signoff/pending`` lists this check and the floorplan check
+of CI (``floorplan_utilization``), which has no row in the summary. The
+utilization check of commit 1603e4a stops after the partition's miss, so
+``make signoff-own signoff-summary`` ran again at commit c678948, whose
+check measures every level, on run 024's reports and layouts. It reads the
+same summary and puts the top at 28.9% against its 38% bar, and the own
+checks' figures below come from that second pass.
+
+The section Release 1.4 below says what the release changes for the chip.
+Each measured figure names the run that made it, and a figure that run 024
 did not measure again says so. The end of the notes gives what is still
 open and how run 015's open items were closed.
 
@@ -122,12 +128,12 @@ SS on extracted wires.
 ==============================================  =================  =======  =======
 Figure at SS                                    Value              Limit    Run
 ==============================================  =================  =======  =======
-``core_clk`` insertion, pin to every register   at most 524.0 ps   600 ps   021
-``core_clk`` skew over both levels              52.8 ps            100 ps   021
-Lane strip, lane port to partition pin          26.3 to 27.8 ps    30 ps    021
-Lane insertion, chip pin to every lane flop     at most 308.2 ps   350 ps   021
-Lane data minus clock spread, worst lane        34.5 ps            60 ps    021
-``hclk`` insertion                              300.5 to 304.5 ps  none     021
+``core_clk`` insertion, pin to every register   at most 514.8 ps   600 ps   024
+``core_clk`` skew over both levels              60.2 ps            100 ps   024
+Lane strip, lane port to partition pin          25.9 to 27.5 ps    30 ps    024
+Lane insertion, chip pin to every lane flop     at most 297.6 ps   350 ps   024
+Lane data minus clock spread, worst lane        5.9 ps             60 ps    024
+``hclk`` insertion                              293.0 to 295.5 ps  none     024
 ==============================================  =================  =======  =======
 
 Lane capture
@@ -135,36 +141,37 @@ Lane capture
 
 Each lane's 67 capture flops stand on a short clock branch of their own, and
 the rest of the lane domain on the lane tree. The table gives every lane's
-figures in our flat lane report of run 021, with the slacks derated and the
+figures in our flat lane report of run 024, with the slacks derated and the
 clock figures nominal from the lane clock pin. Spread is that of data minus
 clock over the capture flops, and insertion is the latest clock arrival over
-the lane domain's 1,786 registers. The capture branch alone takes 133.1 to
-154.5 ps at SS and 73.4 to 86.2 ps at FF. The limits are those of the table
-above, and both slacks must stay positive. In the odd lanes, bits 42 and 43
-of the word set the hold and the spread (``lane7_data[42]`` has the worst
-hold, +34.1 ps at SS).
+the lane domain's 1,786 registers. The capture branch alone takes 132.5 to
+153.7 ps at SS and 73.7 to 85.9 ps at FF. The limits are those of the table
+above, and both slacks must stay positive. The worst hold is +60.5 ps at SS
+on lane 6, and the odd lanes, which the partition clocks on its
+``lane1_clk``, reach their domain's registers about 33 ps later at SS than
+the even lanes.
 
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 \     SS, ps                             FF, ps
 ----  ---------------------------------  ---------------------------------
 Lane  Setup   Hold    Spread  Insertion  Setup   Hold    Spread  Insertion
 ====  ======  ======  ======  =========  ======  ======  ======  =========
-0     +200.0  +60.4   6.5     295.9      +201.4  +92.2   5.2     170.1
-1     +199.1  +35.2   34.5    307.2      +202.1  +82.1   16.2    169.9
-2     +200.5  +59.6   6.5     296.4      +201.8  +92.0   5.2     170.3
-3     +199.1  +35.5   34.1    307.0      +202.2  +82.3   15.9    169.8
-4     +200.1  +60.3   6.4     296.0      +201.3  +92.2   5.4     170.1
-5     +199.6  +35.3   33.9    307.4      +202.4  +82.2   15.8    169.9
-6     +201.2  +59.1   6.2     297.1      +202.0  +91.7   5.2     170.6
-7     +200.4  +34.1   34.2    308.2      +202.7  +81.7   16.0    170.3
-8     +199.8  +60.6   6.2     295.7      +201.4  +92.5   5.2     170.0
-9     +200.4  +34.6   33.9    307.8      +202.6  +81.9   15.9    170.1
-10    +199.9  +60.6   6.6     295.7      +201.3  +92.3   5.2     170.0
-11    +199.7  +34.5   34.5    307.9      +202.4  +81.9   16.2    170.2
-12    +199.7  +60.5   6.5     295.6      +201.5  +92.4   5.2     170.0
-13    +199.8  +34.7   34.1    307.8      +202.5  +81.9   16.0    170.1
-14    +199.9  +60.4   6.4     295.8      +201.3  +92.2   5.4     170.1
-15    +199.6  +35.4   33.9    307.3      +202.3  +82.2   15.8    169.9
+0     +199.4  +61.4   5.6     264.1      +201.5  +93.4   4.6     145.0
+1     +198.8  +63.1   5.2     296.5      +201.1  +93.1   4.1     170.8
+2     +199.8  +60.8   5.6     264.6      +201.7  +93.2   4.6     145.3
+3     +198.7  +63.3   5.3     296.4      +201.1  +93.3   3.9     170.7
+4     +198.9  +61.3   5.9     264.2      +201.7  +93.4   4.4     145.1
+5     +199.1  +62.7   5.2     296.7      +201.2  +93.2   4.1     170.9
+6     +200.5  +60.5   5.2     265.3      +202.0  +93.1   4.4     145.6
+7     +199.8  +61.9   5.2     297.6      +201.5  +92.8   4.1     171.2
+8     +199.2  +61.6   5.6     263.9      +201.4  +93.5   4.6     144.9
+9     +199.4  +62.3   5.4     297.1      +201.4  +93.0   4.0     171.0
+10    +199.3  +61.6   5.5     263.9      +201.4  +93.5   4.6     144.9
+11    +199.5  +62.3   5.2     297.2      +201.4  +92.8   4.0     171.1
+12    +199.0  +61.7   5.6     263.8      +201.4  +93.6   4.6     144.9
+13    +199.5  +62.5   5.3     297.1      +201.4  +93.0   3.9     171.0
+14    +198.7  +61.5   5.9     264.1      +201.7  +93.4   4.4     145.0
+15    +199.1  +62.8   5.3     296.7      +201.2  +93.2   4.1     170.9
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 
 
@@ -179,25 +186,27 @@ functional clock domain, and in ``shift`` every register runs on
 ``scan_clk``.
 
 The lengths and polarities below are those that the gate-level scan check
-traced on run 021's routed netlists of both levels, at commit 8a18226. Its
-trace passes the ``test_mode`` gates at the scan ports like buffers (since
-commit 129651e), and the CKINVDC clock inverters that timing repair puts on
-scan paths as inverters (since commit 8a18226). It found 59,015 scan flops,
-none off a chain, and shifted all 64 chains of the top and the six of the
-partition. P is the partition, 0 to 7.
+traced on run 024's routed netlists of both levels. Its trace passes the
+``test_mode`` gates at the scan ports like buffers (since commit 129651e),
+and the CKINVDC clock inverters that timing repair puts on scan paths as
+inverters (since commit 8a18226). It found 67,399 scan flops, none off a
+chain, and shifted all 64 chains of the top and the six of the partition.
+P is the partition, 0 to 7.
 
 =============  =========================================  ==========  ========================
 Chains         Domain                                     Flops       Polarity
 =============  =========================================  ==========  ========================
 6P, 6P+1       lane 2P (the partition's ``lane0_clk``)    925, 926    inverting, non-inverting
 6P+2, 6P+3     lane 2P+1 (the partition's ``lane1_clk``)  925, 926    inverting, non-inverting
-6P+4, 6P+5     ``core_clk``                               872 each    non-inverting
-48 to 62       ``core_clk``                               1,023 each  inverting
+6P+4, 6P+5     ``core_clk``                               1,394 each  non-inverting
+48 to 62       ``core_clk``, except 55 and 62             1,025 each  inverting
+55, 62         ``core_clk``                               1,026 each  non-inverting
 63             ``hclk``                                   102         non-inverting
 =============  =========================================  ==========  ========================
 
-The longest chain has 1,023 flops, so one load takes 1,023 ``scan_clk``
-cycles, 10.23 us at the 10 ns period.
+The longest chains are the partitions' core chains with 1,394 flops each,
+since the deskew FIFOs grew in release 1.4, so one load takes 1,394
+``scan_clk`` cycles, 13.94 us at the 10 ns period.
 
 In ``shift``, ``scan_clk`` passes the core root mux and then the core tree to
 the top's core registers and the partitions' ``core_clk`` pins. Each
@@ -250,7 +259,7 @@ scan port. The 500 ps delays that the functional constraints give these ports
 only keep them constrained, and ``scan_out`` reads 0 while ``test_mode`` is
 low. The RTL has no such gates, so sign-off's equivalence check holds
 ``test_mode`` and the scan inputs at 0 and does not compare the 64
-``scan_out`` ports (run 021).
+``scan_out`` ports (run 024).
 
 
 Pins
@@ -284,7 +293,7 @@ and the host row 20 um west of the bank array.
 Floorplan
 =========
 
-The outlines are fixed at RTL freeze, and the routed layouts of run 021 have
+The outlines are fixed at RTL freeze, and the routed layouts of run 024 have
 exactly these. The figures come from the specification's Floorplan
 and RTL freeze sections, with coordinates from the die's south-west corner.
 
@@ -363,13 +372,18 @@ Top drop, VDD / VSS                         1.05% / 0.90%                       
 Partition drop, VDD / VSS                   0.26% / 0.30%                                        1%     021
 Top power in the drop analysis              225.3 mW                                                    021
 Partition power                             4.914 mW                                                    021
+Top drop, VDD / VSS                         1.047% / 0.795%                                      2%     024
+Partition drop, VDD / VSS                   0.239% / 0.315%                                      1%     024
+Top power in the drop analysis              225.7 mW                                                    024
+Partition power                             5.043 mW                                                    024
 ==========================================  ===================================================  =====  =====
 
 In runs 014 and 015 the worst VDD drop stood at the east bank column
 (``u_bank0``) and the worst VSS drop in the row below the bank array's
-south-west corner. Our own check of run 021 puts the worst VDD drop at the
-register file of ``u_bank8``, also in the east bank column, and the worst VSS
-drop at a clock buffer below the bank array. Sign-off charges each partition
+south-west corner. In run 024 sign-off puts the worst VDD drop at the
+register file of ``u_bank0`` and our own check at that of ``u_bank8``, both
+in the east bank column, and both put the worst VSS drop at a clock buffer
+below the bank array. Sign-off charges each partition
 at the top with the power of its own run.
 
 Our own drop check (``make layout-checks``) runs without a workload, and on
@@ -382,7 +396,9 @@ read 1.24% and 0.92% at the top, 0.19 points above sign-off on each rail,
 and 1.65% and 1.30% added. In run 019 it read 1.237% on VDD and 1.091% on
 VSS at the top, 0.407% and 0.378% in the partition, and 1.645% and 1.469%
 added. In run 021 it read 1.237% and 0.993% at the top, 0.478% and 0.574%
-in the partition, and 1.715% and 1.567% added.
+in the partition, and 1.715% and 1.567% added. In run 024 it read 1.237% and
+0.926% at the top, 0.478% and 0.490% in the partition, and 1.715% and
+1.416% added.
 
 
 ECO of the routed top
@@ -391,21 +407,33 @@ ECO of the routed top
 The top has one stage between routing and its final stage, ``eco``, which
 mends the hold and slew misses that show only on routed wires. It times the
 router's filled database on its own extraction, pads every hold end under
-16 ps and repairs every slew within 5% of its limit, with all other cells
+16 ps, and the trace banks' write data, mask, address and enable pins under
+26 ps, repairs every slew within 5% of its limit, with all other cells
 locked, and routes the touched nets again. The margins cover the gap
 between this extraction and sign-off, which read hold up to 7.0 ps and slew
-up to 4.8% worse. A net that the stage reroutes can come out of detailed
+up to 4.8% worse. The banks' write pins need more, because their clock
+arrives up to 75 ps after that of the compressor's launching flops and
+their data wires are long. In run 023 sign-off read ``u_bank10``'s
+``wdata_in[50]`` at -1.0 ps of hold at FF, where this extraction had 16 ps
+or more, and commit 1603e4a raised the margin for those pins to 26 ps. A net that the stage reroutes can come out of detailed
 routing slower than its global route said, so the slews are read again on
 the new extraction, and the driver of any pin still within the margin is
 upsized once and its nets routed again. In run 017 the stage added 15
-cells, six of them delay cells, resized 4 and rerouted 33 nets. On release
-1.3's top in run 021 it added 91 cells, 49 of them delay cells, resized 1,
-moved 44 and rerouted 236 nets. On its own extraction, hold at FF went from
-+7.1 to +15.9 ps in ``func`` and from +5.0 to +13.4 ps in ``shift``. The
-worst slew at SS came down from 320.4 ps, on one pin over its limit, to
-300.8 ps. No pin was left within the slew margin after routing, so no
-driver was upsized. The stage leaves the setup slack at SS in ``func`` at
-+14.7 ps, which the section Release 1.3 compares with sign-off.
+cells, six of them delay cells, resized 4 and rerouted 33 nets, and on
+release 1.3's top in run 021 it added 91 cells, 49 of them delay cells.
+
+On release 1.4's top in run 024 the stage added 16 cells, resized 5, moved
+3 and rerouted 49 nets. Its six delay cells all stand at bank write pins
+that were under 26 ps (``u_bank6``'s ``wdata_in[22]`` among them). On its
+own extraction, hold at FF went from +14.1 to +16.2 ps in both modes, the
+worst end before being a scan input in the AHB slave. No slew was over its
+limit before (289.8 ps at SS), but after routing one pin read 339.2 ps
+(``eco_hold_2102700/A``), so its driver was upsized once from INVx3 to
+INVx4, and the worst slew at SS came to 300.4 ps. The stage leaves the
+setup slack at SS in ``func`` at +11.9 ps, which the section Release 1.4
+compares with sign-off. Sign-off of run 024 reads the banks' thinnest write
+pin at +17.2 ps of hold at FF in both modes (``u_bank6``'s
+``wdata_in[49]``), against -1.0 ps in run 023.
 
 The stage stops when its routing leaves a net that does not reach all of
 its pins, or any DRC violation. The stop runs on the database as it will be
@@ -416,20 +444,21 @@ script, where it must stop and name every planted net. It takes about 20
 seconds on a built top. CI does not lay out the top, so it is not in CI.
 
 ==========  ===================================================  ===================================
-Case        Planted fault (on run 021's top)                     Stop
+Case        Planted fault (on run 024's top)                     Stop
 ==========  ===================================================  ===================================
-eco_open    the first two-pin signal net by name with a via      open net ``_000057_``
+eco_open    the first two-pin signal net by name with a via      open net ``_000033_``
             between two of its segments loses that via
-            (``_000057_``, VIA23 at 280.773, 239.805 um)
-eco_short   the next such net gets a copy of a segment of the    5 DRC violations (1 short, 4
-            first, on the same layer (``_000107_`` over          end-of-line) on ``_000057_`` and
-            ``_000057_`` on M3)                                  ``_000107_``
+            (``_000033_``, VIA23 at 286.497, 239.265 um)
+eco_short   the next such net gets a copy of a segment of the    6 DRC violations (1 short, 4
+            first, on the same layer (``_000111_`` over          end-of-line, 1 corner spacing) on
+            ``_000033_`` on M3)                                  ``_000111_``, ``_000033_`` and
+                                                                 ``_014652_``
 ==========  ===================================================  ===================================
 
 The two copies stop with these lines (paths shortened)::
 
-  ECO: routing left open nets _000057_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
-  ECO: routing left 5 DRC violations (Lef58EolKeepOut 4, Short 1) on nets _000057_, _000107_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
+  ECO: routing left open nets _000033_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
+  ECO: routing left 6 DRC violations (Corner Spacing 1, Lef58EolKeepOut 4, Short 1) on nets _000111_, _014652_, _000033_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
 
 The faults are planted after routing because the stop cannot be reached
 otherwise. With the same faults in the stage's input, the stage stopped at
@@ -441,6 +470,148 @@ the stop uses would pass a cut net in OpenROAD itself, which only asks for
 some wire on each net. The layout tool follows each wire to its pins, and
 that is what stops ``eco_open``.
 
+
+Release 1.4
+===========
+
+Release 1.4 keeps every pin, port budget, outline and power strap of
+release 1.3, so the chip's floorplan, constraints and tester setup stay as
+they were. It mends two faults that release 1.3 showed at its ports (design
+review, Port faults of release 1.3, P4 and P5), both in the way a lane
+leaves the link and joins it again, and both levels are laid out afresh
+from the new RTL. The interface specification states the rules (sections
+Resets, and Alignment mark and link changes), and the specification lists
+the change under RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Case
+     - Release 1.4
+     - Release 1.3
+   * - Lane reset while a realign is pending
+     - The lane is in quarantine for the 63 cycles that follow the first
+       cycle of ``rx_laneL_in_reset`` and joins no new set meanwhile. It
+       joins at the first realign after its EIEOS that comes later.
+     - The quarantine started again in every cycle of
+       ``rx_laneL_in_reset``, which stays high until the lane's first
+       EIEOS. A retrain whose SDS followed that EIEOS by fewer than 63
+       cycles went on without the lane, and the link stayed down.
+   * - Lane stopped in traffic, or a lane that misses its mark
+     - Each deskew FIFO has sixteen entries and counts as full at eight.
+       The words that the other lanes gain before the stalled lane is left
+       out stay in entries 9 to 15, so no elastic buffer gains a word.
+     - The FIFO had eight entries, and those words stayed in the elastic
+       buffers, which drain only at the SKP rate. At ``EB_DEPTH`` 8 a
+       second hold before they had drained overflowed the lanes that kept
+       their place.
+   * - Width in use covers a lane that left
+     - Every pop of the link also trims one word from each link lane
+       (``core_join`` with ``core_pop``) until each keeps three words behind
+       the pops in flight, with no mark near, no realign pending and no SDS
+       event. The lanes come back to about their working fill, in step.
+     - No trim. The backlog of a hold stayed until SKP had drained it.
+   * - Join at a realign
+     - A join pulse alone makes the lane seek its mark. Every word ahead of
+       the mark is dropped at once, and unmarked words that arrive later
+       are dropped until a marked word has been kept.
+     - The lane dropped one deskew entry a cycle until its head entry was
+       marked.
+
+For the chip the first change shows at the link. A lane that the PHY resets
+while a realign is pending, for example across a relock during a retrain,
+now comes back at the first realign after its EIEOS once the 63 cycles have
+passed. A retrain whose SDS comes within them goes on without the lane, and
+while the width in use includes it, every flit is dropped and counted until
+the next realign. The other changes show only in the records,
+``LINK_STATUS`` and ``FLITS_DROPPED``. Note that a flit whose last word a
+trim dropped is not counted in ``FLITS_DROPPED`` (specification, Known
+limitations).
+
+================================  ==========================================================
+Item                              Release 1.4 against release 1.3
+================================  ==========================================================
+Pins                              none changed, in name, direction, layer or place
+Outline, power grid               unchanged
+Constraints, port budgets         unchanged
+Top                               laid out again on the new partition's views. The ECO
+                                  stage pads the banks' write pins to 26 ps of hold
+                                  (section ECO of the routed top).
+Partition ``cfe_part``            laid out again, with sixteen-entry deskew FIFOs (1,040
+                                  more flops) and three core root delay cells instead of
+                                  four behind its ``core_clk`` port
+Scan chains                       new lengths, the partitions' core chains 1,394 flops
+                                  each (section Test pins and scan chains)
+Hand-off views                    the same files, names and pins, with new values
+================================  ==========================================================
+
+Release 1.3 had put a fourth delay cell behind the partition's ``core_clk``
+port (``CORE_ROOT_DELAY_CELLS`` in ``flow/cfe_part/config.mk``) for the
+shift output hold of its ``rx_*`` pins. Over the larger deskew FIFOs the
+core tree comes out deeper, and with four cells the partition's insertion
+read 284.5 ps at SS in CI on commit ea28535, over its 280 ps target. Release
+1.4 goes back to three. The flow's clock report of run 024 gives the
+partition 251.0 to 263.8 ps at SS over its 2,788 core flops, and the flat
+insertion is at most 514.8 ps against the 600 ps limit. The ``rx_*`` shift
+output hold that the fourth cell served reads +16.7 ps at FF in the
+partition's sign-off (``rx_lane0_data[27]``), and at least +30.0 ps at FF in
+our flat timing.
+
+The partition keeps the 5,084.6 um2 outline frozen at RTL freeze, and the
+larger FIFOs fill it well beyond the requirements' 58% start (design
+review, V1). In run 024 its cells took 3,410 um2 at the floorplan, 69.5% of
+the rows after placement and 73.1% routed. The floorplan check of CI and
+our utilization check fail on this alone and stand in ``signoff/pending``.
+It shows nowhere at the block's pins, and the partition met timing in
+sign-off with +41.2 ps of setup and +8.8 ps of hold.
+
+The readback of run 024 finds all 1,842 pins in the top's LEF and in every
+Liberty view, with the same directions, and a timing arc on every output of
+each model, the 64 ``scan_out`` pins of the functional models aside (549
+outputs timed in ``func`` and 613 in ``shift``), as in release 1.3. Release
+1.3's views were not kept, so the new models have not been compared with
+them arc by arc. The table compares the figures that sign-off and our own
+checks give for both releases.
+
+==============================================  ====================  ====================
+Figure, ps unless given                         Release 1.3, run 021  Release 1.4, run 024
+==============================================  ====================  ====================
+Top sign-off, worst setup / hold                +46.6 / +12.3         +15.7 / +15.6
+Partition sign-off, worst setup / hold          +42.0 / +8.5          +41.2 / +8.8
+Flat timing, setup at SS in ``func``            +14.7                 +12.8
+ECO and readback, setup at SS in ``func``       +14.7                 +11.9
+Flat timing, hold at FF                         +9.5                  +9.5
+``core_clk`` insertion / skew at SS             524.0 / 52.8          514.8 / 60.2
+Lanes at SS, worst setup / hold                 +199.1 / +34.1        +198.7 / +60.5
+Lanes at SS, worst spread                       34.5                  5.9
+Top / partition power at TT                     225.3 / 4.914 mW      225.7 / 5.043 mW
+Partition cells, synthesis / routed             12,787 / 15,708       14,970 / 17,678
+Partition utilization, routed rows              63.3%                 73.1%
+Scan flops                                      59,015                67,399
+Mutants caught, partition (all, control)        29/30, 17/20          26/30, 18/20
+Mutants caught, top (all, control)              28/30, 18/20          27/30, 18/20
+==============================================  ====================  ====================
+
+The top's functional setup at SS is now set by a path across the boundary,
+from the mark bits that partition 0's lane 0 reports to
+``u_datapath.u_deskew_control.word_index[4]``, and it reads differently in
+each timer. Sign-off times the partition by its model and reads +15.7 ps
+from ``u_part0/rx_lane0_marks[1]``. Our flat timing times the partition's
+own netlist and wires and reads +12.8 ps from
+``u_part0/u_lane0.u_deskew.marks[1]``. The ECO stage and the readback of the
+hand-off views time the partition by its model in the layout tool and read
++11.9 ps as their worst, though they do not name the path. The marks come
+from the deskew FIFO, whose pop logic grew with the trims and seeks, and
+whose path from ``core_pop`` to ``marks[2]`` sets the partition's own worst
+setup in sign-off. Release 1.3's worst path, from ``u_fec_correct`` into
+``u_header_match.raw_q``, no longer leads in either timer. We have not
+traced the terms of the new path in both timers as we did for that one. The
+top's hold at FF rose to +15.6 ps in sign-off, at a scan input of the AHB
+slave, and the banks' write pins, padded to 26 ps, are no longer the
+thinnest hold (+17.2 ps at the worst of them). The lower hold and larger
+spread that the odd lanes showed in release 1.3 are gone in the new layout
+of the partition.
 
 Release 1.3
 ===========
@@ -511,23 +682,12 @@ Hand-off views                    the same files, names and pins, with new value
 ================================  ==========================================================
 
 The fourth delay cell (``CORE_ROOT_DELAY_CELLS`` in
-``flow/cfe_part/config.mk``) serves the partition's own ``shift``
-constraints. The output hold budget at its ``rx_*`` pins counts from the
-mean ``scan_clk`` arrival, and the rebuilt lane trees moved that mean later,
-so the cell moves the core registers that drive ``rx_*`` later too. These
-pins face the top, not the chip, and flat timing across both levels covers
-them. The cell adds about 20 ps to the partition's ``core_clk`` insertion,
-so its target at SS is 280 ps instead of 250 ps. In run 021 the partition
-measures 265.2 to 273.2 ps, and the flat insertion at most 524.0 ps against
-the 600 ps limit.
-
-The readback of run 021 finds all 1,842 pins in the top's LEF and in every
-Liberty view, with the same directions, and a timing arc on every output of
-each model, the 64 ``scan_out`` pins of the functional models aside (549
-outputs timed in ``func`` and 613 in ``shift``), as in release 1.2. Release
-1.2's views were not kept, so the new models have not been compared with
-them arc by arc. The table compares the figures that sign-off and our own
-checks give for both releases.
+``flow/cfe_part/config.mk``) served the shift output hold budget of the
+partition's ``rx_*`` pins, and raised its ``core_clk`` target at SS from
+250 ps to 280 ps. In run 021 the partition measured 265.2 to 273.2 ps.
+Release 1.4 goes back to three cells. The readback of run 021 found every
+pin and arc as release 1.2's had, and the table compares the figures that
+sign-off and our own checks gave for both releases.
 
 ======================================  ====================  ====================
 Figure, ps unless given                 Release 1.2, run 019  Release 1.3, run 021
@@ -542,35 +702,16 @@ Lanes at SS, worst spread               6.3                   34.5
 Top / partition power at TT             224.9 / 4.861 mW      225.3 / 4.914 mW
 ======================================  ====================  ====================
 
-The top's functional setup at SS is the figure that fell the most, and it
-reads differently in sign-off and in our own timing. Both put the worst path
-from ``u_datapath.u_fec_correct.g_group[6].output_q[55]``, a register behind
-a clock gate, to ``u_header_match.raw_q[45]``, and both clock the launch
-register well after the capture register. Sign-off reads +46.6 ps. Our flat
-timing, the ECO stage and the readback of the hand-off views all time with
-the layout tool and read +14.7 ps. The path reads as follows in the two
-timers on run 021's layout:
-
-===============================  ==========  ===========
-Term at SS, ps                   Sign-off    Layout tool
-===============================  ==========  ===========
-Launch clock                     532.0       536.0
-Data path, ten cells             832.5       861.2
-Capture clock                    456.9       455.1
-Uncertainty                      -30.0       -30.0
-Clock reconvergence pessimism    +32.8       +36.0
-Setup time of ``raw_q[45]``      -48.5       -49.2
-Slack                            +46.6       +14.7
-===============================  ==========  ===========
-
-The layout tool reads every cell of the data path 0.7 to 6.4 ps slower than
-sign-off, 28.7 ps in all, and puts the launch clock 81 ps after the capture
-clock where sign-off has 75 ps. We have not traced why the two timers
-differ on these cells. The path passes, but an integrator who times the
-hand-off views will see the +14.7 ps and not sign-off's figure. The lanes'
-hold and spread moved at bits 42 and 43 of the odd lanes (section Lane
-capture) and stay well inside their limits.
-
+The top's functional setup at SS fell the most, and read differently in
+the two timers. Both put the worst path from
+``u_datapath.u_fec_correct.g_group[6].output_q[55]`` to
+``u_header_match.raw_q[45]``. Sign-off read +46.6 ps, and our flat timing,
+the ECO stage and the readback, which time with the layout tool, read
++14.7 ps. The layout tool read every cell of the data path 0.7 to 6.4 ps
+slower than sign-off, 28.7 ps in all, and put the launch clock 81 ps after
+the capture clock where sign-off had 75 ps. The lanes' hold and spread
+moved at bits 42 and 43 of the odd lanes and stayed well inside their
+limits.
 
 Timing views and hand-off
 =========================
@@ -584,7 +725,7 @@ integrator needs these steps.
    ``build/handoff/cfe_top/`` and ``build/handoff/cfe_part/`` from each
    level's ``build/LEVEL/results/6_final.*``. It passes only when all 26
    readback reports in ``build/handoff/readback/`` pass, as they do on run
-   021's layouts.
+   024's layouts.
 #. Take ``cfe_top.gds``, ``cfe_top.lef`` and ``cfe_top.v`` for the block.
    The GDS holds the partitions but has no layout for the register file,
    whose own layout must be merged at the chip.
@@ -615,7 +756,7 @@ take no input delay, and the PHY instance takes no OCV derate, because the
 window is the PHY's own bound. The Tap PHY view and pin table document gives
 the pins and arcs and a harness with this setup (section View).
 ``make phy-check`` times that harness against the lane report and passes when
-every lane's slacks agree within 1.0 ps. On run 021 the largest difference
+every lane's slacks agree within 1.0 ps. On run 024 the largest difference
 was 0.8 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and 0.2 ps at FF.
 
 
@@ -628,7 +769,7 @@ captures a flit's last word at the pins to the ``core_clk`` edge at which
 minimum fill. The specification's count through the registers gives at most
 19 (section Latency budget), and each extra word of fill on the latest lane
 adds one cycle. The testbench measures 18 to 20 cycles, the worst in the
-bench run ``tlp`` (run 021).
+bench run ``tlp`` (run 024).
 
 The export stream follows AXI4-Stream valid and ready, one 512-bit beat a
 cycle and four beats a record. When the stream is idle, the first beat of a
@@ -641,10 +782,10 @@ than that (interface specification, section Export stream). The ring holds
 =====================================  ======================  =====================================
 Figure in sign-off's bench             Value                   Run
 =====================================  ======================  =====================================
-Flits written into the banks at x16    500 per 1,000 cycles    021, bench run ``workload``
-Export drain with ``exp_ready`` high   1,000 beats per 1,000   021, bench run ``workload``
-Cross-trigger latency                  19 cycles               021, 18 to 20 over the bench runs
-Flits dropped                          0                       021, the eight runs that count drops
+Flits written into the banks at x16    500 per 1,000 cycles    024, bench run ``workload``
+Export drain with ``exp_ready`` high   1,000 beats per 1,000   024, bench run ``workload``
+Cross-trigger latency                  19 cycles               024, 18 to 20 over the bench runs
+Flits dropped                          0                       024, the eight runs that count drops
 =====================================  ======================  =====================================
 
 
@@ -655,10 +796,10 @@ What sign-off leaves out or estimates
   the constraints derate by 10% at every corner, so every timing figure
   through the banks is an estimate. Its power, and with it the drop, is only
   what its library and the sign-off configuration state. DRC and LVS take
-  the banks as their abstract's pins (run 021).
-* *DRC windows.* In run 021 the DRC deck ran on 36 of the partition's 60
+  the banks as their abstract's pins (run 024).
+* *DRC windows.* In run 024 the DRC deck ran on 36 of the partition's 60
   windows and on 230 of the top's 1,150. The markers in the rules that stock
-  blocks break too (18,180 in the partition, 256,865 at the top) are not
+  blocks break too (19,942 in the partition, 259,485 at the top) are not
   judged. The kit has no device deck and no antenna rules, so LVS traced the
   metal and vias to the cells' pins and no antenna check ran.
 * *Partitions at the top.* Sign-off times the top in both modes with each
@@ -672,10 +813,10 @@ What sign-off leaves out or estimates
   ``shift``, so that mode times the capture cycle too (design review,
   section Scan shift clock structure, S5). Our capture-cycle report
   (``make timing-capture``) gives the paths that only this adds, flat. In
-  run 021 the scan enables and the clock gates' test enables have at least
-  3,595.8 ps of setup slack and 4,327.2 ps of hold slack, and the thinnest
+  run 024 the scan enables and the clock gates' test enables have at least
+  3,633.2 ps of setup slack and 4,318.2 ps of hold slack, and the thinnest
   class is the functional inputs from ``hclk`` to ``core_clk``, with a hold
-  slack of +13.4 ps at FF. The capture cycle is timed but not simulated.
+  slack of +20.1 ps at FF. The capture cycle is timed but not simulated.
   The gate-level scan check only shifts, and sign-off's bench toggles
   ``scan_clk`` only in the ``width`` run's test-mode check, with ``scan_en``
   low.
@@ -687,20 +828,43 @@ What sign-off leaves out or estimates
 Open items
 ==========
 
-Nothing is pending in sign-off. In run 021 the partition and the top read
-SIGNOFF PASS with an empty pending list, and the state of our own checks is
-given at the start of these notes. Two figures read worse in the layout
-tool's timing than in sign-off, and they will show when the hand-off views
-are timed:
+Nothing of sign-off itself is open. In run 024 the partition and the top
+read SIGNOFF PASS, and no item of either run failed. The two rows of
+``signoff/pending`` are our own and come from the partition's fill of its
+frozen outline (section Release 1.4):
 
-* The top's functional setup at SS reads +14.7 ps in our flat timing, the
-  ECO stage and the hand-off readback, against +46.6 ps in sign-off, on the
-  path from ``u_datapath.u_fec_correct.g_group[6].output_q[55]`` to
-  ``u_header_match.raw_q[45]`` (section Release 1.3).
-* The partition's own shift output hold at FF reads -24.8 ps at
-  ``rx_lane0_valid`` in the readback of its hand-off views, where sign-off
-  reads +13.8 ps. These pins face the top, and flat timing passes them.
-  The Draa-CFE hand-off views document gives the cause (section Limits).
+* ``utilization``, the summary's OPEN row. The routed partition fills
+  73.1% of its rows against the 70% bar (run 024).
+* ``floorplan_utilization``, the floorplan check of CI, which ``make
+  signoff`` does not run. It compares the rows' fill after global placement
+  with the requirements' 58% within 4 points. Run 024's placement filled
+  69.5% of the rows.
+
+Two figures read worse in the layout tool's timing than in sign-off, and
+they will show when the hand-off views are timed:
+
+* The top's functional setup at SS reads +11.9 ps in the ECO stage and the
+  hand-off readback and +12.8 ps in our flat timing, against +15.7 ps in
+  sign-off, on the path from the mark bits of partition 0's lane 0 to
+  ``u_datapath.u_deskew_control.word_index[4]`` (section Release 1.4).
+* The partition's own shift hold at FF reads -20.8 ps in the readback of its
+  hand-off views (-19.6 ps at SS and TT), where sign-off reads +8.8 ps for
+  the partition's worst shift hold and +16.7 ps at its worst ``rx_*``
+  output (``rx_lane0_data[27]``). The readback prints no endpoint, and run
+  024's was not traced. In run 021 the same gap stood at ``rx_lane0_valid``
+  (-24.8 ps against +13.8 ps). The ``rx_*`` pins face the top, and flat
+  timing passes them (hold at least +30.0 ps at FF in ``shift``). The
+  Draa-CFE hand-off views document gives the cause (section Limits).
+
+The link rules of release 1.4 leave a few cases with little margin, which
+the specification lists under Known limitations. A second stall within
+about ten cycles after the pops of a first resume can add elastic buffer
+words that only SKP drains, a lane five words late (the interface's largest
+skew) brings the earliest lane's deskew FIFO to its full level just as its
+own mark is due, and a flit whose last word a trim dropped is not counted in
+``FLITS_DROPPED``. The bench runs skews of up to four words and no two
+stalls that close, and the alignment models were not run again on these
+rules.
 
 Run 015's five items were closed in run 017 as follows.
 
@@ -722,4 +886,4 @@ Item of run 015              Closed by
 
 Since release 1.1 the lane inputs take the tester's window in ``shift`` at
 both levels instead of that 40 ps, and their flat shift hold reads
-+4,056.5 ps at SS and +4,221.2 ps at FF (run 021).
++4,060.0 ps at SS and +4,224.0 ps at FF (run 024).
