@@ -837,8 +837,9 @@ frozen outline (section Release 1.4):
   73.1% of its rows against the 70% bar (run 024).
 * ``floorplan_utilization``, the floorplan check of CI, which ``make
   signoff`` does not run. It compares the rows' fill after global placement
-  with the requirements' 58% within 4 points. Run 024's placement filled
-  69.5% of the rows.
+  with the requirements' 58% within 4 points. It read 69.3% in CI on
+  commit 95949f3, whose partition is laid out from the same inputs as run
+  024's, and run 024's placement after resizing filled 69.5% of the rows.
 
 Two figures read worse in the layout tool's timing than in sign-off, and
 they will show when the hand-off views are timed:
