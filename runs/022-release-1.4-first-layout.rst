@@ -1,5 +1,5 @@
 022 Release 1.4, first layout: the deskew FIFO's late pop misses setup
-=====================================================================
+======================================================================
 
 ``make signoff`` ran on a clean clone of commit d049db9, the first RTL with
 the reset quarantine counted from a reset's start and the sixteen-entry

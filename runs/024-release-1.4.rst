@@ -50,22 +50,22 @@ and layouts reads the same summary, with the top's utilization in the log
   utilization    OPEN  make layout-utilization failed (exit 2), listed in the pending list as utilization
   summary OPEN: utilization, each in signoff/pending
 
-================================  ====================  ====================
-Figure                            Release 1.3, run 021  Release 1.4, run 024
-================================  ====================  ====================
-Partition setup, hold (sign-off)  +42.0, +8.5 ps        +41.2, +8.8 ps
-Top setup, hold (sign-off)        +46.6, +12.3 ps       +15.7, +15.6 ps
-Flat func setup at SS, hold at FF +14.7, +9.5 ps        +12.8, +9.5 ps
-Partition cells, synth., routed   12,787, 15,708        14,970, 17,678
-Top cells, synthesis, routed      61,283, 84,453        60,925, 83,113
-Partition, top utilization        63.3%, 29.1%          73.1%, 28.9%
-Flat core_clk insertion, skew     524.0, 52.8 ps        514.8, 60.2 ps
-Lane capture hold at SS, spread   +34.1, 34.5 ps        +60.5, 5.9 ps
-Static drop, partition and top    0.30%, 1.05%          0.32%, 1.05%
-Top power                         225.3 mW              225.7 mW
-Mutants, partition                29/30, 17/20          26/30, 18/20
-Mutants, top                      28/30, 18/20          27/30, 18/20
-================================  ====================  ====================
+==================================  ====================  ====================
+Figure                              Release 1.3, run 021  Release 1.4, run 024
+==================================  ====================  ====================
+Partition setup, hold (sign-off)    +42.0, +8.5 ps        +41.2, +8.8 ps
+Top setup, hold (sign-off)          +46.6, +12.3 ps       +15.7, +15.6 ps
+Flat func setup at SS, hold at FF   +14.7, +9.5 ps        +12.8, +9.5 ps
+Partition cells, synthesis, routed  12,787, 15,708        14,970, 17,678
+Top cells, synthesis, routed        61,283, 84,453        60,925, 83,113
+Partition, top utilization          63.3%, 29.1%          73.1%, 28.9%
+Flat core_clk insertion, skew       524.0, 52.8 ps        514.8, 60.2 ps
+Lane capture hold at SS, spread     +34.1, 34.5 ps        +60.5, 5.9 ps
+Static drop, partition and top      0.30%, 1.05%          0.32%, 1.05%
+Top power                           225.3 mW              225.7 mW
+Mutants, partition                  29/30, 17/20          26/30, 18/20
+Mutants, top                        28/30, 18/20          27/30, 18/20
+==================================  ====================  ====================
 
 The top's setup fell from +46.6 ps to +15.7 ps. Its worst path now starts
 at a partition's ``rx_lane0_marks[1]`` pin and ends in
