@@ -245,6 +245,13 @@ module cfe_deskew_control
     end
   end
 
+  // A marked pop cuts the flit in progress short, and a trim that skips the
+  // last word of a flit leaves no pop to complete it. Either way the flit is
+  // abandoned here, so that it is counted as dropped.
+  logic flit_cut;
+
+  assign flit_cut = (marked_pop & (word_index != '0)) | (trim_now & (word_next == flit_words));
+
   // the same pop, for the crossbar and the flit tracking
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,7 +259,7 @@ module cfe_deskew_control
       pop_abandon <= 1'b0;
     end else begin
       pop_valid <= marked_pop | normal_pop;
-      pop_abandon <= marked_pop & (word_index != '0);
+      pop_abandon <= flit_cut;
     end
   end
 
