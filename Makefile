@@ -199,7 +199,7 @@ doc/images/%_congestion.png: $(BUILD)/%/place.done
 
 # CI: every step runs, and the last line counts them
 CI_STEPS = tools-present ci-bench cfe_part-global_place equivalence early check-floorplan check-floorplan-bad \
-  coverage coverage-bad bench-bad depth8 model-selftest-bad assertions assertions-bad mutant-equivalence \
+  coverage coverage-bad bench-bad depth8 depth24 model-selftest-bad assertions assertions-bad mutant-equivalence \
   cfe_part-final gate-icg gate-scan-part gate-x-part gate-icg-bad gate-scan-bad gate-x-bad \
   timing-lanes-part timing-core-clock-part timing-lanes-part-bad timing-core-clock-part-bad \
   layout-utilization-cfe_part layout-vt-cfe_part layout-ir-measure-cfe_part \

@@ -12,7 +12,7 @@ package cfe_pkg;
   localparam int TLP_DWS = 59;
 
   // Elastic buffer depth per lane, even, 8 to 24
-  localparam int EB_DEPTH = 24;
+  localparam int EB_DEPTH = 16;
 
   // Deskew FIFO entries, and the fill that counts as full for the stall rule.
   // The entries above it take the words of a hold that ends in a stall.

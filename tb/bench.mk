@@ -21,7 +21,7 @@ BENCH_BIN = $(BENCH_DIR)/obj/cfe_tb
 COVERAGE_DIR ?= build/coverage
 
 .PHONY: cases cases-check model-selftest model-selftest-bad bench bench-bad bench-sim cover coverage coverage-bad coverage-return-arm \
-  assertions assertions-bad depth8
+  assertions assertions-bad
 
 cases:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m model generate --out tests/cases
@@ -117,30 +117,34 @@ bench-sim: $(BENCH_DIR)/files.f
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# The bench on a copy of rtl/ with the elastic buffers at 8 entries, the least depth allowed. Every
-# run takes a few seconds, so all of them run.
-DEPTH8_DIR ?= build/depth8
-DEPTH8_RUNS ?= $(BENCH_RUNS)
+# The bench on copies of rtl/ with the elastic buffers at 8 entries, the least depth allowed, and
+# at 24, the most, which is not a power of two. Every run takes a few seconds, so all of them run.
+DEPTH_BASE ?= build
+DEPTH_RUNS ?= $(BENCH_RUNS)
+BENCH_DEPTHS = 8 24
 
-$(DEPTH8_DIR)/rtl/cfe_pkg.sv: $(wildcard rtl/*.sv rtl/macros/*.sv)
-	rm -rf $(DEPTH8_DIR)/rtl
-	mkdir -p $(DEPTH8_DIR)
-	cp -rp rtl $(DEPTH8_DIR)/rtl
-	sed -i 's/^\(  localparam int EB_DEPTH = \)24;/\18;/' $@
-	grep -q '^  localparam int EB_DEPTH = 8;' $@ || (echo "EB_DEPTH not found in $@"; false)
+$(DEPTH_BASE)/depth%/rtl/cfe_pkg.sv: $(wildcard rtl/*.sv rtl/macros/*.sv)
+	rm -rf $(DEPTH_BASE)/depth$*/rtl
+	mkdir -p $(DEPTH_BASE)/depth$*
+	cp -rp rtl $(DEPTH_BASE)/depth$*/rtl
+	sed -i 's/^\(  localparam int EB_DEPTH = \)[0-9]*;/\1$*;/' $@
+	grep -q '^  localparam int EB_DEPTH = $*;' $@ || (echo "EB_DEPTH not found in $@"; false)
 
-# Runs that the RTL fails at this depth, each with the text of its first error. A listed run that
+# Runs that the RTL fails at a depth, each with the text of its first error. A listed run that
 # passes, or fails on another first error, fails the target.
 DEPTH8_MISSES =
+DEPTH24_MISSES =
 
-depth8: $(DEPTH8_DIR)/rtl/cfe_pkg.sv
-	@$(MAKE) --no-print-directory -f tb/bench.mk RTL_DIR=$(DEPTH8_DIR)/rtl BENCH_DIR=$(DEPTH8_DIR) $(DEPTH8_DIR)/obj/cfe_tb
-	@status=0; for run in $(DEPTH8_RUNS); do \
-	  log=$(DEPTH8_DIR)/$$run.log; \
-	  $(DEPTH8_DIR)/obj/cfe_tb +test=$$run > $$log 2>&1; \
+.PHONY: $(BENCH_DEPTHS:%=depth%)
+$(BENCH_DEPTHS:%=depth%): depth%: $(DEPTH_BASE)/depth%/rtl/cfe_pkg.sv
+	@$(MAKE) --no-print-directory -f tb/bench.mk RTL_DIR=$(DEPTH_BASE)/depth$*/rtl BENCH_DIR=$(DEPTH_BASE)/depth$* \
+	  $(DEPTH_BASE)/depth$*/obj/cfe_tb
+	@status=0; for run in $(DEPTH_RUNS); do \
+	  log=$(DEPTH_BASE)/depth$*/$$run.log; \
+	  $(DEPTH_BASE)/depth$*/obj/cfe_tb +test=$$run > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  first=$$(grep -m1 ' ERROR ' $$log | sed 's/^.* ERROR //'); \
-	  expected=; for entry in $(DEPTH8_MISSES); do [ "$${entry%%:*}" = $$run ] && expected=$${entry#*:}; done; \
+	  expected=; for entry in $(DEPTH$*_MISSES); do [ "$${entry%%:*}" = $$run ] && expected=$${entry#*:}; done; \
 	  if [ -z "$$expected" ]; then \
 	    printf '%-17s %s\n' $$run "$${verdict:-BENCH ERROR}"; \
 	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
