@@ -730,9 +730,9 @@ A flit is dropped when a lane of its width was not popped with it, a popped
 FIFO was empty, a share is missing, or a marked pop cut it short, which counts
 as one dropped flit. Each dropped flit is counted in ``FLITS_DROPPED`` and
 flagged in the status of the next record. Words that an elastic buffer drops
-are not counted in ``FLITS_DROPPED``, no flit is counted while no lane is
-active, because nothing is popped then, and a flit whose last word a trim
-dropped is not counted either. A lane that leaves the active set
+are not counted in ``FLITS_DROPPED``, and no flit is counted while no lane
+is active, because nothing is popped then. A flit whose last word a trim
+dropped is counted like any other. A lane that leaves the active set
 other than at a marked pop, through a reset, a cleared ``LANE_ENABLE`` bit,
 an overflow or a stall but not after EIOS, sets status bit 9 in the next
 record, so flits that passed while no lane was active are flagged although

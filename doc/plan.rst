@@ -74,9 +74,10 @@ SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
      - Notes
    * - partition
      - 23,000 cells
-     - 14,444 cells at ``EB_DEPTH`` = 24 (12,257 cells at 16)
-     - Each lane's elastic buffer is 24 entries of 68 bits and its deskew
-       FIFO 16 entries of 65 bits (8 at this synthesis).
+     - 14,444 cells at ``EB_DEPTH`` = 24 (12,257 cells at 16), with deskew
+       FIFOs of 8 entries; 13,289 cells at 16 with the FIFOs of release 1.4
+     - Each lane's elastic buffer is 16 entries of 68 bits and its deskew
+       FIFO 16 entries of 65 bits.
    * - top, own cells
      - 19,000 cells
      - about 52,800 cells, 11,400 registers (trial synthesis)
@@ -85,16 +86,19 @@ SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
        bank write data) and matchers at every DW position.
 
 ``EB_DEPTH`` is a package constant, even and between 8 and 24, and it moves
-the partition size more than anything else. We set it to 24 because that depth
-brings the partition nearest the 23,000-cell estimate: the step from 16 to 24
-adds about 1,090 flops across the two lanes and takes the first synthesis from
-12,257 to 14,444 cells. 24 is not a power of two, which the elastic buffer's
-pointer code allows (see the partition pipeline), and so the testbench runs the
-design at a depth that a binary-reflected Gray pointer would get wrong. Even at
-24 the partition stays well under its estimate, while the top's own logic
-comes out at almost three times its estimate. Nothing is padded or cut to
-reach a size, and the figures here are replaced by those of the recorded first
-synthesis.
+the partition size more than anything else. At the first synthesis we set it
+to 24, the depth that brought the partition nearest the 23,000-cell estimate,
+and the outline was sized for those cells at 58%. Since release 1.5 it is 16,
+the depth that the requirements plan. Release 1.4 doubled the deskew FIFOs to
+sixteen entries, 1,040 more flops a partition, and with the buffers at 24 the
+cells filled 67.6% of the frozen core. The step from 24 to 16 removes 1,088
+flops (eight entries of 68 bits in each lane), so the partition starts at 58%
+of its core again. Every depth from 8 to 24 still works, and the testbench runs
+the design at 8 and at 24 as well, since 24 is not a power of two and a
+binary-reflected Gray pointer would get it wrong (see the partition pipeline).
+The partition stays well under its estimate, while the top's own logic comes
+out at almost three times its estimate. Nothing is padded or cut to reach a
+size.
 
 
 Clocks, resets and modes
@@ -242,7 +246,7 @@ forwarded clock up to the elastic buffer and on ``core_clk`` after it.
    and unknown sets are not written. The first data word after an SDS carries
    the alignment mark, whatever ordered sets come in between. If that word is
    dropped by a full elastic buffer, the mark is lost with it.
-#. **Elastic buffer.** ``EB_DEPTH`` (24) entries of 68 bits (data, mark, event
+#. **Elastic buffer.** ``EB_DEPTH`` (16) entries of 68 bits (data, mark, event
    code), one clock gate each, written on ``laneL_clk``. Positions count
    modulo 2 x ``EB_DEPTH`` and cross as the middle 2 x ``EB_DEPTH`` codes of a
    reflected Gray sequence, which is cyclic with one bit changing per step at
@@ -491,8 +495,8 @@ lane's mark follows its SDS. All lanes lose the same words, so they stay in
 step for the next realign, and the latest lane ends near its working fill.
 After a trim two words are in flight, and the next pop reads the fill against
 two and the mark of entry 2. The ``stall_out``, ``second_hold`` and
-``second_hold_l0p`` runs check it at ``EB_DEPTH`` 8 (``make -f tb/bench.mk
-depth8``) and 24, with two lane clocks stopped 143 ns apart at x16, and a lane
+``second_hold_l0p`` runs check it at ``EB_DEPTH`` 16, 8 and 24 (``make
+depth8`` and ``make depth24``), with two lane clocks stopped 143 ns apart at x16, and a lane
 that misses its mark at an x16 retrain and again at the L0p entry after it.
 
 Every lane outside the active set (in reset, disabled or left) is popped
@@ -503,7 +507,10 @@ an SDS is arriving or has just been registered, because its mark may follow.
 
 A flit is dropped when one of its pops missed a lane of 0 to W-1, a popped lane
 returned no word, or a share was missing. A flit cut short by a marked pop
-counts as one dropped flit. ``flit_dropped`` pulses two cycles after the
+counts as one dropped flit, and so does a flit whose last word a trim skips,
+because no pop then carries its last index. The deskew control flags the pop
+of either kind as abandoning the flit in progress, and the flag reaches the
+FEC combine with the pop's words. ``flit_dropped`` pulses two cycles after the
 crossbar register holds the flit's last half-flit, and only these flits are
 counted in ``FLITS_DROPPED``. Words that an elastic buffer drops, for example
 while a lane stalls, are not counted there.
@@ -697,13 +704,12 @@ clock and resets and the scan ports use the north edge.
 Partition
 ---------
 
-The partition is sized from the synthesis at ``EB_DEPTH`` = 24: 2,929 um2 of
-cells once its flops are swapped to scan flops, at a utilization of 58%. Two
-rows at the north and two at the south edge are kept free of cells for the
-pins. The outline was frozen at RTL freeze. Release 1.4's sixteen-entry
-deskew FIFOs bring the cells to 3,410 um2 in it, 67.6% of the core at the
-start and 69.3% of the rows after global placement, so the partition no
-longer starts at 58% (Known limitations).
+The partition was sized from the synthesis at ``EB_DEPTH`` = 24 with deskew
+FIFOs of eight entries: 2,929 um2 of cells once its flops are swapped to scan
+flops, at a utilization of 58%. Two rows at the north and two at the south
+edge are kept free of cells for the pins. The outline was frozen at RTL
+freeze. With the sixteen-entry deskew FIFOs and ``EB_DEPTH`` = 16 the cells
+take 2,916 um2 of the same core, 57.8% at the start.
 
 .. list-table::
    :header-rows: 1
@@ -1201,7 +1207,7 @@ Known hazards
   than three ``hclk`` cycles may be missed.
 * ``test_mode`` drives a plain mux at every clock root. It must change only
   while the clocks are stopped or the domains are in reset.
-* The partition stays well under its planned size even at ``EB_DEPTH`` = 24,
+* The partition stays well under its planned size at every ``EB_DEPTH``,
   and the top's own logic came out at almost three times its estimate. The
   floorplan above follows the synthesized areas, and the outline is fixed only
   at RTL freeze.
@@ -1267,6 +1273,12 @@ reported, and the deskew FIFOs grow to sixteen entries, take the words of a
 hold in the entries above eight and are trimmed back while the width covers a
 lane that left. Both levels are laid out again and signed off.
 
+Release 1.5 mends two faults of release 1.4. A trim that skips the last word
+of a flit now abandons that flit, so that it is counted in ``FLITS_DROPPED``
+as every other dropped flit is, and ``EB_DEPTH`` goes from 24 to 16, which
+brings the partition back to 58% of its frozen outline. Both levels are laid
+out again and signed off.
+
 Known limitations
 =================
 
@@ -1295,15 +1307,11 @@ The design as built has these weaknesses.
 * ``LINK_STATUS`` can show L0p wrongly after every lane has left through
   errors, because the width last applied is kept.
 * Dropped flits are undercounted while no lane is active, since nothing is
-  popped then, and a flit whose last word a trim dropped is not counted.
-  Words that an elastic buffer drops are never counted in ``FLITS_DROPPED``,
+  popped then. Words that an elastic buffer drops are never counted in ``FLITS_DROPPED``,
   which counts only flits dropped at the crossbar.
 * The alignment models (Realign protocol check) still join a lane by
   discarding one entry a cycle and have no trim. They were not run again on
   release 1.4's rules, which rest on the bench.
-* The partition starts at 67.6% of its frozen outline, not at the 58% of the
-  requirements, and routes at 73.1%. The same 1:4 outline at 58% would need
-  about 5,900 um2 against the 5,085 um2 that the partition's limits hold.
 * No testbench run sends SDS closer than the 48 words of the interface
   (``sds_spacing`` sends them exactly 48 apart, M8).
 * 93 datapath registers (5,246 bits) have no reset and hold X until the first
