@@ -210,8 +210,7 @@ CI_STEPS = tools-present ci-bench cfe_part-global_place equivalence early check-
 # where TEXT (a + for each space) starts every FAIL line that the row
 # allows. While the row stands, such a step must run its check to the end
 # and fail on those lines alone. Without the row it is an ordinary step.
-CI_PENDING = check-floorplan:floorplan_utilization:utilization+ \
-  layout-utilization-cfe_part:utilization:cfe_part+utilization+
+CI_PENDING =
 LISTED_MISS = python3 scripts/ci/listed_miss.py
 
 ci:

@@ -118,10 +118,10 @@ report stays open until that run is recorded.
      - medium
      - A cyclic Gray sequence valid for every even depth, and ``EB_DEPTH``
        even.
-     - ``clocks`` at ``EB_DEPTH`` 24, the chosen depth, which is not a power
-       of two
+     - every bench run at ``EB_DEPTH`` 24, which is not a power of two
+       (``make depth24``, a CI step since the design is built at 16)
      - passed (bench run ``clocks`` at ``EB_DEPTH`` 24, RTL of commit
-       52ecafb)
+       52ecafb; every run at 24 on commit d3d973e)
    * - R10
      - At the cut east of the matchers about 1,240 wires crossed a 45 um
        strip, 76% of its M4 and M6 tracks.
@@ -149,8 +149,8 @@ report stays open until that run is recorded.
        nearer 30,000 cells, and the partition nearer 3,650 um2.
      - medium
      - Estimates and floorplan redone. Sizes are re-derived at the first
-       synthesis, and ``EB_DEPTH`` is set to 24 to bring the partition
-       nearest its estimate.
+       synthesis, and ``EB_DEPTH`` was set to 24 to bring the partition
+       nearest its estimate (16 since release 1.5, V1).
      - cell and area counts of the first synthesis of each level
      - passed (run 001: 11,701 partition cells and 49,831 of the top's
        own; the locked cell limits were set from them)

@@ -600,15 +600,15 @@ shows lanes c000 active``), and ``tlp`` with every disarming write of the
 sweep keeping ``arm`` set (``disarm sweep: xtrig_in raised 15 cycles after
 the write, which was answered after 15, still triggered``).
 
-R9 asks for a build at a second ``EB_DEPTH``. It is a package constant, so
-``make -f tb/bench.mk depth8`` copies ``rtl/`` to ``build/depth8/rtl``, sets
-``EB_DEPTH`` to 8 there, the least depth that the specification allows, and
-builds and runs the bench on the copy. It runs ``overflow``, ``stall_out``
-and the other runs of ``DEPTH8_RUNS``, each in a few seconds, and is a CI
-step.
+The design is built at ``EB_DEPTH`` 16, and R9 asks for a build at a depth
+that is not a power of two. The depth is a package constant, so ``make
+depth8`` and ``make depth24`` copy ``rtl/`` to ``build/depth8/rtl`` or
+``build/depth24/rtl``, set ``EB_DEPTH`` there to 8, the least depth that the
+specification allows, or to 24, the most, and build and run the bench on the
+copy. Each runs every run of the bench in a few seconds and is a CI step.
 
-Every run passes at depth 8, and ``DEPTH8_MISSES`` and ``BENCH_MISSES`` in
-``tb/bench.mk`` are empty. A run listed there with the text of its first
+Every run passes at depths 16, 8 and 24, and ``BENCH_MISSES``,
+``DEPTH8_MISSES`` and ``DEPTH24_MISSES`` in ``tb/bench.mk`` are empty. A run listed there with the text of its first
 error must fail on exactly that error, and a listed run that passes or fails
 in another way fails the target, so a miss cannot move unseen. Release 1.3
 failed six runs at depth 8. In ``lane_reset``, ``overflow`` and

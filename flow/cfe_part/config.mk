@@ -9,9 +9,10 @@ export CLOCK_PORTS = core_clk lane0_clk lane1_clk scan_clk
 export RESET_PORTS = core_rst_n lane0_rst_n lane1_rst_n
 
 # floorplan
-# At EB_DEPTH = 24, 2,929 um2 of cells with scan flops, at 58%, give a core
+# The first synthesis, 2,929 um2 of cells with scan flops, at 58%, gave a core
 # of 5,050 um2: 658 sites by 526 rows (35.532 x 142.02 um, 1:4). Two rows at
-# the north and south edges are kept free for the pins.
+# the north and south edges are kept free for the pins. The outline is frozen,
+# and at EB_DEPTH = 16 the cells take 2,916 um2 of it.
 export DIE_AREA = 0 0 35.532 143.1
 export CORE_AREA = 0 0.54 35.532 142.56
 export TARGET_UTILIZATION = 58
