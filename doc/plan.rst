@@ -506,14 +506,27 @@ a pending realign, which are left to their join, and every enabled lane while
 an SDS is arriving or has just been registered, because its mark may follow.
 
 A flit is dropped when one of its pops missed a lane of 0 to W-1, a popped lane
-returned no word, or a share was missing. A flit cut short by a marked pop
-counts as one dropped flit, and so does a flit whose last word a trim skips,
-because no pop then carries its last index. The deskew control flags the pop
-of either kind as abandoning the flit in progress, and the flag reaches the
-FEC combine with the pop's words. ``flit_dropped`` pulses two cycles after the
-crossbar register holds the flit's last half-flit, and only these flits are
-counted in ``FLITS_DROPPED``. Words that an elastic buffer drops, for example
-while a lane stalls, are not counted there.
+returned no word, or a share was missing. Such a flit is counted when its last
+word reaches the crossbar. Two kinds of flit never get a pop at their last
+index, and the deskew control flags one pop for each of them as abandoning a
+flit:
+
+* a marked pop at a word index other than 0 abandons the flit that it cuts
+  short, the one before its own word 0;
+* a trim at index 32/W - 2 abandons the flit of its own words, whose last
+  word it skips (at x16 that is a trim at index 0).
+
+The flag travels with the pop through the crossbar, and the FEC combine
+counts one dropped flit for it in the cycle in which the crossbar register
+takes that pop's word. A flagged pop is never at the last index of a flit,
+so no flit is counted twice. For example, at x16 with lane 12 stalled out, a
+trim at index 0 on flit B counts B, and the next pop starts flit C at index
+0. B's first half-flit takes no ring slot, because the compressor allocates a
+slot only when a second half-flit keeps it, and C's first half-flit is
+written over it. ``flit_dropped`` pulses two cycles after the crossbar
+register holds a flit's last half-flit or the word of a flagged pop, and only
+these flits are counted in ``FLITS_DROPPED``. Words that an elastic buffer
+drops, for example while a lane stalls, are not counted there.
 
 The configuration (matchers, sequencer, compressor, lane enables) and every
 counter live in ``core_clk``. A lane's correction counter can add three per
@@ -870,7 +883,7 @@ At a capture flop, with 30 ps setup uncertainty, 10 ps hold uncertainty and
 the scan flop's setup of about 36 ps and hold of about 3 ps at SS, the data
 delay minus the clock delay (both from the partition pins) must stay between
 about -127 and +134 ps, less the 5% OCV on each path. Balancing the whole lane
-domain (1,297 flops per lane) would put the capture clock at 250 to 350 ps
+domain (about 1,300 flops per lane) would put the capture clock at 250 to 350 ps
 against 30 to 50 ps of data, far outside that window. The capture flops
 therefore get their own short branch.
 
@@ -1152,15 +1165,15 @@ placement.
    * - partition 0, 1
      - ``scan_in[1:0]``
      - ``lane0_clk``
-     - 925 and 926 flops
+     - 650 and 651 flops
    * - partition 2, 3
      - ``scan_in[3:2]``
      - ``lane1_clk``
-     - 925 and 926
+     - 650 and 651
    * - partition 4, 5
      - ``scan_in[5:4]``
      - ``core_clk``
-     - 1,394 each
+     - 1,389 each
    * - top 48 to 62
      - ``scan_in[62:48]``
      - ``core_clk``
@@ -1171,7 +1184,7 @@ placement.
      - about 100
 
 Partition P's chains are ``scan_in[6P+5:6P]`` at the top. With the longest
-chain at 1,394 flops (release 1.4), one load at 100 MHz takes about 14 us. In shift mode
+chain at 1,389 flops (release 1.5), one load at 100 MHz takes about 14 us. In shift mode
 every port is timed against ``scan_clk`` at its pin, with the tester's window
 of the interface specification's Test mode section. At the top each scan port has an AND gate with ``test_mode``, so
 in the functional mode the chains' inputs and outputs are held at 0 and no
@@ -1311,7 +1324,8 @@ The design as built has these weaknesses.
   which counts only flits dropped at the crossbar.
 * The alignment models (Realign protocol check) still join a lane by
   discarding one entry a cycle and have no trim. They were not run again on
-  release 1.4's rules, which rest on the bench.
+  the rules of releases 1.4 and 1.5 (the trims, and the count of a flit whose
+  last word a trim skips), which rest on the bench.
 * No testbench run sends SDS closer than the 48 words of the interface
   (``sds_spacing`` sends them exactly 48 apart, M8).
 * 93 datapath registers (5,246 bits) have no reset and hold X until the first
