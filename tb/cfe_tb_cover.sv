@@ -21,6 +21,8 @@ package cfe_tb_cover_pkg;
     FILL_ONE_IN_FLIGHT,
     FULL_WITH_POP,
     STALE_MARK_DRAINED,
+    TRIM_SKIPS_LAST,
+    TRIM_SKIPS_LAST_NARROW,
     SLICE_FULL_HELD,
     SLICE_PUSH_POP,
     SLICE_FULL_REFILL,
@@ -32,7 +34,8 @@ package cfe_tb_cover_pkg;
   string names [CASES] = '{"mark_behind_pop", "sds_at_marked_pop", "empty_at_boundary", "empty_in_flit",
                            "reset_after_mark", "joiner_unmarked", "joiner_unmarked_lagging", "joiner_lag_max",
                            "joined_stalled_out", "active_stalled_out", "realigns", "realign_spread_max",
-                           "fill_one_in_flight", "full_with_pop", "stale_mark_drained", "slice_full_held",
+                           "fill_one_in_flight", "full_with_pop", "stale_mark_drained", "trim_skips_last",
+                           "trim_skips_last_narrow", "slice_full_held",
                            "slice_push_pop", "slice_full_refill", "slice_reset_one", "slice_reset_full"};
   int count [CASES];
 
@@ -55,7 +58,8 @@ module cfe_tb_cover
   input logic [5*PARTS-1:0] core_word_index,
   input logic [3*PARTS-1:0] core_width,
   input logic [LANES-1:0]   core_join,
-  input logic [LANES-1:0]   link_active
+  input logic [LANES-1:0]   link_active,
+  input logic [LANES-1:0]   trim_lanes
 );
 
   // the cycle before, and the one before that
@@ -86,6 +90,9 @@ module cfe_tb_cover
   int               pop_index = 0;
   int               pop_width = 0;
 
+  // a trim decided in the cycle before, whose pop carries its index now
+  bit               last_trim = 1'b0;
+
   initial begin
     for (int i = 0; i < CASES; i++) begin
       count[i] = 0;
@@ -113,6 +120,7 @@ module cfe_tb_cover
     cycle++;
     if (core_rst_n !== 1'b1) begin
       started = 1'b0;
+      last_trim = 1'b0;
       open_realign = 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -209,6 +217,16 @@ module cfe_tb_cover
         end
       end
 
+      // trims that skip the last word of a flit
+      if (last_trim && int'(core_word_index[4:0]) == (32 >> int'(core_width[2:0])) - 2) begin
+        count[TRIM_SKIPS_LAST]++;
+        if (core_width[2:0] != 3'd4) begin
+          count[TRIM_SKIPS_LAST_NARROW]++;
+        end
+        $display("cover: a trim at word %0d of an x%0d flit skipped its last word at cycle %0d", core_word_index[4:0],
+                 1 << core_width[2:0], cycle);
+      end
+
       // realign progress
       if (sds_now != '0 && !open_realign) begin
         open_realign = 1'b1;
@@ -260,6 +278,7 @@ module cfe_tb_cover
       end
 
       started = 1'b1;
+      last_trim = trim_lanes != '0;
       last_mark_next = mark_next;
       last_active = link_active;
       last_in_reset = rx_in_reset;
