@@ -1116,12 +1116,17 @@ def ring():
     return sc
 
 
-def stop_clock(sc, lane, slots):
+def stop_clock(sc, lane, slots, whole_sets=False):
     """No clock edge in these slots; their words are lost. They must all be data words, because
-    the PHY never cuts an ordered set."""
+    the PHY never cuts an ordered set. With whole_sets a long stop may span ordered sets whole."""
+    if whole_sets:
+        for slot in (slots[0], slots[-1] + 1):
+            kind, btype = sc.tx.slots[lane][slot][:2]
+            if kind == link.WORD and btype == link.BTYPE_OS_SECOND:
+                raise ValueError("%s: the clock stop would cut an ordered set at slot %d" % (sc.name, slot))
     for slot in slots:
         entry = sc.tx.slots[lane][slot]
-        if entry[0] == link.WORD and entry[1] != link.BTYPE_DATA:
+        if entry[0] == link.WORD and entry[1] != link.BTYPE_DATA and not whole_sets:
             raise ValueError("overflow: the clock stop would cut an ordered set at slot %d" % slot)
         sc.tx.slots[lane][slot] = (link.STOP,) + entry[1:]
 
@@ -1845,6 +1850,88 @@ def second_hold_l0p():
     return sc
 
 
+# Runs of a trim that skips the last word of a flit: rate identifier, skews of up to three words,
+# words per lane between SKPs (about one flit in thirty at x16), the lanes whose clocks stop at x16
+# and at x8, the slots from a stop to its reads, and the slots a clock stays stopped.
+TRIM_RATE = 0x08
+TRIM_SKEWS = [2, 0, 3, 1, 0, 2, 1, 3, 3, 1, 0, 2, 1, 3, 2, 0]
+TRIM_SKP_INTERVAL = 60
+TRIM_STOP_LANES = (1, 14)
+TRIM_NARROW_LANE = 6
+TRIM_READ = 70
+TRIM_STOP_SLOTS = 200
+
+
+def trim_link_up(sc, lanes, width_code):
+    sc.tx.training(lanes, width_code, ts1=2, ts2=2, rate=TRIM_RATE)
+    sc.sds(lanes, width_code)
+
+
+def stop_and_retrain(sc, traffic, lane, width_code, flits_after_skp, word):
+    """The lane's clock stops at the given word of a flit that follows an SKP and stays stopped
+    through the traffic, so the lane stalls out and the others' backlog is trimmed. Its reset is
+    then held for eight edges of the restarted clock, and every lane trains and joins at the next
+    SDS."""
+    lanes = list(range(1 << width_code))
+    every = (1 << len(lanes)) - 1
+    sc.flush()
+    sc.flits(3, traffic, fate="maybe")
+    sc.tx.skp()
+    sc.flits(flits_after_skp, traffic, fate="maybe")
+    stop = sc.now + word
+    while sc.now < stop + TRIM_READ:
+        sc.flit(traffic, "maybe")
+    sc.read(LINK_STATUS, link_status(width_code, every & ~(1 << lane), rate=TRIM_RATE))
+    sc.read(LANE_OVERFLOW, 0)
+    while sc.now < stop + TRIM_STOP_SLOTS + 12:
+        sc.flit(traffic, "maybe")
+    stop_clock(sc, lane, range(stop, stop + TRIM_STOP_SLOTS), whole_sets=True)
+    sc.tx.reset_between(lane, stop + TRIM_STOP_SLOTS - 1, stop + TRIM_STOP_SLOTS + 8)
+    sc.flush("maybe")
+    trim_link_up(sc, lanes, width_code)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(width_code, every, rate=TRIM_RATE))
+
+
+def trim_count():
+    sc = Scenario("trim_count", 21, 2121, "lane clocks stop at x16 and x8, and every flit that a trim drops is counted once")
+    sc.skews = list(TRIM_SKEWS)
+    skewed_phases(sc)
+    sc.tx.skp_interval = TRIM_SKP_INTERVAL
+    sc.flags.update(dropped=0)
+    sc.exempt_stops = TRIM_STOP_LANES + (TRIM_NARROW_LANE,)
+
+    # Lanes 8 to 15 run 0.1 % fast and leave valid low on about one edge in a thousand.
+    for lane in range(8, 16):
+        sc.clocks[lane].update(period_fs=998700, paced=1)
+
+    traffic = Traffic(sc.rng, "dense")
+    sc.start()
+    trim_link_up(sc, ALL_LANES, 4)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF, rate=TRIM_RATE))
+
+    # A stop in mid-flit just after an SKP makes the trims come at word 0 of an x16 flit, and a
+    # stop at the start of the second x8 flit after an SKP makes them come at word 2. Each drops the
+    # last word of its flit. The case counters show both.
+    for lane in TRIM_STOP_LANES:
+        stop_and_retrain(sc, traffic, lane, 4, 0, 1)
+    sc.flush()
+    sc.tx.training(ALL_LANES, 3, ts1=2, ts2=2, rate=TRIM_RATE)
+    sc._narrow(3)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(3, 0x00FF, rate=TRIM_RATE))
+    stop_and_retrain(sc, traffic, TRIM_NARROW_LANE, 3, 1, 0)
+
+    sc.finish()
+    sc.read_dropped()
+    sc.read(LANE_OVERFLOW, 0)
+    sc.expected_counters()
+    sc.cover.update(active_stalled_out=3, trim_skips_last=3, trim_skips_last_narrow=1)
+    sc.close()
+    return sc
+
+
 # Wrong cases that the bench must fail, each written by 'generate --fault NAME' into a folder of
 # its own and run there with +cases.
 
@@ -1888,4 +1975,4 @@ FAULTS = {
 
 RUNS = [workload, width, l0p, clocks, fec_run, tlp, mark, lane_reset, core_reset, hclk_reset, ring, overflow,
         core_reset_early, reserved_word, sds_spacing, outside_sds, stall_out, reset_pending, second_hold,
-        second_hold_l0p]
+        second_hold_l0p, trim_count]

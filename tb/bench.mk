@@ -3,7 +3,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload width l0p clocks fec tlp mark lane_reset core_reset hclk_reset ring overflow \
-  core_reset_early reserved_word sds_spacing outside_sds stall_out reset_pending second_hold second_hold_l0p
+  core_reset_early reserved_word sds_spacing outside_sds stall_out reset_pending second_hold second_hold_l0p trim_count
 
 # Runs that the RTL fails, each with the text of its first error. The bench prints them as listed misses
 # and fails on a listed run that passes or fails on another first error. Coverage, the case counters
