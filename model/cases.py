@@ -878,10 +878,10 @@ def lane_reset():
     sc.flits(4, traffic)
     sc.read(LINK_STATUS, link_status(0, 0x0001, rate=SPEED_CHANGE_RATE))
 
-    # Each stall's backlog is trimmed while the width includes the lane that left, and the flits
-    # that lose words there are not all counted, so only a count above zero is checked.
+    # The flits lost at x1 while no lane is active are not counted, and the model leaves them
+    # out of its count as well.
     sc.finish(idle_flits=3)
-    sc.cmd("read_dropped", FLITS_DROPPED, 1)
+    sc.read_dropped()
     sc.read(LANE_OVERFLOW, 0)
     sc.expected_counters()
     sc.cover.update(empty_at_boundary=1, joiner_unmarked=1, stale_mark_drained=1, joined_stalled_out=3)
@@ -1109,7 +1109,7 @@ def ring():
     sc.read(LINK_STATUS, link_status(4, 0xFFFF))
 
     sc.finish()
-    sc.cmd("read_dropped", FLITS_DROPPED, 1)
+    sc.read_dropped()
     sc.expected_counters()
     sc.cover.update(joiner_unmarked_lagging=1)
     sc.close()
@@ -1174,6 +1174,9 @@ def overflow():
     sc.mixed(30, traffic)
     sc.read(LINK_STATUS, link_status(4, 0xFFFF))
     sc.read(LANE_OVERFLOW, 0x7FFF, 0xFFFF)
+
+    # Only a count above zero is checked here, because the flits that lose words in the elastic
+    # buffers' overflow are not counted and the model cannot tell which they are.
     sc.cmd("read_dropped", FLITS_DROPPED, 1)
     sc.clear_counters()
     sc.read(LANE_OVERFLOW, 0)
@@ -1262,7 +1265,7 @@ def overflow():
     sc.read(LANE_OVERFLOW, 0)
 
     sc.finish()
-    sc.cmd("read_dropped", FLITS_DROPPED, 1)
+    sc.read_dropped()
     sc.expected_counters()
     sc.cover.update(mark_behind_pop=1, sds_at_marked_pop=1, active_stalled_out=1, joined_stalled_out=1,
                     reset_after_mark=1, joiner_unmarked_lagging=1, realign_spread_max=5, stale_mark_drained=1)
@@ -1448,14 +1451,18 @@ def sds_starts(sc, lane):
             if kind == link.WORD and btype == link.BTYPE_OS_FIRST and data & 0xFF == link.SDS]
 
 
-def exact_flits(sc, count, traffic, fate=None):
-    """count flits with nothing left queued after them, traffic in the first few."""
+def exact_flits(sc, count, traffic, fate=None, busy=False):
+    """count flits with nothing left queued after them, traffic in the first few. With busy, each
+    flit after those carries one short TLP of traffic as well."""
     sent = 0
     for _ in range(count // 3):
         sc.flit(traffic, fate)
         sent += 1
     sc.end_flit()
     while sc.packer.queue or sent < count:
+        if busy and not sc.packer.queue:
+            sc.packer.add(traffic.tlp())
+            sc.end_flit()
         sc.flit(fate=fate)
         sent += 1
     if sent != count:
@@ -1536,7 +1543,7 @@ def sds_spacing():
                 raise ValueError("%s: lane %d SDS at %s" % (sc.name, lane, near))
 
     sc.finish()
-    sc.cmd("read_dropped", FLITS_DROPPED, 1)
+    sc.read_dropped()
     sc.read(LANE_OVERFLOW, 0)
     sc.expected_counters()
     sc.cover.update(joined_stalled_out=1)
@@ -1578,7 +1585,7 @@ def outside_sds():
     sc.sds(ALL_LANES, 4)
     sc.tx.idle(PENDING_GAP)
     reset = sc.now
-    exact_flits(sc, OUTSIDE_FLITS, traffic, "maybe")
+    exact_flits(sc, OUTSIDE_FLITS, traffic, "maybe", busy=True)
     sc.tx.reset_between(OUTSIDE_LANE, reset, reset + PENDING_RESET_EDGES)
     sc.tx.training(ALL_LANES, 4, ts1=2, ts2=2)
     if sc.now - first != SDS_SPACING:
@@ -1603,7 +1610,7 @@ def outside_sds():
     sc.mixed(20, traffic)
 
     sc.finish()
-    sc.cmd("read_dropped", FLITS_DROPPED, 1)
+    sc.read_dropped()
     sc.read(LANE_OVERFLOW, 0)
     sc.expected_counters()
     sc.cover.update(sds_at_marked_pop=1)
@@ -1840,10 +1847,8 @@ def second_hold_l0p():
     sc.read(LINK_STATUS, link_status(2, 0x000F, l0p=True, rate=HOLD_RATE))
     sc.read(LANE_OVERFLOW, 0, 0x000F)
 
-    # The backlog of each stall is trimmed while the width includes the lane that left, and the
-    # flits that lose words there are not all counted, so only a count above zero is checked.
     sc.finish()
-    sc.cmd("read_dropped", FLITS_DROPPED, 1)
+    sc.read_dropped()
     sc.expected_counters()
     sc.cover.update(joined_stalled_out=1)
     sc.close()
