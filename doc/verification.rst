@@ -126,9 +126,9 @@ Each run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of its
 length in slots plus 12 us.
 
 The sign-off command runs the bench with at most 12 runs, so the design
-files list the first twelve. The eight directed runs (``core_reset_early``,
+files list the first twelve. The nine directed runs (``core_reset_early``,
 ``reserved_word``, ``sds_spacing``, ``outside_sds``, ``stall_out``,
-``reset_pending``, ``second_hold`` and ``second_hold_l0p``) run only in our
+``reset_pending``, ``second_hold``, ``second_hold_l0p`` and ``trim_count``) run only in our
 own bench and coverage targets, and the sign-off mutation check does not use
 them.
 
@@ -160,7 +160,8 @@ Figures
      - Expected records never exported. Not printed by ``lane_reset``,
        ``core_reset``, ``ring``, ``overflow``, ``core_reset_early``,
        ``sds_spacing``, ``outside_sds``, ``stall_out``, ``reset_pending``,
-       ``second_hold`` and ``second_hold_l0p``, which lose flits on purpose.
+       ``second_hold``, ``second_hold_l0p`` and ``trim_count``, which lose
+       flits on purpose.
    * - ``cycles``
      - ``core_clk`` cycles of the run.
 
@@ -231,6 +232,11 @@ ignores, and the cover build fails a run that falls short.
      - A marked entry is popped from a lane that stays outside the active
        set.
      - M6, M13
+   * - ``trim_skips_last``
+     - A trim pops word (words a flit - 2), so the word it skips is the last
+       of its flit: word 0 at x16, 2 at x8, 6 at x4.
+       ``trim_skips_last_narrow`` counts those below x16.
+     -
    * - ``slice_full_held``
      - The export slice holds both entries while ``exp_ready`` is low.
      -
@@ -403,7 +409,9 @@ it at the ports or the case counters show that the run reaches it.
        is held for 30 running edges after it. ``LINK_STATUS`` read while the
        clock is still stopped must show no active lane. Lane 0 then trains
        with the rate identifier 0xFE (speed change set), which
-       ``LINK_STATUS`` must show after the SDS.
+       ``LINK_STATUS`` must show after the SDS. At the end ``FLITS_DROPPED``
+       must equal the flits dropped for sure plus those missing from the
+       export. The flits lost at x1 while no lane is active are in neither.
      - latency
      - R4, R13, R16, M1, M2, M3, M4, M7, M13
    * - ``core_reset``
@@ -448,7 +456,8 @@ it at the ports or the case counters show that the run reaches it.
        disabled and enabled again in traffic and joins at a bare SDS. Its
        join comes while the old words in front of its SDS still arrive, so
        it must drop them and every unmarked word before its mark, and
-       ``LINK_STATUS`` must then show all sixteen lanes.
+       ``LINK_STATUS`` must then show all sixteen lanes. At the end
+       ``FLITS_DROPPED`` must equal the flits missing from the export.
      - none
      - M4
    * - ``overflow``
@@ -473,7 +482,10 @@ it at the ports or the case counters show that the run reaches it.
        for 80 cycles in mid-flit with its reset asserted before the restart.
        Lane 15 stalls out, ``LANE_OVERFLOW`` must read 0, and an L0p entry to
        x8 and exit to x16 follow while lanes 0 to 7 still hold the backlog of
-       the stop.
+       the stop. ``FLITS_DROPPED`` is read after the first overflow only for
+       a count above zero, because the words that an elastic buffer drops
+       are not counted, and exactly at the end, after the last
+       ``clear_counters``.
      - none
      - R15, R16, R17, M2, M4, M5, M6, M9, M10, M12, M15
    * - ``core_reset_early``
@@ -506,8 +518,9 @@ it at the ports or the case counters show that the run reaches it.
        identifier in place of its SDS at a bare SDS before the pair and at
        the first SDS of the pair. It joins the first realign of the pair,
        never shows a mark and stalls out, so that realign lasts as long as
-       the interface allows. The x16 and x8 flits are dropped, ``LANE_OVERFLOW`` must stay 0, and every
-       x4 flit after the second SDS must arrive.
+       the interface allows. The x16 and x8 flits are dropped and
+       ``FLITS_DROPPED`` must count exactly them, ``LANE_OVERFLOW`` must stay
+       0, and every x4 flit after the second SDS must arrive.
      - none
      - M5, M8
    * - ``outside_sds``
@@ -519,7 +532,9 @@ it at the ports or the case counters show that the run reaches it.
        reset for six flits after it, is reset outside any realign and must
        join at the next SDS about 40 cycles after its reset ends, together
        with lane 6. ``LINK_STATUS`` must then read 0xFFFF, and every flit
-       after that SDS must arrive.
+       after that SDS must arrive. Every flit that may be lost carries a TLP,
+       so it is either recorded or missing from the export, and
+       ``FLITS_DROPPED`` must equal the missing ones.
      - none
      - M15
    * - ``stall_out``
@@ -567,8 +582,26 @@ it at the ports or the case counters show that the run reaches it.
        out on the backlog of the first stall. 48 words later an L0p entry to
        x4 follows, and lanes 0 to 3 must stay active with their
        ``LANE_OVERFLOW`` bits clear and every x4 flit recorded.
+       ``FLITS_DROPPED`` must count exactly the dropped x16 and x8 flits.
      - none
      - R9, M5
+   * - ``trim_count``
+     - x16 at rate 8 with two TS1 and two TS2, skews of up to three words,
+       an SKP every 60 words (one flit in thirty) and lanes 8 to 15 at
+       +1,000 ppm with ``valid`` low where no word is due. Lane 1's clock
+       stops in mid-flit right after an SKP and stays stopped for 200 slots.
+       70 ns later ``LINK_STATUS`` must show lanes 0xFFFD active and
+       ``LANE_OVERFLOW`` must read 0. The backlog is trimmed at word 0 of a
+       flit, which drops that flit's last word. After the traffic lane 1 is
+       reset for eight edges of its restarted clock, every lane trains
+       again, and every flit after the SDS must arrive. The same with lane
+       14, and at x8 with lane 6, whose clock stops at the start of the
+       second flit after an SKP, so the trim comes at word 2. At the end
+       ``FLITS_DROPPED`` must equal the flits missing from the export, and
+       the case counters must show three trims that skip a last word, one of
+       them at x8.
+     - none
+     - M10
 
 ``outside_sds`` failed on the RTL before the last change to the link
 follower. It counted lane 6's SDS as outside the set being realigned
@@ -646,6 +679,66 @@ before an SDS, which no longer quarantines it, so lane 6 joined the next
 realign and no SDS reached the link follower in the cycle of a marked pop
 (``sds_at_marked_pop`` read 0). Lane 6 is now reset while that realign is
 pending.
+
+A trim pops one word and skips the next. In release 1.4 a flit whose last
+word a trim skipped was neither completed nor abandoned, so it was never
+counted in ``FLITS_DROPPED``. The deskew control now abandons it, and we
+added ``trim_count`` and made the checks of ``FLITS_DROPPED`` exact in
+``lane_reset``, ``ring``, ``sds_spacing``, ``outside_sds``,
+``second_hold_l0p`` and at the end of ``overflow``. The figures below are
+from commit bbbcb9a, with the bench built once on ``rtl/`` and once on a
+scratch copy of ``rtl/`` from commit 0bbd0ee (release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Run
+     - Release 1.4
+     - Current RTL
+     - Trims that skip a last word
+   * - ``lane_reset``
+     - 426
+     - 442
+     - 16, all at x16
+   * - ``ring``
+     - 31
+     - 32
+     - 1
+   * - ``sds_spacing``
+     - 44
+     - 46
+     - 2, one at x8
+   * - ``second_hold_l0p``
+     - 40
+     - 42
+     - 2, one at x8
+   * - ``trim_count``
+     - 259
+     - 262
+     - 3, one at x8
+
+Each count now matches the flits dropped, and each run fails on release 1.4
+with its first error at that read:
+
+.. code-block:: text
+
+   lane_reset       [3775370] ERROR FLITS_DROPPED reads 426, expected 166 dropped and 276 flits missing from the export
+   ring             [1005370] ERROR FLITS_DROPPED reads 31, expected 0 dropped and 32 flits missing from the export
+   sds_spacing      [1205370] ERROR FLITS_DROPPED reads 44, expected 46 dropped and 0 flits missing from the export
+   second_hold_l0p  [595370] ERROR FLITS_DROPPED reads 40, expected 42 dropped and 0 flits missing from the export
+   trim_count       [1330370] ERROR FLITS_DROPPED reads 259, expected 0 dropped and 262 flits missing from the export
+
+``outside_sds`` (28) and the final read of ``overflow`` (52) are the same on
+both, because no trim there skips a last word after the last clear. The
+three that ``overflow`` reaches fall in the part that ``clear_counters``
+ends. ``outside_sds`` read 28 where 19 flits were missing before its
+idle flits were given a TLP, since an idle flit that is dropped is counted
+but leaves no record to miss. The read after the overflow in ``overflow``
+stays a check above zero (44 with 68 flits missing), because the flits that
+lose words in an elastic buffer are not counted and the model cannot tell
+which they are. On commit bbbcb9a all 21 runs pass at ``EB_DEPTH`` 8, 16
+and 24.
 
 R10 to R12 are covered by flow runs.
 
