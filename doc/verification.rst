@@ -1242,8 +1242,9 @@ in the runs we know of.
 
 * Mutant 0 ignores an entry 14 of lane 1. A seeking lane would have to hold
   14 old words ahead of its marked word. A lane that left the link keeps at
-  most the backlog of the stall, and the fullest FIFO met at a join in our
-  twenty runs holds nine words.
+  most the backlog of the stall, and the fullest FIFO met at a join in the
+  twenty runs of release 1.4 held nine words. ``trim_count``, added since,
+  was not measured for it.
 * Mutant 22 loses the mark of a word stored at the edge of a trim when that
   word becomes the head. That needs a FIFO of two words at the trim. The top
   trims a lane only while it reports five words beyond those in flight, and
