@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/port_buffer.tcl
 # 40 fF) in under 100 ps at SS, well inside the target, so that only the
 # widest leaves need splitting. 24 is also the top's fanout limit.
 set ::control_tree_cell BUFx8_ASAP7_75t_R
+set ::control_tree_inverter INVx8_ASAP7_75t_R
 set ::control_tree_fanout 24
 
 # buffers and sinks behind a net, through every buffer
@@ -332,6 +333,29 @@ proc build_control_tree { port } {
   set ::control_tree_rows [control_tree_rows]
   set ::control_tree_count 0
   set ::control_tree [dict create]
+
+  # An inverter among the sinks drives a net that case analysis holds
+  # constant too, so no repair sees its slew. In run 025 the partition's
+  # test_mode inverter, an INVx1, drove ten loads 80 um apart and sign-off
+  # read 341 ps there at SS. Each such inverter takes the tree cell's
+  # strength and stands at the centre of its loads, where the tree reaches
+  # it, and keep_control_tree keeps it from later resizing.
+  set inverter_master [[ord::get_db] findMaster $::control_tree_inverter]
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if { [$inst isBlock] || ![string match INV* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set loads [lmap load [[[$inst getFirstOutput] getNet] getITerms] {
+      expr {[$load isInputSignal] ? [sink_item $load] : [continue]}
+    }]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    $inst swapMaster $inverter_master
+    place_tree_buffer $inst {*}[cluster_centre $loads]
+  }
+
   set items [lmap iterm $sinks { sink_item $iterm }]
   while { [llength $items] > 1 } {
     set clusters [bisect_clusters $items $::control_tree_fanout [expr {$radius / 2}]]
@@ -413,9 +437,16 @@ proc build_control_tree { port } {
 # and keeps them again after.
 proc keep_control_tree { port } {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach buffer [lindex [control_tree_fanout $net] 0] {
+  lassign [control_tree_fanout $net] buffers sinks
+  foreach buffer $buffers {
     $buffer setDoNotTouch 1
     [[$buffer getFirstOutput] getNet] setDoNotTouch 1
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if { ![$inst isBlock] && [string match INV* [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+    }
   }
 }
 
