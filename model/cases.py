@@ -1134,7 +1134,8 @@ def stop_clock(sc, lane, slots, whole_sets=False):
 def overflow():
     sc = Scenario("overflow", 12, 1212, "lanes that overflow leave the link and are realigned at the next SDS")
     sc.flags.update(dropped=0)
-    sc.skews = [0, 5] + [2] * 14
+    # lane 14 two words behind the others, last of a realign that lane 1 sits out
+    sc.skews = [0, 5] + [2] * 12 + [4, 2]
     skewed_phases(sc)
     sc.exempt_stops = (15,)
     traffic = Traffic(sc.rng, "dense")
@@ -1160,8 +1161,9 @@ def overflow():
     sc.after_loss(0xC0)
     sc.mixed(30, traffic)
 
-    # The lanes come out of the overflow with a backlog in their elastic buffers, so lane 1, the
-    # last, reads its SDS and its marked word in consecutive cycles, and its SDS event meets the
+    # The lanes come out of the overflow with a backlog in their elastic buffers, and every ordered
+    # set of the training takes one word off it. At 24 entries some is left at the SDS, so lane 1,
+    # the last, reads its SDS and its marked word in consecutive cycles and its SDS event meets the
     # marked pop. That event belongs to the realign just completed. Lane 5 is then reset outside
     # any realign, is not quarantined, and must join at the next SDS, about 40 cycles after its
     # reset ends.
@@ -1208,16 +1210,45 @@ def overflow():
     sc.read(LINK_STATUS, link_status(4, 0xFFFF))
     sc.read(LANE_OVERFLOW, 0)
 
-    # Lane 1 is disabled and enabled again in traffic, so it is drained but keeps its scrambler. It
-    # joins at an SDS five words behind lane 0 with unmarked words still to discard.
+    # Lanes 1 to 15 are disabled in traffic, so they are drained but keep their scramblers, and lane
+    # 0 realigns alone at a retrain with one word ahead of its mark. They are enabled again and join
+    # at a bare SDS. Lane 0's marked word is then at the head while the others, two and five words
+    # behind, still hold unmarked words to discard.
     sc.flits(8, traffic, fate="maybe")
-    sc.write(LANE_ENABLE, 0xFFFD)
+    sc.write(LANE_ENABLE, 0x0001)
     sc.flits(20, traffic, fate="maybe")
-    sc.read(LINK_STATUS, link_status(4, 0xFFFD))
-    sc.write(LANE_ENABLE, 0xFFFF)
-    sc.flits(15, traffic, fate="maybe")
-    sc.deadline()
+    sc.read(LINK_STATUS, link_status(4, 0x0001))
     sc.flush("maybe")
+    sc.tx.training(ALL_LANES, 4)
+    sc.sds(ALL_LANES, 4)
+    sc.flits(10, traffic, fate="dropped")
+    sc.write(LANE_ENABLE, 0xFFFF)
+    sc.flits(15, traffic, fate="dropped")
+    sc.deadline()
+    sc.flush("dropped")
+    sc.sds(ALL_LANES, 4)
+    sc.mixed(30, traffic)
+    sc.read(LINK_STATUS, link_status(4, 0xFFFF))
+
+    # Lane 1 is reset while the realign of a bare SDS is pending, so the SDS after a short training
+    # finds it in quarantine. Lane 14 is the last lane of that realign, and lane 1's SDS, one word
+    # behind, reaches the link follower with the marked pop. Lane 1 joins at the retrain after.
+    sc.flits(8, traffic, fate="maybe")
+    sc.flush("maybe")
+    first = sc.now
+    sc.sds(ALL_LANES, 4)
+    sc.tx.idle(PENDING_GAP)
+    reset = sc.now
+    exact_flits(sc, OUTSIDE_FLITS, traffic, "maybe", busy=True)
+    sc.tx.reset_between(1, reset, reset + PENDING_RESET_EDGES)
+    sc.tx.training(ALL_LANES, 4, ts1=2, ts2=2)
+    if sc.now - first != SDS_SPACING:
+        raise ValueError("%s: second SDS %d slots after the first" % (sc.name, sc.now - first))
+    sc.sds(ALL_LANES, 4)
+    sc.flits(20, traffic, fate="dropped")
+    sc.read(LINK_STATUS, link_status(4, 0xFFFD))
+    sc.flush("dropped")
+    sc.tx.training(ALL_LANES, 4)
     sc.sds(ALL_LANES, 4)
     sc.mixed(30, traffic)
     sc.read(LINK_STATUS, link_status(4, 0xFFFF))
