@@ -461,22 +461,31 @@ it at the ports or the case counters show that the run reaches it.
      - none
      - M4
    * - ``overflow``
-     - Lane 1 five words behind lane 0, the others two. Lane 15 falls 48
+     - Lane 1 five words behind lane 0, lane 14 four, the others two. Lane
+       15 falls 48
        words behind (valid low on every other edge), more than an elastic
        buffer and a deskew FIFO hold, every other lane overflows
        (``LANE_OVERFLOW`` = 0x7FFF), lane 15 then relocks, losing 48 words,
-       and all lanes must be in step after the next retrain. The
-       lanes come out of the overflow with a backlog, so lane 1's SDS event
-       meets the marked pop of that retrain. Lane 5 is then reset outside any
+       and all lanes must be in step after the next retrain. The lanes come
+       out of the overflow with a backlog, which every ordered set of the
+       training shortens by a word. At ``EB_DEPTH`` 24 some is left, and
+       lane 1's SDS event meets the marked pop of that retrain. Lane 5 is
+       then reset outside any
        realign and must join at the next SDS, about 40 cycles after its
        reset ends. Next, lane 0 is sent a set of an unknown identifier in place of
        its SDS at a bare SDS and at the retrain after, so it stalls out of the
        first as an active lane and joins the second and stalls out again.
        Lane 2 is reset between its mark and the marked pop of the second.
        Every flit after the first of these SDS is dropped. ``LANE_OVERFLOW`` must stay 0, and both lanes join in step at the
-       retrain after. Lane 1 is disabled and enabled again in traffic and
-       joins at an SDS four cycles behind lane 0 with unmarked words still to
-       discard. Lane 0 then falls 48 words behind twice, with
+       retrain after. Lanes 1 to 15 are then disabled in traffic, lane 0
+       realigns alone at a retrain, and the others are enabled again and
+       join at a bare SDS. Lane 0's marked word is at the head by then, while
+       lanes 1 and 14, four and three cycles behind, still hold unmarked
+       words to discard. Next, lane 1 is reset while the realign of a bare
+       SDS is pending, so the SDS after a short training 48 words later finds
+       it in quarantine. Lane 14 is the last lane of that realign, and lane
+       1's SDS event, one word later, meets its marked pop. Lane 1 joins at
+       the retrain after. Lane 0 then falls 48 words behind twice, with
        ``clear_counters`` before each time, and both times every other lane
        must show in ``LANE_OVERFLOW`` (0xFFFE). Finally lane 15's clock stops
        for 80 cycles in mid-flit with its reset asserted before the restart.
@@ -739,6 +748,43 @@ stays a check above zero (44 with 68 flits missing), because the flits that
 lose words in an elastic buffer are not counted and the model cannot tell
 which they are. On commit bbbcb9a all 21 runs pass at ``EB_DEPTH`` 8, 16
 and 24.
+
+With the elastic buffers at 16 entries, ``overflow`` still passed the bench
+but fell short of two case floors in the cover build
+(``sds_at_marked_pop`` and ``joiner_unmarked_lagging`` read 0). Every ordered
+set of the training after an overflow takes one word off the backlog in the
+elastic buffers, and only at 24 entries was some left at the SDS. Since
+commit c6ab03d lane 0 realigns alone before the other lanes join at a bare
+SDS, and lane 1 sits out a realign in quarantine while its SDS meets the
+marked pop. Neither depends on the depth. The counts of the cover build,
+with the copies of ``rtl/`` from ``make depth8`` and ``make depth24``, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - ``EB_DEPTH``
+     - ``sds_at_marked_pop`` before
+     - ``sds_at_marked_pop`` after
+     - ``joiner_unmarked_lagging`` before
+     - ``joiner_unmarked_lagging`` after
+   * - 8
+     - 0
+     - 1
+     - 0
+     - 4
+   * - 16
+     - 0
+     - 1
+     - 0
+     - 4
+   * - 24
+     - 3
+     - 4
+     - 2
+     - 8
+
+The final read of ``FLITS_DROPPED`` in ``overflow`` is still 52.
 
 R10 to R12 are covered by flow runs.
 
