@@ -126,7 +126,10 @@ module cfe_deskew_control
 
   // flit position and drop tracking
   logic [4:0]       word_index;
-  logic [5:0]       word_next;
+  logic [5:0]       step_one;
+  logic [5:0]       step_two;
+  logic [5:0]       index_one;
+  logic [5:0]       index_two;
   logic [5:0]       flit_words;
   logic             flit_last;
   logic             flit_broken;
@@ -139,7 +142,13 @@ module cfe_deskew_control
 
   assign flit_last = word_index == 5'((32 >> width) - 1);
   assign flit_words = 6'(32 >> width);
-  assign word_next = {1'b0, word_index} + 6'd1 + 6'(trim_now);
+
+  // The next index after a pop and after a trim, both ready before the
+  // trim decision, which comes late from the lanes' fills and marks
+  assign step_one = {1'b0, word_index} + 6'd1;
+  assign step_two = {1'b0, word_index} + 6'd2;
+  assign index_one = (step_one >= flit_words) ? step_one - flit_words : step_one;
+  assign index_two = (step_two >= flit_words) ? step_two - flit_words : step_two;
   assign send_width = marked_pop ? pending_width : width;
   assign send_index = marked_pop ? 5'd0 : word_index;
   assign send_lanes = marked_pop ? target_lanes : link_lanes;
@@ -158,7 +167,7 @@ module cfe_deskew_control
       word_index <= 5'd1;
       flit_broken <= broken_now;
     end else if (normal_pop) begin
-      word_index <= 5'((word_next >= flit_words) ? word_next - flit_words : word_next);
+      word_index <= 5'(trim_now ? index_two : index_one);
       flit_broken <= broken_now;
     end
   end
@@ -250,7 +259,7 @@ module cfe_deskew_control
   // abandoned here, so that it is counted as dropped.
   logic flit_cut;
 
-  assign flit_cut = (marked_pop & (word_index != '0)) | (trim_now & (word_next == flit_words));
+  assign flit_cut = (marked_pop & (word_index != '0)) | (trim_now & (step_two == flit_words));
 
   // the same pop, for the crossbar and the flit tracking
   always_ff @(posedge clk) begin

@@ -34,7 +34,7 @@ MUTANTS = {
         [(33, "assign word_valid = valid_q & enabled_q;",
           picked("u_lane0.u_capture") + "assign word_valid = valid_q & (enabled_q || picked);")],
         "enabled_q stuck at 1 in lane 0's capture, in every partition"),
-    8: ("cfe_deskew_control.sv", [(149, "(flit_broken & (word_index != '0))", "(flit_broken & 1'b1)")],
+    8: ("cfe_deskew_control.sv", [(158, "(flit_broken & (word_index != '0))", "(flit_broken & 1'b1)")],
         "word_index != '0 stuck at 1 in broken_now"),
     10: ("cfe_reset_sync.sv",
          [(11, "logic stage2_q;", "logic stage2_q; " + picked("u_lane0.u_lane_reset_sync")),
