@@ -1,4 +1,9 @@
-# After the first global placement: scan chains by location, the scan_en and test_mode trees, then the design checks
+# After the first global placement: a level's own moves, scan chains by location, the scan_en and test_mode trees, then the design checks
+
+# a level's own placement work, before the chains are stitched by location
+if { [info exists ::env(PRE_STITCH_TCL)] } {
+  source $::env(PRE_STITCH_TCL)
+}
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

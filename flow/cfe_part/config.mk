@@ -31,6 +31,7 @@ export SCAN_CHAIN_PLAN = lane0_clk:0,1 lane1_clk:2,3 core_clk:4,5
 
 # placement
 export PLACE_DENSITY = 0.66
+export PRE_STITCH_TCL = $(FLOW_DIR)/cfe_part/output_flops.tcl
 export IMAGE_RESOLUTION = 0.1
 
 # clock trees
