@@ -877,6 +877,41 @@ the interface specification allows. Both mends are in the RTL of release 1.4.
      - passed (bench on commit d049db9, at ``EB_DEPTH`` 24 and 8; both
        levels signed off in run 024)
 
+Port faults of release 1.4
+--------------------------
+
+One fault of release 1.4 (commit 1603e4a) shows at its ports with input
+that the interface specification allows. The mend is in the RTL of release
+1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 27 20 10
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passed
+   * - P6
+     - At x16 with lane 1's clock stopped in mid-flit, the deskew control
+       trims twice at word 0 of a flit while the width covers lane 1. Each
+       trim skips the flit's last word, so no pop carries its last index, the
+       crossbar never completes it and ``FLITS_DROPPED`` read 39 where 43
+       flits were dropped. Every width from x2 to x16 loses one count for
+       each such trim.
+     - medium
+     - A trim at index 32/W - 2 flags its pop as abandoning its own flit, as
+       a marked pop that cuts a flit short flags the flit before it, and the
+       FEC combine counts one dropped flit for each flagged pop.
+     - ``trim_count`` (lanes 1 and 14 at x16 and lane 6 at x8, with exact
+       counts); ``lane_reset``, ``ring``, ``sds_spacing``, ``outside_sds``,
+       ``second_hold_l0p`` and the final read of ``overflow`` now read the
+       counter exactly
+     - passed (bench on commit c5686ac, at ``EB_DEPTH`` 16, 8 and 24; both
+       levels signed off in run 026)
+
 Review of release 1.4
 ---------------------
 
@@ -905,13 +940,12 @@ lane reset, the overflow quarantine at ``EB_DEPTH`` 24, the counters and
        partition to 3,410 um2 at the start, 67.6% of the same core, against
        the 58% of the requirements.
      - high
-     - None in this release. The outline is frozen by the partition's
-       limits, and the specification sets ``EB_DEPTH`` to 24. A development
-       build at ``EB_DEPTH`` 16, the depth that the requirements plan,
-       started at 2,916 um2 (58%). The two utilization checks stand in
-       ``signoff/pending``.
+     - Release 1.5 sets ``EB_DEPTH`` to 16, the depth that the requirements
+       plan, which removes 1,088 flops a partition. The cells then take
+       2,916 um2 of the frozen core (57.8%) after the scan swap.
      - the floorplan check in CI, ``utilization``
-     - open
+     - passed (floorplan check on commit c5686ac; routed at 63.5% in
+       run 026)
    * - V2
      - At x8 a lane reset just after an SDS, while the realign is pending,
        then a retrain whose SDS comes 48 words after the last, about 44
@@ -968,4 +1002,75 @@ lane reset, the overflow quarantine at ``EB_DEPTH`` 24, the counters and
      - low
      - The Test mode section and the chain table give release 1.4's chains.
      - the floorplan check's chain lengths
+     - closed by the text
+
+Review of release 1.5
+---------------------
+
+The change of release 1.5 (the count of a flit whose last word a trim
+skips, and ``EB_DEPTH`` at 16) was reviewed against the requirements, the
+specification and the interface specification alone. The cases worked were
+trims at every word index from x1 to x16, a trim beside a marked pop or a
+realign, two holds, a hold that ends in a stall, the elastic buffer at 16
+entries under SSC down-spread and +300 ppm, a lane reset and an overflow at
+the new depth, the Gray pointer at 16 entries, and the area and scan figures.
+These faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 27 20 10
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passed
+   * - V8
+     - The text gave one flag, abandoning "the flit in progress", to two
+       pops that abandon different flits. At x16 a marked pop and a trim
+       both carry index 0, so a trim at index 0 followed by an ordinary pop
+       at index 0 could be read as counting nothing, and nothing said what
+       becomes of the ring slot of a first half-flit that no second half
+       follows.
+     - medium
+     - The specification defines the two flagged pops apart, with the flit
+       that each counts, the cycle of the count and the slot, which the
+       compressor allocates only at a second half-flit.
+     - ``trim_count`` (trims at index 0 at x16, each followed by an
+       ordinary pop)
+     - closed by the text
+   * - V9
+     - ``flit_dropped`` was said to pulse only two cycles after the
+       crossbar holds a flit's last half-flit, which a flit whose last word
+       a trim skips never reaches.
+     - low
+     - The sentence now gives the pulse for a flagged pop as well.
+     - \-
+     - closed by the text
+   * - V10
+     - The size table set 13,289 cells at ``EB_DEPTH`` 16 with sixteen-entry
+       FIFOs against 12,257 cells at 16 with eight-entry FIFOs, fewer than
+       the flops added, and the area of 2,916 um2 was not said to include the
+       scan flops.
+     - low
+     - The first synthesis counted an earlier RTL, so the table gives
+       release 1.5's own synthesis apart from it, and the partition's
+       sizing says that 2,916 um2 is after the scan swap.
+     - \-
+     - closed by the text
+   * - V11
+     - The lane chains were given as 925 and 926 flops, the count at
+       ``EB_DEPTH`` 24; at 16 each lane has 544 fewer.
+     - low
+     - The chain table gives 650 and 651 flops and the core chains' 1,389.
+     - the floorplan check's chain lengths
+     - closed by the text
+   * - V12
+     - The limitation on the alignment models named only release 1.4's
+       rules, while release 1.5's count is a rule on flagging a loss, which
+       the models check and cannot reach without trims.
+     - low
+     - The limitation names both releases.
+     - \-
      - closed by the text

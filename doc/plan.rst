@@ -75,9 +75,11 @@ SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
    * - partition
      - 23,000 cells
      - 14,444 cells at ``EB_DEPTH`` = 24 (12,257 cells at 16), with deskew
-       FIFOs of 8 entries; 13,289 cells at 16 with the FIFOs of release 1.4
+       FIFOs of 8 entries
      - Each lane's elastic buffer is 16 entries of 68 bits and its deskew
-       FIFO 16 entries of 65 bits.
+       FIFO 16 entries of 65 bits. The first synthesis counted the RTL of
+       that time; release 1.5's synthesis gives 13,289 cells (release 1.4's,
+       at 24, gave 14,970).
    * - top, own cells
      - 19,000 cells
      - about 52,800 cells, 11,400 registers (trial synthesis)
@@ -722,7 +724,8 @@ FIFOs of eight entries: 2,929 um2 of cells once its flops are swapped to scan
 flops, at a utilization of 58%. Two rows at the north and two at the south
 edge are kept free of cells for the pins. The outline was frozen at RTL
 freeze. With the sixteen-entry deskew FIFOs and ``EB_DEPTH`` = 16 the cells
-take 2,916 um2 of the same core, 57.8% at the start.
+take 2,916 um2 of the same core once the flops are swapped, 57.8% at the
+start.
 
 .. list-table::
    :header-rows: 1
@@ -753,6 +756,12 @@ take 2,916 um2 of the same core, 57.8% at the start.
      - the south 40% of the core
      - The rest of both lane domains, next to the capture strip, so the lane
        trees stay short. ``core_clk`` logic fills the north part.
+   * - Ordered-set reports
+     - under their north pins
+     - The registers of ``rx_laneL_os_*``, with their inverters and port
+       buffers, are moved to their pins after global placement, because the
+       top's deskew control and link follower take them through their
+       longest paths. Global placement had left lane 1's 60 to 100 um away.
    * - Routing layers
      - M1 to M6
      - M7 and above belong to the top
@@ -1289,8 +1298,11 @@ lane that left. Both levels are laid out again and signed off.
 Release 1.5 mends two faults of release 1.4. A trim that skips the last word
 of a flit now abandons that flit, so that it is counted in ``FLITS_DROPPED``
 as every other dropped flit is, and ``EB_DEPTH`` goes from 24 to 16, which
-brings the partition back to 58% of its frozen outline. Both levels are laid
-out again and signed off.
+brings the partition back to 58% of its frozen outline. ``cfe_deskew_control``
+also computes the word index after a pop and after a trim before the trim
+decision and selects one with it, which is proved equivalent to the index
+arithmetic of release 1.4 and shortens the path from the partitions' lane
+reports. Both levels are laid out again and signed off.
 
 Known limitations
 =================
