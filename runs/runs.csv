@@ -34,3 +34,7 @@ run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,dr
 022,cfe_part,final,,,,-3.7,,,,,022-release-1.4-first-layout.rst
 023,cfe_part,signoff,17687,3690.9,73.1,33.2,0.0,9.7,0,0,023-release-1.4-first-signoff.rst
 023,cfe_top,signoff,,,,69.6,0.0,-1.0,0,,023-release-1.4-first-signoff.rst
+024,cfe_part,signoff,17678,,73.1,41.2,0.0,8.8,0,0,024-release-1.4.rst
+024,cfe_top,signoff,83113,,28.9,15.7,0.0,15.6,0,0,024-release-1.4.rst
+025,cfe_part,signoff,,3194.7,63.3,29.8,0.0,8.3,0,0,025-release-1.5-first-signoff.rst
+025,cfe_top,signoff,,12359,,36.3,0.0,15.3,0,0,025-release-1.5-first-signoff.rst
