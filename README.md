@@ -80,9 +80,9 @@ changes, and starts from the previous stage's saved database.
 | `make timing` | flat timing across the hierarchy, the per-lane capture report and `core_clk` insertion and skew, at SS and FF |
 | `make layout-checks` | utilization, SLVT share and the IR split of both levels; `make layout-buffers-LEVEL` counts the inserted cells by step and the hold cells by the paths they pad |
 | `make gate` | a scan shift through every chain and a four-state reset check on the final netlists of both levels |
-| `make coverage` | line and branch coverage over the twenty bench runs, against the 90% bar |
-| `make -f tb/bench.mk bench` | the twenty testbench runs in Verilator; `make -f tb/bench.mk depth8` runs them on a copy of the RTL with `EB_DEPTH` at 8 |
-| `make -f tb/bench.mk assertions`, `make mutant-equivalence` | the twenty runs with the unit checks of `tb/cfe_tb_assert.sv` bound in, and the proof of the equivalent mutant 8 |
+| `make coverage` | line and branch coverage over the twenty-one bench runs, against the 90% bar |
+| `make -f tb/bench.mk bench` | the twenty-one testbench runs in Verilator at the built `EB_DEPTH` of 16; `make depth8` and `make depth24` run them on a copy of the RTL with `EB_DEPTH` at 8 or 24 |
+| `make -f tb/bench.mk assertions`, `make mutant-equivalence` | the twenty-one runs with the unit checks of `tb/cfe_tb_assert.sv` bound in, and the proof of the equivalent mutant 8 |
 | `make -f tb/bench.mk cases`, `make pin-order` | regenerate `tests/cases` from the reference model, and the pin order table from its generator |
 | `make model` | the Murphi models of the lane alignment protocol (not in CI) |
 
@@ -144,10 +144,10 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 * Flat timing holds the lane resets to the partition's 500 ps from the chip
   pin, tighter than the two levels' budgets together, and it does not check
   the lane strip's latency and mismatch (the flow's clock report does).
-* The sign-off bench takes at most twelve runs, so eight of our twenty
+* The sign-off bench takes at most twelve runs, so nine of our twenty-one
   (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`,
-  `stall_out`, `reset_pending`, `second_hold`, `second_hold_l0p`) are not in
-  the sign-off mutation check.
+  `stall_out`, `reset_pending`, `second_hold`, `second_hold_l0p`,
+  `trim_count`) are not in the sign-off mutation check.
 * Six mutants survive the partition's mutation check in run 024 (26 of 30
   and 18 of 20): 0, 22 and 26 (`cfe_deskew_fifo` lines 87, 53 and 54), 6
   (`cfe_reset_window` line 33), 93 (`cfe_fec_share` line 336) and 103
@@ -164,29 +164,24 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   0, 22 and 26, which need a seeking lane with 14 old words, a trim of a
   two-word FIFO, and a trim right after a jump; the Mutation check section
   of the verification plan gives the reasoning.
-* The partition starts at 67.6% of its rows and routes at 73.1% (run 023),
-  against the requirements' starting utilization of 58% and our 70% bar for
-  the routed rows. Release 1.4's sixteen-entry deskew FIFOs add 1,040 flops a
-  partition, while the outline stays at the 5,085 um2 that its limits froze
-  and the specification keeps `EB_DEPTH` at 24. The floorplan check and the
-  `utilization` check fail on this alone, and `signoff/pending` lists both
-  (`floorplan_utilization`, `utilization`); CI passes those two steps only
-  while they fail on that rule and nothing else. A development build at
-  `EB_DEPTH` 16, the requirements' planned depth, started at 58% (design
-  review, V1).
 * A second stall that comes within about ten cycles after the pops of a
   first resume starts from fuller deskew FIFOs, and the lanes that keep their
   place can then gain elastic buffer words that only SKP drains. No run
   stalls two lanes that closely (Known limitations in the specification).
-* A flit whose last word a trim dropped is not counted in `FLITS_DROPPED`,
-  and `lane_reset`, `ring` and `second_hold_l0p`, whose lanes leave and join
-  in traffic, check that counter only for being above zero at their end.
+* `overflow` reads `FLITS_DROPPED` only for being above zero right after
+  its first overflow, because the words that an elastic buffer drops are
+  not counted and the model cannot tell which flits lost them. Its final
+  read and those of the other runs are exact.
+* `trim_count` reaches a trim that skips a flit's last word only where the
+  SKP falls against the clock stop, which was found by trying variants; its
+  case counter floors (at least three such trims, one at x8) would show a
+  change that moves them.
 * A lane five words late, the interface's largest skew, brings the earliest
   lane's deskew FIFO to the full level just as its own mark is due. The
   runs use skews of up to four words.
 * The Murphi models of the lane alignment still join a lane by discarding
-  one entry a cycle and have no trim. They were not run on release 1.4's
-  rules, which rest on the bench.
+  one entry a cycle and have no trim. They were not run on the rules of
+  releases 1.4 and 1.5, which rest on the bench.
 * The bench bounds the drain's read-ahead only from above, as the interface
   specification does: a drain that reads six or seven beats ahead cannot be
   told from the ports.
