@@ -1305,6 +1305,39 @@ Top mutant 12 keeps lane 13's ordered-set information through a core reset.
 The link follower reads that information only together with a valid event,
 which the lane gives only after the reset, so no port shows it.
 
+Release 1.5
+-----------
+
+The deskew control's word index, the elastic buffer depth and the bench
+changed in release 1.5, and sign-off's draws of run 026 (commit c5686ac)
+give these figures. Mutant 8 keeps its number and stands at line 158, where
+``make mutant-equivalence`` still proves it equivalent. The top's 108 of
+release 1.4 (``cfe_reg_block`` line 98, 107 in ``tb/mutants.py``) is 109
+of this draw, and the partition's 103 (the writer's window flag in
+``cfe_sync`` line 14) is 102. Top mutant 12, which keeps lane 13's
+ordered-set information through a core reset and which no run showed in
+release 1.4, is now caught, with ``overflow`` as the run that sign-off
+names for it. That run gained two phases in release 1.5; which of its
+checks fails on the mutant was not traced. The top's 109 of
+release 1.4 (``cfe_reset_window`` line 27) is not in this draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Release 1.4, run 024
+     - Run 026
+     - Survivors in run 026
+   * - ``cfe_part``
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 0, 6, 22, 26, 93, 102
+   * - ``cfe_top``
+     - 27 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - 8, 19, 109
+
 Mutants of earlier draws
 ------------------------
 

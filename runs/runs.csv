@@ -38,3 +38,5 @@ run,level,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,dr
 024,cfe_top,signoff,83113,,28.9,15.7,0.0,15.6,0,0,024-release-1.4.rst
 025,cfe_part,signoff,,3194.7,63.3,29.8,0.0,8.3,0,0,025-release-1.5-first-signoff.rst
 025,cfe_top,signoff,,12359,,36.3,0.0,15.3,0,0,025-release-1.5-first-signoff.rst
+026,cfe_part,signoff,16120,3204.4,63.5,26.8,0.0,8.6,0,0,026-release-1.5.rst
+026,cfe_top,signoff,86665,12493.4,29.5,52.1,0.0,14.5,0,0,026-release-1.5.rst

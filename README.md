@@ -10,29 +10,24 @@ FEC, matches TLP headers for a four-level trigger sequencer, and writes the
 non-idle flits as timestamped records into 16 two-port trace banks, which
 drain over a 512-bit valid/ready stream.
 
-![cfe_top routed in run 024 (release 1.4), with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
+![cfe_top routed in run 026 (release 1.5), with the eight partitions and the bank array](doc/images/cfe_top_routed.png)
 
-Both levels are **signed off** in release 1.4 (commit 1603e4a). In run
-024, the `make signoff` of a clean checkout of that commit with the locked
+Both levels are **signed off** in release 1.5 (commit c5686ac). In run
+026, the `make signoff` of a clean checkout of that commit with the locked
 limits beside it, the partition and the top each passed their whole
-sign-off run (SIGNOFF PASS), with nothing of sign-off's own in
-`signoff/pending`. Of our own checks beside them, every one passes but the
-partition's utilization, 73.1% of its rows against our 70% bar, which
-`signoff/pending` lists together with the floorplan check's 69.3% after
-placement against the requirements' starting 58%: the larger deskew FIFOs
-of release 1.4 fill the outline that the partition's limits froze (see
-Known weaknesses). The summary therefore reads OPEN for that one row. The
-thinnest margins are the top's setup from the partitions' `rx_lane*_marks`
-pins into the deskew control, +15.7 ps in sign-off and +12.8 ps in flat
-timing at SS, and hold, +15.6 ps at FF in the top and +8.8 ps in the
-partition. The RTL is frozen from commit 1c0994c, with the changes since
-named in the RTL freeze section of the specification.
+sign-off run (SIGNOFF PASS), and our own checks beside them all passed, so
+the summary reads PASS with `signoff/pending` empty. The thinnest margins
+are hold, +8.6 ps at FF in the partition and +14.5 ps at a trace bank's
+write pin at the top, and the top's setup from the partitions' lane reports
+into the deskew control, +52.1 ps in sign-off and +46.6 ps in flat timing
+at SS. The RTL is frozen from commit 1c0994c, with the changes since named
+in the RTL freeze section of the specification.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast one
-(FF) for hold, on extracted wires. Every layout figure comes from run 024,
-the `make signoff` of a clean checkout of commit 1603e4a (`runs/`), and the
+(FF) for hold, on extracted wires. Every layout figure comes from run 026,
+the `make signoff` of a clean checkout of commit c5686ac (`runs/`), and the
 bench figures from sign-off's bench in the same run.
 
 | item | target | measured | from |
@@ -40,23 +35,23 @@ bench figures from sign-off's bench in the same run.
 | flits written into the banks at x16 | 500 per 1,000 cycles | 500 | bench run `workload` |
 | export drain | 1,000 beats per 1,000 cycles | 1,000 | bench run `workload` |
 | flits dropped through a width change and an L0p entry and exit | 0 | 0 | bench runs `width`, `l0p` |
-| cross-trigger latency | at most 24 core cycles | 19 (sign-off's figure), 18 to 20 over the runs | sign-off's bench, run 024 |
-| mutants caught | 85% of all, 70% in control logic | partition 26 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | sign-off, run 024 |
-| line and branch coverage | 90% each | top 99.6% of lines and 99.1% of branches in sign-off; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 024; `make coverage` on commit fd3ff68 |
-| partition size | about 23,000 cells, at most 26,000 | 14,970 at synthesis, 17,678 routed | run 024 |
-| top size, own cells | about 19,000, at most 118,000 | 60,925 at synthesis (sign-off's count), 83,113 routed | run 024 |
-| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2; 67.6% at the start and 69.3% after placement, **not met** (pending) | run 024 |
-| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 024 |
-| partition timing, both modes | met at SS and FF | setup +41.2 ps, hold +8.8 ps | sign-off, run 024 |
-| top timing, both modes | met at SS and FF | setup +15.7 ps, hold +15.6 ps | sign-off, run 024 |
-| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +198.7 ps, hold +60.5 ps at SS, spread 5.9 ps, insertion 153.7 ps to the capture flops and 297.6 ps to the rest | lane report, run 024 |
-| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 514.8 ps, skew 60.2 ps | `make timing`, run 024 |
-| static drop | partition 1%, top 2% | partition 0.32%; top 1.05% | sign-off, run 024 |
-| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 024 |
-| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 024 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for the partition and the top, nothing of sign-off's own pending, lock compared | run 024 |
+| cross-trigger latency | at most 24 core cycles | 19 (sign-off's figure), 18 to 20 over the runs | sign-off's bench, run 026 |
+| mutants caught | 85% of all, 70% in control logic | partition 26 of 30 and 18 of 20; top 28 of 30 and 19 of 20 | sign-off, run 026 |
+| line and branch coverage | 90% each | top 99.6% of lines and 99.2% of branches in sign-off, partition 100% of both; 100% and 99.8% after reasoned exclusions in `make coverage` | sign-off, run 026; `make coverage` in CI on commit ad8e4f6 |
+| partition size | about 23,000 cells, at most 26,000 | 13,289 at synthesis, 16,120 routed | run 026 |
+| top size, own cells | about 19,000, at most 118,000 | 61,062 at synthesis (sign-off's count), 86,665 routed | run 026 |
+| partition outline | about 1:4 at 58%, at most 5,085 um2 | 35.532 x 143.1 um, 5,084.6 um2; 57.8% at the start, 63.5% routed | floorplan check and `make layout-utilization`, run 026 |
+| top die | 12 um channels, at most 110,722 um2 | 459.216 x 241.11 um, 110,721.6 um2, 11.988 um channels | run 026 |
+| partition timing, both modes | met at SS and FF | setup +26.8 ps, hold +8.6 ps | sign-off, run 026 |
+| top timing, both modes | met at SS and FF | setup +52.1 ps, hold +14.5 ps | sign-off, run 026 |
+| lane capture, flat, every lane | slack met, spread at most 60 ps, insertion at most 350 ps | worst setup slack +191.7 ps, hold +56.5 ps at SS, spread 13.4 ps, insertion 157.6 ps to the capture flops and 298.0 ps to the rest | lane report, run 026 |
+| core_clk, flat | insertion at most 600 ps, skew at most 100 ps | 531.9 ps, skew 55.1 ps | `make timing`, run 026 |
+| static drop | partition 1%, top 2% | partition 0.37%; top 1.05% | sign-off, run 026 |
+| SLVT share | at most 28% | 0% at both levels | `make layout-checks`, run 026 |
+| router faults, DRC, LVS | none | 0 router faults; LVS passed at both levels; DRC passed on 36 of the partition's 60 windows and 230 of the top's 1,150 | sign-off, run 026 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for the partition and the top, `signoff/pending` empty, lock compared | run 026 |
 
-The per-lane figures of run 024's database are in `runs/excerpts/024_lanes.txt`,
+The per-lane figures of run 026's database are in `runs/excerpts/026_lanes.txt`,
 and the sign-off lines of both levels beside it.
 
 ## Building
@@ -72,8 +67,8 @@ changes, and starts from the previous stage's saved database.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the bench at `EB_DEPTH` 8, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (38 steps in 25 minutes on commit 95949f3, beside our own checks on run 024's layouts); the two utilization steps pass only as the misses that `signoff/pending` lists |
-| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (run 024 took 110 minutes beside CI; run 017 took 137 minutes alone) |
+| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks on the top, the partition through global placement and its equivalence with the RTL, the early sign-off checks of both levels, the floorplan check, coverage, the bench at `EB_DEPTH` 8 and 24, the unit checks and the proof of mutant 8, the partition routed to GDS with its own checks and its hand-off readback, and every bad-input target that CI can reach (39 steps in 23 minutes on commit ad8e4f6, beside run 026) |
+| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of the partition and then of the top (`-j 4`, recording `runs/signoff.csv`), our own checks, and `build/signoff/summary.txt`; fails on anything that fails and is not in `signoff/pending` (run 026 took 102 minutes beside CI; run 017 took 137 minutes alone) |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode), each read back once (about 3 minutes); see the hand-off document |
 | `make phy-view`, `make phy-check` | the tap PHY's Liberty view at SS and FF in `build/phy/`, and its capture slack checked against the lane report |
 | `make cfe_part-views`, `make cfe_top-final` | each level through synthesis, floorplan, placement, clock trees, routing and GDS, the top with an ECO stage on the routed database before its final stage, the partition with its views for the top (about 2 and 8 minutes on eight threads) |
@@ -99,21 +94,21 @@ sign-off command's own checks are not repeated here.
 
 Sign-off times each level alone, with the partitions at the top replaced by
 their timing views, so the clock targets and the timing across the boundary
-are ours to check. The results of run 024 are in `runs/excerpts/`. A miss of
+are ours to check. The results of run 026 are in `runs/excerpts/`. A miss of
 one of these checks stands in `signoff/pending` under a key without a colon,
 and the summary then reads OPEN for it.
 
-| check | limit | result, run 024 |
+| check | limit | result, run 026 |
 |---|---|---|
-| flat timing, func | met at SS and FF | setup +12.8 ps and hold +19.8 ps at SS; setup +201.1 ps and hold +9.5 ps at FF |
-| flat timing, shift | met at SS and FF | hold +19.8 ps at SS and +9.5 ps at FF |
-| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,318.2 ps at SS and +4,351.8 ps at FF, setup +3,704.9 ps; test enables hold +4,444.8 ps at FF; functional inputs between domains hold +20.1 ps at FF (`hclk` to `core_clk`) |
+| flat timing, func | met at SS and FF | setup +30.8 ps and hold +29.7 ps at SS; setup +199.7 ps and hold +8.9 ps at FF |
+| flat timing, shift | met at SS and FF | hold +29.7 ps at SS and +8.9 ps at FF |
+| capture cycle, flat, shift | met at SS and FF | scan enables hold +4,334.6 ps at SS and +4,365.5 ps at FF, setup +3,543.7 ps; test enables hold +4,465.6 ps at FF; functional inputs between domains hold +18.4 ps at FF (`hclk` to `core_clk`) |
 | per-lane capture slack, spread, insertion, SS and FF | slack met, 60 ps spread, 350 ps insertion | passed on every lane |
-| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 514.8 ps, 60.2 ps |
-| utilization per level | partition 54 to 70%, top at most 38% | partition 73.1%, **over the bar** (pending row `utilization`); top 28.9% |
+| `core_clk` insertion and skew, flat | 600 ps, 100 ps | 531.9 ps, 55.1 ps |
+| utilization per level | partition 54 to 70%, top at most 38% | partition 63.5%, top 29.5% |
 | SLVT share | 28% | 0% |
-| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.48% / 0.49%, top 1.24% / 0.93%, added 1.72% / 1.42% (VDD / VSS) |
-| scan shift, every chain | length and polarity as traced | 6 partition chains (925, 926 and 1,394 flops) and 64 top chains shift |
+| IR split, within the tolerance of the Power grid section against sign-off | partition 1%, top 2%, 3% added | partition 0.53% / 0.62%, top 1.24% / 0.93%, added 1.77% / 1.56% (VDD / VSS) |
+| scan shift, every chain | length and polarity as traced | 6 partition chains (650, 651 and 1,389 flops) and 64 top chains shift |
 | control outputs after reset, four-state | none unknown | 17 partition and 230 top signals known |
 | the ECO stage's routing stop | stops on a cut net and a short | passed |
 | clock gates, gate level | the kit's ICG passes no glitch | passed |
@@ -148,22 +143,20 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   (`core_reset_early`, `reserved_word`, `sds_spacing`, `outside_sds`,
   `stall_out`, `reset_pending`, `second_hold`, `second_hold_l0p`,
   `trim_count`) are not in the sign-off mutation check.
-* Six mutants survive the partition's mutation check in run 024 (26 of 30
+* Six mutants survive the partition's mutation check in run 026 (26 of 30
   and 18 of 20): 0, 22 and 26 (`cfe_deskew_fifo` lines 87, 53 and 54), 6
-  (`cfe_reset_window` line 33), 93 (`cfe_fec_share` line 336) and 103
-  (`cfe_sync` line 14). Five survive the top's (27 of 30 and 18 of 20): 8
-  (`cfe_deskew_control` line 149), 12 (`cfe_lane` line 140), 19
-  (`cfe_fec_combine` line 93), 108 (`cfe_reg_block` line 98) and 109
-  (`cfe_reset_window` line 27). Mutant 8 is proved equivalent, and 6, 19,
-  108 and 109 fail checks that `make -f tb/bench.mk assertions` binds into
-  the units (its own list numbers the last two 107 and 108, as in run 021's
-  draw), which sign-off's bench may not do, so its figures do not count
-  them. Mutant 93 shows only at the partition's own ports. No legal input
-  is known to show 103 (the writer's window flag), 12 (ordered-set
-  information kept through a core reset, read only with a valid event), or
-  0, 22 and 26, which need a seeking lane with 14 old words, a trim of a
-  two-word FIFO, and a trim right after a jump; the Mutation check section
-  of the verification plan gives the reasoning.
+  (`cfe_reset_window` line 33), 93 (`cfe_fec_share` line 336) and 102
+  (`cfe_sync` line 14). Three survive the top's (28 of 30 and 19 of 20): 8
+  (`cfe_deskew_control` line 158), 19 (`cfe_fec_combine` line 93) and 109
+  (`cfe_reg_block` line 98). Mutant 8 is proved equivalent, and 6, 19 and
+  109 fail checks that `make -f tb/bench.mk assertions` binds into the
+  units (its own list numbers the last one 107, as in run 021's draw),
+  which sign-off's bench may not do, so its figures do not count them.
+  Mutant 93 shows only at the partition's own ports. No legal input is
+  known to show 102 (the writer's window flag), or 0, 22 and 26, which need
+  a seeking lane with 14 old words, a trim of a two-word FIFO, and a trim
+  right after a jump; the Mutation check section of the verification plan
+  gives the reasoning.
 * A second stall that comes within about ten cycles after the pops of a
   first resume starts from fuller deskew FIFOs, and the lanes that keep their
   place can then gain elastic buffer words that only SKP drains. No run
@@ -190,20 +183,20 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   select alone does not stop.
 * The placer crowds the top logic into the east half of the strip, next to
   the bank array, and leaves the west half almost empty (runs 009 to 015).
-* The top's thinnest hold is +15.6 ps at FF (`u_ahb_slave`), and the trace
-  banks' write pins read +17.2 ps after the ECO stage padded them to its
-  26 ps bank margin (run 024). The register file has only a typical view,
-  derated by 10%, and the gap between the ECO's extraction and sign-off at
-  those pins was at least 17 ps in run 023. The top's setup is +15.7 ps in
-  sign-off and +12.8 ps in flat timing at SS, both on the path from a
-  partition's `rx_lane0_marks[1]` into the deskew control's word index,
-  which release 1.4's trims read. The ECO's second slew round upsizes a
-  driver once and does not check again after that.
-* The readback of the partition's hand-off views times its shift output
-  hold at FF at -24.8 ps (`rx_lane0_valid`), where sign-off reads +13.8 ps,
-  because the views' SDC takes another reference register for the mean
-  `scan_clk` arrival (hand-off document, Limits). Those pins face the top,
-  and flat timing passes them.
+* The top's thinnest hold is +14.5 ps at FF, at a trace bank's write pin
+  (`u_bank6`, `wdata_in[52]`) that the ECO stage padded to its 26 ps bank
+  margin (run 026). The register file has only a typical view, derated by
+  10%, and the gap between the ECO's extraction and sign-off at those pins
+  was at least 17 ps in run 023. The top's setup is +52.1 ps in sign-off, on
+  the path from a partition's lane reports into the deskew control's word
+  index; that path moved from +36.3 ps to -25.4 ps in flat timing between
+  builds that differed only in the draw, before release 1.5 took the index
+  arithmetic off it (run 025). The ECO's second slew round upsizes a driver
+  once and does not check again after that.
+* The readback of the partition's hand-off views takes another reference
+  register for the mean `scan_clk` arrival than sign-off does (hand-off
+  document, Limits), so its shift figures are not sign-off's; on the views
+  of run 026's layouts it reads +7.0 ps of hold at FF.
 * The top's synthesis draws its cells anew on any change of its text or of
   the partition's views. A build of commit 5e52716 (release 1.3's RTL with
   the partition's three root delay cells) mapped the header matchers'
@@ -213,10 +206,9 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
   modes at once, in which the lane roots' muxes count both inputs (lane
   clock arcs up to 16 ps longer at SS). The hand-off gives one view for each
   mode instead.
-* The partition's `core_clk` insertion is 263.8 ps at SS in the flow
-  against its 280 ps target, with three root delay cells (run 024); with
-  four it was 284.5 ps over the larger deskew FIFOs (run 023). The flat
-  insertion stays under its 600 ps limit (514.8 ps).
+* The partition's `core_clk` insertion is 269.0 ps at SS in the flow
+  against its 280 ps target, with three root delay cells (run 026). The
+  flat insertion stays under its 600 ps limit (531.9 ps).
 
 ## Layout of the repository
 
@@ -231,6 +223,37 @@ Sign-off passes at both levels with nothing pending, and these weaknesses remain
 | `doc/integration.rst` | integration notes for the hand-over: clocks, test pins, pins, floorplan, grid, views and open items |
 | `runs/` | the run table and a record of each run that decided something |
 | `eco/`, `flow/eco/` | release 1.2's sequencer disarm ECO (patches, sign-off configuration, layout script), kept outside the build and CI; it runs at commit 678e58a, through `make signoff` there (tools/README.rst, Kept release 1.2 disarm ECO) |
+
+## Release 1.5
+
+Release 1.5 is commit c5686ac. It mends two faults of release 1.4 (Port
+faults of release 1.4 and V1, in the design review). A trim that skips the
+last word of a flit now flags its pop as abandoning that flit, so
+`FLITS_DROPPED` counts every flit that the capture drops, as the interface
+specification says, and the exception that release 1.4 had added is gone.
+`EB_DEPTH` goes from 24 to 16, the depth that the requirements plan, which
+brings the partition back to 57.8% of its frozen outline at the start and
+63.5% routed; the two utilization rows of `signoff/pending` are gone. The
+bench has a failing case of release 1.4 (`trim_count`), six runs read the
+counter exactly, `overflow` gained two phases that reach its alignment cases
+at the new depth, and CI runs every run at depths 8 and 24 as well.
+
+Both levels are laid out again. The deskew control computes the word index
+after a pop and after a trim before the trim decision, proved equivalent to
+the previous arithmetic; the partition places its ordered-set report
+registers at their pins; and the control trees give an inverter among their
+sinks the tree cell's strength at the centre of its loads. The first
+sign-off of the release (run 025) had failed on that inverter's slew, and
+its boundary path from the partitions' lane reports had moved with the
+draw; the run record gives the figures.
+
+Run 026, the `make signoff` of a clean checkout of commit c5686ac with the
+locked limits beside it (102 minutes on eight threads and four sign-off
+jobs, beside CI), gave SIGNOFF PASS for both levels, and its summary reads
+PASS on every own check with `signoff/pending` empty
+(`runs/excerpts/026_summary.txt`). The commits after c5686ac change only
+documents, run records and layout pictures. The records are
+`runs/025-release-1.5-first-signoff.rst` and `runs/026-release-1.5.rst`.
 
 ## Release 1.4
 
@@ -265,9 +288,9 @@ coverage check's bad input, and the utilization check, which now measures
 the top also after the partition's listed miss), none of them an input of
 the layout or of sign-off.
 
-The larger deskew FIFOs fill the partition's frozen outline to 69.3% after
-placement and 73.1% routed, against the requirements' 58% start, and the two
-utilization checks stand in `signoff/pending` (Known weaknesses). Run 022
+The larger deskew FIFOs filled the partition's frozen outline to 69.3% after
+placement and 73.1% routed, against the requirements' 58% start, which
+release 1.5 mends. Run 022
 laid out the first RTL of the release and missed the partition's setup by
 3.7 ps on the late pop into the deskew FIFO, which commit e23c438 mends.
 Run 023 signed off the partition of commit ea28535 and failed the top's
