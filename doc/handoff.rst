@@ -11,18 +11,17 @@ writes them from each level's final database in the current build
 each one back with the tool that takes it in. The views are build outputs
 and are never committed.
 
-The views of the last build are those of release 1.4 (commit 1603e4a),
-from run 024. Release 1.4 changes how a lane leaves the link and joins it
-again, with a reset quarantine counted from the reset's start and
-sixteen-entry deskew FIFOs that keep the backlog of a hold and trim it
-back, and changes no pin. Both levels are laid out again from their own
-RTL. Run 024 made both with ``make signoff``, and both passed their whole
+The views of the last build are those of release 1.5 (commit c5686ac).
+Release 1.5 counts in ``FLITS_DROPPED`` every flit that a trim leaves
+without its last word and builds the elastic buffers 16 words deep instead
+of 24. It changes no pin. Both levels are laid out again from their own
+RTL. Run 026 made both with ``make signoff``, and both passed their whole
 sign-off runs. ``make signoff`` sums up both sign-off runs and our own
-checks in ``build/signoff/summary.txt``, which reads OPEN for run 024 on the
-partition's utilization alone, a row of ``signoff/pending``. The Draa-CFE
-integration notes say how that summary stands and what the release changes
-for the chip (section Release 1.4). On run 024's layouts ``make handoff``
-wrote every view, and all 26 readback sessions passed.
+checks in ``build/signoff/summary.txt``, which reads PASS on every row for
+run 026. The Draa-CFE integration notes say what the release changes for
+the chip (section Release 1.5). ``make handoff`` ran on a build of the same
+commit whose flow reports match run 026's line for line. It wrote every
+view, and all 26 readback sessions passed.
 
 Views
 =====
@@ -220,8 +219,8 @@ On the same views the partition's ``lib_untimed`` fails with::
 
   FAIL Liberty cfe_part_func_tt.lib: outputs with a timing arc: 242 of 243, none for rx_lane0_overflow
 
-Neither target was run again on run 024's views. Their readback counts the
-same outputs as run 020's did: 549 timed and the 64 ``scan_out`` pins
+Neither target has been run on release 1.5's views. Their readback counts
+the same outputs as run 020's did: 549 timed and the 64 ``scan_out`` pins
 untimed in the top's functional models, and 243 of 243 timed in the
 partition's.
 
@@ -235,32 +234,32 @@ Limits
 * Each port budget of the SDC counts from one reference register, the one
   nearest the mean clock arrival over the three corners, where sign-off
   counts from the mean arrival of the corner itself. Another timer can
-  also put the reference register's arrival elsewhere. In run 024 the
-  readback of the partition's shift views reads a worst hold of -20.8 ps at
-  FF (-19.6 ps at SS and TT), where sign-off reads +8.8 ps for the
-  partition's worst shift hold and +16.7 ps at its worst ``rx_*`` output,
-  ``rx_lane0_data[27]``. The shift SDC of run 024 refers every ``rx_*``
-  budget to ``u_lane0.u_descrambler.out_data[10]``, a register of lane 0's
-  domain, and sign-off's mean ``scan_clk`` arrival at FF is 167.2 ps. The
-  readback prints no endpoint, and run 024's was not traced. In run 021 the
-  same gap stood at ``rx_lane0_valid`` (-24.8 ps against +13.8 ps), where
-  the reference register, ``entry_q[27]`` of entry 22 in lane 0's elastic
-  buffer, had ``scan_clk`` at 210.5 ps at FF against sign-off's mean of
-  177.4 ps. The readback leaves the slack to sign-off and passes. These
-  pins face the top, and flat timing across both levels passes them
-  (``rx_*`` hold at least +30.0 ps at FF in ``shift``, run 024).
-  In run 006 the layout tool had the reference register's ``scan_clk`` at
-  215 ps where sign-off had 158 ps, most of the difference in the lane
-  clock's root mux.
+  also put the reference register's arrival elsewhere. The partition's
+  shift SDC of release 1.5 refers every budget to
+  ``u_lane0.u_deskew.g_entry[15].data_q[38]``, a register of lane 0's
+  deskew FIFO, which sign-off clocks at 147.6 ps at FF against a mean
+  ``scan_clk`` arrival of 169.1 ps. The readback of the partition's shift
+  views reads a worst hold of +7.0 ps at FF (+29.7 ps at SS, +16.4 ps at
+  TT), where sign-off reads +8.6 ps for the partition's worst shift hold
+  (+29.9 ps and +16.6 ps) and +37.9 ps at its worst ``rx_*`` output,
+  ``rx_lane0_os_valid``. The readback prints no endpoint, and its worst
+  path was not traced. The readback leaves the slack to sign-off and
+  passes. The ``rx_*`` pins face the top, and flat timing across both
+  levels passes them (``rx_*`` hold at least +22.7 ps at FF, run 026). A
+  reference in a lane domain is riskier, because it sits behind the lane
+  clock's root mux, where the layout tool put most of the 57 ps by which
+  it read such a register's ``scan_clk`` later than sign-off in run 006.
+  Release 1.4's shift SDC took a register of lane 0's domain, and its
+  readback read -20.8 ps at FF (run 024).
 * The top's functional setup at SS is thinner in the layout tool than in
-  sign-off. The readback of run 024 reads +11.9 ps at SS, as does the ECO
-  stage, and our flat timing reads +12.8 ps on the path from the mark bits
-  of partition 0's lane 0 to ``u_datapath.u_deskew_control.word_index[4]``,
-  where sign-off reads +15.7 ps on the same path through the partition's
-  model (from ``u_part0/rx_lane0_marks[1]``). An integrator who times the
-  views will see the thinner figure. The Draa-CFE integration notes compare
-  the timers (section Release 1.4). The readback's top hold reads +16.2 ps
-  at FF in both modes, and sign-off's +15.6 ps.
+  sign-off. The readback reads +46.3 ps at SS, as does the ECO stage, and
+  our flat timing reads +46.6 ps on the path from lane 1 of partition 0 to
+  ``u_datapath.u_deskew_control.word_index[4]``, where sign-off reads
+  +52.1 ps on the same path through the partition's model (from
+  ``u_part0/rx_lane1_os_type[2]``). An integrator who times the views will
+  see the thinner figure. The Draa-CFE integration notes compare the timers
+  (section Release 1.5). The readback's top hold reads +16.4 ps at FF in
+  both modes, and sign-off's +14.5 ps.
 * In ``shift`` the partition's constraints put ``scan_clk`` on both its
   ``scan_clk`` and ``core_clk`` pins, and its shift model refers every arc
   to ``core_clk``. A top that brings ``scan_clk`` to the two pins at
