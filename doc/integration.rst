@@ -10,35 +10,30 @@ The analyzer chip carries two blocks, one for each direction of the link.
 Every signal pin is on M5 along the north and south edges, and the supply
 enters from bumps on M9.
 
-The block is signed off as release 1.4, commit 1603e4a. Release 1.4 is
-release 1.3 with two mends to the RTL for faults that release 1.3 showed at
-its ports, both in the way a lane leaves the link and joins it again. Both
-levels are laid out again and signed off from their own RTL. Run 024 built
-both with ``make signoff`` from a clean clone of that commit and signed off
-the partition and the top. Their sign-off logs end with these lines::
+The block is signed off as release 1.5, commit c5686ac. Release 1.5 mends
+two faults of release 1.4 in one change to the RTL, laid out once. A flit
+whose last word a trim skips is now counted in ``FLITS_DROPPED``, and the
+elastic buffers hold 16 words instead of 24, which brings the partition back
+to the fill that its frozen outline was planned for. Both levels are laid out again
+and signed off from their own RTL. Run 026 built both with ``make signoff``
+from a clean clone of that commit and signed off the partition and the top.
+Their sign-off logs end with these lines::
 
   SIGNOFF PASS cfe_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS cfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Our own checks ran after sign-off at the same commit. Their summary
-(``build/signoff/summary.txt``) reads PASS for both levels and for ten of
-the eleven checks, and OPEN for the utilization check::
+(``build/signoff/summary.txt``) reads PASS for both levels and for each of
+the eleven checks, and ``signoff/pending`` is empty::
 
-  utilization    OPEN  make layout-utilization failed (exit 2), listed in the pending list as utilization
-  summary OPEN: utilization, each in signoff/pending
+  utilization    PASS  make layout-utilization
+  summary PASS
 
-The routed partition fills 73.1% of its rows against the 70% bar, because
-release 1.4's sixteen-entry deskew FIFOs sit in the outline that was frozen
-at RTL freeze. ``signoff/pending`` lists this check and the floorplan check
-of CI (``floorplan_utilization``), which has no row in the summary. The
-utilization check of commit 1603e4a stops after the partition's miss, so
-``make signoff-own signoff-summary`` ran again at commit c678948, whose
-check measures every level, on run 024's reports and layouts. It reads the
-same summary and puts the top at 28.9% against its 38% bar, and the own
-checks' figures below come from that second pass.
+The routed partition fills 63.5% of its rows against the 70% bar, and the
+top 29.5% against its 38% bar (run 026).
 
-The section Release 1.4 below says what the release changes for the chip.
-Each measured figure names the run that made it, and a figure that run 024
+The section Release 1.5 below says what the release changes for the chip.
+Each measured figure names the run that made it, and a figure that run 026
 did not measure again says so. The end of the notes gives what is still
 open and how run 015's open items were closed.
 
@@ -128,12 +123,12 @@ SS on extracted wires.
 ==============================================  =================  =======  =======
 Figure at SS                                    Value              Limit    Run
 ==============================================  =================  =======  =======
-``core_clk`` insertion, pin to every register   at most 514.8 ps   600 ps   024
-``core_clk`` skew over both levels              60.2 ps            100 ps   024
-Lane strip, lane port to partition pin          25.9 to 27.5 ps    30 ps    024
-Lane insertion, chip pin to every lane flop     at most 297.6 ps   350 ps   024
-Lane data minus clock spread, worst lane        5.9 ps             60 ps    024
-``hclk`` insertion                              293.0 to 295.5 ps  none     024
+``core_clk`` insertion, pin to every register   at most 531.9 ps   600 ps   026
+``core_clk`` skew over both levels              55.1 ps            100 ps   026
+Lane strip, lane port to partition pin          26.0 to 27.6 ps    30 ps    026
+Lane insertion, chip pin to every lane flop     at most 298.0 ps   350 ps   026
+Lane data minus clock spread, worst lane        13.4 ps            60 ps    026
+``hclk`` insertion                              303.6 to 308.3 ps  none     026
 ==============================================  =================  =======  =======
 
 Lane capture
@@ -141,37 +136,37 @@ Lane capture
 
 Each lane's 67 capture flops stand on a short clock branch of their own, and
 the rest of the lane domain on the lane tree. The table gives every lane's
-figures in our flat lane report of run 024, with the slacks derated and the
+figures in our flat lane report of run 026, with the slacks derated and the
 clock figures nominal from the lane clock pin. Spread is that of data minus
 clock over the capture flops, and insertion is the latest clock arrival over
-the lane domain's 1,786 registers. The capture branch alone takes 132.5 to
-153.7 ps at SS and 73.7 to 85.9 ps at FF. The limits are those of the table
-above, and both slacks must stay positive. The worst hold is +60.5 ps at SS
-on lane 6, and the odd lanes, which the partition clocks on its
-``lane1_clk``, reach their domain's registers about 33 ps later at SS than
-the even lanes.
+the lane domain's 1,236 registers. The capture branch alone takes 133.9 to
+157.6 ps at SS and 74.1 to 88.0 ps at FF. The limits are those of the table
+above, and both slacks must stay positive. The worst hold is +56.5 ps at SS
+on lane 6. The odd lanes, which the partition clocks on its ``lane1_clk``,
+reach their domain's registers about 7 ps later at SS than the even lanes,
+and their spread at SS is about 13 ps against 5 ps on the even lanes.
 
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 \     SS, ps                             FF, ps
 ----  ---------------------------------  ---------------------------------
 Lane  Setup   Hold    Spread  Insertion  Setup   Hold    Spread  Insertion
 ====  ======  ======  ======  =========  ======  ======  ======  =========
-0     +199.4  +61.4   5.6     264.1      +201.5  +93.4   4.6     145.0
-1     +198.8  +63.1   5.2     296.5      +201.1  +93.1   4.1     170.8
-2     +199.8  +60.8   5.6     264.6      +201.7  +93.2   4.6     145.3
-3     +198.7  +63.3   5.3     296.4      +201.1  +93.3   3.9     170.7
-4     +198.9  +61.3   5.9     264.2      +201.7  +93.4   4.4     145.1
-5     +199.1  +62.7   5.2     296.7      +201.2  +93.2   4.1     170.9
-6     +200.5  +60.5   5.2     265.3      +202.0  +93.1   4.4     145.6
-7     +199.8  +61.9   5.2     297.6      +201.5  +92.8   4.1     171.2
-8     +199.2  +61.6   5.6     263.9      +201.4  +93.5   4.6     144.9
-9     +199.4  +62.3   5.4     297.1      +201.4  +93.0   4.0     171.0
-10    +199.3  +61.6   5.5     263.9      +201.4  +93.5   4.6     144.9
-11    +199.5  +62.3   5.2     297.2      +201.4  +92.8   4.0     171.1
-12    +199.0  +61.7   5.6     263.8      +201.4  +93.6   4.6     144.9
-13    +199.5  +62.5   5.3     297.1      +201.4  +93.0   3.9     171.0
-14    +198.7  +61.5   5.9     264.1      +201.7  +93.4   4.4     145.0
-15    +199.1  +62.8   5.3     296.7      +201.2  +93.2   4.1     170.9
+0     +192.1  +57.8   4.5     290.4      +201.8  +89.8   4.3     165.8
+1     +193.3  +61.0   13.1    296.9      +199.8  +93.2   5.9     167.1
+2     +192.6  +57.0   4.6     290.9      +202.0  +89.6   4.4     166.0
+3     +193.2  +61.2   13.0    296.8      +199.7  +93.3   5.8     167.0
+4     +192.0  +57.6   4.7     290.5      +201.7  +89.8   4.4     165.8
+5     +193.4  +60.8   13.0    297.1      +199.9  +93.0   5.8     167.1
+6     +193.1  +56.5   4.7     291.6      +202.1  +89.3   4.4     166.3
+7     +194.3  +59.9   13.0    298.0      +200.2  +92.7   5.9     167.5
+8     +191.7  +58.3   4.9     290.2      +201.5  +89.9   4.5     165.7
+9     +193.9  +60.0   13.4    297.5      +200.0  +92.9   5.9     167.3
+10    +191.9  +57.9   4.5     290.2      +201.7  +89.9   4.3     165.7
+11    +194.0  +60.3   13.1    297.6      +200.0  +92.9   5.9     167.4
+12    +191.8  +57.9   4.6     290.0      +201.7  +90.0   4.3     165.7
+13    +193.9  +60.4   13.0    297.5      +200.0  +93.0   5.8     167.3
+14    +191.9  +57.8   4.7     290.3      +201.6  +89.9   4.4     165.8
+15    +193.5  +60.8   13.0    297.1      +199.9  +93.1   5.7     167.1
 ====  ======  ======  ======  =========  ======  ======  ======  =========
 
 
@@ -186,38 +181,40 @@ functional clock domain, and in ``shift`` every register runs on
 ``scan_clk``.
 
 The lengths and polarities below are those that the gate-level scan check
-traced on run 024's routed netlists of both levels. Its trace passes the
+traced on run 026's routed netlists of both levels. Its trace passes the
 ``test_mode`` gates at the scan ports like buffers (since commit 129651e),
 and the CKINVDC clock inverters that timing repair puts on scan paths as
-inverters (since commit 8a18226). It found 67,399 scan flops, none off a
+inverters (since commit 8a18226). It found 58,519 scan flops, none off a
 chain, and shifted all 64 chains of the top and the six of the partition.
 P is the partition, 0 to 7.
 
 =============  =========================================  ==========  ========================
 Chains         Domain                                     Flops       Polarity
 =============  =========================================  ==========  ========================
-6P, 6P+1       lane 2P (the partition's ``lane0_clk``)    925, 926    inverting, non-inverting
-6P+2, 6P+3     lane 2P+1 (the partition's ``lane1_clk``)  925, 926    inverting, non-inverting
-6P+4, 6P+5     ``core_clk``                               1,394 each  non-inverting
+6P, 6P+1       lane 2P (the partition's ``lane0_clk``)    650, 651    non-inverting, inverting
+6P+2, 6P+3     lane 2P+1 (the partition's ``lane1_clk``)  650, 651    non-inverting, inverting
+6P+4, 6P+5     ``core_clk``                               1,389 each  inverting
 48 to 62       ``core_clk``, except 55 and 62             1,025 each  inverting
 55, 62         ``core_clk``                               1,026 each  non-inverting
 63             ``hclk``                                   102         non-inverting
 =============  =========================================  ==========  ========================
 
-The longest chains are the partitions' core chains with 1,394 flops each,
-since the deskew FIFOs grew in release 1.4, so one load takes 1,394
-``scan_clk`` cycles, 13.94 us at the 10 ns period.
+The longest chains are the partitions' core chains with 1,389 flops each,
+so one load takes 1,389 ``scan_clk`` cycles, 13.89 us at the 10 ns period.
+The two chains of a lane hold 550 flops fewer than in release 1.4, 544 of
+them the eight elastic buffer entries of 68 bits that each lane no longer
+has.
 
 In ``shift``, ``scan_clk`` passes the core root mux and then the core tree to
 the top's core registers and the partitions' ``core_clk`` pins. Each
 partition's ``scan_clk`` pin, which feeds its lane roots, is tapped from the
 core tree beside its ``core_clk`` pin through an AND gate with ``test_mode``
-(``cfe_clock_tap``, in the RTL since commit b1ddb70). In run 015 it arrived
-28.4 ps after that pin at SS on placement estimates, and no later run has
-measured it. The ``hclk`` root takes ``scan_clk`` through a delay line of 12
-LVT buffers, which in run 015 brought the mean ``hclk`` register arrival
-within 8.4 ps of the core registers' mean, also not measured since. In
-``func`` the taps and the line carry nothing.
+(``cfe_clock_tap``, in the RTL since commit b1ddb70). The flow's shift
+clock report of run 026 has it 28.9 ps after that pin at SS on placement
+estimates. The ``hclk`` root takes ``scan_clk`` through a delay line of LVT
+buffers that the flow sizes at SS in the same session. In run 026 its 15
+buffers brought the mean ``hclk`` register arrival within 6.1 ps of the
+core registers' mean. In ``func`` the taps and the line carry nothing.
 
 In ``shift`` every port is timed against ``scan_clk`` at its own pin, as the
 tester drives and strobes it (interface specification, section Test mode),
@@ -259,7 +256,7 @@ scan port. The 500 ps delays that the functional constraints give these ports
 only keep them constrained, and ``scan_out`` reads 0 while ``test_mode`` is
 low. The RTL has no such gates, so sign-off's equivalence check holds
 ``test_mode`` and the scan inputs at 0 and does not compare the 64
-``scan_out`` ports (run 024).
+``scan_out`` ports (run 026).
 
 
 Pins
@@ -293,7 +290,7 @@ and the host row 20 um west of the bank array.
 Floorplan
 =========
 
-The outlines are fixed at RTL freeze, and the routed layouts of run 024 have
+The outlines are fixed at RTL freeze, and the routed layouts of run 026 have
 exactly these. The figures come from the specification's Floorplan
 and RTL freeze sections, with coordinates from the die's south-west corner.
 
@@ -376,11 +373,15 @@ Top drop, VDD / VSS                         1.047% / 0.795%                     
 Partition drop, VDD / VSS                   0.239% / 0.315%                                      1%     024
 Top power in the drop analysis              225.7 mW                                                    024
 Partition power                             5.043 mW                                                    024
+Top drop, VDD / VSS                         1.047% / 0.852%                                      2%     026
+Partition drop, VDD / VSS                   0.371% / 0.351%                                      1%     026
+Top power in the drop analysis              226.8 mW                                                    026
+Partition power                             5.092 mW                                                    026
 ==========================================  ===================================================  =====  =====
 
 In runs 014 and 015 the worst VDD drop stood at the east bank column
 (``u_bank0``) and the worst VSS drop in the row below the bank array's
-south-west corner. In run 024 sign-off puts the worst VDD drop at the
+south-west corner. In run 026 sign-off puts the worst VDD drop at the
 register file of ``u_bank0`` and our own check at that of ``u_bank8``, both
 in the east bank column, and both put the worst VSS drop at a clock buffer
 below the bank array. Sign-off charges each partition
@@ -398,7 +399,9 @@ VSS at the top, 0.407% and 0.378% in the partition, and 1.645% and 1.469%
 added. In run 021 it read 1.237% and 0.993% at the top, 0.478% and 0.574%
 in the partition, and 1.715% and 1.567% added. In run 024 it read 1.237% and
 0.926% at the top, 0.478% and 0.490% in the partition, and 1.715% and
-1.416% added.
+1.416% added. In run 026 it read 1.238% and 0.933% at the top, 0.19 and
+0.08 points above sign-off, 0.529% and 0.622% in the partition, and 1.767%
+and 1.555% added.
 
 
 ECO of the routed top
@@ -422,18 +425,19 @@ upsized once and its nets routed again. In run 017 the stage added 15
 cells, six of them delay cells, resized 4 and rerouted 33 nets, and on
 release 1.3's top in run 021 it added 91 cells, 49 of them delay cells.
 
-On release 1.4's top in run 024 the stage added 16 cells, resized 5, moved
-3 and rerouted 49 nets. Its six delay cells all stand at bank write pins
-that were under 26 ps (``u_bank6``'s ``wdata_in[22]`` among them). On its
-own extraction, hold at FF went from +14.1 to +16.2 ps in both modes, the
-worst end before being a scan input in the AHB slave. No slew was over its
-limit before (289.8 ps at SS), but after routing one pin read 339.2 ps
-(``eco_hold_2102700/A``), so its driver was upsized once from INVx3 to
-INVx4, and the worst slew at SS came to 300.4 ps. The stage leaves the
-setup slack at SS in ``func`` at +11.9 ps, which the section Release 1.4
-compares with sign-off. Sign-off of run 024 reads the banks' thinnest write
-pin at +17.2 ps of hold at FF in both modes (``u_bank6``'s
-``wdata_in[49]``), against -1.0 ps in run 023.
+On release 1.5's top in run 026 the stage added 25 cells, resized 4, moved
+43 and rerouted 157 nets. Its eight delay cells all stand at bank write pins
+that were under 26 ps, seven of them write data pins and one ``u_bank7``'s
+``waddr_in[3]``. On its own extraction, hold at FF went from +8.3 to
++16.4 ps in both modes, the worst end before being ``u_bank8``'s
+``wdata_in[8]``. No slew was over its limit before (297.7 ps at SS), but
+after routing three pins read 306.8 to 331.2 ps (``eco_hold_190694/A`` the
+worst), two of them over the 320 ps limit, so each driver was upsized once
+from INVx3 to INVx4, and the worst slew at SS came to 303.9 ps. The stage
+leaves the setup slack at SS in ``func`` at +46.3 ps, which the section
+Release 1.5 compares with sign-off. Sign-off of run 026 reads the banks'
+thinnest write pin at +14.5 ps of hold at FF in both modes (``u_bank6``'s
+``wdata_in[52]``), which is also the top's thinnest hold.
 
 The stage stops when its routing leaves a net that does not reach all of
 its pins, or any DRC violation. The stop runs on the database as it will be
@@ -444,21 +448,20 @@ script, where it must stop and name every planted net. It takes about 20
 seconds on a built top. CI does not lay out the top, so it is not in CI.
 
 ==========  ===================================================  ===================================
-Case        Planted fault (on run 024's top)                     Stop
+Case        Planted fault (on run 026's top)                     Stop
 ==========  ===================================================  ===================================
-eco_open    the first two-pin signal net by name with a via      open net ``_000033_``
+eco_open    the first two-pin signal net by name with a via      open net ``_000112_``
             between two of its segments loses that via
-            (``_000033_``, VIA23 at 286.497, 239.265 um)
-eco_short   the next such net gets a copy of a segment of the    6 DRC violations (1 short, 4
-            first, on the same layer (``_000111_`` over          end-of-line, 1 corner spacing) on
-            ``_000033_`` on M3)                                  ``_000111_``, ``_000033_`` and
-                                                                 ``_014652_``
+            (``_000112_``, VIA23 at 281.925, 218.475 um)
+eco_short   the next such net gets a copy of a segment of the    5 DRC violations (1 short, 4
+            first, on the same layer (``_000113_`` over          end-of-line) on ``_000112_`` and
+            ``_000112_`` on M3)                                  ``_000113_``
 ==========  ===================================================  ===================================
 
 The two copies stop with these lines (paths shortened)::
 
-  ECO: routing left open nets _000033_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
-  ECO: routing left 6 DRC violations (Corner Spacing 1, Lef58EolKeepOut 4, Short 1) on nets _000111_, _014652_, _000033_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
+  ECO: routing left open nets _000112_, see .../bad_eco_open/reports/5_4_eco_check_bad.rpt
+  ECO: routing left 5 DRC violations (Lef58EolKeepOut 4, Short 1) on nets _000112_, _000113_, see .../bad_eco_short/reports/5_4_eco_check_bad.rpt
 
 The faults are planted after routing because the stop cannot be reached
 otherwise. With the same faults in the stage's input, the stage stopped at
@@ -471,147 +474,100 @@ some wire on each net. The layout tool follows each wire to its pins, and
 that is what stops ``eco_open``.
 
 
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 keeps every pin, port budget, outline and power strap of
-release 1.3, so the chip's floorplan, constraints and tester setup stay as
-they were. It mends two faults that release 1.3 showed at its ports (design
-review, Port faults of release 1.3, P4 and P5), both in the way a lane
-leaves the link and joins it again, and both levels are laid out afresh
-from the new RTL. The interface specification states the rules (sections
-Resets, and Alignment mark and link changes), and the specification lists
-the change under RTL freeze.
+Release 1.5 keeps every pin, port budget, outline and power strap of
+release 1.4, so the chip's floorplan, constraints and tester setup stay as
+they were. It mends two faults of release 1.4 in one change to the RTL, and
+both levels are laid out afresh from it. The interface specification states
+the rules (sections Alignment mark and link changes, and Register map), and
+the specification lists the change under RTL freeze.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 46 38
-
-   * - Case
-     - Release 1.4
-     - Release 1.3
-   * - Lane reset while a realign is pending
-     - The lane is in quarantine for the 63 cycles that follow the first
-       cycle of ``rx_laneL_in_reset`` and joins no new set meanwhile. It
-       joins at the first realign after its EIEOS that comes later.
-     - The quarantine started again in every cycle of
-       ``rx_laneL_in_reset``, which stays high until the lane's first
-       EIEOS. A retrain whose SDS followed that EIEOS by fewer than 63
-       cycles went on without the lane, and the link stayed down.
-   * - Lane stopped in traffic, or a lane that misses its mark
-     - Each deskew FIFO has sixteen entries and counts as full at eight.
-       The words that the other lanes gain before the stalled lane is left
-       out stay in entries 9 to 15, so no elastic buffer gains a word.
-     - The FIFO had eight entries, and those words stayed in the elastic
-       buffers, which drain only at the SKP rate. At ``EB_DEPTH`` 8 a
-       second hold before they had drained overflowed the lanes that kept
-       their place.
-   * - Width in use covers a lane that left
-     - Every pop of the link also trims one word from each link lane
-       (``core_join`` with ``core_pop``) until each keeps three words behind
-       the pops in flight, with no mark near, no realign pending and no SDS
-       event. The lanes come back to about their working fill, in step.
-     - No trim. The backlog of a hold stayed until SKP had drained it.
-   * - Join at a realign
-     - A join pulse alone makes the lane seek its mark. Every word ahead of
-       the mark is dropped at once, and unmarked words that arrive later
-       are dropped until a marked word has been kept.
-     - The lane dropped one deskew entry a cycle until its head entry was
-       marked.
-
-For the chip the first change shows at the link. A lane that the PHY resets
-while a realign is pending, for example across a relock during a retrain,
-now comes back at the first realign after its EIEOS once the 63 cycles have
-passed. A retrain whose SDS comes within them goes on without the lane, and
-while the width in use includes it, every flit is dropped and counted until
-the next realign. The other changes show only in the records,
-``LINK_STATUS`` and ``FLITS_DROPPED``. Note that a flit whose last word a
-trim dropped is not counted in ``FLITS_DROPPED`` (specification, Known
-limitations).
+The chip sees two changes. Every flit that the link drops is now counted in
+``FLITS_DROPPED`` and flagged in the next record, a flit whose last word a
+trim skips included. Such trims come while the width in use covers a lane
+that left, so software that compares ``FLITS_DROPPED`` with the records can
+now rely on it there too. Each lane's elastic buffer also holds 16 words
+instead of 24. This changes nothing at the pins, because the buffer's read
+side runs at minimum fill and the deskew FIFO takes the words of a hold. The
+skew and clock bounds of the interface are the same, and every depth from 8
+to 24 works (specification, section Levels and units). The tester sees new
+chain lengths and polarities.
 
 ================================  ==========================================================
-Item                              Release 1.4 against release 1.3
+Item                              Release 1.5 against release 1.4
 ================================  ==========================================================
 Pins                              none changed, in name, direction, layer or place
 Outline, power grid               unchanged
 Constraints, port budgets         unchanged
-Top                               laid out again on the new partition's views. The ECO
-                                  stage pads the banks' write pins to 26 ps of hold
-                                  (section ECO of the routed top).
-Partition ``cfe_part``            laid out again, with sixteen-entry deskew FIFOs (1,040
-                                  more flops) and three core root delay cells instead of
-                                  four behind its ``core_clk`` port
-Scan chains                       new lengths, the partitions' core chains 1,394 flops
-                                  each (section Test pins and scan chains)
+``FLITS_DROPPED``                 also counts a flit that a trim leaves without its last word
+Top                               laid out again on the new partition's views. The deskew
+                                  control has the next word index after a pop and after a
+                                  trim ready before the trim decision, which selects one.
+Partition ``cfe_part``            laid out again at ``EB_DEPTH`` 16 (1,110 fewer scan flops),
+                                  with its ordered-set report registers
+                                  (``rx_laneL_os_*``) placed at their pins
+Scan chains                       lane chains of 650 and 651 flops, now non-inverting and
+                                  inverting, and the partitions' core chains of 1,389 flops,
+                                  now inverting (section Test pins and scan chains)
 Hand-off views                    the same files, names and pins, with new values
 ================================  ==========================================================
 
-Release 1.3 had put a fourth delay cell behind the partition's ``core_clk``
-port (``CORE_ROOT_DELAY_CELLS`` in ``flow/cfe_part/config.mk``) for the
-shift output hold of its ``rx_*`` pins. Over the larger deskew FIFOs the
-core tree comes out deeper, and with four cells the partition's insertion
-read 284.5 ps at SS in CI on commit ea28535, over its 280 ps target. Release
-1.4 goes back to three. The flow's clock report of run 024 gives the
-partition 251.0 to 263.8 ps at SS over its 2,788 core flops, and the flat
-insertion is at most 514.8 ps against the 600 ps limit. The ``rx_*`` shift
-output hold that the fourth cell served reads +16.7 ps at FF in the
-partition's sign-off (``rx_lane0_data[27]``), and at least +30.0 ps at FF in
-our flat timing.
+The partition keeps the 5,084.6 um2 outline frozen at RTL freeze. In run 026
+its cells took 2,916 um2 at the floorplan, 57.8% of the core against the
+requirements' 58%, then 59.7% of the rows after placement and 63.5% routed,
+so the utilization rows of ``signoff/pending`` are gone. The control trees
+drive the clock muxes' inverted ``test_mode`` from an INVx8 at the centre of
+its loads, and the partition's worst slew in sign-off reads 185.2 ps at SS
+against the 320 ps limit. The partition's ``core_clk`` insertion reads
+259.4 to 269.0 ps at SS over its 2,778 core flops in the flow's clock
+report, against the 280 ps target, with three root delay cells as in
+release 1.4.
 
-The partition keeps the 5,084.6 um2 outline frozen at RTL freeze, and the
-larger FIFOs fill it well beyond the requirements' 58% start (design
-review, V1). In run 024 its cells took 3,410 um2 at the floorplan, 69.5% of
-the rows after placement and 73.1% routed. The floorplan check of CI and
-our utilization check fail on this alone and stand in ``signoff/pending``.
-It shows nowhere at the block's pins, and the partition met timing in
-sign-off with +41.2 ps of setup and +8.8 ps of hold.
+The top's functional setup at SS is still set by the path from a
+partition's ordered-set reports into
+``u_datapath.u_deskew_control.word_index[4]``, now with room to spare.
+Sign-off times the partition by its model and reads +52.1 ps from
+``u_part0/rx_lane1_os_type[2]``, and our flat timing reads +46.6 ps on the
+same path from ``u_part0/u_lane1.rx_os_type[2]``. The ECO stage and the
+readback of the hand-off views read +46.3 ps as their worst. The thinnest
+setup in flat timing is now inside the partitions, +30.8 ps at SS into lane
+1's ``u_deskew.marks[0]``, and the partition's own sign-off reads +26.8 ps
+from its ``core_pop[0]`` port to lane 0's ``u_deskew.marks[2]``. The top's
+hold at FF reads +14.5 ps in sign-off, at a bank write pin
+(section ECO of the routed top).
 
-The readback of run 024 finds all 1,842 pins in the top's LEF and in every
-Liberty view, with the same directions, and a timing arc on every output of
-each model, the 64 ``scan_out`` pins of the functional models aside (549
-outputs timed in ``func`` and 613 in ``shift``), as in release 1.3. Release
-1.3's views were not kept, so the new models have not been compared with
-them arc by arc. The table compares the figures that sign-off and our own
-checks give for both releases.
+The readback of the hand-off views finds all 1,842 pins in the top's LEF and
+in every Liberty view, with the same directions, and a timing arc on every
+output of each model, the 64 ``scan_out`` pins of the functional models
+aside (549 outputs timed in ``func`` and 613 in ``shift``), as in release
+1.4. It ran on a build of commit c5686ac whose flow reports match run 026's
+line for line. Release 1.4's views were not kept, so the new models have not
+been compared with them arc by arc. The table compares the figures that
+sign-off and our own checks give for both releases.
 
 ==============================================  ====================  ====================
-Figure, ps unless given                         Release 1.3, run 021  Release 1.4, run 024
+Figure, ps unless given                         Release 1.4, run 024  Release 1.5, run 026
 ==============================================  ====================  ====================
-Top sign-off, worst setup / hold                +46.6 / +12.3         +15.7 / +15.6
-Partition sign-off, worst setup / hold          +42.0 / +8.5          +41.2 / +8.8
-Flat timing, setup at SS in ``func``            +14.7                 +12.8
-ECO and readback, setup at SS in ``func``       +14.7                 +11.9
-Flat timing, hold at FF                         +9.5                  +9.5
-``core_clk`` insertion / skew at SS             524.0 / 52.8          514.8 / 60.2
-Lanes at SS, worst setup / hold                 +199.1 / +34.1        +198.7 / +60.5
-Lanes at SS, worst spread                       34.5                  5.9
-Top / partition power at TT                     225.3 / 4.914 mW      225.7 / 5.043 mW
-Partition cells, synthesis / routed             12,787 / 15,708       14,970 / 17,678
-Partition utilization, routed rows              63.3%                 73.1%
-Scan flops                                      59,015                67,399
-Mutants caught, partition (all, control)        29/30, 17/20          26/30, 18/20
-Mutants caught, top (all, control)              28/30, 18/20          27/30, 18/20
+Top sign-off, worst setup / hold                +15.7 / +15.6         +52.1 / +14.5
+Partition sign-off, worst setup / hold          +41.2 / +8.8          +26.8 / +8.6
+Flat timing, setup at SS in ``func``            +12.8                 +30.8
+ECO and readback, setup at SS in ``func``       +11.9                 +46.3
+Flat timing, hold at FF                         +9.5                  +8.9
+``core_clk`` insertion / skew at SS             514.8 / 60.2          531.9 / 55.1
+Lanes at SS, worst setup / hold                 +198.7 / +60.5        +191.7 / +56.5
+Lanes at SS, worst spread                       5.9                   13.4
+Top / partition power at TT                     225.7 / 5.043 mW      226.8 / 5.092 mW
+Partition cells, synthesis / routed             14,970 / 17,678       13,289 / 16,120
+Partition utilization, routed rows              73.1%                 63.5%
+Scan flops                                      67,399                58,519
+Mutants caught, partition (all, control)        26/30, 18/20          26/30, 18/20
+Mutants caught, top (all, control)              27/30, 18/20          28/30, 19/20
 ==============================================  ====================  ====================
 
-The top's functional setup at SS is now set by a path across the boundary,
-from the mark bits that partition 0's lane 0 reports to
-``u_datapath.u_deskew_control.word_index[4]``, and it reads differently in
-each timer. Sign-off times the partition by its model and reads +15.7 ps
-from ``u_part0/rx_lane0_marks[1]``. Our flat timing times the partition's
-own netlist and wires and reads +12.8 ps from
-``u_part0/u_lane0.u_deskew.marks[1]``. The ECO stage and the readback of the
-hand-off views time the partition by its model in the layout tool and read
-+11.9 ps as their worst, though they do not name the path. The marks come
-from the deskew FIFO, whose pop logic grew with the trims and seeks, and
-whose path from ``core_pop`` to ``marks[2]`` sets the partition's own worst
-setup in sign-off. Release 1.3's worst path, from ``u_fec_correct`` into
-``u_header_match.raw_q``, no longer leads in either timer. We have not
-traced the terms of the new path in both timers as we did for that one. The
-top's hold at FF rose to +15.6 ps in sign-off, at a scan input of the AHB
-slave, and the banks' write pins, padded to 26 ps, are no longer the
-thinnest hold (+17.2 ps at the worst of them). The lower hold and larger
-spread that the odd lanes showed in release 1.3 are gone in the new layout
-of the partition.
+The odd lanes' spread at SS rose from about 5 ps to about 13 ps in the new
+layout of the partition, which is well inside the 60 ps limit.
 
 Release 1.3
 ===========
@@ -649,7 +605,7 @@ and the specification lists the changes under RTL freeze.
      - A lane blocked for two cycles while a lane of the active or pending
        set has a full deskew FIFO stalls and is left out of the pops at
        once. A single hold then fits the other lanes' elastic buffers down
-       to ``EB_DEPTH`` 8 (the block is built with 24).
+       to ``EB_DEPTH`` 8 (release 1.3 was built with 24).
      - The limit was 16 blocked cycles, and at ``EB_DEPTH`` 8 the other
        lanes' buffers overflowed.
    * - Disarm meeting a final pass
@@ -724,8 +680,9 @@ integrator needs these steps.
    and run ``make handoff``. It writes the views into
    ``build/handoff/cfe_top/`` and ``build/handoff/cfe_part/`` from each
    level's ``build/LEVEL/results/6_final.*``. It passes only when all 26
-   readback reports in ``build/handoff/readback/`` pass, as they do on run
-   024's layouts.
+   readback reports in ``build/handoff/readback/`` pass, as they do on a
+   build of commit c5686ac whose flow reports match run 026's line for
+   line.
 #. Take ``cfe_top.gds``, ``cfe_top.lef`` and ``cfe_top.v`` for the block.
    The GDS holds the partitions but has no layout for the register file,
    whose own layout must be merged at the chip.
@@ -756,8 +713,9 @@ take no input delay, and the PHY instance takes no OCV derate, because the
 window is the PHY's own bound. The Tap PHY view and pin table document gives
 the pins and arcs and a harness with this setup (section View).
 ``make phy-check`` times that harness against the lane report and passes when
-every lane's slacks agree within 1.0 ps. On run 024 the largest difference
-was 0.8 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and 0.2 ps at FF.
+every lane's slacks agree within 1.0 ps. On run 024's layouts the largest
+difference was 0.8 ps in setup and 0.4 ps in hold at SS, and 0.5 ps and
+0.2 ps at FF. It has not been run on release 1.5's layouts.
 
 
 Latency and throughput
@@ -769,7 +727,7 @@ captures a flit's last word at the pins to the ``core_clk`` edge at which
 minimum fill. The specification's count through the registers gives at most
 19 (section Latency budget), and each extra word of fill on the latest lane
 adds one cycle. The testbench measures 18 to 20 cycles, the worst in the
-bench run ``tlp`` (run 024).
+bench run ``tlp`` (run 026).
 
 The export stream follows AXI4-Stream valid and ready, one 512-bit beat a
 cycle and four beats a record. When the stream is idle, the first beat of a
@@ -782,10 +740,10 @@ than that (interface specification, section Export stream). The ring holds
 =====================================  ======================  =====================================
 Figure in sign-off's bench             Value                   Run
 =====================================  ======================  =====================================
-Flits written into the banks at x16    500 per 1,000 cycles    024, bench run ``workload``
-Export drain with ``exp_ready`` high   1,000 beats per 1,000   024, bench run ``workload``
-Cross-trigger latency                  19 cycles               024, 18 to 20 over the bench runs
-Flits dropped                          0                       024, the eight runs that count drops
+Flits written into the banks at x16    500 per 1,000 cycles    026, bench run ``workload``
+Export drain with ``exp_ready`` high   1,000 beats per 1,000   026, bench run ``workload``
+Cross-trigger latency                  19 cycles               026, 18 to 20 over the bench runs
+Flits dropped                          0                       026, the eight runs that count drops
 =====================================  ======================  =====================================
 
 
@@ -796,10 +754,10 @@ What sign-off leaves out or estimates
   the constraints derate by 10% at every corner, so every timing figure
   through the banks is an estimate. Its power, and with it the drop, is only
   what its library and the sign-off configuration state. DRC and LVS take
-  the banks as their abstract's pins (run 024).
-* *DRC windows.* In run 024 the DRC deck ran on 36 of the partition's 60
+  the banks as their abstract's pins (run 026).
+* *DRC windows.* In run 026 the DRC deck ran on 36 of the partition's 60
   windows and on 230 of the top's 1,150. The markers in the rules that stock
-  blocks break too (19,942 in the partition, 259,485 at the top) are not
+  blocks break too (17,797 in the partition, 264,540 at the top) are not
   judged. The kit has no device deck and no antenna rules, so LVS traced the
   metal and vias to the cells' pins and no antenna check ran.
 * *Partitions at the top.* Sign-off times the top in both modes with each
@@ -813,10 +771,10 @@ What sign-off leaves out or estimates
   ``shift``, so that mode times the capture cycle too (design review,
   section Scan shift clock structure, S5). Our capture-cycle report
   (``make timing-capture``) gives the paths that only this adds, flat. In
-  run 024 the scan enables and the clock gates' test enables have at least
-  3,633.2 ps of setup slack and 4,318.2 ps of hold slack, and the thinnest
+  run 026 the scan enables and the clock gates' test enables have at least
+  3,482.4 ps of setup slack and 4,334.6 ps of hold slack, and the thinnest
   class is the functional inputs from ``hclk`` to ``core_clk``, with a hold
-  slack of +20.1 ps at FF. The capture cycle is timed but not simulated.
+  slack of +18.4 ps at FF. The capture cycle is timed but not simulated.
   The gate-level scan check only shifts, and sign-off's bench toggles
   ``scan_clk`` only in the ``width`` run's test-mode check, with ``scan_en``
   low.
@@ -828,44 +786,57 @@ What sign-off leaves out or estimates
 Open items
 ==========
 
-Nothing of sign-off itself is open. In run 024 the partition and the top
-read SIGNOFF PASS, and no item of either run failed. The two rows of
-``signoff/pending`` are our own and come from the partition's fill of its
-frozen outline (section Release 1.4):
+Nothing of sign-off itself is open. In run 026 the partition and the top
+read SIGNOFF PASS, no item of either run failed, ``signoff/pending`` is
+empty, and the summary of our own checks reads PASS on every row.
 
-* ``utilization``, the summary's OPEN row. The routed partition fills
-  73.1% of its rows against the 70% bar (run 024).
-* ``floorplan_utilization``, the floorplan check of CI, which ``make
-  signoff`` does not run. It compares the rows' fill after global placement
-  with the requirements' 58% within 4 points. It read 69.3% in CI on
-  commit 95949f3, whose partition is laid out from the same inputs as run
-  024's, and run 024's placement after resizing filled 69.5% of the rows.
+The layout tool's timing reads a little thinner than sign-off's in two
+places, and this will show when the hand-off views are timed. Neither
+misses:
 
-Two figures read worse in the layout tool's timing than in sign-off, and
-they will show when the hand-off views are timed:
+* The top's functional setup at SS reads +46.3 ps in the ECO stage and the
+  hand-off readback and +46.6 ps in our flat timing, against +52.1 ps in
+  sign-off, on the path from lane 1 of partition 0 (``rx_lane1_os_type[2]``)
+  to ``u_datapath.u_deskew_control.word_index[4]`` (section Release 1.5).
+* The partition's own shift hold at FF reads +7.0 ps in the readback of its
+  hand-off views, where sign-off reads +8.6 ps for the partition's worst
+  shift hold and +37.9 ps at its worst ``rx_*`` output
+  (``rx_lane0_os_valid``). The readback prints no endpoint, and its worst
+  path was not traced. The ``rx_*`` pins face the top, and flat timing passes
+  them (hold at least +22.7 ps at FF). The Draa-CFE hand-off views document
+  gives the cause (section Limits).
 
-* The top's functional setup at SS reads +11.9 ps in the ECO stage and the
-  hand-off readback and +12.8 ps in our flat timing, against +15.7 ps in
-  sign-off, on the path from the mark bits of partition 0's lane 0 to
-  ``u_datapath.u_deskew_control.word_index[4]`` (section Release 1.4).
-* The partition's own shift hold at FF reads -20.8 ps in the readback of its
-  hand-off views (-19.6 ps at SS and TT), where sign-off reads +8.8 ps for
-  the partition's worst shift hold and +16.7 ps at its worst ``rx_*``
-  output (``rx_lane0_data[27]``). The readback prints no endpoint, and run
-  024's was not traced. In run 021 the same gap stood at ``rx_lane0_valid``
-  (-24.8 ps against +13.8 ps). The ``rx_*`` pins face the top, and flat
-  timing passes them (hold at least +30.0 ps at FF in ``shift``). The
-  Draa-CFE hand-off views document gives the cause (section Limits).
+The top's thinnest hold, +14.5 ps at FF in sign-off, is at a write data pin
+of the register file (``u_bank6``'s ``wdata_in[52]``), whose view is typical
+only, so the figure is an estimate. The ECO stage pads those pins to 26 ps
+on its own extraction, which reads them more optimistically than sign-off.
 
-The link rules of release 1.4 leave a few cases with little margin, which
-the specification lists under Known limitations. A second stall within
-about ten cycles after the pops of a first resume can add elastic buffer
-words that only SKP drains, a lane five words late (the interface's largest
-skew) brings the earliest lane's deskew FIFO to its full level just as its
-own mark is due, and a flit whose last word a trim dropped is not counted in
-``FLITS_DROPPED``. The bench runs skews of up to four words and no two
-stalls that close, and the alignment models were not run again on these
-rules.
+The link rules of releases 1.4 and 1.5 leave a few cases with little
+margin, which the specification lists under Known limitations. A second
+stall within about ten cycles after the pops of a first resume can add
+elastic buffer words that only SKP drains, and a lane five words late (the
+interface's largest skew) brings the earliest lane's deskew FIFO to its
+full level just as its own mark is due. The bench runs skews of up to four
+words and no two stalls that close, and the alignment models have not been
+run on the rules of either release.
+
+The rest concerns the tester and the controllers around the block:
+
+* The shift mode times the capture cycle at the tester's 10 ns, with the
+  window of the interface specification's Test mode section. A tester that
+  changes its inputs closer to the ``scan_clk`` edge needs new constraints
+  at both levels.
+* The top's sign-off reads its shift budgets against the mean register
+  arrival, because a configuration that is not locked may not move a locked
+  level's budgets to the pin. The constraints count the tester's window
+  from the pin, and the partition is judged against its pins.
+* The bench bounds the drain's read-ahead only from above, as the interface
+  specification does. A drain that reads six or seven beats ahead cannot be
+  told from the ports.
+* ``cfe_clock_mux`` maps to a complex gate (OA222), through whose unselected
+  input a timer can pass a clock (run 008). Case analysis on the select
+  alone does not stop that, so the constraints also hold the unused clocks
+  at 0 in each mode, and a chip-level analysis must keep those cases.
 
 Run 015's five items were closed in run 017 as follows.
 
@@ -887,4 +858,4 @@ Item of run 015              Closed by
 
 Since release 1.1 the lane inputs take the tester's window in ``shift`` at
 both levels instead of that 40 ps, and their flat shift hold reads
-+4,060.0 ps at SS and +4,224.0 ps at FF (run 024).
++4,084.4 ps at SS and +4,235.9 ps at FF (run 026).
