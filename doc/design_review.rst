@@ -941,7 +941,7 @@ lane reset, the overflow quarantine at ``EB_DEPTH`` 24, the counters and
        the 58% of the requirements.
      - high
      - Release 1.5 sets ``EB_DEPTH`` to 16, the depth that the requirements
-       plan, which removes 1,088 flops a partition. The cells then take
+       plan, which removes 1,110 flops a partition. The cells then take
        2,916 um2 of the frozen core (57.8%) after the scan swap.
      - the floorplan check in CI, ``utilization``
      - passed (floorplan check on commit c5686ac; routed at 63.5% in

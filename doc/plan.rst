@@ -93,9 +93,9 @@ to 24, the depth that brought the partition nearest the 23,000-cell estimate,
 and the outline was sized for those cells at 58%. Since release 1.5 it is 16,
 the depth that the requirements plan. Release 1.4 doubled the deskew FIFOs to
 sixteen entries, 1,040 more flops a partition, and with the buffers at 24 the
-cells filled 67.6% of the frozen core. The step from 24 to 16 removes 1,088
-flops (eight entries of 68 bits in each lane), so the partition starts at 58%
-of its core again. Every depth from 8 to 24 still works, and the testbench runs
+cells filled 67.6% of the frozen core. The step from 24 to 16 removes 1,110
+flops from the scan chains, 1,088 of them the eight entries of 68 bits in
+each lane, so the partition starts at 58% of its core again. Every depth from 8 to 24 still works, and the testbench runs
 the design at 8 and at 24 as well, since 24 is not a power of two and a
 binary-reflected Gray pointer would get it wrong (see the partition pipeline).
 The partition stays well under its estimate, while the top's own logic comes
