@@ -1343,9 +1343,6 @@ The design as built has these weaknesses.
 * 93 datapath registers (5,246 bits) have no reset and hold X until the first
   flit passes. Every datapath output except the corrected half-flit data is
   reset.
-* Timing is measured after placement only (runs 003 and 004), with ideal
-  clocks and estimated wires. The boundary stage's carry from one half-flit
-  to the next is among the top's worst paths there (+60.9 ps).
 * The top's own logic is about 59,000 cells at synthesis (69,630 placed)
   against an estimate of 19,000. The matchers' 64-bit compares at every DW
   position account for about 12,000 and set the top strip's height. The
